@@ -1,0 +1,26 @@
+include = "signoff/dunoon_mpp.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/asap7/dunoon_mpp/base/1_2_yosys.v"
+def = "build/flow/results/asap7/dunoon_mpp/base/6_final.def"
+gds = "build/flow/results/asap7/dunoon_mpp/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tests/models/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into eight chains after global placement"
