@@ -6,8 +6,8 @@ Every interface is valid-only. There is no backpressure, so a transfer is
 taken in the cycle in which its valid is high, or it is lost. All inputs are
 sampled on the rising edge of ``clk`` and all outputs come from registers.
 
-Widths below are given for ``LANES`` = 6, the value built. With ``LANES`` = 8
-the ``md_`` sample fields are 80 bits and the residual fields 96 bits.
+Widths below are given for ``LANES`` = 8, the value built. With ``LANES`` = 6
+the ``md_`` sample fields are 60 bits and the residual fields 72 bits.
 ``LANES`` is set in the package ``mpp_pkg`` and can be overridden by the
 macro ``MPP_LANES``.
 
@@ -88,27 +88,27 @@ Ports
      - First group of a block
    * - ``md_rgb_sample``
      - out
-     - 60
+     - 80
      - Reconstructed samples of the RGB path
    * - ``md_ycocg_sample``
      - out
-     - 60
+     - 80
      - Reconstructed samples of the YCoCg path, converted back to RGB
    * - ``md_fallback_sample``
      - out
-     - 60
+     - 80
      - Reconstructed samples of the fallback path
    * - ``md_rgb_residual``
      - out
-     - 72
+     - 96
      - Quantized residuals of the RGB path
    * - ``md_ycocg_residual``
      - out
-     - 72
+     - 96
      - Quantized residuals of the YCoCg path, in the YCoCg domain
    * - ``md_fallback_residual``
      - out
-     - 72
+     - 96
      - Quantized residuals of the fallback path
    * - ``md_cost_valid``
      - out
@@ -167,7 +167,8 @@ for R, G and B. In the YCoCg path c = 0, 1, 2 stands for Y, Co and Cg.
 Lane ``i`` of ``md_*_sample`` is bits ``10i+9`` to ``10i``, and lane ``i`` of
 ``md_*_residual`` is bits ``12i+11`` to ``12i``, a two's-complement value.
 In group ``g`` of a block, lane ``i`` carries sample ``s = LANES * g + i``.
-With six lanes a group is pixels 2g and 2g+1, and lane ``i`` always carries
+With eight lanes the component of a lane changes from group to group. With
+six lanes a group is pixels 2g and 2g+1, and lane ``i`` always carries
 component ``i mod 3``.
 
 The reconstructed YCoCg samples on ``md_ycocg_sample`` are the RGB values
@@ -215,7 +216,8 @@ multiple of 8. A packet with an illegal slice width is discarded and sets
 ``md_error[1]``, and the configuration in force stays. A legal packet takes
 effect in the cycle after its second beat.
 
-Blocks start at least ``48 / LANES`` cycles apart (8 cycles). A block copies
+Blocks start at least ``48 / LANES`` cycles apart (6 cycles at eight
+lanes, 8 at six). A block copies
 its lambdas, bit limit and fallback step when it starts, so a packet that
 arrives while earlier blocks are still in the pipeline does not change them.
 
@@ -238,9 +240,10 @@ The first beat has ``row_sop`` = 1 and, if the block opened a slice,
 that produced ``md_`` output.
 
 A block's row return must not start before its c1, and its last beat must
-arrive no later than c100 of that block. With the smallest slice of 128
-pixels, the row is read again at c121 at the earliest, so the bound leaves
-18 cycles of margin for the write path.
+arrive no later than c80 of that block. With the smallest slice of 128
+pixels at eight lanes, the row is read again in c1 of the block fifteen
+blocks later, at c91 at the earliest, so the bound leaves 11 cycles for the
+write path, which needs at most 3.
 
 Outputs
 -------
@@ -316,8 +319,11 @@ move the spacing reference and gets no rate-control word. A dropped block
 produces no ``md_`` output and expects no row return. It still advances the
 read-side column and line counters, so the write column falls one behind the
 read column for the rest of the slice, and the predictions of the following
-block lines of that slice are undefined. The next slice start restarts both
-counters, and the predictions are exact again from there.
+block lines of that slice are undefined. Blocks that follow an early block in the same
+slice, on its own line too, may use a prediction fetched for another column.
+The next slice start restarts both counters, and the predictions are exact
+again from there. Blocks that come before the first legal packet since reset
+leave the counters where reset put them.
 
 Where requests meet
 -------------------

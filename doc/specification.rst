@@ -107,8 +107,8 @@ by the fallback step:
      - 7
      - 8
      - 9
-     - 10, 11
-     - 12 to 15
+     - 10
+     - 11 to 15
    * - Bits per sample
      - 11
      - 10
@@ -181,8 +181,8 @@ Group g runs through the lane stages L1 to L7 in cycles g+1 to g+7.
      - group g at ``md_``; group 7 at c15 from pixels that arrived in c3,
        a sample latency of 12
    * - c15 to c17
-     - SAD of group 7, accumulation, cost and saturation; the rates and
-       lambda x rate are ready from c13
+     - SAD of group 7, accumulation, cost and saturation; the rates are
+       complete in c13 and lambda x rate by the end of c16
    * - c18
      - ``md_cost_valid`` and the three costs, a latency of 18 against the
        bound of 23
@@ -259,12 +259,14 @@ a write to a bank that is being read waits one cycle in a one-word buffer.
 The write column counter restarts at ``row_slice_start``, independently of
 the read side. The read side keeps a column counter and a first-line flag,
 which restart at ``src_slice_start``, step at every block's first beat
-(dropped blocks too), and wrap at the slice width.
+(dropped blocks too, except those ahead of the first legal packet), and wrap
+at the slice width.
 
 The kit's behavioural model of the SRAM ORs each write into the old word and
-drives X on idle cycles. The project's own model, ``fakeram_256x128`` in
-``tests/models``, overwrites and holds its read data, and serves every RTL and
-netlist simulation.
+drives X on idle cycles. The project's own model of ``fakeram_256x128``
+overwrites, and changes its read data to a scrambled value on every cycle
+without a read, so that read data used a cycle late shows in simulation. It
+serves every RTL and netlist simulation.
 
 Clocking and reset
 ------------------

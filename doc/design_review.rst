@@ -1,0 +1,98 @@
+Dunoon-MPP design review
+========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each worked concrete
+cases through the plan and reported the faults that they could show. The
+plan was fixed as the table says, and every row names the test or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 28 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - With one copy of step, force and predictor in each lane, loaded for
+       block n at the end of c2 or c3, block n-1's group 7 is still in L5 in
+       block n's c4. It is dequantized with block n's step and rebuilt with
+       block n's predictor (R = 305 comes back as 705), and a forced block n
+       closes the gates under block n-1's last three groups.
+     - The copy that stage Lk uses is loaded at the end of c(k-1) from the
+       previous stage's copy. The cost unit takes its own copy.
+     - Testbench run ``overlap``: back-to-back blocks at the smallest spacing
+       whose step, predictor and force differ, forced after unforced and the
+       reverse, bit-exact on every ``md_`` field.
+   * - R2
+     - serious
+     - The kit's SRAM model ORs each write into the old word, so the third
+       block line reads the OR of the first two (511 then 512 reads back
+       1023), and idle reads give X.
+     - The project's own model overwrites, and scrambles its output on every
+       cycle without a read. It serves every RTL and netlist simulation.
+     - Testbench run ``rows``: a slice of three or more block lines whose
+       returned rows differ bit by bit, on RTL and on the routed netlist.
+   * - R3
+     - serious
+     - Four lanes put the last group at ``md_`` in c19, a sample latency of
+       16 against 12, and one block per 12 cycles against 8.
+     - ``LANES`` is 6 or 8. At eight lanes a regroup stage is added to all
+       three paths, which keeps ``md_`` aligned with a sample latency of 11.
+     - Every run prints both latencies, and the sustained run the block
+       rate. The build at six lanes, the other legal value, runs the
+       directed case ``l6_directed``.
+   * - R4
+     - serious
+     - A configuration-valid flag behind a clock gate that opens only on
+       packet beats is not cleared by the synchronous reset. A four-state
+       run leaves it X, and a reset in mid-traffic leaves the old
+       configuration live.
+     - A register that reset clears is ungated or behind a gate that is open
+       while ``rst_n`` is 0.
+     - The four-state run after reset with no packet. Testbench run
+       ``reset``: a block right after a reset in mid-traffic is dropped and
+       flagged.
+   * - R5
+     - serious
+     - The SAD reads source samples up to c8 + g, but the next block's beat
+       0 replaces buffer slot 0 at the end of c8, so every group from 1 on
+       would use the next block's source.
+     - Each group's source samples travel with it from L1 to L7 on one
+       delay line that the force never gates.
+     - Testbench run ``source``: back-to-back blocks with unrelated source
+       content, costs bit-exact.
+   * - R6
+     - minor
+     - A second SRAM read cycle built as a two-cycle path loses the read
+       data, which the SRAM holds for one cycle, and meets the delayed write.
+     - A second cycle, if needed, is a register stage at the SRAM outputs.
+     - Testbench run ``bank``: a row-return write to the bank being read in
+       the same cycle.
+   * - R7
+     - minor
+     - A dropped block in mid-line leaves the write column one behind the
+       read column for the rest of the slice.
+     - A dropped block still advances the read-side counters. Predictions
+       below it are undefined until the next slice start, which restarts
+       both counters.
+     - Testbench run ``dropped``: an early block in mid-line, two more
+       lines, then a new slice that must be bit-exact.
+   * - R8
+     - minor
+     - Sizing the outline before the scan swap puts placed utilization near
+       55.7% against 54%.
+     - The outline is sized from the cells as placed at the start, with the
+       scan flops.
+     - The floorplan check in CI reports the utilization at the start of
+       placement.
+
+One suggestion was not taken in full. Fixing ``LANES`` at 6 was asked for,
+because a cell count should not choose the lane count. ``LANES`` is the
+sizing parameter of the requirements, and both remaining values meet the
+block rate and both latency bounds, so it stays a choice between 6 and 8,
+made once at the first synthesis and recorded for the mode decision.

@@ -1,0 +1,157 @@
+module mpp_row_memory
+  import mpp_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic row_valid,
+  input  logic row_sop,
+  input  logic row_slice_start,
+  input  logic [ROW_BEAT_BITS-1:0] row_data,
+  input  logic [SLICE_COLUMN_BITS-1:0] slice_columns,
+  input  logic read_enable,
+  input  logic [COLUMN_BITS-1:0] read_column,
+  output logic [2*WORD_PIXEL_BITS-1:0] read_pixels,
+  output logic row_error
+);
+
+  logic row_clk;
+  logic half_clk;
+  logic buffer_clk;
+  logic row_in_block;
+  logic [1:0] row_next_beat;
+  logic [COLUMN_BITS-1:0] row_column;
+  logic [COLUMN_BITS-1:0] next_row_column;
+  logic row_first;
+  logic row_next;
+  logic row_take;
+  logic [SLICE_COLUMN_BITS-1:0] following_column;
+  logic take_q;
+  logic [1:0] beat_q;
+  logic [COLUMN_BITS-1:0] column_q;
+  logic [ROW_BEAT_BITS-1:0] row_word;
+  logic [ROW_BEAT_BITS-1:0] half_word;
+  logic write_now;
+  logic [1:0] write_bank;
+  logic buffer_valid;
+  logic [1:0] buffer_bank;
+  logic [ADDRESS_BITS-1:0] buffer_address;
+  logic [WORD_PIXEL_BITS-1:0] buffer_data;
+  logic write_pending;
+  logic [1:0] pending_bank;
+  logic [ADDRESS_BITS-1:0] pending_address;
+  logic [WORD_PIXEL_BITS-1:0] pending_data;
+  logic [BANKS-1:0] read_bank;
+  logic [BANKS-1:0] write_bank_enable;
+  logic write_blocked;
+  logic read_pair;
+  logic [BANKS-1:0][WORD_BITS-1:0] bank_data;
+  logic unused_read_bits;
+
+  // row-return framing on the pins
+  assign row_first = row_valid & row_sop;
+  assign row_next = row_in_block & row_valid & ~row_sop;
+  assign row_take = row_first | row_next;
+  assign row_error = (row_in_block & ~row_next) | (~row_in_block & row_valid & ~row_sop);
+  assign following_column = {1'b0, next_row_column} + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_in_block <= 1'b0;
+      row_next_beat <= 2'd0;
+      row_column <= '0;
+      next_row_column <= '0;
+      take_q <= 1'b0;
+    end else begin
+      take_q <= row_take;
+      if (row_first) begin
+        row_in_block <= 1'b1;
+        row_next_beat <= 2'd1;
+        row_column <= row_slice_start ? '0 : next_row_column;
+        if (row_slice_start)
+          next_row_column <= COLUMN_BITS'(1);
+        else if (following_column == slice_columns)
+          next_row_column <= '0;
+        else
+          next_row_column <= following_column[COLUMN_BITS-1:0];
+      end else if (row_next) begin
+        row_in_block <= (row_next_beat != 2'd3);
+        row_next_beat <= row_next_beat + 2'd1;
+      end else begin
+        row_in_block <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_q <= row_first ? 2'd0 : row_next_beat;
+    column_q <= row_first ? (row_slice_start ? '0 : next_row_column) : row_column;
+  end
+
+  // row-return register and the first half of each word
+  mpp_clock_gate row_gate (.clk, .enable(row_valid), .scan_en, .gated_clk(row_clk));
+
+  always_ff @(posedge row_clk)
+    row_word <= row_data;
+
+  mpp_clock_gate half_gate (.clk, .enable(take_q & ~beat_q[0]), .scan_en, .gated_clk(half_clk));
+
+  always_ff @(posedge half_clk)
+    half_word <= row_word;
+
+  // word 2b + h of block column b sits in bank 2 * b[0] + h at address b >> 1
+  assign write_now = take_q & beat_q[0];
+  assign write_bank = {column_q[0], beat_q[1]};
+
+  assign write_pending = buffer_valid | write_now;
+  assign pending_bank = buffer_valid ? buffer_bank : write_bank;
+  assign pending_address = buffer_valid ? buffer_address : column_q[COLUMN_BITS-1:1];
+  assign pending_data = buffer_valid ? buffer_data : {row_word, half_word};
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : banks
+    assign read_bank[bank] = read_enable & (read_column[0] == 1'(bank / 2));
+    assign write_bank_enable[bank] = write_pending & (pending_bank == 2'(bank)) & ~read_bank[bank];
+  end
+
+  // the read goes ahead and the write waits one cycle
+  assign write_blocked = write_pending & read_bank[pending_bank];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      buffer_valid <= 1'b0;
+    else
+      buffer_valid <= write_blocked;
+  end
+
+  mpp_clock_gate buffer_gate (.clk, .enable(write_blocked & ~buffer_valid), .scan_en, .gated_clk(buffer_clk));
+
+  always_ff @(posedge buffer_clk) begin
+    buffer_bank <= pending_bank;
+    buffer_address <= pending_address;
+    buffer_data <= pending_data;
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : memories
+    fakeram_256x128 sram (
+      .rd_out(bank_data[bank]),
+      .addr_in(read_bank[bank] ? read_column[COLUMN_BITS-1:1] : pending_address),
+      .we_in(write_bank_enable[bank]),
+      .wd_in({{(WORD_BITS - WORD_PIXEL_BITS){1'b0}}, pending_data}),
+      .clk(clk),
+      .ce_in(read_bank[bank] | write_bank_enable[bank])
+    );
+  end
+
+  // pair select in the cycle after the read
+  always_ff @(posedge clk)
+    if (read_enable)
+      read_pair <= read_column[0];
+
+  assign read_pixels = read_pair ?
+      {bank_data[3][WORD_PIXEL_BITS-1:0], bank_data[2][WORD_PIXEL_BITS-1:0]} :
+      {bank_data[1][WORD_PIXEL_BITS-1:0], bank_data[0][WORD_PIXEL_BITS-1:0]};
+
+  assign unused_read_bits = ^{bank_data[3][WORD_BITS-1:WORD_PIXEL_BITS], bank_data[2][WORD_BITS-1:WORD_PIXEL_BITS],
+                              bank_data[1][WORD_BITS-1:WORD_PIXEL_BITS], bank_data[0][WORD_BITS-1:WORD_PIXEL_BITS]};
+
+endmodule
