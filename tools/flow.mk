@@ -1,0 +1,55 @@
+SYNTHESIS_EXE := $(shell command -v gatesyn)
+LAYOUT_EXE := $(shell command -v laypnr)
+EQUIVALENCE_EXE := $(shell command -v eqcheck)
+
+# stages of the layout flow
+# The layout flow is never asked to synthesize, and its synthesis command fails if it ever is.
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) \
+  OPENROAD_EXE=$(LAYOUT_EXE) YOSYS_EXE=/bin/false
+
+# Tcl scripts on a saved database
+LAYOUT_TCL = $(LAYOUT_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# synthesis
+$(SYNTH_DIR)/netlist.v: $(call content,$(RTL_FILES) tools/synth.tcl constraints/func.sdc $(DESIGN_CONFIG)) \
+  $(SUMS)/rtl.vars | $(FLOW_VARS)
+	@mkdir -p $(SYNTH_DIR)
+	. $(FLOW_VARS) && SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_INCLUDE="$(RTL_INCLUDE)" \
+	  SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=constraints/func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	  $(SYNTHESIS_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
+
+# reference for the equivalence check, without the scan outputs that only the layout drives
+$(EQUIV_DIR)/in/reference.v: $(call content,$(RTL_FILES)) $(SUMS)/rtl.vars | $(FLOW_VARS)
+	@mkdir -p $(@D)
+	. $(FLOW_VARS) && $(SYNTHESIS_EXE) ref --top $(DESIGN_NAME) $$(printf -- '--lib %s ' $$SLOW_LIB_FILES) \
+	  $(foreach folder,$(RTL_INCLUDE),-I $(folder)) $(foreach define,$(RTL_DEFINES),-D $(define)) \
+	  --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/reference.findings -o $@ $(RTL_FILES)
+
+# last netlist of the flow, scan outputs taken off as in the reference
+$(EQUIV_DIR)/in/netlist.v: $(RESULTS_DIR)/3_place.odb
+	@mkdir -p $(@D)
+	rm -f $(RESULTS_DIR)/3_place.odb.v
+	$(ORFS_MAKE) 3_place.odb.v
+	sed -E -e 's/^(\s*)output (\[[0-9]+:0\] )?scan_out;/\1wire \2scan_out;/' \
+	  -e '/^module $(DESIGN_NAME)/,/\);/{/^\s*scan_out,?$$/d}' \
+	  $(RESULTS_DIR)/3_place.odb.v > $@
+	@! grep -q 'output .*scan_out' $@
+
+# Tap cells have no function, so the job leaves them out.
+$(EQUIV_DIR)/job.yaml: tools/eqcheck.yaml.in $(SYNTH_DIR)/netlist.v | $(FLOW_VARS)
+	@mkdir -p $(EQUIV_DIR)/in
+	rm -rf $(EQUIV_DIR)/in/hints && cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
+	. $(FLOW_VARS) && sed -e 's|@TOP@|$(DESIGN_NAME)|g' -e "s|@LIBERTY@|$${SLOW_LIB_FILES// /, }|" \
+	  -e "s|@IGNORED@|$$TAP_CELL_NAME|" -e 's|@THREADS@|$(NUM_CORES)|' $< > $@
+
+# The checker refuses paths through links, so it runs in the real folder with its inputs one folder below.
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/in/reference.v $(EQUIV_DIR)/in/netlist.v
+	rm -f $@
+	cd $(realpath $(EQUIV_DIR)) && $(EQUIVALENCE_EXE) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
+	touch $@
