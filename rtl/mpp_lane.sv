@@ -36,7 +36,9 @@ module mpp_lane
   logic [PRED_BITS-1:0] pred_l3;
   logic [PRED_BITS-1:0] pred_l5;
   logic [STEP_BITS-1:0] step_l4;
+  logic [STEP_BITS-1:0] step_upper_l4;
   logic [STEP_BITS-1:0] step_l5;
+  logic [STEP_BITS-1:0] step_upper_l5;
   logic force_l4;
   logic [WIDTH-1:0] pred_select_l3;
   logic [WIDTH-1:0] pred_select_l5;
@@ -49,9 +51,13 @@ module mpp_lane
   logic [WIDTH-1:0] magnitude_l3;
   logic [WIDTH:0] half;
   logic [WIDTH:0] rounded;
+  logic [WIDTH:0] shifted_lower;
+  logic [WIDTH:0] shifted_upper;
   logic [WIDTH-1:0] quotient_in;
   logic negative_l4;
   logic [WIDTH-1:0] quotient_l4;
+  logic [WIDTH:0] scaled_lower;
+  logic [WIDTH:0] scaled_upper;
   logic [WIDTH:0] scaled;
   logic [WIDTH+1:0] sum_up;
   logic [WIDTH+1:0] sum_down;
@@ -67,12 +73,15 @@ module mpp_lane
   always_ff @(posedge copy_l3_clk)
     pred_l3 <= pred_central;
 
-  always_ff @(posedge copy_l4_clk)
+  always_ff @(posedge copy_l4_clk) begin
     step_l4 <= step_l3;
+    step_upper_l4 <= step_l3;
+  end
 
   always_ff @(posedge copy_l5_clk) begin
     pred_l5 <= pred_l3;
     step_l5 <= step_l4;
+    step_upper_l5 <= step_upper_l4;
   end
 
   if (FORCE_GATED) begin : forced
@@ -143,9 +152,13 @@ module mpp_lane
   end
 
   // quantization at l4, rounded half away from zero
-  assign half = (step_l4 == '0) ? '0 : (WIDTH + 1)'(1) << (step_l4 - 1'b1);
+  // The step has two copies in each stage, one for the lower and one for the upper half of the
+  // shifter, because a single copy drove more than 32 loads after placement.
+  assign half = (step_upper_l4 == '0) ? '0 : (WIDTH + 1)'(1) << (step_upper_l4 - 1'b1);
   assign rounded = {1'b0, magnitude_l3} + half;
-  assign quotient_in = WIDTH'(rounded >> step_l4);
+  assign shifted_lower = rounded >> step_l4;
+  assign shifted_upper = rounded >> step_upper_l4;
+  assign quotient_in = {shifted_upper[WIDTH-1:WIDTH/2], shifted_lower[WIDTH/2-1:0]};
 
   mpp_clock_gate stage_l4_gate (.clk, .enable(valid_l4 & ~force_l4), .scan_en, .gated_clk(stage_l4_clk));
 
@@ -155,7 +168,9 @@ module mpp_lane
   end
 
   // dequantization and clamp at l5
-  assign scaled = {1'b0, quotient_l4} << step_l5;
+  assign scaled_lower = {1'b0, quotient_l4} << step_l5;
+  assign scaled_upper = {1'b0, quotient_l4} << step_upper_l5;
+  assign scaled = {scaled_upper[WIDTH:WIDTH/2], scaled_lower[WIDTH/2-1:0]};
   assign sum_up = {2'b00, pred_select_l5} + {1'b0, scaled};
   assign sum_down = {2'b00, pred_select_l5} - {1'b0, scaled};
   assign reconstructed = negative_l4 ? sum_down : sum_up;
