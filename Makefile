@@ -1,0 +1,205 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+DESIGN_CONFIG := $(abspath flow/config.mk)
+VARIABLES_BEFORE_CONFIG := $(.VARIABLES)
+include $(DESIGN_CONFIG)
+CONFIG_VARIABLES := $(filter-out $(VARIABLES_BEFORE_CONFIG) VARIABLES_BEFORE_CONFIG,$(.VARIABLES))
+
+# The layout flow reads the configuration afresh, so none of it is passed down from here.
+unexport $(CONFIG_VARIABLES)
+
+RESULTS_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+LOG_DIR = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base
+REPORTS_DIR = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
+OBJECTS_DIR = $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NAME)/base
+SYNTH_DIR = $(WORK_HOME)/synth
+FLOORPLAN_DIR = $(WORK_HOME)/floorplan
+EQUIV_DIR = $(WORK_HOME)/equivalence
+SUMS = $(WORK_HOME)/sums
+FLOW_VARS = $(OBJECTS_DIR)/vars.sh
+
+RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])' 2>/dev/null)
+RTL_INCLUDE := $(shell python3 -c 'import json; print(*(json.load(open("design.json")).get("inc") or []))' 2>/dev/null)
+RTL_DEFINES := $(shell python3 -c 'import json; d = json.load(open("design.json")).get("defines") or []; \
+  print(*(d if isinstance(d, list) else [f"{k}={v}" for k, v in d.items()]))' 2>/dev/null)
+
+# content stamps
+# A stamp changes only when the text of its file does, so a rewritten but equal file starts nothing.
+content = $(foreach file,$(1),$(SUMS)/$(patsubst /%,root/%,$(file)).sum)
+
+define update_stamp
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(SUMS)/root/%.sum: /%
+	@mkdir -p $(@D)
+	@sha1sum $< > $@.new
+	$(update_stamp)
+
+$(SUMS)/%.sum: %
+	@mkdir -p $(@D)
+	@sha1sum $< > $@.new
+	$(update_stamp)
+
+# settings by stage
+# A setting that is listed for no stage counts for all of them.
+FLOORPLAN_MK_VARIABLES := $(shell sed -nE 's/^\s*(export\s+)?([A-Za-z_0-9]+)\s*[:?+]?=.*/\2/p' \
+  $(FLOORPLAN_DIR)/floorplan.mk 2>/dev/null)
+FLOORPLAN_VARIABLES = $(filter-out $(FLOORPLAN_MK_VARIABLES),IO_CONSTRAINTS POST_FLOORPLAN_TCL PDN_TCL \
+  MAX_ROUTING_LAYER TNS_END_PERCENT $(filter CORE_% DIE_% MACRO_% TAPCELL_% TAP_% PLACE_SITE FLOORPLAN_% PDN_% \
+  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN,$(CONFIG_VARIABLES)))
+PLACE_VARIABLES = $(filter %_GLOBAL_PLACE_TCL %_GLOBAL_PLACE_SKIP_IO_TCL %_IO_PLACEMENT_TCL %_RESIZE_TCL \
+  %_DETAIL_PLACE_TCL PLACE_DENSITY% IO_PLACER_% PLACE_PINS_ARGS GPL_% CELL_PAD_% DETAIL_PLACEMENT_% DPO_% \
+  ENABLE_DPO GLOBAL_PLACEMENT_ARGS EARLY_SIZING_CAP_RATIO,$(CONFIG_VARIABLES))
+SYNTH_VARIABLES = $(filter-out $(FLOORPLAN_MK_VARIABLES) $(FLOORPLAN_VARIABLES) $(PLACE_VARIABLES) FLOW_DIR PROJECT_DIR,$(CONFIG_VARIABLES))
+
+define settings_stamp
+$(SUMS)/$(1).vars: FORCE
+	@mkdir -p $$(@D)
+	$$(file >$$@.new,$$(foreach name,$$(sort $(2)),$$(name) = $$(value $$(name))$$(newline)))
+	$$(update_stamp)
+endef
+
+define newline
+
+
+endef
+
+$(eval $(call settings_stamp,rtl,RTL_FILES RTL_INCLUDE RTL_DEFINES))
+$(eval $(call settings_stamp,synth,$(SYNTH_VARIABLES)))
+$(eval $(call settings_stamp,floorplan,$(FLOORPLAN_VARIABLES)))
+$(eval $(call settings_stamp,place,$(PLACE_VARIABLES)))
+
+.PHONY: FORCE
+FORCE:
+
+include tools/flow.mk
+
+# the flow's own settings, as its scripts see them
+$(FLOW_VARS): $(call content,flow/config.mk)
+	$(ORFS_MAKE) vars
+
+# synthesis
+.PHONY: synth
+synth: $(RESULTS_DIR)/1_2_yosys.v
+
+# copied only when it differs, so that an equal netlist keeps the layout
+$(RESULTS_DIR)/1_2_yosys.v: $(SYNTH_DIR)/netlist.v
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+$(RESULTS_DIR)/1_2_yosys.sdc: $(call content,$(SDC_FILE) constraints/func.sdc)
+	@mkdir -p $(@D)
+	echo "source $(SDC_FILE)" > $@
+
+$(RESULTS_DIR)/1_synth.odb: $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_2_yosys.sdc $(SUMS)/synth.vars
+	$(ORFS_MAKE) do-1_synth
+
+# floorplan
+FLOORPLAN_GENERATOR = flow/floorplan.py
+
+$(FLOORPLAN_DIR)/done: $(call content,$(FLOORPLAN_GENERATOR) $(SYNTH_DIR)/netlist.v)
+	@mkdir -p $(@D)
+	python3 $(FLOORPLAN_GENERATOR) --netlist $(SYNTH_DIR)/netlist.v --out $(FLOORPLAN_DIR)
+	touch $@
+
+$(SUMS)/floorplan.mk.sum $(SUMS)/macros.tcl.sum: $(SUMS)/%.sum: $(FLOORPLAN_DIR)/done
+	@mkdir -p $(@D)
+	@sha1sum $(FLOORPLAN_DIR)/$* > $@.new
+	$(update_stamp)
+
+FLOORPLAN_HOOKS = $(wildcard flow/pins.tcl flow/scan_swap.tcl)
+
+$(RESULTS_DIR)/2_1_floorplan.odb: $(RESULTS_DIR)/1_synth.odb $(SUMS)/floorplan.vars $(SUMS)/floorplan.mk.sum \
+  $(call content,$(FLOORPLAN_HOOKS))
+	$(ORFS_MAKE) do-2_1_floorplan
+
+$(RESULTS_DIR)/2_2_floorplan_macro.odb: $(RESULTS_DIR)/2_1_floorplan.odb $(SUMS)/macros.tcl.sum
+	$(ORFS_MAKE) do-2_2_floorplan_macro
+
+$(RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(RESULTS_DIR)/2_2_floorplan_macro.odb
+	$(ORFS_MAKE) do-2_3_floorplan_tapcell
+
+$(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(RESULTS_DIR)/2_3_floorplan_tapcell.odb $(call content,$(wildcard flow/pdn.tcl))
+	$(ORFS_MAKE) do-2_4_floorplan_pdn
+
+$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_4_floorplan_pdn.odb
+	$(ORFS_MAKE) do-2_floorplan do-2_floorplan.sdc
+
+.PHONY: floorplan
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+
+# placement
+$(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(RESULTS_DIR)/2_floorplan.odb $(SUMS)/place.vars \
+  $(call content,$(wildcard flow/scan_stitch.tcl))
+	$(ORFS_MAKE) do-3_1_place_gp_skip_io
+
+$(RESULTS_DIR)/3_2_place_iop.odb: $(RESULTS_DIR)/3_1_place_gp_skip_io.odb
+	$(ORFS_MAKE) do-3_2_place_iop
+
+$(RESULTS_DIR)/3_3_place_gp.odb: $(RESULTS_DIR)/3_2_place_iop.odb
+	$(ORFS_MAKE) do-3_3_place_gp
+
+$(RESULTS_DIR)/3_4_place_resized.odb: $(RESULTS_DIR)/3_3_place_gp.odb
+	$(ORFS_MAKE) do-3_4_place_resized
+
+$(RESULTS_DIR)/3_5_place_dp.odb: $(RESULTS_DIR)/3_4_place_resized.odb \
+  $(call content,flow/clone_broadcast.tcl scripts/broadcast_report.tcl)
+	$(ORFS_MAKE) do-3_5_place_dp
+
+$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/3_5_place_dp.odb
+	$(ORFS_MAKE) do-3_place do-3_place.sdc
+
+.PHONY: place
+place: $(RESULTS_DIR)/3_place.odb
+
+# checks on the placed design
+$(REPORTS_DIR)/3_place_check.rpt: $(RESULTS_DIR)/3_place.odb \
+  $(call content,flow/check_placed.tcl constraints/func.sdc constraints/shift.sdc $(SDC_FILE)) | $(FLOW_VARS)
+	. $(FLOW_VARS) && CHECK_ODB=$(RESULTS_DIR)/3_place.odb CHECK_SDC="$(SDC_FILE) constraints/func.sdc" \
+	  CHECK_SDC_MATCH=constraints/shift.sdc CHECK_REPORT=$@ CHECK_PATHS=$(REPORTS_DIR)/3_place_paths.rpt \
+	  $(LAYOUT_TCL) flow/check_placed.tcl
+
+$(RESULTS_DIR)/%.odb.def: $(RESULTS_DIR)/%.odb
+	rm -f $@
+	$(ORFS_MAKE) $*.odb.def
+
+$(REPORTS_DIR)/3_place_floorplan.rpt: $(RESULTS_DIR)/3_place.odb.def $(RESULTS_DIR)/2_floorplan.odb.def \
+  $(call content,scripts/check_floorplan.py) | $(FLOW_VARS)
+	. $(FLOW_VARS) && python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/3_place.odb.def \
+	  --start-def $(RESULTS_DIR)/2_floorplan.odb.def --floorplan $(FLOORPLAN_DIR)/floorplan.json \
+	  --chains $(RESULTS_DIR)/scan_chains.txt --config $(DESIGN_CONFIG) --config $(FLOORPLAN_DIR)/floorplan.mk > $@ \
+	  || { cat $@; exit 1; }
+	cat $@
+
+$(REPORTS_DIR)/3_place_broadcast.rpt: $(RESULTS_DIR)/3_place.odb $(call content,scripts/broadcast_report.tcl) | $(FLOW_VARS)
+	. $(FLOW_VARS) && BROADCAST_ODB=$< BROADCAST_REPORT=$@ $(LAYOUT_TCL) scripts/broadcast_report.tcl \
+	  || { tail -20 $@; exit 1; }
+	tail -3 $@
+
+.PHONY: checks
+checks: $(REPORTS_DIR)/3_place_check.rpt $(REPORTS_DIR)/3_place_floorplan.rpt $(REPORTS_DIR)/3_place_broadcast.rpt
+
+.PHONY: eqcheck
+eqcheck: $(EQUIV_DIR)/pass
+
+.PHONY: early
+early: $(RESULTS_DIR)/3_place.odb.def
+	signoff run signoff/dunoon_mpp.toml --early $< --out build/signoff_early -j $(NUM_CORES)
+
+# the checks of every landing: model, testbench and mutants, then the flow through placement
+.PHONY: ci
+ci:
+	python3 model/test_model.py
+	signoff run signoff/dunoon_mpp.toml --only lock,design,bench,mutants --out build/signoff_function -j $(NUM_CORES)
+	$(MAKE) ci-flow
+
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) checks
+	$(MAKE) eqcheck
+	$(MAKE) early

@@ -1,0 +1,53 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = dunoon_mpp
+export PLATFORM = asap7
+export WORK_HOME ?= $(PROJECT_DIR)/build/flow
+
+# machine
+export NUM_CORES = 8
+export SKIP_REPORT_METRICS = 1
+
+# libraries
+# SLVT is a second flavour for late paths. The flops and clock buffers come from the first one named.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+RAM_DIR = $(FLOW_HOME)/platforms/asap7
+export ADDITIONAL_LEFS = $(RAM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(RAM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# The port driver of the constraints is an RVT buffer, so its library is read in both corners.
+# Every RVT cell is barred below.
+DRIVER_SLOW_LIB = $(RAM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+DRIVER_FAST_LIB = $(RAM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(DRIVER_SLOW_LIB) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(DRIVER_FAST_LIB) $(ADDITIONAL_LIBS)
+
+# Cells without a scan twin, latches, asynchronous flops, clock gates and the falling-edge flops stay out.
+# Clock gates come only from the RTL. The platform assigns this list unconditionally, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R \
+  DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* DFFASRHQN* DHL* DLL* ICG*
+
+# synthesis
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/netlist.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+
+# floorplan
+# The generator writes the die, the core and MACRO_PLACEMENT_TCL for the synthesized netlist.
+-include $(WORK_HOME)/floorplan/floorplan.mk
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MAX_ROUTING_LAYER = M7
+export TNS_END_PERCENT = 100
+
+# placement
+# The chains are stitched by location after the first global placement, before the pins are placed.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+
+# Broadcast registers still above 32 loads after placement are cloned at their loads' centroid.
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/clone_broadcast.tcl

@@ -1,0 +1,422 @@
+#!/usr/bin/env python3
+
+import argparse
+import glob
+import json
+import math
+import os
+import re
+import sys
+
+TARGET_UTILIZATION = 0.54
+UTILIZATION_TOLERANCE = 0.01
+ASPECT = 1.6
+SRAM_MASTER = "fakeram_256x128"
+
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+CORE_MARGIN = 1.08
+
+# macro y on a common multiple of the row height and the M4 pitch, so that
+# the SRAM pins at 0.288 um land on M4 tracks
+MACRO_Y_GRID = 2.16
+HALO_X = 1.08
+HALO_Y = 2.16
+
+# pin channel between facing SRAMs, held against its pin count at run time
+VERTICAL_LAYERS = ("M3", "M5", "M7")
+ROUTER_ADJUSTMENT = 0.25
+CHANNEL_WIDTH = 11.34
+
+# row-return corridor east of the SRAM row
+MIN_CORRIDOR = 5.4
+
+# taps as the platform's tap cell step places them
+TAP_DISTANCE = 25.0
+TAP_MASTER = "TAPCELL_ASAP7_75t_L"
+
+FLOP = re.compile(r"^DFFHQNx(\d+)_ASAP7_75t_(\w+)$")
+OTHER_FLOP = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_\w+$")
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg",
+            "assign", "supply0", "supply1", "tri", "parameter", "localparam"}
+
+
+def snap_down(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
+
+
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def read_lef(paths):
+    masters = {}
+    tracks = {}
+    name = None
+    layer = None
+    pin = None
+    for path in paths:
+        with open(path) as lef:
+            for line in lef:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                key = words[0]
+                if key == "MACRO":
+                    name = words[1]
+                    masters[name] = {"width": 0.0, "height": 0.0, "class": "",
+                                     "pins": {}}
+                    layer = None
+                elif key == "LAYER" and name is None and len(words) == 2:
+                    layer = words[1]
+                elif key == "PITCH" and name is None and layer:
+                    tracks.setdefault(layer, float(words[1]))
+                elif key == "END" and len(words) > 1 and words[1] == layer:
+                    layer = None
+                elif name is None:
+                    continue
+                elif key == "SIZE":
+                    masters[name]["width"] = float(words[1])
+                    masters[name]["height"] = float(words[3])
+                elif key == "CLASS" and not masters[name]["class"]:
+                    masters[name]["class"] = " ".join(words[1:])
+                elif key == "PIN":
+                    pin = words[1]
+                    masters[name]["pins"][pin] = {"use": "SIGNAL", "rects": []}
+                elif key == "USE" and pin:
+                    masters[name]["pins"][pin]["use"] = words[1]
+                elif key == "RECT" and pin:
+                    masters[name]["pins"][pin]["rects"].append(
+                        [float(value) for value in words[1:5]])
+                elif key == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif key == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    return masters, tracks
+
+
+def read_netlist(path, top):
+    with open(path) as netlist:
+        text = netlist.read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    modules = {}
+    for match in re.finditer(r"\bmodule\s+(\S+?)\s*[(#;](.*?)\bendmodule\b", text, re.S):
+        instances = []
+        for statement in match.group(2).split(";"):
+            found = re.match(r"\s*([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?"
+                             r"(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(", statement, re.S)
+            if found and found.group(1) not in KEYWORDS:
+                instances.append((found.group(1), found.group(2).lstrip("\\")))
+        modules[match.group(1)] = instances
+    if not modules:
+        sys.exit(f"floorplan: no module in {path}")
+    if top is None:
+        used = {cell for instances in modules.values() for cell, _ in instances}
+        tops = [name for name in modules if name not in used]
+        if len(tops) != 1:
+            sys.exit(f"floorplan: cannot tell the top module among {tops}, give --top")
+        top = tops[0]
+
+    flat = []
+
+    def expand(module, prefix):
+        for cell, name in modules[module]:
+            if cell in modules:
+                expand(cell, f"{prefix}{name}/")
+            else:
+                flat.append((cell, prefix + name))
+
+    expand(top, "")
+    return top, flat
+
+
+def sram_pins(master):
+    signal = [pin for pin in master["pins"].values()
+              if pin["use"] == "SIGNAL" and pin["rects"]]
+    lows = sorted(min(rect[1] for rect in pin["rects"]) for pin in signal)
+    pitch = min(b - a for a, b in zip(lows, lows[1:]) if b - a > 1e-6)
+    on_west = all(min(rect[0] for rect in pin["rects"]) < 1e-6 for pin in signal)
+    if not on_west:
+        sys.exit(f"floorplan: {SRAM_MASTER} signal pins are not all on its west edge")
+    return len(signal), pitch
+
+
+def channel_requirement(pin_count, tracks):
+    per_micron = sum(1.0 / tracks[layer] for layer in VERTICAL_LAYERS)
+    usable = per_micron * (1.0 - ROUTER_ADJUSTMENT)
+    return 2 * pin_count / usable, per_micron, usable
+
+
+def tap_estimate(segments, tap_width):
+    count = 0
+    for length, rows in segments:
+        if length < 2 * tap_width:
+            continue
+        count += rows * (2 + int(length // (2 * TAP_DISTANCE)))
+    return count
+
+
+def layout(core_width, core_height, sram):
+    x0 = CORE_MARGIN
+    y0 = CORE_MARGIN
+    core_top = y0 + core_height
+    sram_y = snap_down(core_top - sram["height"], MACRO_Y_GRID)
+
+    banks = []
+    x = x0
+    for orient, gap_after in (("MY", CHANNEL_WIDTH), ("R0", 2 * HALO_X),
+                              ("MY", CHANNEL_WIDTH), ("R0", HALO_X)):
+        banks.append({"x": round(x, 3), "y": round(sram_y, 3), "orient": orient})
+        x = snap_up(x + sram["width"] + gap_after, SITE_WIDTH)
+    keepout = [x0, sram_y - HALO_Y, x, core_top]
+    corridor = x0 + core_width - x
+    return banks, keepout, corridor
+
+
+def row_segments(core_width, core_height, keepout):
+    rows_below = int(round((keepout[1] - CORE_MARGIN) / ROW_HEIGHT))
+    rows_beside = int(round(core_height / ROW_HEIGHT)) - rows_below
+    segments = [(core_width, rows_below)]
+    channel_rows = CHANNEL_WIDTH - 2 * HALO_X
+    segments.append((channel_rows, rows_beside))
+    segments.append((channel_rows, rows_beside))
+    segments.append((CORE_MARGIN + core_width - keepout[2], rows_beside))
+    return segments
+
+
+def solve(cell_area, sram, tap_area):
+    best = None
+    smallest = int(snap_up(4 * sram["width"] + 2 * CHANNEL_WIDTH, SITE_WIDTH) / SITE_WIDTH)
+    for sites in range(smallest, smallest + 20000):
+        core_width = sites * SITE_WIDTH
+        die_width = core_width + 2 * CORE_MARGIN
+        core_height = round((ASPECT * die_width - 2 * CORE_MARGIN) / (2 * ROW_HEIGHT)) * 2 * ROW_HEIGHT
+        banks, keepout, corridor = layout(core_width, core_height, sram)
+        if corridor < MIN_CORRIDOR:
+            continue
+        segments = row_segments(core_width, core_height, keepout)
+        taps = tap_estimate(segments, tap_area / ROW_HEIGHT)
+        # utilization counts the cells at the start of placement, scan flops and
+        # taps included, and the SRAMs, over the whole core
+        free = core_width * core_height
+        utilization = (cell_area + taps * tap_area + 4 * sram["width"] * sram["height"]) / free
+        candidate = {"core_width": core_width, "core_height": core_height, "banks": banks,
+                     "keepout": keepout, "corridor": corridor, "taps": taps,
+                     "free": free, "utilization": utilization}
+        if best is None and utilization < TARGET_UTILIZATION:
+            sys.exit(f"floorplan: {cell_area + taps * tap_area:.0f} um2 of cells fill only "
+                     f"{100 * utilization:.1f}% of the smallest outline that holds the "
+                     f"SRAM row and a {MIN_CORRIDOR} um corridor; {100 * TARGET_UTILIZATION:.0f}% "
+                     f"needs at least {TARGET_UTILIZATION * free - 4 * sram['width'] * sram['height']:.0f} um2 of cells")
+        if best is not None and utilization < TARGET_UTILIZATION:
+            above = abs(best["utilization"] - TARGET_UTILIZATION)
+            return candidate if abs(utilization - TARGET_UTILIZATION) < above else best
+        best = candidate
+    sys.exit("floorplan: no outline found")
+
+
+def keepout_regions(banks, keepout, sram):
+    channels = []
+    for west, east in ((banks[0], banks[1]), (banks[2], banks[3])):
+        channels.append([west["x"] + sram["width"] + HALO_X, keepout[1],
+                         east["x"] - HALO_X, keepout[3]])
+    edges = [keepout[0]] + [edge for channel in channels for edge in (channel[0], channel[2])] + [keepout[2]]
+    halos = [[x1, keepout[1], x2, keepout[3]] for x1, x2 in zip(edges[0::2], edges[1::2])]
+    return halos, channels
+
+
+def write_macros(path, banks, halos, channels):
+    lines = []
+    lines.append("set block [ord::get_db_block]")
+    lines.append("")
+    lines.append("set srams {}")
+    lines.append("foreach inst [$block getInsts] {")
+    lines.append(f"  if {{[[$inst getMaster] getName] eq \"{SRAM_MASTER}\"}} {{")
+    lines.append("    lappend srams [$inst getName]")
+    lines.append("  }")
+    lines.append("}")
+    lines.append("set srams [lsort $srams]")
+    lines.append("if {[llength $srams] != 4} {")
+    lines.append(f"  error \"macros: expected four {SRAM_MASTER} instances, found [llength $srams]\"")
+    lines.append("}")
+    lines.append("")
+    lines.append("# banks 0 to 3 from west to east, pins facing channels A and B")
+    lines.append("set places {")
+    for bank in banks:
+        lines.append(f"  {{{bank['x']:.3f} {bank['y']:.3f} {bank['orient']}}}")
+    lines.append("}")
+    lines.append("foreach name $srams place $places {")
+    lines.append("  lassign $place x y orient")
+    lines.append("  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact")
+    lines.append("  [$block findInst $name] setPlacementStatus FIRM")
+    lines.append("  puts \"macros: [string map {\\\\ {}} $name] at $x $y $orient\"")
+    lines.append("}")
+    lines.append("")
+    lines.append("# halos, and the gap between banks 1 and 2")
+    for rect in halos:
+        lines.append("create_blockage -region {%.3f %.3f %.3f %.3f}" % tuple(rect))
+    lines.append("")
+    lines.append("# pin channels, kept free of logic but open to repair buffers")
+    for rect in channels:
+        lines.append("create_blockage -region {%.3f %.3f %.3f %.3f} -soft" % tuple(rect))
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+def write_make(path, die, core, keepout, macros_path):
+    lines = [
+        f"export DIE_AREA = {die[0]:.3f} {die[1]:.3f} {die[2]:.3f} {die[3]:.3f}",
+        f"export CORE_AREA = {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}",
+        f"export MACRO_PLACEMENT_TCL = {macros_path}",
+        f"export MACRO_ROWS_HALO_X = {HALO_X}",
+        f"export MACRO_ROWS_HALO_Y = {HALO_Y}",
+        f"export SRAM_ROW_BOTTOM = {keepout[1]:.3f}",
+    ]
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="size the outline and place the SRAM row")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist")
+    parser.add_argument("--out", required=True, help="folder for floorplan.mk, macros.tcl and floorplan.json")
+    parser.add_argument("--top", help="top module, if the netlist holds several")
+    parser.add_argument("--platform", help="ASAP7 platform folder (default $PLATFORM_DIR or $FLOW_HOME/platforms/asap7)")
+    parser.add_argument("--lef", action="append", default=[], help="further LEF files")
+    args = parser.parse_args()
+
+    platform = args.platform or os.environ.get("PLATFORM_DIR") or \
+        os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+    lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+    lefs += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
+    lefs += [os.path.join(platform, "lef", f"{SRAM_MASTER}.lef")] + args.lef
+    masters, tracks = read_lef(lefs)
+
+    top, instances = read_netlist(args.netlist, args.top)
+
+    # cell areas, flops at their scan twin's size
+    unknown = sorted({cell for cell, _ in instances if cell not in masters})
+    if unknown:
+        sys.exit(f"floorplan: no LEF for {', '.join(unknown[:10])}")
+    logic_area = 0.0
+    flop_area = 0.0
+    scan_area = 0.0
+    flops = 0
+    orphans = []
+    srams = []
+    for cell, name in instances:
+        master = masters[cell]
+        if master["class"].startswith("BLOCK"):
+            if cell == SRAM_MASTER:
+                srams.append(name)
+            continue
+        area = master["width"] * master["height"]
+        found = FLOP.match(cell)
+        if found:
+            twin = f"SDFHx{found.group(1)}_ASAP7_75t_{found.group(2)}"
+            if twin not in masters:
+                orphans.append(name)
+                scan_area += area
+            else:
+                scan_area += masters[twin]["width"] * masters[twin]["height"]
+            flop_area += area
+            flops += 1
+        else:
+            if OTHER_FLOP.match(cell) and not cell.startswith("SDF"):
+                orphans.append(name)
+            logic_area += area
+    if len(srams) != 4:
+        sys.exit(f"floorplan: expected four {SRAM_MASTER} instances, found {len(srams)}")
+    cell_area = logic_area + scan_area
+
+    sram = masters[SRAM_MASTER]
+    pin_count, pin_pitch = sram_pins(sram)
+    need, per_micron, usable = channel_requirement(pin_count, tracks)
+    if CHANNEL_WIDTH < need:
+        sys.exit(f"floorplan: channel of {CHANNEL_WIDTH} um is below the {need:.2f} um that {2 * pin_count} pins need")
+
+    tap = masters[TAP_MASTER]
+    tap_area = tap["width"] * tap["height"]
+    plan = solve(cell_area, sram, tap_area)
+
+    core_width = plan["core_width"]
+    core_height = plan["core_height"]
+    die = [0.0, 0.0, core_width + 2 * CORE_MARGIN, core_height + 2 * CORE_MARGIN]
+    core = [CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_width, CORE_MARGIN + core_height]
+    keepout = plan["keepout"]
+
+    os.makedirs(args.out, exist_ok=True)
+    out = os.path.abspath(args.out)
+    macros_path = os.path.join(out, "macros.tcl")
+    halos, channels = keepout_regions(plan["banks"], keepout, sram)
+    write_macros(macros_path, plan["banks"], halos, channels)
+    write_make(os.path.join(out, "floorplan.mk"), die, core, keepout, macros_path)
+
+    sram_names = sorted(srams)
+    record = {
+        "design": top,
+        "netlist": os.path.abspath(args.netlist),
+        "utilization_definition": "standard-cell area at the start of placement (scan flops, taps and "
+                                  "end cells included) plus the SRAM area, over the core area",
+        "target_utilization": TARGET_UTILIZATION,
+        "utilization_tolerance": UTILIZATION_TOLERANCE,
+        "aspect": ASPECT,
+        "cells": len(instances) - len(srams),
+        "flops": flops,
+        "flops_without_scan_twin": len(orphans),
+        "logic_area_um2": round(logic_area, 3),
+        "flop_area_um2": round(flop_area, 3),
+        "scan_flop_area_um2": round(scan_area, 3),
+        "scan_growth_um2": round(scan_area - flop_area, 3),
+        "tap_cells_estimate": plan["taps"],
+        "tap_area_um2": round(plan["taps"] * tap_area, 3),
+        "cell_area_um2": round(cell_area + plan["taps"] * tap_area, 3),
+        "die": [round(value, 3) for value in die],
+        "core": [round(value, 3) for value in core],
+        "die_width_um": round(die[2], 3),
+        "die_height_um": round(die[3], 3),
+        "keepout": [round(value, 3) for value in keepout],
+        "core_area_um2": round(plan["free"], 3),
+        "utilization": round(plan["utilization"], 5),
+        "corridor_width_um": round(plan["corridor"], 3),
+        "halo_um": [HALO_X, HALO_Y],
+        "halos": [[round(value, 3) for value in rect] for rect in halos],
+        "channels": [[round(value, 3) for value in rect] for rect in channels],
+        "channel": {
+            "width_um": CHANNEL_WIDTH,
+            "pins_per_sram": pin_count,
+            "pin_pitch_um": round(pin_pitch, 3),
+            "vertical_layers": list(VERTICAL_LAYERS),
+            "tracks_per_um": round(per_micron, 2),
+            "usable_tracks_per_um": round(usable, 2),
+            "minimum_um": round(need, 2),
+        },
+        "srams": [
+            {"bank": index, "instance": name, "x": bank["x"], "y": bank["y"],
+             "orient": bank["orient"], "width": sram["width"], "height": sram["height"]}
+            for index, (name, bank) in enumerate(zip(sram_names, plan["banks"]))
+        ],
+    }
+    with open(os.path.join(out, "floorplan.json"), "w") as out_file:
+        json.dump(record, out_file, indent=2)
+        out_file.write("\n")
+
+    print(f"floorplan: {top}, {record['cells']} cells, {flops} flops "
+          f"(+{record['scan_growth_um2']:.0f} um2 as scan flops), {plan['taps']} taps estimated")
+    print(f"floorplan: cell and SRAM area over core area "
+          f"{plan['free']:.0f} um2 = {100 * plan['utilization']:.2f}%")
+    print(f"floorplan: die {die[2]:.3f} x {die[3]:.3f} um (aspect {die[3] / die[2]:.4f}), "
+          f"core {core_width:.3f} x {core_height:.3f} um")
+    print(f"floorplan: SRAM row from y {keepout[1]:.3f}, channels {CHANNEL_WIDTH} um "
+          f"(at least {need:.2f}), corridor {plan['corridor']:.3f} um")
+    for entry in record["srams"]:
+        print(f"floorplan: bank {entry['bank']} {entry['instance']} at "
+              f"{entry['x']:.3f} {entry['y']:.3f} {entry['orient']}")
+    if orphans:
+        print(f"floorplan: {len(orphans)} flops have no scan twin, such as {orphans[0]}; "
+              "the scan swap will stop on them", file=sys.stderr)
+
+
+if __name__ == "__main__":
+    main()
