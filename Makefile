@@ -190,11 +190,14 @@ early: $(RESULTS_DIR)/3_place.odb.def
 	signoff run signoff/dunoon_mpp.toml --early $< --out build/signoff_early -j $(NUM_CORES)
 
 # the checks of every landing: model, testbench and mutants, then the flow through placement
-.PHONY: ci
-ci:
+.PHONY: ci ci-model ci-function
+ci: ci-model ci-function ci-flow
+
+ci-model:
 	python3 model/test_model.py
+
+ci-function:
 	signoff run signoff/dunoon_mpp.toml --only lock,design,bench,mutants --out build/signoff_function -j $(NUM_CORES)
-	$(MAKE) ci-flow
 
 .PHONY: ci-flow
 ci-flow:

@@ -205,13 +205,74 @@ end of c2, and is shifted into the L5 copy at the end of c4. The cost unit
 takes its own copy of the step, force, lambdas, bit limit and fallback step
 for each block.
 
-With eight lanes a group is no longer whole pixels. The forward conversion
-then works on the up to four pixels that a group touches, and the lanes take
-their samples from those. The reconstructed YCoCg samples are regrouped into
-whole pixels in a stage between L5 and L6, which waits for the next group,
-and all three paths take that stage so that ``md_`` stays aligned. Group g
-reaches ``md_`` in c9 + g, the sample latency is 11 and the costs come in
-c17.
+The design is built with eight lanes. A group is then no longer whole
+pixels, and the lane that carries a component changes from group to group.
+The forward conversion works on the up to four pixels that a group touches,
+and each lane takes its sample from those with the component's predictor
+and range. The reconstructed YCoCg samples are regrouped into whole pixels
+in a stage R between L5 and L6, which holds a group with the last two
+samples of the group before it and takes the first two samples of the next
+group from the lanes' L5 registers. All three paths take that stage, so that
+``md_`` stays aligned.
+
+.. list-table:: Schedule at eight lanes, as built
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - c0 to c3
+     - beats 0 to 3 at the west port, each captured in the input register
+   * - c1
+     - rate-control word at the east port, registered at the end of c1;
+       prefetch read of the next block column's row
+   * - g+1, g+2
+     - L1 and L2: the group's window of up to four pixels, forward
+       conversion and lane selection
+   * - g+3 to g+5
+     - L3 to L5: residual, quantization, dequantization and clamp
+   * - g+6
+     - R: regroup into whole pixels
+   * - g+7, g+8
+     - L6 and L7: inverse conversion and RGB clamp; L7 drives ``md_``
+   * - c9 + g
+     - group g at ``md_``; group 5 at c14 from pixels that arrived in c3,
+       a sample latency of 11
+   * - c14 to c16
+     - SAD of group 5, accumulation, cost and saturation; lambda x rate is
+       ready at the end of c14
+   * - c17
+     - ``md_cost_valid`` and the three costs, a latency of 17
+
+Blocks start 6 cycles apart, one block every 6 cycles, or 2.7 Gpixel/s.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The clock is 1,000 ps at the slow corner (SS, 0.63 V, 100 C), with 30 ps of
+setup uncertainty, 10 ps of hold uncertainty and derates of 5% on cells and
+nets, early and late. The SRAM has a typical view only and takes 10%. A
+flop-to-flop stage then keeps about 790 ps for logic and wire after the
+uncertainty, the scan flop's clock-to-output and setup, and the derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - ``src_`` inputs to the input register
+     - 400 ps outside, 570 ps inside after uncertainty
+   * - ``row_`` inputs to the row-return registers
+     - 500 ps outside, 470 ps inside
+   * - ``rc_`` inputs to the rate-control registers
+     - 550 ps outside, 420 ps inside
+   * - ``md_`` registers to the outputs
+     - 450 ps outside, 520 ps inside
+   * - SRAM read: access, pair select, wire to the predictor's register
+     - 218 ps access, 240 ps derated, about 420 ps in all
+
+The port budgets count from the mean clock arrival at the registers, so the
+port registers stand next to their pins and their clock arrival must lie
+within 30 ps of the mean.
 
 Broadcast registers
 ~~~~~~~~~~~~~~~~~~~
@@ -268,13 +329,83 @@ overwrites, and changes its read data to a scrambled value on every cycle
 without a read, so that read data used a cycle late shows in simulation. It
 serves every RTL and netlist simulation.
 
+Floorplan
+---------
+
+The outline is W wide and 1.6 W high. It is sized so that the standard
+cells at the start of placement (scan flops, taps and end cells included)
+and the SRAMs fill 54% of the core, and the core edge lies 1.08 um inside
+the die on each side. The floorplan generator derives it from the
+synthesized netlist, so the figures below belong to the netlist of the RTL
+freeze.
+
+.. list-table:: Outline at eight lanes
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells at the start, plain flops counted as scan flops
+     - 4,718 um2 (1,766 logic, 2,858 scan flops, 95 taps)
+   * - SRAMs, 4 x 16.72 x 84 um
+     - 5,618 um2
+   * - core
+     - 109.026 x 175.500 um, 19,134 um2
+   * - die
+     - 111.186 x 177.660 um, aspect 1.598
+   * - utilization at the start of placement
+     - 54.0%
+
+The four SRAMs stand side by side along the north edge in two facing pairs.
+Bank 0 (mirrored, MY) and bank 1 (R0) face channel A, and banks 2 (MY) and
+3 (R0) face channel B, so that every SRAM pin, read data included, opens
+into a channel that leads south to the predictor. Each SRAM has 267 signal
+pins on one edge at a 0.288 um pitch, so a channel carries 534 pins. The
+vertical routing layers M3, M5 and M7 give 64.2 tracks per um, or 48.2 after
+the router's 25% adjustment, so a channel needs at least 11.08 um and is
+11.34 um wide. The SRAMs keep a hard halo of 1.08 um at their sides and 2.16
+um to the south, and the channels are soft blockages that repair buffers may
+use. The row-return corridor east of the SRAM row is 16.1 um wide.
+
+The logic region below the SRAM row holds the input buffer at the west
+edge, the three paths, and the cost unit and the ``md_`` registers at the
+east edge. The ``src_`` pins are on the west edge. On the east edge the
+``row_`` pins sit beside the corridor, the ``md_`` pins of the YCoCg, RGB
+and fallback paths from north to south, and the ``rc_`` pins at the middle of
+the logic region. All pins are on M4 and M6.
+
+Power grid
+----------
+
+Rails on M1 and M2 follow the rows. Straps run on M5 (0.12 um at 5.4 um),
+M6 (0.288 um at 5.4 um) and M7 (0.544 um at 10.8 um), and the mesh on M8
+(1.6 um at 10.8 um) and M9 (1.6 um at 21.6 um) carries the block's supply
+pins on M9. Over the SRAMs, M5 straps at 4.32 um cross their M4 supply pins
+and join the M6 straps. The vias between M6 and M7 and between M8 and M9
+are set to cut pitches of 0.078 um and 0.114 um, because the default arrays
+break the cut spacing there.
+
+The drop budget is 3% of the supply per rail, 21 mV at the typical 0.7 V.
+Taking 50 mW for the block (four SRAMs at 1.5 mW and 44 mW of logic, about
+7.4 uA per um2), the drop of each part of the grid adds up to about 5.8 mV
+(0.8%), with the largest parts in the M2 to M5 via stack (1.0 mV), the M8
+straps (1.0 mV), the M7 straps (0.9 mV) and the M5 to M6 vias (0.8 mV).
+These are estimates with uniform power, and the sign-off's analysis with
+the workload's power decides.
+
 Clocking and reset
 ------------------
 
 ``clk`` is the only clock. Clock gates, instances of the wrapper
 ``mpp_clock_gate`` around the kit's ICG cell, gate each lane stage of each
-path, the accumulators, the configuration and the output registers. In scan
-shift every gate is opened by ``scan_en`` through its test enable.
+path, the accumulators, the configuration and the output registers (264
+gates at eight lanes). In scan shift every gate is opened by ``scan_en``
+through its test enable.
+
+Full scan replaces every flop by the kit's scan flop after the floorplan,
+and the flops are stitched by location into eight chains after the first
+global placement, from ``scan_in[n]`` to ``scan_out[n]``. At eight lanes the
+7,840 flops make chains of 980. The kit's scan flop has an inverting output
+alone, so the chains invert from flop to flop. Scan shift runs at 100 MHz.
 
 ``rst_n`` clears the control state. A synchronous reset cannot act behind a
 closed gate, so every register that reset clears is either ungated or behind

@@ -39,11 +39,12 @@ includes it is an estimate.
 
 ## Build and test
 
-The test command, which CI runs, is
+The test command is
 
     make ci
 
-It runs the model's self-checks, `signoff run --only lock,design,bench,mutants`,
+CI runs it through `.ci/run`, one step at a time (`ci-model`, `ci-function`,
+`ci-flow`), and prints how many passed. It runs the model's self-checks, `signoff run --only lock,design,bench,mutants`,
 synthesis and the layout flow through placement, the checks on the placed
 design (unconstrained endpoints, unmatched constraints, macros, supplies,
 floorplan and scan targets, broadcast loads), the equivalence check of the
