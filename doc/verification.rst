@@ -1,0 +1,150 @@
+Dunoon-MPP verification
+=======================
+
+The design is verified against a reference model at its ports, cycle by
+cycle. The model (``model/mpp_model.py``) is written from the specification
+and the interface specification alone, and so is the testbench
+(``tests/bench/dunoon_mpp_tb.sv``), by a different author than the RTL.
+
+Reference model and cases
+-------------------------
+
+The model is a cycle-level model of the ports. For each cycle it takes the
+input ports and gives the expected outputs, with a mask that leaves out
+every value the specification calls undefined: the held midpoint fields
+before the first group that is not forced, predictions after a dropped block
+or a row-framing error until the next slice start, and datapath values that
+reset does not clear. ``model/gen_cases.py`` drives the model with the
+stimulus of each run and writes a stimulus file and an expected file for it
+into ``tests/cases``. The files are generated, and they are rebuilt
+identically by ``python3 model/gen_cases.py``. ``model/test_model.py`` checks
+the model's arithmetic against values worked by hand (83 checks).
+
+The model acts as the mode decision too. It returns the bottom row of every
+block that is not dropped, in block order, within the interface's bound.
+
+Testbench
+---------
+
+The testbench drives each cycle's inputs at a fifth of the period after the
+rising edge, samples the outputs just before the next edge and compares every
+checked field. It also checks that the sample and residual fields hold while
+``md_valid`` is low and the costs and yields hold while ``md_cost_valid`` is
+low. It has a watchdog, and its last line is ``BENCH PASS`` or ``BENCH
+FAIL``. Every run prints the largest sample latency and cost latency that it
+measured at the ports, and the sustained run prints the block rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Contents
+   * - ``arith``
+     - 353
+     - rounding on both signs at steps 1 to 4, steps 0 and 15, samples at 0
+       and 1023, Co and Cg at their ends, every fallback step, the clamps,
+       YCoCg residuals at plus and minus 2046, a rate at and one over the bit
+       limit, costs at 2^20 - 2 and 2^20, saturation, ignored packet bits
+   * - ``random``
+     - 1660
+     - three slices (128, 256 and 136 pixels) of three lines, random steps,
+       forces, gaps, packets and row timing, rate words outside c1
+   * - ``workload``
+     - 2371
+     - a 512-pixel slice, 384 blocks back to back, rows returned from the
+       path of least cost
+   * - ``errors``
+     - 927
+     - each error behind its own reset: block before configuration, illegal
+       widths, missing rate word, early block, stray beats, missing beat, a
+       new first beat inside a block, a packet inside a block, packet
+       framing, three row-framing faults
+   * - ``reset``
+     - 996
+     - reset during a source block, a packet, a row return and at c1, each
+       with a transfer in the first cycle after it, a block with no packet
+       after reset dropped and flagged
+   * - ``slice128``
+     - 600
+     - the smallest slice, five lines, the last row beat at c80
+   * - ``slice4096``
+     - 6273
+     - the largest slice, two lines and four blocks of a third
+   * - ``overlap``
+     - 351
+     - step, predictor, force and configuration changing from block to
+       block at the smallest spacing, forced after unforced and the reverse
+   * - ``rows``
+     - 483
+     - four lines whose returned rows differ in every bit
+   * - ``source``
+     - 447
+     - back-to-back blocks with unrelated content
+   * - ``bank``
+     - 444
+     - the row-return phase swept against the reads, 10 to 21 writes meeting
+       a read on one bank
+   * - ``dropped``
+     - 641
+     - an early block in mid-line, the rest of its slice, then a new slice
+   * - ``l8_directed``, ``l6_directed``
+     - short
+     - a directed case for each lane count; the six-lane one runs on a
+       build with ``MPP_LANES`` = 6
+
+The twelve sign-off runs take 1.2 s together in Verilator. Each prints a
+sample latency of 11 cycles and a cost latency of 17, and the sustained run
+one block every 6 cycles. The six-lane build prints 12 and 18.
+
+Coverage and mutants
+--------------------
+
+All runs together reach 100% of the RTL's lines (407) and branches (135).
+Of the sign-off's mutants, 29 of 30 over all modules and 19 of 20 in control
+logic are caught. The two survivors cannot be seen at the ports. One opens a
+clock gate of a stage whose output is held anyway, which changes power
+alone. The other drops the reset of the sequencer's block delay line, whose
+pulses reach only logic that the reset valid chain already blocks. These
+figures come from the CI steps run on a clean clone of commit d86bb10, and
+the mutants step of CI repeats them at every landing. No test can show
+either survivor at the ports, so they stay listed here rather than answered
+by a test.
+
+Checks seen to fail
+-------------------
+
+Every check that the project writes was run once on a bad input and failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Outcome
+   * - testbench
+     - a copy of the RTL without the quantizer's rounding; a flipped bit in
+       a cost or residual; an X in a checked field; a missing case; a case
+       for the other lane count
+     - run fails with ``BENCH FAIL``
+   * - model self-checks
+     - a wrong entry in the fallback table
+     - reports a failed check
+   * - case generator
+     - a block wrongly marked as producing output
+     - stops with an error
+   * - placed-design check (``flow/check_placed.tcl``)
+     - constraints with a misspelt port; an SRAM moved onto another; a VDD
+       pin disconnected; an off-grid macro; missing output delays
+     - exit 1, naming the fault
+   * - floorplan check (``scripts/check_floorplan.py``)
+     - a pin moved to the wrong edge; bank 1 turned to MY; a missing chain
+       file; no start DEF; a top routing layer of M8
+     - exit 1, naming the fault
+   * - broadcast report (``scripts/broadcast_report.tcl``)
+     - the placed design before the step copies were split (55 registers
+       above 32 loads)
+     - exit 1, listing them
+   * - equivalence of the placed netlist
+     - one gate changed in a copy of the netlist
+     - not equivalent, exit 1
