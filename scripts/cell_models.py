@@ -47,8 +47,8 @@ def main():
 
     # The timing checks and their delayed copies of the inputs are dropped, so
     # the models need no specify support. Flops get a small clock-to-output
-    # delay because the clock tree and the gates have none, and a zero-delay
-    # flop would race the next flop of a chain behind a deeper clock branch.
+    # delay, because the clock tree has none here and a flop behind a deeper
+    # branch must never take its neighbour's new value in the same step.
     lines = ["`timescale 1ns/10ps", ""]
     lines += [text + "\n" for text in primitives.values()]
     for flavour in args.flavours.split():

@@ -1,0 +1,100 @@
+CHECKS_DIR ?= build/own_checks
+CHECK_THREADS ?= 4
+
+# layout under check, the final stage unless pointed at another
+CHECKED_ODB ?= $(RESULTS_DIR)/6_final.odb
+CHECKED_DEF ?= $(RESULTS_DIR)/6_final.def
+CHECKED_NETLIST ?= $(RESULTS_DIR)/6_final.v
+CHECKED_CHAINS ?= $(RESULTS_DIR)/scan_chains.txt
+START_DEF ?= $(RESULTS_DIR)/2_floorplan.odb.def
+
+include tools/sim.mk
+include tools/own_checks.mk
+
+# the final netlist and database are written with the final DEF
+$(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.def
+
+OWN_CHECKS = scan fourstate-rtl fourstate-netlist vt-mix outline broadcast equivalence
+
+# every check runs, and the target fails at the end if any did
+.PHONY: own-checks
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed on $(CHECKED_NETLIST) and $(CHECKED_DEF): $(OWN_CHECKS)"
+
+# cell models in every threshold flavour, from the kit's RVT models
+CHECK_MODELS = $(CHECKS_DIR)/models/cells.v
+
+$(CHECK_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py -o $@
+
+# one testbench run, passed on its exit status and its last line: $(call check_simulation,NAME,TOP,PLUSARGS,LAST_LINE)
+define check_simulation
+@start=$$(date +%s.%N); \
+$(call sim_run,$(CHECKS_DIR)/$(1)/files.f,$(2),,$(3),$(CHECKS_DIR)/$(1)) > $(CHECKS_DIR)/$(1)/run.log 2>&1; \
+status=$$?; seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(CHECKS_DIR)/$(1)/run.log)" = "$(4)" ]; then \
+  tail -n 12 $(CHECKS_DIR)/$(1)/run.log; echo "$(1): pass in $$seconds s"; \
+else \
+  grep -E '^MISMATCH' $(CHECKS_DIR)/$(1)/run.log | head -5; tail -n 4 $(CHECKS_DIR)/$(1)/run.log; \
+  echo "$(1): FAIL (exit $$status) in $$seconds s, see $(CHECKS_DIR)/$(1)/run.log"; exit 1; \
+fi
+endef
+
+# scan shift through every chain at 100 MHz
+# The cell models go last in each list, because their timescale would carry over to the files after them.
+.PHONY: check-scan
+check-scan: $(CHECK_MODELS) $(CHECKED_NETLIST) $(CHECKED_CHAINS)
+	@mkdir -p $(CHECKS_DIR)/scan
+	@printf '%s\n' tests/scan/scan_shift_tb.sv $(CHECKED_NETLIST) tests/models/fakeram_256x128.sv \
+	  $(CHECK_MODELS) > $(CHECKS_DIR)/scan/files.f
+	$(call check_simulation,scan,scan_shift_tb,+chains=$(CHECKED_CHAINS),SCAN PASS)
+
+# control outputs known from reset on, RTL and netlist
+.PHONY: check-fourstate-rtl
+check-fourstate-rtl:
+	@mkdir -p $(CHECKS_DIR)/fourstate-rtl
+	@printf '%s\n' $(RTL_FILES) tests/models/fakeram_256x128.sv tests/models/icg_model.sv \
+	  tests/fourstate/reset_idle_tb.sv > $(CHECKS_DIR)/fourstate-rtl/files.f
+	$(call check_simulation,fourstate-rtl,reset_idle_tb,,FOURSTATE PASS)
+
+.PHONY: check-fourstate-netlist
+check-fourstate-netlist: $(CHECK_MODELS) $(CHECKED_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/fourstate-netlist
+	@printf '%s\n' tests/fourstate/reset_idle_tb.sv $(CHECKED_NETLIST) tests/models/fakeram_256x128.sv \
+	  $(CHECK_MODELS) > $(CHECKS_DIR)/fourstate-netlist/files.f
+	$(call check_simulation,fourstate-netlist,reset_idle_tb,,FOURSTATE PASS)
+
+# share of SLVT cells
+.PHONY: check-vt-mix
+check-vt-mix: $(CHECKED_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_vt_mix.py $(CHECKED_DEF) > $(CHECKS_DIR)/vt_mix.rpt || { cat $(CHECKS_DIR)/vt_mix.rpt; exit 1; }
+	@cat $(CHECKS_DIR)/vt_mix.rpt
+
+# outline aspect, and utilization at the start and at the end
+.PHONY: check-outline
+check-outline: $(CHECKED_DEF) $(START_DEF) $(FLOORPLAN_DIR)/floorplan.json
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_outline.py --def $(CHECKED_DEF) --start-def $(START_DEF) \
+	  --floorplan $(FLOORPLAN_DIR)/floorplan.json > $(CHECKS_DIR)/outline.rpt || { cat $(CHECKS_DIR)/outline.rpt; exit 1; }
+	@cat $(CHECKS_DIR)/outline.rpt
+
+# broadcast registers and their clones on the checked database
+.PHONY: check-broadcast
+check-broadcast: NUM_CORES = $(CHECK_THREADS)
+check-broadcast: $(CHECKED_ODB) | $(FLOW_VARS)
+	@mkdir -p $(CHECKS_DIR)
+	. $(FLOW_VARS) && BROADCAST_ODB=$(CHECKED_ODB) BROADCAST_REPORT=$(CHECKS_DIR)/broadcast.rpt \
+	  $(LAYOUT_TCL) scripts/broadcast_report.tcl > $(CHECKS_DIR)/broadcast.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/broadcast.log; exit 1; }
+	@grep '^broadcast:' $(CHECKS_DIR)/broadcast.log
+
+# the checked netlist against the RTL, scan_en held at 0
+.PHONY: check-equivalence
+check-equivalence: $(CHECK_EQUIV_DIR)/pass
