@@ -2,11 +2,16 @@ SYNTHESIS_EXE := $(shell command -v gatesyn)
 LAYOUT_EXE := $(shell command -v laypnr)
 EQUIVALENCE_EXE := $(shell command -v eqcheck)
 
+# clock tree
+# The tree builder spends skew on timing unless a bound is given. The port registers must lie within
+# 30 ps of the mean arrival, and a bound of 30 ps leaves the builder no reserve for routing, so 50 is set.
+CTS_ARGS = -max_skew 50
+
 # stages of the layout flow
 # The layout flow is never asked to synthesize, and its synthesis command fails if it ever is.
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) \
-  OPENROAD_EXE=$(LAYOUT_EXE) YOSYS_EXE=/bin/false
+  OPENROAD_EXE=$(LAYOUT_EXE) YOSYS_EXE=/bin/false CTS_ARGS="$(CTS_ARGS)"
 
 # Tcl scripts on a saved database
 LAYOUT_TCL = $(LAYOUT_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
