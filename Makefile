@@ -1,5 +1,5 @@
 SHELL := /bin/bash
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
 DESIGN_CONFIG := $(abspath flow/config.mk)
@@ -53,7 +53,15 @@ FLOORPLAN_VARIABLES = $(filter-out $(FLOORPLAN_MK_VARIABLES),IO_CONSTRAINTS POST
 PLACE_VARIABLES = $(filter %_GLOBAL_PLACE_TCL %_GLOBAL_PLACE_SKIP_IO_TCL %_IO_PLACEMENT_TCL %_RESIZE_TCL \
   %_DETAIL_PLACE_TCL PLACE_DENSITY% IO_PLACER_% PLACE_PINS_ARGS GPL_% CELL_PAD_% DETAIL_PLACEMENT_% DPO_% \
   ENABLE_DPO GLOBAL_PLACEMENT_ARGS EARLY_SIZING_CAP_RATIO,$(CONFIG_VARIABLES))
-SYNTH_VARIABLES = $(filter-out $(FLOORPLAN_MK_VARIABLES) $(FLOORPLAN_VARIABLES) $(PLACE_VARIABLES) FLOW_DIR PROJECT_DIR,$(CONFIG_VARIABLES))
+CTS_VARIABLES = $(filter %_CTS_TCL CTS_% SKIP_CTS_REPAIR_TIMING LAYOUT_SDC,$(CONFIG_VARIABLES)) CTS_ARGS
+GRT_VARIABLES = $(filter %_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS ROUTING_LAYER_ADJUSTMENT FASTROUTE_TCL \
+  SKIP_INCREMENTAL_REPAIR SKIP_ANTENNA_% MAX_REPAIR_ANTENNAS_ITER_GRT,$(CONFIG_VARIABLES))
+DRT_VARIABLES = $(filter %_DETAIL_ROUTE_TCL DETAILED_ROUTE_% MAX_REPAIR_ANTENNAS_ITER_DRT OR_SEED OR_K,$(CONFIG_VARIABLES))
+FINISH_VARIABLES = $(filter FILL_CELLS %_FILLCELL_TCL %_DENSITY_FILL_TCL USE_FILL %_FINAL_REPORT_TCL \
+  PWR_NETS_VOLTAGES GND_NETS_VOLTAGES GDS_% ECO_%,$(CONFIG_VARIABLES))
+LATE_VARIABLES = $(CTS_VARIABLES) $(GRT_VARIABLES) $(DRT_VARIABLES) $(FINISH_VARIABLES)
+SYNTH_VARIABLES = $(filter-out $(FLOORPLAN_MK_VARIABLES) $(FLOORPLAN_VARIABLES) $(PLACE_VARIABLES) $(LATE_VARIABLES) \
+  FLOW_DIR PROJECT_DIR,$(CONFIG_VARIABLES))
 
 define settings_stamp
 $(SUMS)/$(1).vars: FORCE
@@ -71,6 +79,10 @@ $(eval $(call settings_stamp,rtl,RTL_FILES RTL_INCLUDE RTL_DEFINES))
 $(eval $(call settings_stamp,synth,$(SYNTH_VARIABLES)))
 $(eval $(call settings_stamp,floorplan,$(FLOORPLAN_VARIABLES)))
 $(eval $(call settings_stamp,place,$(PLACE_VARIABLES)))
+$(eval $(call settings_stamp,cts,$(CTS_VARIABLES)))
+$(eval $(call settings_stamp,grt,$(GRT_VARIABLES)))
+$(eval $(call settings_stamp,drt,$(DRT_VARIABLES)))
+$(eval $(call settings_stamp,finish,$(FINISH_VARIABLES)))
 
 .PHONY: FORCE
 FORCE:
@@ -155,6 +167,60 @@ $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/3_5_place_dp.odb
 .PHONY: place
 place: $(RESULTS_DIR)/3_place.odb
 
+# clock tree
+CTS_HOOKS = $(wildcard flow/cts_*.tcl) flow/check_trees.tcl
+
+$(RESULTS_DIR)/4_1_cts.odb: $(RESULTS_DIR)/3_place.odb $(SUMS)/cts.vars \
+  $(call content,$(CTS_HOOKS) $(SDC_FILE) constraints/func.sdc)
+	$(ORFS_MAKE) do-4_1_cts
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_1_cts.odb
+	$(ORFS_MAKE) do-4_cts
+
+.PHONY: cts
+cts: $(RESULTS_DIR)/4_cts.odb
+
+# routing
+GRT_HOOKS = $(wildcard flow/grt_*.tcl)
+DRT_HOOKS = $(wildcard flow/drt_*.tcl)
+
+$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb $(SUMS)/grt.vars $(call content,$(GRT_HOOKS))
+	$(ORFS_MAKE) do-5_1_grt
+
+$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb $(SUMS)/drt.vars $(call content,$(DRT_HOOKS))
+	$(ORFS_MAKE) do-5_2_route
+
+.PHONY: grt route
+grt: $(RESULTS_DIR)/5_1_grt.odb
+route: $(RESULTS_DIR)/5_2_route.odb
+
+# fill and final report
+FINISH_HOOKS = $(wildcard flow/finish_*.tcl) flow/check_trees.tcl
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_2_route.odb $(SUMS)/finish.vars
+	$(ORFS_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS_DIR)/6_final.def: $(RESULTS_DIR)/5_route.odb $(call content,$(FINISH_HOOKS))
+	$(ORFS_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def
+	$(ORFS_MAKE) do-gds
+
+.PHONY: final gds all
+final: $(RESULTS_DIR)/6_final.def
+gds: $(RESULTS_DIR)/6_final.gds
+all: gds
+
+# picture of the final layout, drawn by OpenROAD from the DEF
+$(REPORTS_DIR)/final_layout.png: $(RESULTS_DIR)/6_final.def $(call content,flow/picture.tcl) | $(FLOW_VARS)
+	. $(FLOW_VARS) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/final_layout.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/final_layout.log; exit 1; }
+	@test -s $@
+
+.PHONY: picture
+picture: $(REPORTS_DIR)/final_layout.png
+
 # checks on the placed design
 $(REPORTS_DIR)/3_place_check.rpt: $(RESULTS_DIR)/3_place.odb \
   $(call content,flow/check_placed.tcl constraints/func.sdc constraints/shift.sdc $(SDC_FILE)) | $(FLOW_VARS)
@@ -206,3 +272,4 @@ ci-flow:
 	$(MAKE) checks
 	$(MAKE) eqcheck
 	$(MAKE) early
+include scripts/own_checks.mk

@@ -51,3 +51,20 @@ export IO_PLACER_V = M5
 
 # Broadcast registers still above 32 loads after placement are cloned at their loads' centroid.
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/clone_broadcast.tcl
+
+# clock tree
+# Timing is repaired after the tree, once the port budgets have been set again from its mean arrival.
+# The stock flow unsets SDC_FILE in that step, so the path is passed under a name of its own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export LAYOUT_SDC = $(SDC_FILE)
+
+# repair margins, in ps
+# The final hold slack of the flow came within 1 ps of sign-off's. A hold margin of 15 ps padded some
+# 5,500 endpoints that already met hold, most of them scan hops, so 5 ps is kept.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 5
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/finish_layers.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/finish_timing.tcl
