@@ -263,7 +263,7 @@ ci-model:
 	python3 model/test_model.py
 
 ci-function:
-	signoff run signoff/dunoon_mpp.toml --only lock,design,bench,mutants --out build/signoff_function -j $(NUM_CORES)
+	signoff run signoff/dunoon_mpp.toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(NUM_CORES)
 
 .PHONY: ci-flow
 ci-flow:
@@ -273,3 +273,11 @@ ci-flow:
 	$(MAKE) eqcheck
 	$(MAKE) early
 include scripts/own_checks.mk
+
+# the whole sign-off of the final layout, then the project's own checks
+.PHONY: signoff
+signoff: $(RESULTS_DIR)/6_final.gds
+	@signoff run signoff/dunoon_mpp.toml -j $(NUM_CORES) --out build/signoff; verdict=$$?; \
+	$(MAKE) --no-print-directory own-checks; own=$$?; \
+	echo "sign-off exit $$verdict, own checks exit $$own"; \
+	[ $$verdict -eq 0 ] && [ $$own -eq 0 ]

@@ -410,3 +410,25 @@ alone, so the chains invert from flop to flop. Scan shift runs at 100 MHz.
 ``rst_n`` clears the control state. A synchronous reset cannot act behind a
 closed gate, so every register that reset clears is either ungated or behind
 a gate that is open while ``rst_n`` is 0. Datapath registers are not reset.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b264636. From there an RTL change needs a reason
+from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``LANES``
+     - 8
+   * - synthesized cells
+     - 25,363 (7,840 registers, 264 clock gates, 4 SRAMs)
+   * - die
+     - 111.186 x 177.660 um, 19,753 um2
+   * - core
+     - 109.026 x 175.500 um, 19,134 um2
+   * - utilization at the start of placement
+     - 54.03%

@@ -1,9 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Stage is the last
-stage reached. Slack is setup at the slow corner (SS, 0.63 V, 100 C) under
-the layout constraints, hold is at the fast corner. Area is the die. Figures
+Each row is one run of the flow that decided something. ``signoff.csv`` is
+written by ``signoff run --record`` and holds the figures that later whole
+runs are compared with. Stage is the last
+stage reached. Slack is setup at the slow corner (SS, 0.63 V, 100 C), from
+the layout constraints up to placement and from the sign-off's timing with
+extracted parasitics after routing. Hold is at the fast corner. Area is the die. Figures
 that rest on the SRAM's typical-only timing view are estimates.
 
 .. list-table::
@@ -49,3 +52,23 @@ that rest on the SRAM's typical-only timing view are estimates.
      - not run
      - 19,754
      - ``02_first_placement.rst``
+   * - 04
+     - 1b17b2c (tree unbounded)
+     - sign-off
+     - +62.9
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 19,754
+     - ``03_back_end.rst``
+   * - 05
+     - 1b17b2c
+     - sign-off, PASS
+     - +75.1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 19,754
+     - ``03_back_end.rst``, ``04_signoff.rst``

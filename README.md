@@ -8,34 +8,45 @@ mode decision receives each path's reconstruction, quantized residuals and
 cost. It is hardened as one flat ASAP7 macro, `dunoon_mpp`, at 1.0 GHz, with
 four 256x128 SRAMs that hold the committed row above the block line.
 
-![Placed dunoon_mpp, SRAM row along the north edge](runs/placement.png)
+![Routed dunoon_mpp: SRAM row along the north edge, logic below, M8 and M9 straps](runs/final_layout.png)
 
-The design is not signed off. It is placed, not yet routed, and no whole
-sign-off run has been made.
+The design is signed off: the whole sign-off of the routed layout ends in
+SIGNOFF PASS, and the project's own checks pass on it (run 05 in `runs/`).
+The RTL is frozen at commit b264636, with `LANES` = 8, 25,363 synthesized
+cells, a die of 111.186 x 177.660 um (19,753 um2), a core of 109.026 x
+175.500 um (19,134 um2) and 54.03% utilization at the start of placement.
 
 ## Targets and results
 
-Figures come from commit d995c82 (run 03 in `runs/`) unless the row says
-otherwise. The SRAM has a typical-only timing view, so every slack that
-includes it is an estimate.
+Figures come from the layout of commit 1b17b2c (run 05 in `runs/`), judged
+by the sign-off command unless the row says otherwise. The SRAM has a
+typical-only timing view and no power model beyond 1.5 mW, so slack on its
+paths, power and IR drop are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS 0.63 V 100 C | placed WNS +75.9 ps, TNS 0 | run 03, estimated wires |
-| Hold at FF | no violation | not measured yet | |
+| Clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | +75.1 ps, TNS 0 | sign-off, func SS |
+| Hold | no violation at SS and FF | +5.2 ps at FF | sign-off, func FF |
+| Scan shift | 100 MHz | +5.49 ns setup, +5.2 ps hold | sign-off, shift |
+| Port budgets | src_ 400, md_ 450, row_ 500, rc_ 550 ps | met, port registers 6.2 ps off the mean arrival | sign-off, clocks |
+| Clock slew | at most 60 ps | 24.0 ps, skew 14.9 ps | sign-off, clocks |
 | Block rate | at most 8 cycles a block | 6 cycles | testbench run `workload` |
-| Sample latency | at most 12 cycles | 11 | every testbench run |
-| First sample to costs | at most 23 cycles | 17 | every testbench run |
+| Sample latency | at most 12 cycles | 11 | every testbench run, RTL and netlists |
+| First sample to costs | at most 23 cycles | 17 | every testbench run, RTL and netlists |
 | Lanes per path | 6 or 8, nearer 48,000 cells | 8 | run 01 |
-| Cells | about 48,000, ceiling 96,000 | 25,367 synthesized, 30,487 placed | run 03 |
-| Outline | W x 1.6 W at 54% | 111.2 x 177.7 um, 54.03% | run 03 |
-| Pins | `src_` west, rest east, M4 and M6 | as specified | floorplan check, run 03 |
-| Broadcast registers | at most 32 loads | at most 20 | broadcast report, run 03 |
-| Vt mix | SLVT at most 32% | 1.1% | run 03 |
-| Scan | full scan, clock gating | 8 chains of 980 flops, 264 gates | run 03 |
-| Equivalence | placed netlist equal to RTL | proved | run 03 |
-| Static IR drop | 3% per rail | not measured yet | |
-| Sign-off | SIGNOFF PASS | not run | |
+| Cells | about 48,000, ceiling 96,000 | 25,363 synthesized, 31,211 placed | sign-off, size and placement |
+| Outline | W x 1.6 W at 54% | 111.2 x 177.7 um, 54.03% at the start, 56.8% routed | floorplan check, sign-off |
+| Pins | `src_` west, rest east, M4 and M6 | as specified | floorplan check |
+| Layers | signals M1 to M7 | nothing above M7 | sign-off, routing |
+| Broadcast registers | at most 32 loads | at most 20 | broadcast report, own checks |
+| Vt mix | SLVT at most 32% | 0.84% | own checks |
+| Scan | full scan, clock gating | 8 chains of 980 flops, 264 clock gates, shift simulated | own checks |
+| Equivalence | final netlist equal to RTL | proved | sign-off equiv and rtl, own checks |
+| Static IR drop | 3% per rail | 0.69% (estimate) | sign-off, ir |
+| Power | none | 37.3 mW on the sustained workload (estimate) | sign-off, power |
+| DRC, LVS | no error beyond a stock block's | 0 routing and DRC violations, LVS clean | sign-off, drc and lvs |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30 and 19 of 20 | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 05 |
 
 ## Build and test
 
@@ -49,8 +60,12 @@ synthesis and the layout flow through placement, the checks on the placed
 design (unconstrained endpoints, unmatched constraints, macros, supplies,
 floorplan and scan targets, broadcast loads), the equivalence check of the
 placed netlist against the RTL, and the early sign-off on the placed DEF.
-`make` builds the layout through placement. `make -f tests/bench.mk bench`
-runs every testbench case in the simulator, both lane counts included.
+`make` builds the layout from RTL to GDS, and `make signoff` then runs the
+whole sign-off and the project's own checks (`make own-checks`: scan shift
+simulation, four-state reset run, Vt mix, outline, broadcast loads and
+equivalence of the final netlist). `make picture` draws the layout, and
+`make -f tests/bench.mk bench` runs every testbench case in the simulator,
+both lane counts included.
 
 ## Tools
 
@@ -64,13 +79,13 @@ tools is in `tools/`.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, verification, integration notes |
 | `rtl/` | SystemVerilog of `dunoon_mpp` |
 | `model/` | Python reference model and the case generator |
-| `tests/` | testbench, the project's SRAM and clock-gate models, generated cases |
+| `tests/` | testbench, scan and four-state benches, the project's SRAM and clock-gate models, generated cases |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the layout flow |
 | `flow/` | flow settings, floorplan generator and layout hooks |
-| `scripts/` | checks on the placed design |
+| `scripts/` | checks on the placed and final design |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `tools/` | tool-specific scripts, make include and notes |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records, the sign-off record and the layout picture |
