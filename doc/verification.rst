@@ -111,6 +111,48 @@ the mutants step of CI repeats them at every landing. No test can show
 either survivor at the ports, so they stay listed here rather than answered
 by a test.
 
+Own sign-off checks
+-------------------
+
+The sign-off command judges the layout, the netlists and the testbench. The
+checks below cover what it does not measure, and ``make own-checks`` runs
+them on the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+   * - scan shift (``tests/scan``)
+     - with ``scan_en`` at 1 and the clock at 100 MHz, a walking bit and
+       random bits leave each of the eight chains after exactly its length,
+       with the polarity that the chain's inversions give
+   * - four-state reset (``tests/fourstate``)
+     - on the RTL and on the final netlist, with X allowed, no control output
+       (``md_valid``, ``md_sop``, ``md_cost_valid``, the yields,
+       ``md_error``) is unknown from the first edge in reset, with no packet
+       during reset, and a block after reset is dropped with ``md_error[1]``
+   * - Vt mix (``scripts/check_vt_mix.py``)
+     - SLVT at most 32% of the standard cells, taps and fill left out
+   * - outline (``scripts/check_outline.py``)
+     - west and east edges 1.6 times the north and south edges within 1%,
+       and the utilization at the start and the end
+   * - broadcast loads (``scripts/broadcast_report.tcl``)
+     - every step, force and predictor register and copy within 32 leaf
+       loads, counted through buffers and inverters
+   * - equivalence of the final netlist
+     - the final netlist against the RTL, ``scan_en`` held at 0
+
+Clock skew and insertion delay at the port registers are measured by the
+sign-off's own timing (its check ``clocks``, with the figures
+``clock_latency_ns``, ``clock_skew_ns`` and ``port_skew_ns``), so no script
+of the project repeats them.
+
+The faults of ``signoff/dunoon_mpp.toml`` plant the review's hazards one at
+a time in a copy of the project and expect the testbench to fail: an SRAM
+model that ORs its writes (R2), a configuration-valid flag that reset leaves
+set (R4), and a dequantizer that reads the L4 step copy (R1).
+
 Checks seen to fail
 -------------------
 
@@ -148,3 +190,23 @@ Every check that the project writes was run once on a bad input and failed.
    * - equivalence of the placed netlist
      - one gate changed in a copy of the netlist
      - not equivalent, exit 1
+   * - scan shift
+     - chain 3's scan input at flop 500 tied to 0; a chain table with a
+       wrong inversion count and a wrong length
+     - 1,509 and 5,474 mismatches
+   * - four-state reset
+     - the RTL without the reset of the configuration-valid flag, or of the
+       error flags; a netlist with an X on the D input of an error flop
+     - unknown control outputs on 48, 60 and 60 cycles
+   * - Vt mix
+     - a DEF with four common LVT cells turned to SLVT
+     - 43.4% SLVT, exit 1
+   * - outline
+     - a die 186.5 um high
+     - aspect 4.86% off, exit 1
+   * - broadcast loads, final
+     - a database with 40 extra loads moved onto ``rate_port.step_east[0]``
+     - 44 loads, exit 1
+   * - tree check (``flow/check_trees.tcl``)
+     - an SRAM clock pin moved onto the root net; the floorplan database
+     - 59.5 ps off the mean arrival; ``scan_en`` on 8,104 pins of one net

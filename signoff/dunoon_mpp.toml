@@ -24,3 +24,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into eight chains after global placement"
+
+# the review's hazards, planted one at a time
+[[fault]]
+patch = "tests/faults/sram_or_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/configured_not_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/single_step_copy.patch"
+fails = "bench"
