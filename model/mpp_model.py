@@ -1,10 +1,3 @@
-"""Cycle-level port model of dunoon_mpp.
-
-An expected output is an int, None where the specification leaves the value
-undefined, or HOLD where the value is unknown but must not change from the
-previous cycle.
-"""
-
 SAMPLE_MAX = 1023
 CHROMA_MAX = 2047
 CHROMA_OFFSET = 1024
@@ -19,6 +12,9 @@ YCOCG_LIMITS = (SAMPLE_MAX, CHROMA_MAX, CHROMA_MAX)
 FALLBACK_BITS = (11, 11, 10, 9, 8, 7, 6, 5, 4, 3, 2, 0, 0, 0, 0, 0)
 
 
+# An expected output is an int, None where the specification leaves the value
+# undefined, or HOLD where the value is unknown but must not change from the
+# previous cycle.
 class Hold:
     def __repr__(self):
         return "HOLD"

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write ASAP7 cell models for gate-level simulation in every threshold flavour."""
 
 import argparse
 import glob
@@ -23,7 +22,7 @@ def blocks(paths):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="write ASAP7 cell models for gate-level simulation in every threshold flavour")
     parser.add_argument("--kit", help="folder of the kit's RVT models (default $FLOW_HOME/platforms/asap7/verilog/stdcell)")
     parser.add_argument("--flavours", default="L SL R", help="cell name suffixes to write (default: L SL R)")
     parser.add_argument("--clock-to-q", default="0.02", help="flop output delay in ns (default 0.02)")

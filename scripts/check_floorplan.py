@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Hold the placed dunoon_mpp to its floorplan, pin, scan and layer targets."""
 
 import argparse
 import glob
@@ -423,7 +422,7 @@ def check_chains(checks, design, masters, path, count):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="hold the placed dunoon_mpp to its floorplan, pin, scan and layer targets")
     parser.add_argument("--def", dest="placed", required=True, help="placed design as DEF")
     parser.add_argument("--start-def", help="the design at the start of placement as DEF, for utilization")
     parser.add_argument("--floorplan", required=True, help="floorplan.json of the floorplan generator")

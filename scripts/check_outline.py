@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Hold a layout's die to the planned aspect and report utilization at the start and at the end."""
 
 import argparse
 import glob
@@ -55,7 +54,7 @@ def utilization(design, masters, core_area):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="hold a layout's die to the planned aspect and report utilization at the start and at the end")
     parser.add_argument("--def", dest="final", required=True, help="final layout as DEF")
     parser.add_argument("--start-def", required=True, help="layout at the start of placement as DEF")
     parser.add_argument("--floorplan", required=True, help="floorplan.json of the floorplan generator")

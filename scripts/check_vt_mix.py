@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Count the threshold flavours of the standard cells in a layout or netlist."""
 
 import argparse
 import collections
@@ -33,7 +32,7 @@ def masters_from_verilog(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="count the threshold flavours of the standard cells in a layout or netlist")
     parser.add_argument("design", help="DEF (.def) or Verilog netlist (.v)")
     parser.add_argument("--max-slvt", type=float, default=32.0,
                         help="largest SLVT share of the logic cells, in percent (default 32)")
