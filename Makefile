@@ -221,6 +221,70 @@ $(REPORTS_DIR)/final_layout.png: $(RESULTS_DIR)/6_final.def $(call content,flow/
 .PHONY: picture
 picture: $(REPORTS_DIR)/final_layout.png
 
+# hand-off views of the final layout
+VIEWS_DIR = build/views
+VIEWS_THREADS = 4
+VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
+VIEW_COPIES = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME).,gds v spef)
+VIEW_SESSIONS = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib) \
+  $(VIEW_MODES:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc)
+VIEW_INPUTS = $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(call content,flow/views.tcl)
+
+# the row memory has a typical view only, which every corner reads
+VIEW_LIBRARIES_SS = $$WC_NLDM_LIB_FILES $$ADDITIONAL_LIBS
+VIEW_LIBRARIES_TT = $$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS
+VIEW_LIBRARIES_FF = $$BC_NLDM_LIB_FILES $$ADDITIONAL_LIBS
+
+$(RESULTS_DIR)/6_final.spef: $(RESULTS_DIR)/6_final.def
+
+$(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN_NAME).%: $(RESULTS_DIR)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_SESSIONS): NUM_CORES = $(VIEWS_THREADS)
+
+# one session for each corner, because a model written with several corners loaded mixes them
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_INPUTS) $(call content,constraints/views.sdc) | $(FLOW_VARS)
+	@mkdir -p $(VIEWS_DIR)/logs
+	. $(FLOW_VARS) && VIEWS_LIBS="$(VIEW_LIBRARIES_$*)" VIEWS_ODB=$(RESULTS_DIR)/6_final.odb \
+	  VIEWS_SPEF=$(RESULTS_DIR)/6_final.spef VIEWS_SDC=constraints/views.sdc VIEWS_WRITE=liberty \
+	  VIEWS_LIBRARY=$(DESIGN_NAME)_$* VIEWS_OUT=$@ $(LAYOUT_TCL) flow/views.tcl > $(VIEWS_DIR)/logs/$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/logs/$*.log; exit 1; }
+	@test -s $@
+
+# mode constraints as timed on the final layout, with the port budgets resolved to a register at SS
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEW_INPUTS) $(call content,constraints/%.sdc) | $(FLOW_VARS)
+	@mkdir -p $(VIEWS_DIR)/logs
+	. $(FLOW_VARS) && VIEWS_LIBS="$$SLOW_LIB_FILES" VIEWS_ODB=$(RESULTS_DIR)/6_final.odb \
+	  VIEWS_SPEF=$(RESULTS_DIR)/6_final.spef VIEWS_SDC=constraints/$*.sdc VIEWS_WRITE=sdc \
+	  VIEWS_OUT=$@ $(LAYOUT_TCL) flow/views.tcl > $(VIEWS_DIR)/logs/$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/logs/$*.log; exit 1; }
+	@test -s $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEW_INPUTS) $(call content,constraints/views.sdc scripts/merge_abstract.py) \
+  | $(FLOW_VARS)
+	@mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/abstract
+	. $(FLOW_VARS) && VIEWS_LIBS="$$SLOW_LIB_FILES" VIEWS_ODB=$(RESULTS_DIR)/6_final.odb \
+	  VIEWS_SPEF=$(RESULTS_DIR)/6_final.spef VIEWS_SDC=constraints/views.sdc VIEWS_WRITE=lef \
+	  VIEWS_OUT=$(VIEWS_DIR)/abstract/$(DESIGN_NAME) $(LAYOUT_TCL) flow/views.tcl > $(VIEWS_DIR)/logs/lef.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/logs/lef.log; exit 1; }
+	python3 scripts/merge_abstract.py --blocked $(VIEWS_DIR)/abstract/$(DESIGN_NAME)_blocked.lef \
+	  --shapes $(VIEWS_DIR)/abstract/$(DESIGN_NAME)_shapes.lef --open-layers M8 M9 -o $@
+
+VIEWS = $(VIEW_COPIES) $(VIEW_SESSIONS)
+
+$(VIEWS_DIR)/check.rpt: $(VIEWS) $(RESULTS_DIR)/6_final.def $(call content,scripts/check_views.py)
+	python3 scripts/check_views.py --top $(DESIGN_NAME) --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v \
+	  --def $(RESULTS_DIR)/6_final.def --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef \
+	  --ss $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib --tt $(VIEWS_DIR)/$(DESIGN_NAME)_TT.lib \
+	  --ff $(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib \
+	  --blocked M1 M2 M3 M4 M5 M6 M7 --open M8 M9 > $@ || { cat $@; exit 1; }
+	cat $@
+
+.PHONY: views
+views: $(VIEWS_DIR)/check.rpt
+
 # checks on the placed design
 $(REPORTS_DIR)/3_place_check.rpt: $(RESULTS_DIR)/3_place.odb \
   $(call content,flow/check_placed.tcl constraints/func.sdc constraints/shift.sdc $(SDC_FILE)) | $(FLOW_VARS)

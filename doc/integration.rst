@@ -116,3 +116,78 @@ typical corner, with the SRAMs taken at 1.5 mW each. The SRAM's typical-only
 model makes this an estimate. The static IR drop inside the macro is within
 3% of the supply per rail with the supplies fed at the M9 pins. The drop of
 the top level's grid adds to it.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final layout into
+``build/views`` and checks them against the final netlist and DEF. It reads
+the final stage as it stands, so a current layout is not run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``dunoon_mpp.gds``
+     - final GDS, top cell ``dunoon_mpp``
+   * - ``dunoon_mpp.lef``
+     - abstract with the die size, the signal pins on M4 and M6, ``VDD``
+       and ``VSS`` on M9, and the obstructions given below
+   * - ``dunoon_mpp_SS.lib``, ``dunoon_mpp_TT.lib``, ``dunoon_mpp_FF.lib``
+     - timing models at the slow, typical and fast corners
+   * - ``dunoon_mpp.v``
+     - final netlist
+   * - ``dunoon_mpp.spef``
+     - extracted parasitics, valid at every corner because the kit has one
+       RC set
+   * - ``dunoon_mpp_func.sdc``, ``dunoon_mpp_shift.sdc``
+     - constraints of function and scan shift as timed on the final layout
+   * - ``check.rpt``
+     - result of the view check
+
+The LEF blocks M1 to M7 over the whole die, so the top level cannot route a
+signal through the macro below M8. On M8 and M9 only the macro's own straps
+are obstructions (the M8 straps and the M9 supply pins), and the top can
+route across the macro between them. The signal pins lie on the die edge and
+are reached from outside the outline.
+
+The timing models are written from ``constraints/views.sdc``, each in a
+session with only its own corner loaded. They take ``clk`` at 1 GHz through
+the macro's propagated tree, and the SRAM's view is loaded, so paths through
+the SRAMs are timed in them. They carry no driving cell, uncertainty or
+derate, which the top applies itself. ``scan_en`` is left free, so the
+models hold the function and the scan arcs alike, and the top sets
+``scan_en`` for each of its modes. The row memory has a typical view only,
+which all three corners use. The ``area`` of the models is that of the cells
+and SRAMs (10,653 um2), not that of the die.
+
+.. list-table:: Model figures
+   :header-rows: 1
+
+   * - Corner
+     - Clock to output, smallest slew and load
+     - Minimum period of ``clk``
+   * - SS
+     - 289 to 416 ps
+     - 856 ps
+   * - TT
+     - 212 to 298 ps
+     - 608 ps
+   * - FF
+     - 167 to 230 ps
+     - 477 ps
+
+The SDC files are written from ``constraints/func.sdc`` and
+``constraints/shift.sdc`` on the extracted layout at SS. The port budgets,
+which count from the mean clock arrival at the registers, refer there to the
+clock pin of the register nearest that mean (``-reference_pin``), so the
+files need no helper script. They time the macro on its own, with its
+netlist and SPEF.
+
+The check fails when a port of the netlist is missing from the LEF or from a
+timing model or has another direction there, when the LEF size differs from
+the die of the DEF, when M1 to M7 are not blocked over the whole die or M8
+and M9 are, and when the SS and FF models share their clock-to-output arcs
+or the minimum period of ``clk``. The last condition catches a fast model
+written with the slow corner loaded as well.
