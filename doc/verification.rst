@@ -207,6 +207,11 @@ Every check that the project writes was run once on a bad input and failed.
    * - broadcast loads, final
      - a database with 40 extra loads moved onto ``rate_port.step_east[0]``
      - 44 loads, exit 1
+   * - views check (``scripts/check_views.py``)
+     - a fast model without ``src_valid``; the slow model given as the
+       fast one; models written in one session with both corners loaded; a
+       LEF of the wrong height, or with ``md_sop`` as an input
+     - exit 1, naming the fault
    * - tree check (``flow/check_trees.tcl``)
      - an SRAM clock pin moved onto the root net; the floorplan database
      - 59.5 ps off the mean arrival; ``scan_en`` on 8,104 pins of one net

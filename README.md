@@ -63,7 +63,9 @@ placed netlist against the RTL, and the early sign-off on the placed DEF.
 `make` builds the layout from RTL to GDS, and `make signoff` then runs the
 whole sign-off and the project's own checks (`make own-checks`: scan shift
 simulation, four-state reset run, Vt mix, outline, broadcast loads and
-equivalence of the final netlist). `make picture` draws the layout, and
+equivalence of the final netlist). `make views` writes the hand-off views (GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF and the mode constraints) into
+`build/views` and checks them, `make picture` draws the layout, and
 `make -f tests/bench.mk bench` runs every testbench case in the simulator,
 both lane counts included.
 
