@@ -14,7 +14,8 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_EXE) YOSYS_EXE=/bin/false CTS_ARGS="$(CTS_ARGS)"
 
 # Tcl scripts on a saved database
-LAYOUT_TCL = $(LAYOUT_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
+LAYOUT_TCL = $(call layout_tcl,$(NUM_CORES))
+layout_tcl = $(LAYOUT_EXE) -no_init -no_splash -threads $(1) -exit
 
 # synthesis
 $(SYNTH_DIR)/netlist.v: $(call content,$(RTL_FILES) tools/synth.tcl constraints/func.sdc $(DESIGN_CONFIG)) \
