@@ -242,14 +242,12 @@ $(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN_NAME).%: $(RESULTS_DIR)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_SESSIONS): NUM_CORES = $(VIEWS_THREADS)
-
 # one session for each corner, because a model written with several corners loaded mixes them
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_INPUTS) $(call content,constraints/views.sdc) | $(FLOW_VARS)
 	@mkdir -p $(VIEWS_DIR)/logs
 	. $(FLOW_VARS) && VIEWS_LIBS="$(VIEW_LIBRARIES_$*)" VIEWS_ODB=$(RESULTS_DIR)/6_final.odb \
 	  VIEWS_SPEF=$(RESULTS_DIR)/6_final.spef VIEWS_SDC=constraints/views.sdc VIEWS_WRITE=liberty \
-	  VIEWS_LIBRARY=$(DESIGN_NAME)_$* VIEWS_OUT=$@ $(LAYOUT_TCL) flow/views.tcl > $(VIEWS_DIR)/logs/$*.log 2>&1 \
+	  VIEWS_LIBRARY=$(DESIGN_NAME)_$* VIEWS_OUT=$@ $(call layout_tcl,$(VIEWS_THREADS)) flow/views.tcl > $(VIEWS_DIR)/logs/$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/logs/$*.log; exit 1; }
 	@test -s $@
 
@@ -258,7 +256,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEW_INPUTS) $(call content,constraints/%.s
 	@mkdir -p $(VIEWS_DIR)/logs
 	. $(FLOW_VARS) && VIEWS_LIBS="$$SLOW_LIB_FILES" VIEWS_ODB=$(RESULTS_DIR)/6_final.odb \
 	  VIEWS_SPEF=$(RESULTS_DIR)/6_final.spef VIEWS_SDC=constraints/$*.sdc VIEWS_WRITE=sdc \
-	  VIEWS_OUT=$@ $(LAYOUT_TCL) flow/views.tcl > $(VIEWS_DIR)/logs/$*.log 2>&1 \
+	  VIEWS_OUT=$@ $(call layout_tcl,$(VIEWS_THREADS)) flow/views.tcl > $(VIEWS_DIR)/logs/$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/logs/$*.log; exit 1; }
 	@test -s $@
 
@@ -267,7 +265,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEW_INPUTS) $(call content,constraints/views
 	@mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/abstract
 	. $(FLOW_VARS) && VIEWS_LIBS="$$SLOW_LIB_FILES" VIEWS_ODB=$(RESULTS_DIR)/6_final.odb \
 	  VIEWS_SPEF=$(RESULTS_DIR)/6_final.spef VIEWS_SDC=constraints/views.sdc VIEWS_WRITE=lef \
-	  VIEWS_OUT=$(VIEWS_DIR)/abstract/$(DESIGN_NAME) $(LAYOUT_TCL) flow/views.tcl > $(VIEWS_DIR)/logs/lef.log 2>&1 \
+	  VIEWS_OUT=$(VIEWS_DIR)/abstract/$(DESIGN_NAME) $(call layout_tcl,$(VIEWS_THREADS)) flow/views.tcl > $(VIEWS_DIR)/logs/lef.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/logs/lef.log; exit 1; }
 	python3 scripts/merge_abstract.py --blocked $(VIEWS_DIR)/abstract/$(DESIGN_NAME)_blocked.lef \
 	  --shapes $(VIEWS_DIR)/abstract/$(DESIGN_NAME)_shapes.lef --open-layers M8 M9 -o $@

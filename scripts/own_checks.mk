@@ -87,11 +87,10 @@ check-outline: $(CHECKED_DEF) $(START_DEF) $(FLOORPLAN_DIR)/floorplan.json
 
 # broadcast registers and their clones on the checked database
 .PHONY: check-broadcast
-check-broadcast: NUM_CORES = $(CHECK_THREADS)
 check-broadcast: $(CHECKED_ODB) | $(FLOW_VARS)
 	@mkdir -p $(CHECKS_DIR)
 	. $(FLOW_VARS) && BROADCAST_ODB=$(CHECKED_ODB) BROADCAST_REPORT=$(CHECKS_DIR)/broadcast.rpt \
-	  $(LAYOUT_TCL) scripts/broadcast_report.tcl > $(CHECKS_DIR)/broadcast.log 2>&1 \
+	  $(call layout_tcl,$(CHECK_THREADS)) scripts/broadcast_report.tcl > $(CHECKS_DIR)/broadcast.log 2>&1 \
 	  || { tail -5 $(CHECKS_DIR)/broadcast.log; exit 1; }
 	@grep '^broadcast:' $(CHECKS_DIR)/broadcast.log
 
