@@ -90,5 +90,26 @@ RTL and netlist, SLVT at 0.84% of standard cells, the outline's aspect of
 1.598 and utilization, the broadcast report (at most 20 leaf loads), and
 the equivalence of the final netlist with the RTL.
 
+Run 06: clean build
+-------------------
+
+``make signoff`` on a clean clone of commit 9ac52d2, which adds the
+sign-off's faults, rebuilt the design from RTL to GDS and ran the whole
+sign-off and the own checks in 22 minutes. Its final DEF is byte-identical
+to that of run 05.
+
+.. code-block:: text
+
+   SIGNOFF PASS dunoon_mpp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  faults       3 of 3 items passed
+   PASS  record       17 of 17 items passed
+   own checks passed: scan fourstate-rtl fourstate-netlist vt-mix outline broadcast equivalence
+   sign-off exit 0, own checks exit 0
+
+The own checks of that run rebuilt the layout once more, because a thread
+count set for the broadcast check reached the layout's settings stamp. The
+rebuild gave the same DEF, and commit fce52b5 passes the count to the
+check's command alone.
+
 Not done: DRC on the die's other windows (the sign-off samples 44 of 216),
 and any check of the SRAM's inside, which has no layout or netlist here.

@@ -72,3 +72,13 @@ that rest on the SRAM's typical-only timing view are estimates.
      - 0
      - 19,754
      - ``03_back_end.rst``, ``04_signoff.rst``
+   * - 06
+     - 9ac52d2, clean checkout
+     - ``make signoff``, PASS
+     - +75.1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 19,754
+     - ``04_signoff.rst``

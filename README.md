@@ -10,15 +10,18 @@ four 256x128 SRAMs that hold the committed row above the block line.
 
 ![Routed dunoon_mpp: SRAM row along the north edge, logic below, M8 and M9 straps](runs/final_layout.png)
 
-The design is signed off: the whole sign-off of the routed layout ends in
-SIGNOFF PASS, and the project's own checks pass on it (run 05 in `runs/`).
+The design is signed off. `make signoff` on a clean checkout of commit
+9ac52d2 rebuilt the design from RTL to GDS, the whole sign-off ended in
+SIGNOFF PASS (30 checks passed, 4 not applicable), and the project's own
+checks passed on the same layout (run 06 in `runs/`).
 The RTL is frozen at commit b264636, with `LANES` = 8, 25,363 synthesized
 cells, a die of 111.186 x 177.660 um (19,753 um2), a core of 109.026 x
 175.500 um (19,134 um2) and 54.03% utilization at the start of placement.
 
 ## Targets and results
 
-Figures come from the layout of commit 1b17b2c (run 05 in `runs/`), judged
+Figures come from the layout of commit 1b17b2c (run 05 in `runs/`), which
+the clean build of commit 9ac52d2 (run 06) reproduced byte for byte, judged
 by the sign-off command unless the row says otherwise. The SRAM has a
 typical-only timing view and no power model beyond 1.5 mW, so slack on its
 paths, power and IR drop are estimates.
@@ -46,7 +49,7 @@ paths, power and IR drop are estimates.
 | Power | none | 37.3 mW on the sustained workload (estimate) | sign-off, power |
 | DRC, LVS | no error beyond a stock block's | 0 routing and DRC violations, LVS clean | sign-off, drc and lvs |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30 and 19 of 20 | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 05 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | runs 05 and 06 |
 
 ## Build and test
 
