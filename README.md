@@ -57,20 +57,22 @@ The test command is
 
     make ci
 
-CI runs it through `.ci/run`, one step at a time (`ci-model`, `ci-function`,
-`ci-flow`), and prints how many passed. It runs the model's self-checks, `signoff run --only lock,design,bench,mutants`,
+CI runs it through `.ci/run`, one step at a time (`ci-model`,
+`ci-function`, `ci-flow`), and prints how many passed. It runs the model's
+self-checks, `signoff run --only lock,design,bench,coverage,mutants`,
 synthesis and the layout flow through placement, the checks on the placed
 design (unconstrained endpoints, unmatched constraints, macros, supplies,
 floorplan and scan targets, broadcast loads), the equivalence check of the
 placed netlist against the RTL, and the early sign-off on the placed DEF.
-`make` builds the layout from RTL to GDS, and `make signoff` then runs the
+
+`make` builds the layout from RTL to GDS. `make signoff` then runs the
 whole sign-off and the project's own checks (`make own-checks`: scan shift
 simulation, four-state reset run, Vt mix, outline, broadcast loads and
-equivalence of the final netlist). `make views` writes the hand-off views (GDS, LEF,
-Liberty at SS, TT and FF, netlist, SPEF and the mode constraints) into
-`build/views` and checks them, `make picture` draws the layout, and
-`make -f tests/bench.mk bench` runs every testbench case in the simulator,
-both lane counts included.
+equivalence of the final netlist). `make views` writes the hand-off views
+(GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the mode
+constraints) into `build/views` and checks them, and `make picture` draws
+the layout. `make -f tests/bench.mk bench` runs every testbench case in the
+simulator, both lane counts included.
 
 ## Tools
 
