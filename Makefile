@@ -310,8 +310,8 @@ $(REPORTS_DIR)/3_place_broadcast.rpt: $(RESULTS_DIR)/3_place.odb $(call content,
 .PHONY: checks
 checks: $(REPORTS_DIR)/3_place_check.rpt $(REPORTS_DIR)/3_place_floorplan.rpt $(REPORTS_DIR)/3_place_broadcast.rpt
 
-.PHONY: eqcheck
-eqcheck: $(EQUIV_DIR)/pass
+.PHONY: equivalence
+equivalence: $(EQUIV_DIR)/pass
 
 .PHONY: early
 early: $(RESULTS_DIR)/3_place.odb.def
@@ -332,7 +332,7 @@ ci-flow:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) checks
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 include scripts/own_checks.mk
 

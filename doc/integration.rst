@@ -182,7 +182,7 @@ The SDC files are written from ``constraints/func.sdc`` and
 ``constraints/shift.sdc`` on the extracted layout at SS. The port budgets,
 which count from the mean clock arrival at the registers, refer there to the
 clock pin of the register nearest that mean (``-reference_pin``), so the
-files need no helper script. They time the macro on its own, with its
+files need no other script. They time the macro on its own, with its
 netlist and SPEF.
 
 The check fails when a port of the netlist is missing from the LEF or from a
