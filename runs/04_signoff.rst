@@ -111,5 +111,8 @@ count set for the broadcast check reached the layout's settings stamp. The
 rebuild gave the same DEF, and commit fce52b5 passes the count to the
 check's command alone.
 
-Not done: DRC on the die's other windows (the sign-off samples 44 of 216),
-and any check of the SRAM's inside, which has no layout or netlist here.
+DRC samples 44 of the die's 216 windows in each run. Three more runs of the
+DRC alone on the same GDS, with the seeds 2, 3 and 4, drew other windows and
+passed each time, so about three quarters of the die has been checked, not
+all of it. Nothing inside the SRAMs is checked, since they have no layout or
+netlist here.
