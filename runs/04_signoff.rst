@@ -113,6 +113,7 @@ check's command alone.
 
 DRC samples 44 of the die's 216 windows in each run. Three more runs of the
 DRC alone on the same GDS, with the seeds 2, 3 and 4, drew other windows and
-passed each time, so about three quarters of the die has been checked, not
-all of it. Nothing inside the SRAMs is checked, since they have no layout or
+passed each time. The four draws cover at most 176 of the 216 windows, and
+their overlap was not counted, so part of the die has not been through the
+deck. Nothing inside the SRAMs is checked, since they have no layout or
 netlist here.
