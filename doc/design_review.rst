@@ -96,3 +96,67 @@ because a cell count should not choose the lane count. ``LANES`` is the
 sizing parameter of the requirements, and both remaining values meet the
 block rate and both latency bounds, so it stays a choice between 6 and 8,
 made once at the first synthesis and recorded for the mode decision.
+
+Second review
+-------------
+
+A second review, made by reading the plan and the requirements, raised four
+more cases. Three had been settled in the specification already, and each
+now has a directed run. The fourth changed the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 28 20
+
+   * - Row
+     - Outcome
+     - Failing case
+     - Fix
+     - Covered by
+   * - R9
+     - already handled
+     - The plan fixes the fallback rate by the fallback step without a
+       formula. At step 4, a predictor of 0 and a sample of 1023 give
+       ``q = 64``, which needs 8 bits, while the obvious 11 - s gives 7.
+       The rate could be read as 336, 384 or 396 bits, which moves the
+       fallback cost by up to 3,840 at lambda 64.
+     - The specification gives 11 bits at step 0, 12 - s at steps 1 to 10
+       and 0 above, with no size prefix. This is the width of the largest
+       quantized magnitude at each step.
+     - Testbench run ``arith``, fallback-range section: both residual
+       extremes at every fallback step. Model checks of the width at every
+       step.
+   * - R10
+     - already handled
+     - The midpoint rate uses the width of a component's largest residual,
+       which is not defined. Residuals from -4 to +3 give 3 or 4 bits, and
+       an all-zero component 0 or 1, so a flat block costs 12 or 60 bits
+       and the yield against the bit limit can flip.
+     - The specification defines the width as the least ``n`` for which
+       every residual fits ``n``-bit two's complement, 0 when all are zero.
+     - Testbench run ``arith``, residual-width section: residuals at -2^k
+       and +2^k, their neighbours, all-zero components, and bit limits at
+       and one below the rate.
+   * - R11
+     - already handled
+     - No rule says that a block's four beats are consecutive. With beats at
+       c0, c1, c2 and c7, group 6 would use the previous block's beat 3 and
+       give wrong results with no error.
+     - The interface requires four consecutive cycles. A gap breaks framing,
+       so the block is dropped with ``md_error[0]`` and the late beats are
+       stray.
+     - Testbench run ``errors``, beat-gap section: a gap after each beat,
+       beats at c0, c1, c2 and c7, and beats at every other cycle.
+   * - R12
+     - fixed
+     - The effect of an illegal packet after a valid one is open. The
+       specification kept the previous configuration, so a frame whose
+       packet was illegal was coded at the previous frame's slice width and
+       lambdas.
+     - A packet that is not taken, because its slice width is illegal or
+       its framing breaks, changes no field and clears the
+       configuration-valid flag. Blocks are dropped with ``md_error[1]``
+       until the next legal packet.
+     - Testbench run ``errors``, lost-packet section: illegal and broken
+       packets after a valid frame, each followed by dropped blocks and a
+       legal packet. The section failed on the RTL before the fix.

@@ -182,7 +182,9 @@ A block comes in four beats in four consecutive cycles: row 0 pixels 0 to 3,
 row 0 pixels 4 to 7, row 1 pixels 0 to 3, row 1 pixels 4 to 7. Its first beat
 has ``src_sop`` = 1 and ``src_cfg`` = 0, the other three have both at 0.
 ``src_slice_start`` is read with the first beat alone. The cycle of the first
-beat is called c0 of the block, and all block timing counts from it.
+beat is called c0 of the block, and all block timing counts from it. A
+cycle without a beat between the first and the fourth beat breaks framing,
+so the block is dropped and the beats that follow the gap are stray.
 
 A configuration packet comes in two beats in consecutive cycles, both with
 ``src_cfg`` = 1 and only the first with ``src_sop`` = 1. A packet may arrive
@@ -212,9 +214,11 @@ a block.
      - per-block bit limit
 
 Bits not listed are ignored. A slice width is legal from 128 to 4096 and a
-multiple of 8. A packet with an illegal slice width is discarded and sets
-``md_error[1]``, and the configuration in force stays. A legal packet takes
-effect in the cycle after its second beat.
+multiple of 8. A legal packet takes effect in the cycle after its second
+beat. A packet with an illegal slice width sets ``md_error[1]``, and one
+whose framing breaks sets ``md_error[0]``. Either is discarded, changes no
+field and clears the configuration-valid flag, so that blocks are dropped
+with ``md_error[1]`` until the next legal packet.
 
 Blocks start at least ``48 / LANES`` cycles apart (6 cycles at eight
 lanes, 8 at six). A block copies
@@ -298,12 +302,15 @@ until reset.
        packet; a block or packet whose next beat is missing or arrives with
        ``src_sop`` = 1 or another ``src_cfg``; a block that starts less than
        ``48 / LANES`` cycles after the last block that started
-     - A broken block is dropped. A beat with ``src_sop`` = 1 that breaks
+     - A broken block is dropped. A broken packet is discarded and clears
+       the configuration-valid flag. A beat with ``src_sop`` = 1 that breaks
        framing starts a new block or packet. A stray beat is ignored.
    * - 1
-     - A packet with an illegal slice width, or a block before the first
-       legal packet since reset
-     - The packet is discarded, or the block is dropped
+     - A packet with an illegal slice width, or a block while the
+       configuration-valid flag is clear (before the first legal packet
+       since reset, or after a packet that was not taken)
+     - The packet is discarded and the flag cleared, or the block is
+       dropped
    * - 2
      - ``rc_valid`` = 0 in c1 of a block
      - The block is coded as forced
@@ -322,8 +329,8 @@ read column for the rest of the slice, and the predictions of the following
 block lines of that slice are undefined. Blocks that follow an early block in the same
 slice, on its own line too, may use a prediction fetched for another column.
 The next slice start restarts both counters, and the predictions are exact
-again from there. Blocks that come before the first legal packet since reset
-leave the counters where reset put them.
+again from there. Blocks that are dropped while the configuration-valid flag
+is clear leave the counters as they are.
 
 Where requests meet
 -------------------
@@ -342,7 +349,10 @@ Where requests meet
        return for the column can start.
    * - A packet and a block
      - A packet beat inside a block breaks framing (bit 0), the block is
-       dropped and the packet is taken if it is framed.
+       dropped and the packet is taken if it is framed. A block's first
+       beat in place of a packet's second beat breaks the packet, which
+       clears the configuration-valid flag, so that block is dropped too
+       (bits 0 and 1).
    * - A block while earlier blocks are in the pipeline
      - Every value that a block uses (step, force, predictor, lambdas, bit
        limit, fallback step) travels with it, so blocks at the smallest

@@ -90,9 +90,14 @@ component's residuals, so its rate is
 
    rate = sum over c of (4 + 16 * max width of component c)
 
-which ranges from 12 to 588. The fallback path codes every sample at the
-width that its step size allows for any RGB residual, so its rate is fixed
-by the fallback step:
+which ranges from 12 to 588. The max width of a component is thus the least
+``n`` for which all 16 of its residuals fit ``n``-bit two's complement, and 0
+when all are zero. An all-zero component costs its size prefix alone, so a
+block that matches its predictor costs 12 bits. The rate is the number of
+bits that the downstream coder spends on the path.
+
+The fallback path codes every sample at one width, with no size prefix, so
+its rate is fixed by the fallback step:
 
 .. list-table:: Fallback rate
    :header-rows: 1
@@ -122,8 +127,12 @@ by the fallback step:
      - 2
      - 0
 
-The bits per sample are the width of ``(1023 + 2^(s-1)) >> s`` (1023 for
-s = 0), and the rate is 48 times that, at most 528.
+The bits per sample are 11 at step 0, ``12 - s`` at steps 1 to 10 and 0
+from step 11. That is the width of the largest quantized magnitude,
+``(1023 + 2^(s-1)) >> s`` (1023 at step 0), which the positive residual
+needs, and the negative one fits too. At step 4, for example, a predictor of
+0 and a sample of 1023 give ``q = 64``, which needs 8 bits. The rate is 48
+times the bits per sample, at most 528.
 
 Cost and yield
 ~~~~~~~~~~~~~~
@@ -140,9 +149,13 @@ Configuration
 ~~~~~~~~~~~~~
 
 A configuration packet carries the slice width, sixteen lambdas, the
-fallback step and the bit limit. Blocks ahead of the first legal packet since
-reset are dropped. A block copies its lambdas, bit limit and fallback step
-when it starts.
+fallback step and the bit limit. A block copies its lambdas, bit limit and
+fallback step when it starts, and it is coded only while a legal
+configuration is in force. Reset clears the configuration-valid flag and a
+legal packet sets it. A packet that is not taken, because its slice width is
+illegal or its framing breaks, changes no field and clears the flag. Blocks
+that start while the flag is clear are dropped, so a frame whose packet is
+lost gives no results rather than results at the previous frame's settings.
 
 Schedule
 --------
@@ -320,7 +333,8 @@ a write to a bank that is being read waits one cycle in a one-word buffer.
 The write column counter restarts at ``row_slice_start``, independently of
 the read side. The read side keeps a column counter and a first-line flag,
 which restart at ``src_slice_start``, step at every block's first beat
-(dropped blocks too, except those ahead of the first legal packet), and wrap
+(dropped blocks too, except those dropped while no configuration is in
+force), and wrap
 at the slice width.
 
 The kit's behavioural model of the SRAM ORs each write into the old word and
