@@ -319,6 +319,8 @@ class MppModel:
         self.errors |= 1
         if self.source_state == "block":
             self._drop(self.current)
+        else:
+            self.config_valid = False
         self.source_state = None
         self.current = None
 
@@ -359,6 +361,7 @@ class MppModel:
         width = (beat1 >> 72) & 0x1FFF
         if not (128 <= width <= 4096 and width % 8 == 0):
             self.errors |= 2
+            self.config_valid = False
             return
         self.lambdas = ([(beat0 >> (12 * j)) & 0xFFF for j in range(10)]
                         + [(beat1 >> (12 * j)) & 0xFFF for j in range(6)])
@@ -374,7 +377,7 @@ class MppModel:
         self.source_state = "block"
         self.current = block
 
-        # blocks ahead of the first legal packet leave the counters alone
+        # blocks without a configuration in force leave the counters alone
         if not self.config_valid:
             self.errors |= 2
             block.dropped = True

@@ -77,15 +77,50 @@ check("width -1024", residual_width(-1024), 11)
 check("width 2046", residual_width(2046), 12)
 check("width -2047", residual_width(-2047), 12)
 
+# widths at each power of two and its neighbours
+for k in range(11):
+    power = 1 << k
+    check("width -2^%d" % k, residual_width(-power), k + 1)
+    check("width 2^%d" % k, residual_width(power), k + 2)
+    check("width 2^%d - 1" % k, residual_width(power - 1), k + 1 if k else 0)
+    check("width -2^%d - 1" % k, residual_width(-power - 1), k + 2)
+
+
+def fits(value, bits):
+    if bits == 0:
+        return value == 0
+    return -(1 << (bits - 1)) <= value <= (1 << (bits - 1)) - 1
+
+
 # midpoint rate at both ends
 check("rate of zeros", midpoint_rate([0] * 48), 12)
 check("rate at most", midpoint_rate([2046, -2046, 2046] * 16), 588)
+span = list(range(-4, 4)) * 2
+for component in range(3):
+    residuals = [0] * 48
+    for p in range(16):
+        residuals[3 * p + component] = span[p]
+    check("rate of -4..3 in component %d" % component,
+          midpoint_rate(residuals), 52 + 8)
 
 # fallback rate table
 for step, bits in ((0, 11), (1, 11), (2, 10), (3, 9), (4, 8), (5, 7),
                    (6, 6), (7, 5), (8, 4), (9, 3), (10, 2), (11, 0),
                    (12, 0), (15, 0)):
     check("fallback rate step %d" % step, fallback_rate(step), 48 * bits)
+
+# fallback bits against the rule, and the largest residuals at each step
+for step in range(16):
+    bits = 11 if step == 0 else (12 - step if step <= 10 else 0)
+    check("fallback bits step %d" % step, fallback_rate(step), 48 * bits)
+    largest = 1023 if step == 0 else (1023 + (1 << (step - 1))) >> step
+    check("q of 1023 at step %d" % step, quantize(1023, step), largest)
+    check("q of -1023 at step %d" % step, quantize(-1023, step), -largest)
+    check("+q_max fits at step %d" % step, fits(largest, bits), True)
+    check("-q_max fits at step %d" % step, fits(-largest, bits), True)
+    if step <= 10:
+        check("+q_max needs every bit at step %d" % step,
+              fits(largest, bits - 1), False)
 
 # cost saturation
 check("cost plain", cost(100, 10, 50), 600)
@@ -156,6 +191,49 @@ check("samples held after use", shown[c0 + 17]["md_rgb_sample"],
       shown[c0 + 15]["md_rgb_sample"])
 check("no error", shown[-1]["md_error"], 0)
 check("hold marker", repr(HOLD), "HOLD")
+
+
+# a packet that is not taken clears the configuration, and blocks are dropped
+# with md_error[1] until a legal packet comes
+def first_beat():
+    return dict(idle(), src_valid=1, src_sop=1, src_cfg=1, src_data=beat0)
+
+
+def packet(width):
+    second = (width << 72) | (4 << 88) | (1023 << 96)
+    return [first_beat(), dict(idle(), src_valid=1, src_cfg=1,
+                               src_data=second)]
+
+
+def block(slice_start=0):
+    beats = [dict(idle(), src_valid=1, src_sop=int(beat == 0),
+                  src_slice_start=int(beat == 0 and slice_start),
+                  src_data=pack_pixels([(600, 400, 200)] * 4))
+             for beat in range(4)]
+    beats[1].update(rc_valid=1, rc_step=2)
+    return beats + [idle() for _ in range(4)]
+
+
+def outputs_after(lost):
+    stimulus = [dict(idle(), rst_n=0), dict(idle(), rst_n=0)]
+    stimulus += packet(128) + block(1) + lost
+    starts = [len(stimulus)]
+    stimulus += block() + packet(128)
+    starts.append(len(stimulus))
+    stimulus += block() + [idle() for _ in range(24)]
+    model = MppModel(8)
+    shown = [model.step(cycle) for cycle in stimulus]
+    return [shown[c0 + 9]["md_sop"] for c0 in starts], shown[-1]["md_error"]
+
+
+check("illegal width drops the next block", outputs_after(packet(100)),
+      ([0, 1], 2))
+check("missing second beat drops the next block",
+      outputs_after([first_beat(), idle()]), ([0, 1], 3))
+check("block beat as second beat drops the next block",
+      outputs_after([first_beat(), dict(idle(), src_valid=1)]), ([0, 1], 3))
+check("legal packet keeps the next block", outputs_after(packet(136)),
+      ([1, 1], 0))
 
 print("%d passed, %d failed" % (results["passed"], results["failed"]))
 sys.exit(1 if results["failed"] else 0)
