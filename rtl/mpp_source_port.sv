@@ -32,6 +32,7 @@ module mpp_source_port
   logic [1:0] next_beat;
   logic [SPACING_BITS-1:0] since_start;
   logic configured;
+  logic configuration_in_force;
   logic next_first_line;
   logic block_first;
   logic packet_first;
@@ -61,10 +62,14 @@ module mpp_source_port
   assign broken = (in_block | in_packet) & ~block_next & ~packet_next;
   assign stray = ~in_block & ~in_packet & src_valid & ~src_sop;
 
+  // A block's first beat in the slot of a packet's second beat breaks the packet, which clears the
+  // configuration, so that block already finds none in force.
+  assign configuration_in_force = configured & ~in_packet;
+
   // block start and spacing
   assign spacing_met = (since_start == SPACING_BITS'(SPACING));
-  assign early = block_first & configured & ~spacing_met;
-  assign block_start_now = block_first & configured & spacing_met;
+  assign early = block_first & configuration_in_force & ~spacing_met;
+  assign block_start_now = block_first & configuration_in_force & spacing_met;
 
   // configuration packet
   assign slice_width = src_data[84:72];
@@ -72,7 +77,7 @@ module mpp_source_port
   assign packet_accept = packet_next & width_legal & rst_n;
 
   assign framing_error = broken | stray | early;
-  assign configuration_error = (block_first & ~configured) | (packet_next & ~width_legal);
+  assign configuration_error = (block_first & ~configuration_in_force) | (packet_next & ~width_legal);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -111,8 +116,11 @@ module mpp_source_port
         since_start <= SPACING_BITS'(1);
       else if (!spacing_met)
         since_start <= since_start + 1'b1;
+      // a packet that is not taken, illegal or broken, leaves no configuration in force
       if (packet_accept)
         configured <= 1'b1;
+      else if (in_packet)
+        configured <= 1'b0;
       block_start <= block_start_now;
       block_kill <= in_block & block_started & broken;
       slot_load[0] <= block_start_now;
@@ -129,7 +137,7 @@ module mpp_source_port
     if (!rst_n) begin
       read_column <= '0;
       next_first_line <= 1'b1;
-    end else if (block_first && configured) begin
+    end else if (block_first && configuration_in_force) begin
       if (src_slice_start) begin
         read_column <= COLUMN_BITS'(1);
         next_first_line <= 1'b1;
