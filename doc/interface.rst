@@ -322,7 +322,8 @@ until reset.
        new row block.
 
 An early block (one that breaks the spacing) does not start, so it does not
-move the spacing reference and gets no rate-control word. A dropped block
+move the spacing reference and gets no rate-control word. Nor does a block
+that is dropped while the configuration-valid flag is clear. A dropped block
 produces no ``md_`` output and expects no row return. It still advances the
 read-side column and line counters, so the write column falls one behind the
 read column for the rest of the slice, and the predictions of the following

@@ -359,7 +359,7 @@ freeze.
    * - Item
      - Value
    * - standard cells at the start, plain flops counted as scan flops
-     - 4,718 um2 (1,766 logic, 2,858 scan flops, 95 taps)
+     - 4,720 um2 (1,767 logic, 2,858 scan flops, 95 taps)
    * - SRAMs, 4 x 16.72 x 84 um
      - 5,618 um2
    * - core
@@ -428,8 +428,11 @@ a gate that is open while ``rst_n`` is 0. Datapath registers are not reset.
 RTL freeze
 ----------
 
-The RTL is frozen at commit b264636. From there an RTL change needs a reason
-from a report, a review or a failing test.
+The RTL was frozen at commit b264636. From there an RTL change needs a reason
+from a report, a review or a failing test. One change has been made since,
+at commit 56a7742: a packet that is not taken clears the configuration-valid
+flag (review case R12, with the errors run failing before it). It kept the
+outline, and the table gives the figures after it.
 
 .. list-table::
    :header-rows: 1
@@ -439,7 +442,7 @@ from a report, a review or a failing test.
    * - ``LANES``
      - 8
    * - synthesized cells
-     - 25,363 (7,840 registers, 264 clock gates, 4 SRAMs)
+     - 25,403 (7,840 registers, 264 clock gates, 4 SRAMs)
    * - die
      - 111.186 x 177.660 um, 19,753 um2
    * - core

@@ -18,7 +18,8 @@ reset does not clear. ``model/gen_cases.py`` drives the model with the
 stimulus of each run and writes a stimulus file and an expected file for it
 into ``tests/cases``. The files are generated, and they are rebuilt
 identically by ``python3 model/gen_cases.py``. ``model/test_model.py`` checks
-the model's arithmetic against values worked by hand (83 checks).
+the model's arithmetic against values worked by hand, and the configuration
+rule on short stimuli (225 checks).
 
 The model acts as the mode decision too. It returns the bottom row of every
 block that is not dropped, in block order, within the interface's bound.
@@ -41,11 +42,17 @@ measured at the ports, and the sustained run prints the block rate.
      - Cycles
      - Contents
    * - ``arith``
-     - 353
+     - 2207
      - rounding on both signs at steps 1 to 4, steps 0 and 15, samples at 0
        and 1023, Co and Cg at their ends, every fallback step, the clamps,
        YCoCg residuals at plus and minus 2046, a rate at and one over the bit
-       limit, costs at 2^20 - 2 and 2^20, saturation, ignored packet bits
+       limit, costs at 2^20 - 2 and 2^20, saturation, ignored packet bits.
+       Fallback-range section: at every fallback step, a predictor of 0
+       with samples of 1023 and the reverse, with lambdas that make every
+       step's cost distinct. Residual-width section: 77 probes at step 0
+       with residuals of -2^k, +2^k, 2^k - 1 and -2^k - 1 in each path,
+       spans of -4 to +3, all-zero components and blocks equal to their
+       predictor, each with the bit limit at its rate and one below
    * - ``random``
      - 1660
      - three slices (128, 256 and 136 pixels) of three lines, random steps,
@@ -55,11 +62,17 @@ measured at the ports, and the sustained run prints the block rate.
      - a 512-pixel slice, 384 blocks back to back, rows returned from the
        path of least cost
    * - ``errors``
-     - 927
+     - 3084
      - each error behind its own reset: block before configuration, illegal
        widths, missing rate word, early block, stray beats, missing beat, a
        new first beat inside a block, a packet inside a block, packet
-       framing, three row-framing faults
+       framing, three row-framing faults. Beat-gap section: a gap of one
+       and of more cycles after each of beats 0 to 2, beats at c0, c1, c2
+       and c7, and beats at every other cycle. Lost-packet section: a
+       frame, then an illegal packet with other values and the next frame's
+       blocks dropped, eight illegal widths, dropped blocks that must leave
+       the counters, three broken packets, each followed by a legal packet,
+       and a new packet in a second beat's slot
    * - ``reset``
      - 996
      - reset during a source block, a packet, a row return and at c1, each
@@ -169,9 +182,20 @@ Every check that the project writes was run once on a bad input and failed.
        a cost or residual; an X in a checked field; a missing case; a case
        for the other lane count
      - run fails with ``BENCH FAIL``
+   * - testbench, review sections
+     - each section run alone: a case made with 3 bits at fallback step 10;
+       a case made with a sign-magnitude width rule; a case from a model
+       that takes late beats; the lost-packet and errors sections on the
+       RTL of commit b264636, which kept the old configuration
+     - 18, 918, 963, 3,357 and 560 mismatches, ``BENCH FAIL``
    * - model self-checks
-     - a wrong entry in the fallback table
-     - reports a failed check
+     - a wrong entry in the fallback table; 12 bits at fallback step 0; a
+       sign-magnitude width; the old configuration rule
+     - reports failed checks
+   * - case generator, review sections
+     - 12 bits at fallback step 0; a width rule that disagrees with the
+       model's
+     - stops with an error
    * - case generator
      - a block wrongly marked as producing output
      - stops with an error

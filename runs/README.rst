@@ -82,3 +82,13 @@ that rest on the SRAM's typical-only timing view are estimates.
      - 0
      - 19,754
      - ``04_signoff.rst``
+   * - 07
+     - 56a7742, working tree
+     - ``make signoff``, PASS
+     - +78.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 19,754
+     - ``05_second_review.rst``

@@ -10,46 +10,63 @@ four 256x128 SRAMs that hold the committed row above the block line.
 
 ![Routed dunoon_mpp: SRAM row along the north edge, logic below, M8 and M9 straps](runs/final_layout.png)
 
-The design is signed off. `make signoff` on a clean checkout of commit
-9ac52d2 rebuilt the design from RTL to GDS, the whole sign-off ended in
-SIGNOFF PASS (30 checks passed, 4 not applicable), and the project's own
-checks passed on the same layout (run 06 in `runs/`).
-The RTL is frozen at commit b264636, with `LANES` = 8, 25,363 synthesized
-cells, a die of 111.186 x 177.660 um (19,753 um2), a core of 109.026 x
+The design is signed off. `make signoff` at commit 56a7742 rebuilt the
+design from RTL to GDS, the whole sign-off ended in SIGNOFF PASS (30 checks
+passed, 4 not applicable), and the project's own checks passed on the same
+layout (run 07 in `runs/`). The RTL was frozen at commit b264636 with
+`LANES` = 8, a die of 111.186 x 177.660 um (19,753 um2), a core of 109.026 x
 175.500 um (19,134 um2) and 54.03% utilization at the start of placement.
+One change followed for review case R12 (a packet that is not taken clears
+the configuration), which gives 25,403 synthesized cells and keeps the
+outline.
 
 ## Targets and results
 
-Figures come from the layout of commit 1b17b2c (run 05 in `runs/`), which
-the clean build of commit 9ac52d2 (run 06) reproduced byte for byte, judged
+Figures come from the layout of commit 56a7742 (run 07 in `runs/`), judged
 by the sign-off command unless the row says otherwise. The SRAM has a
 typical-only timing view and no power model beyond 1.5 mW, so slack on its
 paths, power and IR drop are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | +75.1 ps, TNS 0 | sign-off, func SS |
-| Hold | no violation at SS and FF | +5.2 ps at FF | sign-off, func FF |
-| Scan shift | 100 MHz | +5.49 ns setup, +5.2 ps hold | sign-off, shift |
-| Port budgets | src_ 400, md_ 450, row_ 500, rc_ 550 ps | met, port registers 6.2 ps off the mean arrival | sign-off, clocks |
-| Clock slew | at most 60 ps | 24.0 ps, skew 14.9 ps | sign-off, clocks |
+| Clock, setup | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | +78.8 ps, TNS 0 | sign-off, func SS |
+| Hold | no violation at SS and FF | +5.0 ps at FF | sign-off, func FF |
+| Scan shift | 100 MHz | +5.49 ns setup, +5.0 ps hold | sign-off, shift |
+| Port budgets | src_ 400, md_ 450, row_ 500, rc_ 550 ps | met, port registers 8.0 ps off the mean arrival | sign-off, clocks |
+| Clock slew | at most 60 ps | 28.3 ps, skew 15.6 ps | sign-off, clocks |
 | Block rate | at most 8 cycles a block | 6 cycles | testbench run `workload` |
 | Sample latency | at most 12 cycles | 11 | every testbench run, RTL and netlists |
 | First sample to costs | at most 23 cycles | 17 | every testbench run, RTL and netlists |
 | Lanes per path | 6 or 8, nearer 48,000 cells | 8 | run 01 |
-| Cells | about 48,000, ceiling 96,000 | 25,363 synthesized, 31,211 placed | sign-off, size and placement |
-| Outline | W x 1.6 W at 54% | 111.2 x 177.7 um, 54.03% at the start, 56.8% routed | floorplan check, sign-off |
+| Cells | about 48,000, ceiling 96,000 | 25,403 synthesized, 30,875 placed | sign-off, size and placement |
+| Outline | W x 1.6 W at 54% | 111.2 x 177.7 um, 54.03% at the start, 56.6% routed | floorplan check, sign-off |
 | Pins | `src_` west, rest east, M4 and M6 | as specified | floorplan check |
 | Layers | signals M1 to M7 | nothing above M7 | sign-off, routing |
 | Broadcast registers | at most 32 loads | at most 20 | broadcast report, own checks |
-| Vt mix | SLVT at most 32% | 0.84% | own checks |
+| Vt mix | SLVT at most 32% | 0.86% | own checks |
 | Scan | full scan, clock gating | 8 chains of 980 flops, 264 clock gates, shift simulated | own checks |
 | Equivalence | final netlist equal to RTL | proved | sign-off equiv and rtl, own checks |
-| Static IR drop | 3% per rail | 0.69% (estimate) | sign-off, ir |
-| Power | none | 37.3 mW on the sustained workload (estimate) | sign-off, power |
+| Static IR drop | 3% per rail | 0.63% (estimate) | sign-off, ir |
+| Power | none | 36.9 mW on the sustained workload (estimate) | sign-off, power |
 | DRC, LVS | no error beyond a stock block's | 0 routing and DRC violations, LVS clean | sign-off, drc and lvs |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30 and 19 of 20 | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | runs 05 and 06 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 07 |
+
+## Open items
+
+- The specification's locked limits do not hold the outline yet. The values
+  to lock are those of the RTL freeze above.
+- DRC checks 44 of the die's 216 windows of 10 um in each sign-off run.
+  Seeds 2, 3 and 4 drew other windows on the layout of run 05 and passed, and
+  no other seed was run on the layout of run 07.
+- The SRAM has a typical timing view and 1.5 mW of power alone, so its
+  paths, the power and the IR drop are estimates.
+- Hold at FF passes by 5.0 ps on a scan hop into SI, against the flow's
+  margin of 5 ps. A top that times the block flat may see a few ps less.
+- Two mutants survive. Neither can be seen at the ports, and both are listed
+  in `doc/verification.rst`.
+- The hand-off views (`make views`) have been checked by the project's own
+  script but not yet used in a trial top-level placement.
 
 ## Build and test
 
