@@ -283,6 +283,96 @@ $(VIEWS_DIR)/check.rpt: $(VIEWS) $(RESULTS_DIR)/6_final.def $(call content,scrip
 .PHONY: views
 views: $(VIEWS_DIR)/check.rpt
 
+# trial top of two macros from their hand-off views, placed, routed and timed at SS and FF
+TRIAL_NAME = dunoon_mpp_pair
+TRIAL_DIR = build/trial
+TRIAL_THREADS = 4
+TRIAL_CONFIG = $(abspath integration/config.mk)
+TRIAL_WORK = $(abspath $(TRIAL_DIR)/flow)
+TRIAL_SYNTH = $(TRIAL_WORK)/synth
+TRIAL_RESULTS = $(TRIAL_WORK)/results/$(PLATFORM)/$(TRIAL_NAME)/base
+TRIAL_LOGS = $(TRIAL_WORK)/logs/$(PLATFORM)/$(TRIAL_NAME)/base
+TRIAL_VARS = $(TRIAL_WORK)/objects/$(PLATFORM)/$(TRIAL_NAME)/base/vars.sh
+TRIAL_RTL = integration/rtl/dunoon_mpp_pair.sv
+TRIAL_TIMING = $(TRIAL_DIR)/timing
+
+include tools/trial.mk
+
+$(TRIAL_VARS): $(call content,integration/config.mk)
+	$(TRIAL_ORFS_MAKE) vars
+
+$(TRIAL_RESULTS)/1_2_yosys.v: $(TRIAL_SYNTH)/netlist.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TRIAL_RESULTS)/1_2_yosys.sdc: $(call content,integration/constraints.sdc)
+	@mkdir -p $(@D)
+	echo "source $(abspath integration/constraints.sdc)" > $@
+
+$(TRIAL_RESULTS)/2_floorplan.odb: $(TRIAL_RESULTS)/1_2_yosys.v $(TRIAL_RESULTS)/1_2_yosys.sdc \
+  $(call content,integration/config.mk integration/macros.tcl integration/pins.tcl integration/pdn.tcl) \
+  $(VIEWS_DIR)/$(DESIGN_NAME).lef
+	$(TRIAL_ORFS_MAKE) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(TRIAL_RESULTS)/3_place.odb: $(TRIAL_RESULTS)/2_floorplan.odb
+	$(TRIAL_ORFS_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	  do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TRIAL_RESULTS)/4_cts.odb: $(TRIAL_RESULTS)/3_place.odb $(call content,integration/cts_repair.tcl)
+	$(TRIAL_ORFS_MAKE) do-4_1_cts do-4_cts
+
+$(TRIAL_RESULTS)/5_1_grt.odb: $(TRIAL_RESULTS)/4_cts.odb
+	$(TRIAL_ORFS_MAKE) do-5_1_grt
+
+$(TRIAL_RESULTS)/5_2_route.odb: $(TRIAL_RESULTS)/5_1_grt.odb
+	$(TRIAL_ORFS_MAKE) do-5_2_route
+
+# parasitics, netlist, macro pins and supply grid of the routed top
+TRIAL_CHECKS = $(TRIAL_DIR)/checks
+
+$(TRIAL_CHECKS)/checks.txt: $(TRIAL_RESULTS)/5_2_route.odb $(VIEWS) $(call content,integration/trial_checks.tcl) \
+  | $(TRIAL_VARS)
+	@mkdir -p $(@D)
+	. $(TRIAL_VARS) && TRIAL_LIBS="$$SLOW_LIB_FILES" TRIAL_ODB=$< TRIAL_OUT=$(@D) \
+	  $(call layout_tcl,$(TRIAL_THREADS)) integration/trial_checks.tcl > $(@D)/checks.log 2>&1 \
+	  || { tail -20 $(@D)/checks.log; exit 1; }
+
+# one session for each corner and way of timing, with only that corner's libraries loaded
+TRIAL_SESSIONS = views_SS views_FF flat_SS flat_FF
+TRIAL_LIBS_views_SS = $$SLOW_LIB_FILES
+TRIAL_LIBS_views_FF = $$FAST_LIB_FILES
+TRIAL_LIBS_flat_SS = $$FLAT_SLOW_LIB_FILES
+TRIAL_LIBS_flat_FF = $$FLAT_FAST_LIB_FILES
+
+$(TRIAL_TIMING)/%.txt: $(TRIAL_CHECKS)/checks.txt $(VIEWS) $(call content,integration/trial_timing.tcl integration/constraints.sdc) \
+  | $(TRIAL_VARS)
+	@mkdir -p $(@D)
+	. $(TRIAL_VARS) && TRIAL_MODE=$(word 1,$(subst _, ,$*)) TRIAL_CORNER=$(word 2,$(subst _, ,$*)) \
+	  TRIAL_LIBS="$(TRIAL_LIBS_$*)" TRIAL_ODB=$(TRIAL_RESULTS)/5_2_route.odb \
+	  TRIAL_SPEF=$(TRIAL_CHECKS)/$(TRIAL_NAME).spef TRIAL_NETLIST=$(TRIAL_CHECKS)/$(TRIAL_NAME).v \
+	  TRIAL_MACRO=$(DESIGN_NAME) TRIAL_MACRO_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v \
+	  TRIAL_MACRO_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME).spef TRIAL_SDC=integration/constraints.sdc TRIAL_OUT=$@ \
+	  $(call layout_tcl,$(TRIAL_THREADS)) integration/trial_timing.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; exit 1; }
+
+$(TRIAL_DIR)/trial.rpt: $(TRIAL_SESSIONS:%=$(TRIAL_TIMING)/%.txt) $(TRIAL_CHECKS)/checks.txt \
+  $(call content,integration/trial_report.py)
+	python3 integration/trial_report.py --checks $(TRIAL_CHECKS)/checks.txt \
+	  --timing $(foreach session,$(TRIAL_SESSIONS),$(session)=$(TRIAL_TIMING)/$(session).txt) \
+	  --route-log $(TRIAL_LOGS)/5_1_grt.log --block-timing $(REPORTS_DIR)/6_timing.rpt > $@ || { cat $@; exit 1; }
+	cat $@
+
+.PHONY: trial-top
+trial-top: views $(TRIAL_DIR)/trial.rpt
+
+.PHONY: trial-floorplan trial-place trial-cts trial-grt trial-route
+trial-floorplan: $(TRIAL_RESULTS)/2_floorplan.odb
+trial-place: $(TRIAL_RESULTS)/3_place.odb
+trial-cts: $(TRIAL_RESULTS)/4_cts.odb
+trial-grt: $(TRIAL_RESULTS)/5_1_grt.odb
+trial-route: $(TRIAL_RESULTS)/5_2_route.odb
+
 # checks on the placed design
 $(REPORTS_DIR)/3_place_check.rpt: $(RESULTS_DIR)/3_place.odb \
   $(call content,flow/check_placed.tcl constraints/func.sdc constraints/shift.sdc $(SDC_FILE)) | $(FLOW_VARS)

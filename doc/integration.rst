@@ -191,3 +191,261 @@ the die of the DEF, when M1 to M7 are not blocked over the whole die or M8
 and M9 are, and when the SS and FF models share their clock-to-output arcs
 or the minimum period of ``clk``. The last condition catches a fast model
 written with the slow corner loaded as well.
+
+Trial top
+---------
+
+The views are tried at a top level, ``dunoon_mpp_pair``, which places two
+copies of the macro as the headset SoC does: ``left_eye``, mirrored (MY), and
+``right_eye`` (R0). Each copy has an interface of its own at the top's ports.
+Every functional input of a copy, ``rst_n`` included, is driven by a register
+of the top, and every functional output is captured by one, so the top's
+timing runs through the timing models in both directions. ``clk``, ``rst_n``
+and ``scan_en`` are shared, and ``scan_in`` and ``scan_out`` of each copy go
+straight to ports. The top's own logic is these 1,582 registers. The RTL,
+constraints and layout scripts are in ``integration/``.
+
+Floorplan
+~~~~~~~~~
+
+Each copy turns its ``src_`` edge to a centre channel and its east edge, with
+the ``md_``, ``rc_`` and ``row_`` pins and the clock, to an outer channel.
+The registers of a copy stand in the channels next to its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 289.170 x 204.120 um, core 1.08 um inside it
+   * - ``left_eye``
+     - origin (20.736, 17.280) um, MY
+   * - ``right_eye``
+     - origin (157.248, 17.280) um, R0
+   * - channels
+     - 19.656 um at the west and east, 25.326 um in the centre, 16.2 um
+       below the copies and 8.1 um above them
+   * - ports on the west and east edges
+     - 682 each on M4 and M6: ``md_``, ``rc_``, ``row_`` and scan ports of
+       the copy on that side
+   * - ports on the south edge
+     - 124 ``src_`` ports of each copy on M5 and M7, on either side of
+       ``clk``, ``rst_n`` and ``scan_en`` at the middle
+
+The width is two macros (2 x 111.186 um), two outer channels, the centre
+channel and the core margins. The height is the macro (177.660 um), the 16.2 um
+below it that carries the ``src_`` wires from the south edge to the centre
+channel, 8.1 um above it and the core margins. The origins lie on the
+8.64 um grid in y, which is common to the rows and the M2, M4 and M6 tracks,
+and on the 1.728 um grid in x, so that the macro pins land on the top's
+tracks. The west and east edges carry 682 pins each in 204 um, about as
+dense as the macro's own east edge, so the port count needs no reduction.
+
+Power grid
+~~~~~~~~~~
+
+In the channels the top repeats the macro's rails and straps on M1, M2 and
+M5 to M7. Straps of 1.6 um on M8 (10.8 um pitch) and M9 (21.6 um pitch, the
+top's supply pins) span the die. Each M8 strap runs midway between two of the
+macro's own M8 straps, which stand 5.4 um apart from 6.48 um above the macro
+origin, and a macro grid places the M8 to M9 vias where it crosses a supply
+pin of its net. The M8 offset of 3.78 um does this for an origin 1.08 um
+above a multiple of 5.4 um, as 17.28 um is. Over ``left_eye`` the top's M9
+straps would fall on the macro's M9 pins and are left out, and over
+``right_eye`` they pass between them. M8 and M9 are given the resistances of
+the block's final report before the supply check.
+
+Clocking
+~~~~~~~~
+
+The timing models give the clock delay inside the macro as clock tree paths
+of ``clk``, about 200 to 240 ps at SS depending on the slew. The tree builder
+takes that delay as the insertion delay of the macro clock pin and starts the
+copies' clock pins early by it, so no latency is set by hand. The result is
+checked in the flat timing below, where the macros' own registers are clocked
+29 to 31 ps after the top's at SS and 20 to 22 ps after them at FF.
+
+.. list-table:: Mean clock arrival, ps
+   :header-rows: 1
+
+   * - Corner
+     - Top registers
+     - ``clk`` pin of each copy
+     - Registers inside each copy, flat
+   * - SS
+     - 312.6
+     - 110.3, 112.2
+     - 341.6, 343.7
+   * - FF
+     - 187.7
+     - 71.2, 73.5
+     - 207.2, 209.6
+
+Constraints
+~~~~~~~~~~~
+
+``integration/constraints.sdc`` has the clock, uncertainty and derates of
+``constraints/func.sdc`` and holds ``scan_en`` at 0. The derate of the row
+memory applies in flat timing, where its view is loaded. Every port has
+500 ps outside for setup and 100 ps for hold, counted from the mean clock
+arrival at the top's registers. The far side of each port is taken to be a
+register of the SoC on the same tree. The hold margin of the layout is 10 ps,
+because hold into the macros reads up to 9.3 ps worse in flat timing than
+with the views at FF (see below).
+
+Running it
+~~~~~~~~~~
+
+``make trial-top`` makes the views first if they are out of date. It then
+synthesizes the top with the macros as their SS view, runs the layout flow
+from floorplan to detailed routing in ``build/trial/flow``, extracts the
+routed top, and checks its macro pins and supply grid. Four timing sessions
+follow, each with one corner loaded: with the views at SS and FF, and flat at
+SS and FF. Flat, the macros are their final netlist with their own
+parasitics read under each instance, with the standard-cell and SRAM
+libraries of the corner. It ends with ``build/trial/trial.rpt``, which fails
+on any of these:
+
+- an unconnected macro pin, or a macro pin without timing in a view
+- negative slack on any path in the four sessions
+- a failed supply check of ``VDD`` or ``VSS``, or a copy whose ``VDD`` or
+  ``VSS`` pins no via of the top reaches
+- overflow at global routing
+- a missing or incomplete result of any step
+
+The report was seen to fail on a copy of the SS view without
+``md_error[2]``, on a copy of the routed top with ``right_eye/rc_step[2]``
+disconnected, on a copy whose grid was built without the macro grid, with a
+hold uncertainty of 60 ps at FF, on a global routing log with an overflow,
+and with a timing result missing.
+
+Results
+~~~~~~~
+
+The figures are from one run of ``make trial-top`` on the views made by
+``make views`` at commit a8ab410. It took about 75 s on 4 threads after the
+views. Timing that rests on the SRAM's typical-only view is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - macro pins
+     - 809 signal pins on each copy, none unconnected
+   * - supply check
+     - ``VDD`` and ``VSS`` pass; 85 vias on the five ``VDD`` pins and 80 on
+       the five ``VSS`` pins of each copy
+   * - global routing
+     - no overflow, 3.4% of the tracks used
+   * - detailed routing
+     - no violations
+   * - cells of the top
+     - 1,582 registers, 1,613 port buffers, 667 hold buffers, 351 repair
+       buffers, 220 clock buffers
+
+.. list-table:: Slack of the paths into and out of the macros, ps
+   :header-rows: 1
+
+   * - Path
+     - Corner
+     - ``left_eye`` views
+     - ``left_eye`` flat
+     - ``right_eye`` views
+     - ``right_eye`` flat
+   * - into, setup
+     - SS
+     - 417.5
+     - 398.1
+     - 387.7
+     - 375.8
+   * - into, setup
+     - FF
+     - 669.2
+     - 662.3
+     - 655.4
+     - 647.3
+   * - into, hold
+     - SS
+     - 88.4
+     - 72.8
+     - 101.6
+     - 86.0
+   * - into, hold
+     - FF
+     - 40.1
+     - 30.8
+     - 48.5
+     - 39.2
+   * - out, setup
+     - SS
+     - 618.0
+     - 618.7
+     - 650.7
+     - 651.4
+   * - out, setup
+     - FF
+     - 782.2
+     - 782.8
+     - 801.1
+     - 801.6
+   * - out, hold
+     - SS
+     - 56.2
+     - 56.2
+     - 52.4
+     - 52.4
+   * - out, hold
+     - FF
+     - 31.0
+     - 31.0
+     - 28.5
+     - 28.6
+
+Paths out of the macros agree within 0.7 ps. Paths into them read worse flat
+than with the views, by 9.3 ps (FF) and 15.6 ps (SS) for hold and by 6.9 to
+19.4 ps for setup. The models carry the macro's clock tree inside their setup
+and hold tables, where the top's 5% derate does not reach it, while flat
+timing derates that tree like any other. In one session by hand with the
+derates taken out of both, the paths into the macros agreed exactly at FF, and
+those out of them within 0.6 ps. A top that is timed with the views must
+therefore keep the gap, about 5% of the macro's clock tree delay and 16 ps at
+most here, as margin on the paths into the macro.
+
+.. list-table:: Worst slack of the whole top, ps
+   :header-rows: 1
+
+   * - Timing
+     - Corner
+     - Setup
+     - Hold
+     - Hold inside each copy, register to register
+   * - views
+     - SS
+     - 228.2
+     - 51.8
+     -
+   * - views
+     - FF
+     - 337.2
+     - 28.5
+     -
+   * - flat
+     - SS
+     - 70.7
+     - 21.0
+     - 21.0, 21.0
+   * - flat
+     - FF
+     - 334.0
+     - 5.7
+     - 5.7, 5.7
+
+Hold inside the copies in flat timing equals the block's own final report on
+the same layout (+5.7 ps at FF, +21.0 ps at SS). The block's sign-off of
+run 07 read +5.0 ps at FF. No hold was lost inside the block by timing it in
+place. The worst flat setup slack, 70.7 ps at SS, is inside the block too.
+
+Not run at the top: scan shift timing, the TT view, IR drop, DRC beyond the
+router's own, LVS, the GDS merge and sign-off.
