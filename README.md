@@ -50,6 +50,7 @@ paths, power and IR drop are estimates.
 | Power | none | 36.9 mW on the sustained workload (estimate) | sign-off, power |
 | DRC, LVS | no error beyond a stock block's | 0 routing and DRC violations, LVS clean | sign-off, drc and lvs |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30 and 19 of 20 | sign-off |
+| Hand-off views | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | built and checked; a trial top of two copies routed and timed with them, every slack positive | `make views`, run 08 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 07 |
 
 ## Open items
@@ -65,8 +66,10 @@ paths, power and IR drop are estimates.
   margin of 5 ps. A top that times the block flat may see a few ps less.
 - Two mutants survive. Neither can be seen at the ports, and both are listed
   in `doc/verification.rst`.
-- The hand-off views (`make views`) have been checked by the project's own
-  script but not yet used in a trial top-level placement.
+- Hold into the macro reads up to 16 ps better with the Liberty views than
+  in flat timing (run 08), because a top's derate does not reach the clock
+  tree inside the models. A top that is timed with the views must keep that
+  margin on the paths into the macro, as the integration notes say.
 
 ## Build and test
 
@@ -87,8 +90,10 @@ whole sign-off and the project's own checks (`make own-checks`: scan shift
 simulation, four-state reset run, Vt mix, outline, broadcast loads and
 equivalence of the final netlist). `make views` writes the hand-off views
 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the mode
-constraints) into `build/views` and checks them, and `make picture` draws
-the layout. `make -f tests/bench.mk bench` runs every testbench case in the
+constraints) into `build/views` and checks them. `make trial-top` places
+two copies of the macro from those views in a trial top, routes it, and
+times it with the views and flat (run 08). `make picture` draws the
+layout. `make -f tests/bench.mk bench` runs every testbench case in the
 simulator, both lane counts included.
 
 ## Tools
@@ -109,6 +114,7 @@ tools is in `tools/`.
 | `tests/` | testbench, scan and four-state benches, the project's SRAM and clock-gate models, generated cases |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the layout flow |
 | `flow/` | flow settings, floorplan generator and layout hooks |
+| `integration/` | trial top of two macros from the hand-off views |
 | `scripts/` | checks on the placed and final design |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `tools/` | tool-specific scripts, make include and notes |
