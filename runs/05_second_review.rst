@@ -76,6 +76,14 @@ hold path is again a scan hop into SI, from
 ``fallback_path.late[2].delay.stages[7].sample_q[6]`` (+5.0 ps at FF). The
 two surviving mutants are the same as before.
 
+A hold margin of 10 ps in place of 5 was tried on the same RTL, to leave
+room for a top that times the block flat. The repair after the tree then
+found 2,744 endpoints and added 1,006 more buffers than at 5 ps, and the
+flow's final report moved from +5.7 to +7.8 ps of hold at FF and from +70.7
+to +58.6 ps of setup at SS. Most of the margin given before routing is lost
+in routing, so the change was not kept. The trial top of run 08 later showed
+no hold lost inside the block when it is timed flat at a top.
+
 DRC drew 44 of the die's 216 windows, as in every run, and no other seed
 was run on this layout. The record of ``runs/signoff.csv`` was not written
 again, so later runs are still compared with run 05's figures.
