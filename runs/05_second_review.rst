@@ -87,3 +87,19 @@ no hold lost inside the block when it is timed flat at a top.
 DRC drew 44 of the die's 216 windows, as in every run, and no other seed
 was run on this layout. The record of ``runs/signoff.csv`` was not written
 again, so later runs are still compared with run 05's figures.
+
+Run 09: clean build
+-------------------
+
+``make signoff`` on a clean clone of commit a7a6ce3 rebuilt the design from
+RTL to GDS and ran the whole sign-off and the own checks in 20 minutes 9
+seconds. Its final DEF is byte-identical to that of run 07, and its figures
+are the same.
+
+.. code-block:: text
+
+   SIGNOFF PASS dunoon_mpp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  faults       3 of 3 items passed
+   PASS  record       17 of 17 items passed
+   own checks passed: scan fourstate-rtl fourstate-netlist vt-mix outline broadcast equivalence
+   sign-off exit 0, own checks exit 0

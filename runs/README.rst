@@ -102,3 +102,13 @@ that rest on the SRAM's typical-only timing view are estimates.
      - 0 (router)
      - 59,025 (top)
      - ``06_trial_top.rst``
+   * - 09
+     - a7a6ce3, clean checkout
+     - ``make signoff``, PASS
+     - +78.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 19,754
+     - ``05_second_review.rst``

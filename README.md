@@ -10,10 +10,11 @@ four 256x128 SRAMs that hold the committed row above the block line.
 
 ![Routed dunoon_mpp: SRAM row along the north edge, logic below, M8 and M9 straps](runs/final_layout.png)
 
-The design is signed off. `make signoff` at commit 56a7742 rebuilt the
-design from RTL to GDS, the whole sign-off ended in SIGNOFF PASS (30 checks
-passed, 4 not applicable), and the project's own checks passed on the same
-layout (run 07 in `runs/`). The RTL was frozen at commit b264636 with
+The design is signed off. `make signoff` on a clean checkout of commit
+a7a6ce3 rebuilt the design from RTL to GDS in 20 minutes, the whole
+sign-off ended in SIGNOFF PASS (30 checks passed, 4 not applicable), and the
+project's own checks passed on the same layout (run 09 in `runs/`, which
+reproduced the final DEF of run 07 byte for byte). The RTL was frozen at commit b264636 with
 `LANES` = 8, a die of 111.186 x 177.660 um (19,753 um2), a core of 109.026 x
 175.500 um (19,134 um2) and 54.03% utilization at the start of placement.
 One change followed for review case R12 (a packet that is not taken clears
@@ -22,7 +23,8 @@ outline.
 
 ## Targets and results
 
-Figures come from the layout of commit 56a7742 (run 07 in `runs/`), judged
+Figures come from the layout of commit 56a7742 (run 07 in `runs/`), which
+the clean build of commit a7a6ce3 (run 09) reproduced byte for byte, judged
 by the sign-off command unless the row says otherwise. The SRAM has a
 typical-only timing view and no power model beyond 1.5 mW, so slack on its
 paths, power and IR drop are estimates.
@@ -51,7 +53,7 @@ paths, power and IR drop are estimates.
 | DRC, LVS | no error beyond a stock block's | 0 routing and DRC violations, LVS clean | sign-off, drc and lvs |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30 and 19 of 20 | sign-off |
 | Hand-off views | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | built and checked; a trial top of two copies routed and timed with them, every slack positive | `make views`, run 08 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 07 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | runs 07 and 09 |
 
 ## Open items
 
