@@ -1,7 +1,17 @@
 # units are those of the ASAP7 libraries: ps and fF
 
 # The timing models are written from this file alone. It sets no driving cell, because the model would add
-# that cell's delay to every arc, and no uncertainty or derate, because the top applies its own to the macro.
+# that cell's delay to every arc, and no uncertainty, which the top applies itself.
 # scan_en is left free, so that the models keep the scan arcs that the shift mode of the top times.
 create_clock -name clk -period 1000 [get_ports clk]
 set_propagated_clock [get_clocks clk]
+
+# The setup and hold tables of the models hold the macro's clock tree and input paths, where the top's derate
+# cannot reach, so they are written with the derates of the function mode. Clock-to-output arcs come out
+# without derate, and the top derates them as cell arcs.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]

@@ -155,8 +155,12 @@ are reached from outside the outline.
 The timing models are written from ``constraints/views.sdc``, each in a
 session with only its own corner loaded. They take ``clk`` at 1 GHz through
 the macro's propagated tree, and the SRAM's view is loaded, so paths through
-the SRAMs are timed in them. They carry no driving cell, uncertainty or
-derate, which the top applies itself. ``scan_en`` is left free, so the
+the SRAMs are timed in them. They carry no driving cell or uncertainty,
+which the top applies itself. They are written with the derates of the
+function mode, because their setup and hold tables hold the macro's clock
+tree and input paths, which the top's derate cannot reach. Their
+clock-to-output arcs come out without derate, and the top derates them as
+cell arcs. ``scan_en`` is left free, so the
 models hold the function and the scan arcs alike, and the top sets
 ``scan_en`` for each of its modes. The row memory has a typical view only,
 which all three corners use. The ``area`` of the models is that of the cells
@@ -169,14 +173,14 @@ and SRAMs (10,653 um2), not that of the die.
      - Clock to output, smallest slew and load
      - Minimum period of ``clk``
    * - SS
-     - 289 to 416 ps
-     - 856 ps
+     - 301 to 408 ps
+     - 899 ps
    * - TT
-     - 212 to 298 ps
-     - 608 ps
+     - 219 to 292 ps
+     - 638 ps
    * - FF
-     - 167 to 230 ps
-     - 477 ps
+     - 171 to 226 ps
+     - 499 ps
 
 The SDC files are written from ``constraints/func.sdc`` and
 ``constraints/shift.sdc`` on the extracted layout at SS. The port budgets,
@@ -260,11 +264,11 @@ Clocking
 ~~~~~~~~
 
 The timing models give the clock delay inside the macro as clock tree paths
-of ``clk``, about 200 to 240 ps at SS depending on the slew. The tree builder
+of ``clk``, about 230 ps at SS. The tree builder
 takes that delay as the insertion delay of the macro clock pin and starts the
 copies' clock pins early by it, so no latency is set by hand. The result is
 checked in the flat timing below, where the macros' own registers are clocked
-29 to 31 ps after the top's at SS and 20 to 22 ps after them at FF.
+20 ps after the top's at SS and 12 to 15 ps after them at FF.
 
 .. list-table:: Mean clock arrival, ps
    :header-rows: 1
@@ -274,13 +278,13 @@ checked in the flat timing below, where the macros' own registers are clocked
      - ``clk`` pin of each copy
      - Registers inside each copy, flat
    * - SS
-     - 312.6
-     - 110.3, 112.2
-     - 341.6, 343.7
+     - 342.7
+     - 131.6, 131.8
+     - 362.9, 363.2
    * - FF
-     - 187.7
-     - 71.2, 73.5
-     - 207.2, 209.6
+     - 202.2
+     - 78.2, 81.2
+     - 214.1, 217.1
 
 Constraints
 ~~~~~~~~~~~
@@ -290,9 +294,8 @@ Constraints
 memory applies in flat timing, where its view is loaded. Every port has
 500 ps outside for setup and 100 ps for hold, counted from the mean clock
 arrival at the top's registers. The far side of each port is taken to be a
-register of the SoC on the same tree. The hold margin of the layout is 10 ps,
-because hold into the macros reads up to 9.3 ps worse in flat timing than
-with the views at FF (see below).
+register of the SoC on the same tree. The repair margins of the layout are
+those of the block, 20 ps for setup and 5 ps for hold.
 
 Running it
 ~~~~~~~~~~
@@ -323,9 +326,10 @@ and with a timing result missing.
 Results
 ~~~~~~~
 
-The figures are from one run of ``make trial-top`` on the views made by
-``make views`` at commit a8ab410. It took about 75 s on 4 threads after the
-views. Timing that rests on the SRAM's typical-only view is an estimate.
+The figures are from run 10, one run of ``make trial-top`` on the views made
+by ``make views`` at commit 8d6220b with the derates in the models. It took
+82 s on 4 threads, the views included. Timing that rests on the SRAM's
+typical-only view is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -338,80 +342,62 @@ views. Timing that rests on the SRAM's typical-only view is an estimate.
      - ``VDD`` and ``VSS`` pass; 85 vias on the five ``VDD`` pins and 80 on
        the five ``VSS`` pins of each copy
    * - global routing
-     - no overflow, 3.4% of the tracks used
+     - no overflow, 3.3% of the tracks used
    * - detailed routing
      - no violations
    * - cells of the top
-     - 1,582 registers, 1,613 port buffers, 667 hold buffers, 351 repair
-       buffers, 220 clock buffers
+     - 1,582 registers, 1,613 port buffers, 924 hold buffers, 123 clock
+       buffers
 
-.. list-table:: Slack of the paths into and out of the macros, ps
+.. list-table:: Worst slack of the paths into and out of the macros, both copies, ps
    :header-rows: 1
 
    * - Path
      - Corner
-     - ``left_eye`` views
-     - ``left_eye`` flat
-     - ``right_eye`` views
-     - ``right_eye`` flat
+     - Views
+     - Flat
    * - into, setup
      - SS
-     - 417.5
-     - 398.1
-     - 387.7
-     - 375.8
+     - 381.5
+     - 381.5
    * - into, setup
      - FF
-     - 669.2
-     - 662.3
-     - 655.4
-     - 647.3
+     - 648.4
+     - 648.5
    * - into, hold
      - SS
-     - 88.4
-     - 72.8
-     - 101.6
-     - 86.0
+     - 87.0
+     - 87.1
    * - into, hold
      - FF
-     - 40.1
-     - 30.8
-     - 48.5
-     - 39.2
+     - 40.0
+     - 40.0
    * - out, setup
      - SS
-     - 618.0
-     - 618.7
-     - 650.7
-     - 651.4
+     - 652.8
+     - 653.5
    * - out, setup
      - FF
-     - 782.2
-     - 782.8
-     - 801.1
-     - 801.6
+     - 802.0
+     - 802.6
    * - out, hold
      - SS
-     - 56.2
-     - 56.2
-     - 52.4
-     - 52.4
+     - 44.1
+     - 44.1
    * - out, hold
      - FF
-     - 31.0
-     - 31.0
-     - 28.5
-     - 28.6
+     - 21.2
+     - 21.2
 
-Paths out of the macros agree within 0.7 ps. Paths into them read worse flat
-than with the views, by 9.3 ps (FF) and 15.6 ps (SS) for hold and by 6.9 to
-19.4 ps for setup. The models carry the macro's clock tree inside their setup
-and hold tables, where the top's 5% derate does not reach it, while flat
-timing derates that tree like any other. In one session by hand with the
-derates taken out of both, the paths into the macros agreed exactly at FF, and
-those out of them within 0.6 ps. A top that is timed with the views must
-therefore keep the gap, about 5% of the macro's clock tree delay and 16 ps at
-most here, as margin on the paths into the macro.
+Views and flat timing agree within 0.1 ps on the paths into the macros and
+within 0.7 ps on those out of them. The first run (run 08) wrote the models
+without derates. Hold into the macros then read 9.3 ps (FF) and 15.6 ps (SS)
+better with the views than flat, and setup up to 19.4 ps better, because the
+models hold the macro's clock tree and input paths inside their setup and
+hold tables, where the top's 5% derate does not reach. Written with the
+derates of the function mode, the models carry that variation themselves.
+Their clock-to-output arcs come out unchanged, and the paths out of the
+macros agreed in both runs.
 
 .. list-table:: Worst slack of the whole top, ps
    :header-rows: 1
@@ -423,13 +409,13 @@ most here, as margin on the paths into the macro.
      - Hold inside each copy, register to register
    * - views
      - SS
-     - 228.2
-     - 51.8
+     - 241.1
+     - 44.1
      -
    * - views
      - FF
-     - 337.2
-     - 28.5
+     - 343.2
+     - 21.2
      -
    * - flat
      - SS
@@ -438,7 +424,7 @@ most here, as margin on the paths into the macro.
      - 21.0, 21.0
    * - flat
      - FF
-     - 334.0
+     - 338.1
      - 5.7
      - 5.7, 5.7
 

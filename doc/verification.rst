@@ -236,6 +236,12 @@ Every check that the project writes was run once on a bad input and failed.
        fast one; models written in one session with both corners loaded; a
        LEF of the wrong height, or with ``md_sop`` as an input
      - exit 1, naming the fault
+   * - trial top report (``integration/trial_report.py``)
+     - an SS model without ``md_error[2]``; a routed top with
+       ``right_eye/rc_step[2]`` disconnected; a grid without the macro grid;
+       a hold uncertainty of 60 ps; a global routing log with overflow; a
+       missing timing result
+     - exit 1, naming the fault
    * - tree check (``flow/check_trees.tcl``)
      - an SRAM clock pin moved onto the root net; the floorplan database
      - 59.5 ps off the mean arrival; ``scan_en`` on 8,104 pins of one net

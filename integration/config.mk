@@ -53,11 +53,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(INTEGRATION_DIR)/cts_repair.tcl
 export LAYOUT_SDC = $(SDC_FILE)
 
-# repair margins, in ps
-# Hold into the macros reads up to 9.3 ps worse in flat timing than with the views at FF, so the
-# layout keeps 10 ps.
+# repair margins, in ps, as in the block
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 
 # the macros' own cells and row memory in place of their views, for flat timing
 RAM_DIR = $(FLOW_HOME)/platforms/asap7

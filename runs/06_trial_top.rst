@@ -47,8 +47,8 @@ timing. Paths into them read 9.3 ps (FF) and 15.6 ps (SS) worse flat for
 hold. With the derates taken out of both sessions by hand, which is not
 part of make, they agreed exactly at FF. The difference is the top's 5%
 derate on the macro's internal clock tree, which the models hold inside
-their check tables. The layout of the top keeps a hold margin of 10 ps for
-it.
+their check tables. The layout of the top kept a hold margin of 10 ps for
+it in this run.
 
 Flat, hold inside each copy is +5.7 ps at FF and +21.0 ps at SS, the same as
 the block's own final report, and the worst setup of the top, +70.7 ps at
@@ -57,3 +57,49 @@ FF with its own timer.
 
 Not run at the top: scan shift timing, the TT view, IR drop, DRC beyond the
 router's own, LVS, the GDS merge and the sign-off command.
+
+Run 10: models written with the derates
+---------------------------------------
+
+The models were then written with the derates of the function mode in
+``constraints/views.sdc``, and the top's hold margin went back to the
+block's 5 ps. ``make trial-top`` at commit 8d6220b with these two changes
+rebuilt the views and the top in 82 s. The views' check passed, and so did
+the trial.
+
+.. list-table:: Flat minus views, worst of both copies, ps
+   :header-rows: 1
+
+   * - Path
+     - Corner
+     - Run 08
+     - Run 10
+   * - into, setup
+     - SS
+     - -19.4
+     - 0.0
+   * - into, hold
+     - SS
+     - -15.6
+     - +0.1
+   * - into, hold
+     - FF
+     - -9.3
+     - 0.0
+   * - out, setup
+     - SS
+     - +0.7
+     - +0.7
+   * - out, hold
+     - FF
+     - +0.1
+     - 0.0
+
+The setup and hold tables of the models grew by about 5% of the macro's
+clock tree (at FF, the hold check of ``src_valid`` from 73.8 to 83.5 ps at
+the smallest slew), and the clock-to-output arcs did not change. A model
+written with the clock derate alone closed the hold gap to 2.6 to 3.8 ps and
+the setup gap to 5.6 to 13.5 ps, since the input paths inside the macro were
+then left without derate. The top added 924 hold buffers against 667 in run
+08, because the models now ask for more hold at the macro inputs. Every
+slack is positive, and hold at FF is +21.2 ps into and out of the macros.

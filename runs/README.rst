@@ -112,3 +112,13 @@ that rest on the SRAM's typical-only timing view are estimates.
      - 0
      - 19,754
      - ``05_second_review.rst``
+   * - 10
+     - 8d6220b and the derated models, trial top
+     - ``make trial-top``, pass
+     - +70.7 (flat)
+     - 0
+     - +5.7 (flat)
+     - 0
+     - 0 (router)
+     - 59,025 (top)
+     - ``06_trial_top.rst``

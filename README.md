@@ -52,7 +52,7 @@ paths, power and IR drop are estimates.
 | Power | none | 36.9 mW on the sustained workload (estimate) | sign-off, power |
 | DRC, LVS | no error beyond a stock block's | 0 routing and DRC violations, LVS clean | sign-off, drc and lvs |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30 and 19 of 20 | sign-off |
-| Hand-off views | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | built and checked; a trial top of two copies routed and timed with them, every slack positive | `make views`, run 08 |
+| Hand-off views | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | built and checked; a trial top of two copies routed and timed with them, every slack positive, views within 0.7 ps of flat timing | `make views`, run 10 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | runs 07 and 09 |
 
 ## Open items
@@ -68,10 +68,6 @@ paths, power and IR drop are estimates.
   margin of 5 ps. A top that times the block flat may see a few ps less.
 - Two mutants survive. Neither can be seen at the ports, and both are listed
   in `doc/verification.rst`.
-- Hold into the macro reads up to 16 ps better with the Liberty views than
-  in flat timing (run 08), because a top's derate does not reach the clock
-  tree inside the models. A top that is timed with the views must keep that
-  margin on the paths into the macro, as the integration notes say.
 
 ## Build and test
 
@@ -94,7 +90,7 @@ equivalence of the final netlist). `make views` writes the hand-off views
 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the mode
 constraints) into `build/views` and checks them. `make trial-top` places
 two copies of the macro from those views in a trial top, routes it, and
-times it with the views and flat (run 08). `make picture` draws the
+times it with the views and flat (runs 08 and 10). `make picture` draws the
 layout. `make -f tests/bench.mk bench` runs every testbench case in the
 simulator, both lane counts included.
 
