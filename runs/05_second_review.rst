@@ -84,8 +84,12 @@ to +58.6 ps of setup at SS. Most of the margin given before routing is lost
 in routing, so the change was not kept. The trial top of run 08 later showed
 no hold lost inside the block when it is timed flat at a top.
 
-DRC drew 44 of the die's 216 windows, as in every run, and no other seed
-was run on this layout. The record of ``runs/signoff.csv`` was not written
+DRC drew 44 of the die's 216 windows, as in every run. Eight more runs of
+the DRC alone on the same GDS, with seeds 2 to 9 (``signoff run --only drc
+--seed N``, 13 to 16 minutes each on 4 threads), all passed with no
+violation. The draws overlap heavily: counted from the contents of each
+run's window files, the nine draws together reached 114 of the 216 windows,
+so about half of the die has not been through the deck. The record of ``runs/signoff.csv`` was not written
 again, so later runs are still compared with run 05's figures.
 
 Run 09: clean build

@@ -60,12 +60,14 @@ paths, power and IR drop are estimates.
 - The specification's locked limits do not hold the outline yet. The values
   to lock are those of the RTL freeze above.
 - DRC checks 44 of the die's 216 windows of 10 um in each sign-off run.
-  Seeds 2, 3 and 4 drew other windows on the layout of run 05 and passed, and
-  no other seed was run on the layout of run 07.
+  On the layout of run 07, eight more DRC runs with seeds 2 to 9 all passed
+  with no violation. The nine draws together reached 114 of the 216
+  windows, so about half of the die has not been through the deck.
 - The SRAM has a typical timing view and 1.5 mW of power alone, so its
   paths, the power and the IR drop are estimates.
 - Hold at FF passes by 5.0 ps on a scan hop into SI, against the flow's
-  margin of 5 ps. A top that times the block flat may see a few ps less.
+  margin of 5 ps. Timed flat in the trial top (run 10), hold inside the
+  block was the same as alone.
 - Two mutants survive. Neither can be seen at the ports, and both are listed
   in `doc/verification.rst`.
 
