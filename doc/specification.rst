@@ -449,3 +449,8 @@ outline, and the table gives the figures after it.
      - 109.026 x 175.500 um, 19,134 um2
    * - utilization at the start of placement
      - 54.03%
+
+The specification's limits hold this outline as a goal on the die area,
+between 19,750 and 19,757 um2, and a ceiling of 52,000 cells, about twice the
+25,400 cells of the first synthesis at eight lanes. The planned estimate of about 48,000
+cells stands corrected to that size, and no logic is added to approach it.

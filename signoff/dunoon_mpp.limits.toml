@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 48,000 cells; ceiling at twice that
-cells = 96000
+# size at eight lanes, 25,400 cells at the first synthesis against the estimate of 48,000; ceiling at twice that
+cells = 52000
 
 [limits]
 ir_drop_pct = 3
@@ -80,3 +80,9 @@ max = 12
 [[goal]]
 figure = "bench_max_cost_latency_cycles"
 max = 23
+
+# outline of the RTL freeze: die 111.186 x 177.660 um, west and east edges 1.6 times the others, 54% at the start of placement
+[[goal]]
+figure = "die_area_um2"
+min = 19750
+max = 19757

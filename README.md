@@ -39,9 +39,9 @@ paths, power and IR drop are estimates.
 | Block rate | at most 8 cycles a block | 6 cycles | testbench run `workload` |
 | Sample latency | at most 12 cycles | 11 | every testbench run, RTL and netlists |
 | First sample to costs | at most 23 cycles | 17 | every testbench run, RTL and netlists |
-| Lanes per path | 6 or 8, nearer 48,000 cells | 8 | run 01 |
-| Cells | about 48,000, ceiling 96,000 | 25,403 synthesized, 30,875 placed | sign-off, size and placement |
-| Outline | W x 1.6 W at 54% | 111.2 x 177.7 um, 54.03% at the start, 56.6% routed | floorplan check, sign-off |
+| Lanes per path | 6 or 8, nearer the planned size | 8 | run 01 |
+| Cells | ceiling 52,000 (about twice the first synthesis; the planned 48,000 corrected) | 25,403 synthesized, 30,875 placed | sign-off, size and placement |
+| Outline | W x 1.6 W at 54%, die 19,750 to 19,757 um2 | 111.2 x 177.7 um, 54.03% at the start, 56.6% routed | floorplan check, sign-off |
 | Pins | `src_` west, rest east, M4 and M6 | as specified | floorplan check |
 | Layers | signals M1 to M7 | nothing above M7 | sign-off, routing |
 | Broadcast registers | at most 32 loads | at most 20 | broadcast report, own checks |
@@ -57,8 +57,6 @@ paths, power and IR drop are estimates.
 
 ## Open items
 
-- The specification's locked limits do not hold the outline yet. The values
-  to lock are those of the RTL freeze above.
 - DRC checks 44 of the die's 216 windows of 10 um in each sign-off run.
   On the layout of run 07, eight more DRC runs with seeds 2 to 9 all passed
   with no violation. The nine draws together reached 114 of the 216
