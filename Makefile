@@ -57,9 +57,10 @@ CTS_VARIABLES = $(filter %_CTS_TCL CTS_% SKIP_CTS_REPAIR_TIMING LAYOUT_SDC,$(CON
 GRT_VARIABLES = $(filter %_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS ROUTING_LAYER_ADJUSTMENT FASTROUTE_TCL \
   SKIP_INCREMENTAL_REPAIR SKIP_ANTENNA_% MAX_REPAIR_ANTENNAS_ITER_GRT,$(CONFIG_VARIABLES))
 DRT_VARIABLES = $(filter %_DETAIL_ROUTE_TCL DETAILED_ROUTE_% MAX_REPAIR_ANTENNAS_ITER_DRT OR_SEED OR_K,$(CONFIG_VARIABLES))
+ECO_VARIABLES = $(filter ECO_%,$(CONFIG_VARIABLES))
 FINISH_VARIABLES = $(filter FILL_CELLS %_FILLCELL_TCL %_DENSITY_FILL_TCL USE_FILL %_FINAL_REPORT_TCL \
-  PWR_NETS_VOLTAGES GND_NETS_VOLTAGES GDS_% ECO_%,$(CONFIG_VARIABLES))
-LATE_VARIABLES = $(CTS_VARIABLES) $(GRT_VARIABLES) $(DRT_VARIABLES) $(FINISH_VARIABLES)
+  PWR_NETS_VOLTAGES GND_NETS_VOLTAGES GDS_%,$(CONFIG_VARIABLES))
+LATE_VARIABLES = $(CTS_VARIABLES) $(GRT_VARIABLES) $(DRT_VARIABLES) $(ECO_VARIABLES) $(FINISH_VARIABLES)
 SYNTH_VARIABLES = $(filter-out $(FLOORPLAN_MK_VARIABLES) $(FLOORPLAN_VARIABLES) $(PLACE_VARIABLES) $(LATE_VARIABLES) \
   FLOW_DIR PROJECT_DIR,$(CONFIG_VARIABLES))
 
@@ -82,6 +83,7 @@ $(eval $(call settings_stamp,place,$(PLACE_VARIABLES)))
 $(eval $(call settings_stamp,cts,$(CTS_VARIABLES)))
 $(eval $(call settings_stamp,grt,$(GRT_VARIABLES)))
 $(eval $(call settings_stamp,drt,$(DRT_VARIABLES)))
+$(eval $(call settings_stamp,eco,$(ECO_VARIABLES)))
 $(eval $(call settings_stamp,finish,$(FINISH_VARIABLES)))
 
 .PHONY: FORCE
@@ -187,12 +189,30 @@ DRT_HOOKS = $(wildcard flow/drt_*.tcl)
 $(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb $(SUMS)/grt.vars $(call content,$(GRT_HOOKS))
 	$(ORFS_MAKE) do-5_1_grt
 
-$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb $(SUMS)/drt.vars $(call content,$(DRT_HOOKS))
+# The router's database is kept as 5_2_drt.odb, and the ECO stage writes the 5_2_route.odb that fill reads.
+$(RESULTS_DIR)/5_2_drt.odb: $(RESULTS_DIR)/5_1_grt.odb $(SUMS)/drt.vars $(call content,$(DRT_HOOKS))
 	$(ORFS_MAKE) do-5_2_route
+	mv $(RESULTS_DIR)/5_2_route.odb $@
 
-.PHONY: grt route
+# post-route ECO
+# It repairs only what lies below its margins, and copies the routed database unchanged when nothing does.
+ECO_SCRIPTS = flow/eco.tcl $(SDC_FILE) constraints/func.sdc
+
+$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_2_drt.odb $(SUMS)/eco.vars $(call content,$(ECO_SCRIPTS)) \
+  | $(FLOW_VARS)
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	rm -f $@
+	. $(FLOW_VARS) && ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_IN=$< ECO_OUT=$@.new ECO_REPORT=$(REPORTS_DIR)/5_2_eco.rpt ECO_DRC=$(REPORTS_DIR)/5_2_eco_drc.rpt \
+	  ECO_SPEF=$(RESULTS_DIR)/5_2_eco.spef $(LAYOUT_TCL) flow/eco.tcl > $(LOG_DIR)/5_2_eco.log 2>&1 \
+	  || { tail -30 $(LOG_DIR)/5_2_eco.log; exit 1; }
+	mv $@.new $@
+	cat $(REPORTS_DIR)/5_2_eco.rpt
+
+.PHONY: grt drt eco route
 grt: $(RESULTS_DIR)/5_1_grt.odb
-route: $(RESULTS_DIR)/5_2_route.odb
+drt: $(RESULTS_DIR)/5_2_drt.odb
+eco route: $(RESULTS_DIR)/5_2_route.odb
 
 # fill and final report
 FINISH_HOOKS = $(wildcard flow/finish_*.tcl) flow/check_trees.tcl
@@ -203,8 +223,10 @@ $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_2_route.odb $(SUMS)/finish.vars
 $(RESULTS_DIR)/6_final.def: $(RESULTS_DIR)/5_route.odb $(call content,$(FINISH_HOOKS))
 	$(ORFS_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def
+# The write times are cleared, so that the same layout gives the same file.
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def $(call content,scripts/gds_clear_times.py)
 	$(ORFS_MAKE) do-gds
+	python3 scripts/gds_clear_times.py $@
 
 .PHONY: final gds all
 final: $(RESULTS_DIR)/6_final.def

@@ -65,6 +65,11 @@ export LAYOUT_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 5
 
+# post-route ECO margins, in ps
+# The ECO repairs what the extracted layout leaves below the repair margins of the flow.
+export ECO_SETUP_MARGIN := $(SETUP_SLACK_MARGIN)
+export ECO_HOLD_MARGIN := $(HOLD_SLACK_MARGIN)
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/finish_layers.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/finish_timing.tcl
