@@ -66,9 +66,10 @@ export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 5
 
 # post-route ECO margins, in ps
-# The ECO repairs what the extracted layout leaves below the repair margins of the flow.
+# Hold is raised to 10 ps on the extracted layout, where it cost 1,493 buffers and no setup. The same
+# margin before routing had cost 1,006 buffers and 12 ps of setup for less gain (runs 07 and 11).
 export ECO_SETUP_MARGIN := $(SETUP_SLACK_MARGIN)
-export ECO_HOLD_MARGIN := $(HOLD_SLACK_MARGIN)
+export ECO_HOLD_MARGIN := 10
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/finish_layers.tcl
