@@ -370,9 +370,12 @@ freeze.
      - 54.0%
 
 The four SRAMs stand side by side along the north edge in two facing pairs.
-Bank 0 (mirrored, MY) and bank 1 (R0) face channel A, and banks 2 (MY) and
+Bank 0 (mirrored, MY) and bank 2 (R0) face channel A, and banks 1 (MY) and
 3 (R0) face channel B, so that every SRAM pin, read data included, opens
-into a channel that leads south to the predictor. Each SRAM has 267 signal
+into a channel that leads south to the predictor. The predictor takes the
+first word of a block column from bank 0 or 2 and the second from bank 1 or
+3, by the column's parity, so each select draws both its inputs from one
+channel. Each SRAM has 267 signal
 pins on one edge at a 0.288 um pitch, so a channel carries 534 pins. The
 vertical routing layers M3, M5 and M7 give 64.2 tracks per um, or 48.2 after
 the router's 25% adjustment, so a channel needs at least 11.08 um and is
@@ -386,6 +389,22 @@ east edge. The ``src_`` pins are on the west edge. On the east edge the
 ``row_`` pins sit beside the corridor, the ``md_`` pins of the YCoCg, RGB
 and fallback paths from north to south, and the ``rc_`` pins at the middle of
 the logic region. All pins are on M4 and M6.
+
+The placement follows this plan. In the layout of run 12 the cells of the
+YCoCg, RGB and fallback paths centre at y = 81, 41 and 14 um, one in each
+third of the logic region (59.4 to 88.6, 30.2 to 59.4 and 1.1 to 30.2 um).
+The source port (centred at x = 13 um) stands beside the ``src_`` pins,
+with the input buffer east of it (x = 31 um). The cost unit (x = 87 um)
+spans the east ends of all three thirds, because it takes every path and
+drives the cost pins of each. The predictor lies along the top of the logic
+region from x = 21 to 70 um, below both channels.
+
+The lower half of the corridor holds part of the YCoCg path's residual
+delay line and of the cost unit's rate logic (434 and 42 named registers
+and gates in run 12). The ``md_ycocg_residual`` pins lie at the top of the
+YCoCg third, and the corridor is the free area next to them. The row-return
+logic keeps the upper half of the corridor beside the ``row_`` pins. The
+port budgets on both sides are met in the sign-off of run 12.
 
 Power grid
 ----------

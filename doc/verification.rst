@@ -204,7 +204,7 @@ Every check that the project writes was run once on a bad input and failed.
        pin disconnected; an off-grid macro; missing output delays
      - exit 1, naming the fault
    * - floorplan check (``scripts/check_floorplan.py``)
-     - a pin moved to the wrong edge; bank 1 turned to MY; a missing chain
+     - a pin moved to the wrong edge; an SRAM turned from R0 to MY; a missing chain
        file; no start DEF; a top routing layer of M8
      - exit 1, naming the fault
    * - broadcast report (``scripts/broadcast_report.tcl``)

@@ -28,6 +28,10 @@ VERTICAL_LAYERS = ("M3", "M5", "M7")
 ROUTER_ADJUSTMENT = 0.25
 CHANNEL_WIDTH = 11.34
 
+# The predictor takes its first word from bank 0 or 2 and its second from bank 1 or 3, by the parity of
+# the block column, so each of those pairs faces one channel.
+PLACE_OF_BANK = (0, 2, 1, 3)
+
 # row-return corridor east of the SRAM row
 MIN_CORRIDOR = 5.4
 
@@ -241,7 +245,7 @@ def write_macros(path, banks, halos, channels):
     lines.append(f"  error \"macros: expected four {SRAM_MASTER} instances, found [llength $srams]\"")
     lines.append("}")
     lines.append("")
-    lines.append("# banks 0 to 3 from west to east, pins facing channels A and B")
+    lines.append("# banks 0 and 2 face channel A, banks 1 and 3 channel B")
     lines.append("set places {")
     for bank in banks:
         lines.append(f"  {{{bank['x']:.3f} {bank['y']:.3f} {bank['orient']}}}")
@@ -253,7 +257,7 @@ def write_macros(path, banks, halos, channels):
     lines.append("  puts \"macros: [string map {\\\\ {}} $name] at $x $y $orient\"")
     lines.append("}")
     lines.append("")
-    lines.append("# halos, and the gap between banks 1 and 2")
+    lines.append("# halos, and the gap between the two pairs")
     for rect in halos:
         lines.append("create_blockage -region {%.3f %.3f %.3f %.3f}" % tuple(rect))
     lines.append("")
@@ -350,7 +354,8 @@ def main():
     out = os.path.abspath(args.out)
     macros_path = os.path.join(out, "macros.tcl")
     halos, channels = keepout_regions(plan["banks"], keepout, sram)
-    write_macros(macros_path, plan["banks"], halos, channels)
+    bank_places = [plan["banks"][place] for place in PLACE_OF_BANK]
+    write_macros(macros_path, bank_places, halos, channels)
     write_make(os.path.join(out, "floorplan.mk"), die, core, keepout, macros_path)
 
     sram_names = sorted(srams)
@@ -395,7 +400,7 @@ def main():
         "srams": [
             {"bank": index, "instance": name, "x": bank["x"], "y": bank["y"],
              "orient": bank["orient"], "width": sram["width"], "height": sram["height"]}
-            for index, (name, bank) in enumerate(zip(sram_names, plan["banks"]))
+            for index, (name, bank) in enumerate(zip(sram_names, bank_places))
         ],
     }
     with open(os.path.join(out, "floorplan.json"), "w") as out_file:
