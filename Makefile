@@ -233,22 +233,31 @@ final: $(RESULTS_DIR)/6_final.def
 gds: $(RESULTS_DIR)/6_final.gds
 all: gds
 
-# picture of the final layout, drawn by OpenROAD from the DEF
-$(REPORTS_DIR)/final_layout.png: $(RESULTS_DIR)/6_final.def $(call content,flow/picture.tcl) | $(FLOW_VARS)
-	. $(FLOW_VARS) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/final_layout.log 2>&1 \
-	  || { tail -20 $(LOG_DIR)/final_layout.log; exit 1; }
-	@test -s $@
+# pictures of the final layout
+# OpenROAD draws the cells by unit and the signal routing from the DEF. The log holds the centroid of
+# each unit, and RUN names the run in the captions.
+RUN ?= unrecorded
+PICTURES = $(REPORTS_DIR)/final_placement.png $(REPORTS_DIR)/final_routed.png
+
+$(PICTURES) &: $(RESULTS_DIR)/6_final.def $(call content,flow/pictures.tcl) | $(FLOW_VARS)
+	rm -f $(PICTURES)
+	. $(FLOW_VARS) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_RUN="$(RUN)" \
+	  PICTURE_PLACEMENT=$(word 1,$(PICTURES)) PICTURE_ROUTED=$(word 2,$(PICTURES)) \
+	  openroad -no_init -no_splash -threads 4 -exit flow/pictures.tcl > $(LOG_DIR)/pictures.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/pictures.log; exit 1; }
+	test -s $(word 1,$(PICTURES)) && test -s $(word 2,$(PICTURES))
+	grep '^pictures:' $(LOG_DIR)/pictures.log
 
 .PHONY: picture
-picture: $(REPORTS_DIR)/final_layout.png
+picture: $(PICTURES)
 
 # hand-off views of the final layout
 VIEWS_DIR = build/views
 VIEWS_THREADS = 4
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
-VIEW_COPIES = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME).,gds v spef)
+VIEW_COPIES = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME).,gds v)
+VIEW_PARASITICS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef)
 VIEW_SESSIONS = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib) \
   $(VIEW_MODES:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc)
 VIEW_INPUTS = $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(call content,flow/views.tcl)
@@ -261,6 +270,11 @@ VIEW_LIBRARIES_FF = $$BC_NLDM_LIB_FILES $$ADDITIONAL_LIBS
 $(RESULTS_DIR)/6_final.spef: $(RESULTS_DIR)/6_final.def
 
 $(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN_NAME).%: $(RESULTS_DIR)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The kit has one RC set, so the parasitics of every corner are a copy of the one extraction.
+$(VIEW_PARASITICS): $(RESULTS_DIR)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -292,18 +306,41 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEW_INPUTS) $(call content,constraints/views
 	python3 scripts/merge_abstract.py --blocked $(VIEWS_DIR)/abstract/$(DESIGN_NAME)_blocked.lef \
 	  --shapes $(VIEWS_DIR)/abstract/$(DESIGN_NAME)_shapes.lef --open-layers M8 M9 -o $@
 
-VIEWS = $(VIEW_COPIES) $(VIEW_SESSIONS)
+VIEWS = $(VIEW_COPIES) $(VIEW_PARASITICS) $(VIEW_SESSIONS)
 
-$(VIEWS_DIR)/check.rpt: $(VIEWS) $(RESULTS_DIR)/6_final.def $(call content,scripts/check_views.py)
+# pin groups, supply straps and clock insertion delay, which the check compares with the committed sheet
+$(VIEWS_DIR)/pin_sheet.rst: $(RESULTS_DIR)/6_final.def $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib) \
+  $(call content,scripts/pin_sheet.py scripts/check_views.py)
+	python3 scripts/pin_sheet.py --top $(DESIGN_NAME) --def $(RESULTS_DIR)/6_final.def \
+	  --liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) -o $@
+
+$(VIEWS_DIR)/check.rpt: $(VIEWS) $(VIEWS_DIR)/pin_sheet.rst $(RESULTS_DIR)/6_final.def \
+  $(call content,scripts/check_views.py doc/pin_sheet.rst)
+	rm -f $(VIEWS_DIR)/MANIFEST
 	python3 scripts/check_views.py --top $(DESIGN_NAME) --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v \
-	  --def $(RESULTS_DIR)/6_final.def --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef \
+	  --def $(RESULTS_DIR)/6_final.def --gds $(VIEWS_DIR)/$(DESIGN_NAME).gds --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef \
 	  --ss $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib --tt $(VIEWS_DIR)/$(DESIGN_NAME)_TT.lib \
 	  --ff $(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib \
+	  --spef $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) \
+	  --sdc $(foreach mode,$(VIEW_MODES),$(mode)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc) \
 	  --blocked M1 M2 M3 M4 M5 M6 M7 --open M8 M9 > $@ || { cat $@; exit 1; }
+	diff -u doc/pin_sheet.rst $(VIEWS_DIR)/pin_sheet.rst >> $@ || { cat $@; \
+	  echo "views: doc/pin_sheet.rst is out of date. Copy $(VIEWS_DIR)/pin_sheet.rst over it if the change is intended."; \
+	  exit 1; }
+	echo "pin sheet: doc/pin_sheet.rst is the sheet of this layout" >> $@
+	cat $@
+
+# manifest, written last and on every run, because the commit and the run label change apart from the views
+# The SS and FF models time the row memory with its typical view, and the check report prints their figures.
+VIEW_ESTIMATES = $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib $(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib $(VIEWS_DIR)/check.rpt
+
+$(VIEWS_DIR)/MANIFEST: $(VIEWS_DIR)/check.rpt $(call content,scripts/views_manifest.py) FORCE
+	python3 scripts/views_manifest.py --design $(DESIGN_NAME) --run "$(RUN)" \
+	  --files $(VIEWS) $(VIEWS_DIR)/pin_sheet.rst $(VIEWS_DIR)/check.rpt --estimates $(VIEW_ESTIMATES) -o $@
 	cat $@
 
 .PHONY: views
-views: $(VIEWS_DIR)/check.rpt
+views: $(VIEWS_DIR)/MANIFEST
 
 # trial top of two macros from their hand-off views, placed, routed and timed at SS and FF
 TRIAL_NAME = dunoon_mpp_pair
@@ -374,7 +411,7 @@ $(TRIAL_TIMING)/%.txt: $(TRIAL_CHECKS)/checks.txt $(VIEWS) $(call content,integr
 	  TRIAL_LIBS="$(TRIAL_LIBS_$*)" TRIAL_ODB=$(TRIAL_RESULTS)/5_2_route.odb \
 	  TRIAL_SPEF=$(TRIAL_CHECKS)/$(TRIAL_NAME).spef TRIAL_NETLIST=$(TRIAL_CHECKS)/$(TRIAL_NAME).v \
 	  TRIAL_MACRO=$(DESIGN_NAME) TRIAL_MACRO_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v \
-	  TRIAL_MACRO_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME).spef TRIAL_SDC=integration/constraints.sdc TRIAL_OUT=$@ \
+	  TRIAL_MACRO_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(word 2,$(subst _, ,$*)).spef TRIAL_SDC=integration/constraints.sdc TRIAL_OUT=$@ \
 	  $(call layout_tcl,$(TRIAL_THREADS)) integration/trial_timing.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -20 $(@D)/$*.log; exit 1; }
 

@@ -44,40 +44,55 @@ of its first source beat.
    * - Pins
      - Edge
      - Budget outside the macro
-     - Timing
+     - Cycle
    * - ``src_valid``, ``src_sop``, ``src_cfg``, ``src_slice_start``,
        ``src_data[119:0]``
      - west, beside the logic region
      - input, 400 ps
-     - beats in c0 to c3; blocks at least 6 cycles apart
+     - beats in c0 to c3, ``src_slice_start`` read in c0 alone. Blocks
+       start at least 6 cycles apart. A packet's two beats come between
+       blocks and take effect in the cycle after the second.
    * - ``rc_valid``, ``rc_step[3:0]``, ``rc_force``
      - east, middle of the logic region
      - input, 550 ps
-     - the block's word in c1
+     - sampled in c1 alone
    * - ``row_valid``, ``row_sop``, ``row_slice_start``, ``row_data[59:0]``
      - east, beside the SRAM row
      - input, 500 ps
-     - four beats from c1 at the earliest, the last by c80
-   * - ``md_valid``, ``md_sop`` and the sample and residual fields
+     - four beats in consecutive cycles, the first in c1 at the earliest
+       and the last by c80, ``row_slice_start`` read with the first
+   * - ``md_valid``, ``md_sop``, ``md_rgb_sample``, ``md_ycocg_sample``,
+       ``md_fallback_sample``, ``md_rgb_residual``, ``md_ycocg_residual``,
+       ``md_fallback_residual``
      - east, bands of the YCoCg, RGB and fallback paths from north to south
      - output, 450 ps
-     - group g in c9 + g (g = 0 to 5), ``md_sop`` in c9
-   * - ``md_cost_valid``, the three costs and two yield flags
+     - group g in c9 + g (g = 0 to 5), ``md_sop`` in c9 alone. The fields
+       hold while ``md_valid`` is low.
+   * - ``md_cost_valid``, ``md_rgb_cost``, ``md_ycocg_cost``,
+       ``md_fallback_cost``, ``md_rgb_yield``, ``md_ycocg_yield``
      - east
      - output, 450 ps
-     - c17
+     - c17, held until the next ``md_cost_valid``
    * - ``md_error[3:0]``
      - east
      - output, 450 ps
-     - sticky, from the cycle after the event
+     - sticky from the cycle after the event. Bit 1 rises in c1 of a block
+       dropped for want of configuration and bit 2 in c2 of a block without
+       its rate-control word.
    * - ``clk``
      - east, middle of the edge
      - clock
      -
-   * - ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - ``rst_n``
+     - east
+     - input, 550 ps in function, 4 ns in shift
+     - any cycle, outputs cleared from the cycle after the first edge with
+       ``rst_n`` at 0
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - east
      - 550 ps in, 450 ps out in function; 4 ns in shift
-     -
+     - ``scan_en`` at 0 in function. In shift a bit leaves ``scan_out[n]``
+       980 cycles after it entered ``scan_in[n]``.
 
 .. list-table:: Latencies, fixed and cycle-exact
    :header-rows: 1
@@ -100,29 +115,217 @@ the constraints in ``constraints/func.sdc`` give them, with 30 ps of setup
 and 10 ps of hold uncertainty. Each port drives or is driven through a
 register next to its pin.
 
-Test
-----
+The tables below are generated from the final layout and the timing models,
+and ``make views`` fails when they no longer match them.
 
-Scan shift runs at 100 MHz with ``scan_en`` at 1. The eight chains run from
-``scan_in[n]`` to ``scan_out[n]``, and each is 980 flops long. Every scan
-flop inverts, and each chain holds an even number of inversions, so a bit
-leaves a chain as it entered. In function ``scan_en`` must be held at 0.
+.. include:: pin_sheet.rst
+
+Placement
+---------
+
+Orientation
+~~~~~~~~~~~
+
+The macro is placed in R0 or MY. The trial top placed one copy in each
+(run 10), and both were connected, routed and timed with every slack
+positive. MX and R180 were not tried and are not recommended, because no
+origin then puts the M4 and the M6 pins on the top's tracks at once (at best
+the 340 pins on M6 stay off track, computed from the pin positions of the
+final DEF and the kit's tracks). They would also move the gaps between the M8
+straps given below. Rotations by 90 degrees cannot be used, because the pins
+on M4 and M6 and the straps on M8 would then run across the preferred
+direction of their layers.
+
+Origin
+~~~~~~
+
+The y coordinate of the origin must be a multiple of 0.192 um, the least
+common multiple of the M4 and M6 pitches (0.048 and 0.064 um), so that the
+signal pins land on the top's tracks when the top keeps the kit's track grid.
+The trial top used a multiple of 8.64 um, which also falls on the 0.27 um
+rows, and kept x on a 1.728 um grid, a whole number of sites and of M3, M5 and
+M7 tracks. Other grids were not tried.
+
+Halo
+~~~~
+
+The macro needs no space of its own beyond the outline. Its standard cells
+stand 1.08 um inside the edge (the core margin), and no supply shape comes
+closer to the edge than 0.93 um in the final DEF. Only the signal pins reach
+the edge. Each is a short shape on M4 or M6 that touches the outline, and
+because the abstract blocks M1 to M7 over the whole die it can only be reached
+from outside, on its own layer. The top must therefore leave a band around the
+outline where those wires can change layer. A placement and row halo of
+2.16 um on every side does this. It is what the trial top used, where all 809
+signal pins of each copy were connected and the router reported no violation
+(run 10). A smaller halo was not tried. With the halo and the core margin, the
+nearest standard cells of the top and of the macro are 3.24 um apart.
+
+Routing over the macro
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top routes nothing on M1 to M7 over the macro. On M8 and M9 the macro's
+straps and supply pins are the only obstructions, and the top may use the
+space between them. The trial top routed no signal above M7, so only its
+supply straps have crossed the macro.
+
+Supply connection
+~~~~~~~~~~~~~~~~~
+
+The macro takes its supply at the M9 pins alone. Its M8 straps lie under
+them and are obstructions to the top.
+
+.. list-table:: Macro supply shapes, 1.6 um wide, from the origin in R0
+   :header-rows: 1
+
+   * - Layer
+     - Net
+     - Centre lines, um
+     - Extent, um
+   * - M9 pins, vertical
+     - ``VSS``
+     - x = 6.48 + 21.6 k (k = 0 to 4)
+     - y = 1.071 to 176.589
+   * - M9 pins, vertical
+     - ``VDD``
+     - x = 17.28 + 21.6 k (k = 0 to 4)
+     - y = 1.071 to 176.589
+   * - M8 straps, horizontal
+     - ``VSS``
+     - y = 6.48 + 10.8 k (k = 0 to 15)
+     - x = 5.680 to 103.952
+   * - M8 straps, horizontal
+     - ``VDD``
+     - y = 11.88 + 10.8 k (k = 0 to 15)
+     - x = 11.608 to 109.352
+
+The figures are measured in the final DEF (``6_final.def``) of the layout
+flow. The grid script ``flow/pdn.tcl`` sets them with pitches of 10.8 um on
+M8 and 21.6 um on M9, each at an offset of 5.4 um from the core corner at
+(1.08, 1.08) um. In MY the x coordinates become 111.186 um minus those of the
+table, and the y coordinates stay.
+
+The top meets the macro's supply as follows:
+
+- Its M8 straps under the macro are centred in the 3.8 um gaps between the
+  macro's M8 straps, at 3.78 um plus a multiple of 5.4 um above the origin
+  (R0 and MY). The trial top's straps were 1.6 um wide.
+- Each such strap is joined to every M9 pin of its own net that it crosses.
+  The V8 arrays must use a cut pitch of 0.114 um, because the default array
+  breaks the wire rules at V8.
+- Its M9 straps keep off the macro's M9 pins. Over the macro a top M9
+  strap either lies in the 9.2 um between two pins or is left out.
+
+In the trial top this gave each copy 85 vias on its five ``VDD`` pins and 80
+on its five ``VSS`` pins (run 10).
 
 Power
 -----
 
 Sign-off's power analysis of the sustained workload gives 36.9 mW at the
-typical corner, with the SRAMs taken at 1.5 mW each. The SRAM's typical-only
-model makes this an estimate. The static IR drop inside the macro is within
-3% of the supply per rail with the supplies fed at the M9 pins. The drop of
-the top level's grid adds to it.
+typical corner (run 07), with the SRAMs taken at 1.5 mW each. The SRAM's
+typical-only model makes this an estimate. At 0.7 V it is about 53 mA on each
+rail.
+
+The static IR drop budget is 3% of the supply per rail, 21 mV at 0.7 V. The
+drops of the top's grid and of the macro's grid add, so the budget is shared
+between the two levels. The macro's own share, measured by the sign-off of
+run 07 with the supplies fed at the M9 pins, is 0.63% (4.38 mV). It is an
+estimate, because the SRAM model is typical-only. That leaves 2.37% of the
+supply, about 16.6 mV, per rail for the top's grid up to the macro's M9 pins.
+IR drop was not analysed at the trial top.
+
+Reset and test
+--------------
+
+Reset
+~~~~~
+
+``rst_n`` is synchronous and active low. It is sampled on the rising edge of
+``clk`` like the other inputs, with 550 ps outside the macro in function, so
+the top drives it from a register on ``clk`` and keeps ``clk`` running while
+it is low. One cycle low is enough. From the cycle after the first rising edge
+with ``rst_n`` at 0 the control outputs are 0, no transfer is taken while
+``rst_n`` is 0, and a transfer in the first cycle with ``rst_n`` at 1 is
+taken. The testbench's reset run, part of the sign-off of run 07, applies
+resets of one cycle inside a block, a packet and a row return and at c1, each
+with a transfer in the first cycle after it. After reset every block is
+dropped with ``md_error[1]`` until a legal configuration packet has been
+taken.
+
+Reset clears the control state alone. The configuration values, the row
+memory and the datapath registers keep what they hold. The four-state run
+holds ``rst_n`` at 0 for four cycles with no packet, checks the control
+outputs after every edge from the first one in reset, and then sends one
+block, which is dropped with ``md_error[1]``. It passed on the RTL and on the
+final netlist in the own checks of runs 07 and 09.
+
+.. list-table:: Outputs after reset
+   :header-rows: 1
+
+   * - Outputs
+     - Value
+   * - ``md_valid``, ``md_sop``, ``md_cost_valid``, ``md_rgb_yield``,
+       ``md_ycocg_yield``, ``md_error[3:0]`` (the control outputs)
+     - 0 from the cycle after the first edge in reset, never unknown in the
+       four-state run
+   * - ``md_*_sample``, ``md_*_residual``
+     - not reset and not checked by the four-state run. They are written by
+       the first block's groups. The RGB and YCoCg fields stay undefined
+       until the first group that is not forced.
+   * - ``md_rgb_cost``, ``md_ycocg_cost``, ``md_fallback_cost``
+     - not reset and not checked, written at the first ``md_cost_valid``
+   * - ``scan_out[7:0]``
+     - 0 in the RTL, where the chains do not exist yet. In the netlist each
+       follows the last flop of its chain. Not checked, and not to be used
+       in function.
+
+The top must qualify the data outputs by ``md_valid`` and ``md_cost_valid``.
+
+Scan
+~~~~
+
+Scan shift runs at 100 MHz with ``scan_en`` at 1. ``scan_en`` selects the
+scan input of every flop and opens every clock gate through its test enable,
+so the chains shift whatever the gates' functional enables are. The eight
+chains run from ``scan_in[n]`` to ``scan_out[n]`` on the east edge, and each
+is 980 flops long. Every scan flop inverts, and each chain holds an even
+number of inversions, so a bit leaves a chain as it entered, 980 cycles
+later. The chains are stitched by location after placement, chain 0 in the
+southern band of flops and chain 7 in the northern. The layout flow writes
+the order of the flops to ``scan_chains.txt`` in its results, and the file is
+not among the views.
+
+In function ``scan_en`` must be held at 0. The function mode's constraints
+set it so, and the equivalence of the final netlist with the RTL was proved
+with it at 0. The timing models leave it free (Views).
+
+.. list-table:: Scan results
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - shift simulation of the final netlist at 100 MHz, with ``rst_n`` at 1:
+       a walking one, a walking zero and random bits through every chain
+     - every bit out after exactly the chain's length, with the polarity its
+       inversions give
+     - own checks of runs 07 and 09
+   * - shift timing, 10 ns period, 4 ns outside every port
+     - +5.49 ns setup at SS, +5.0 ps hold at FF
+     - sign-off of run 07
+
+No test patterns have been generated, so the capture cycle has not been
+simulated and the fault coverage is not known. Shift was not timed at the
+trial top.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the final layout into
-``build/views`` and checks them against the final netlist and DEF. It reads
-the final stage as it stands, so a current layout is not run again.
+``build/views``, checks them against the final netlist and DEF, and lists
+them in a manifest. It reads the final stage as it stands, so a current
+layout is not run again.
 
 .. list-table::
    :header-rows: 1
@@ -138,19 +341,32 @@ the final stage as it stands, so a current layout is not run again.
      - timing models at the slow, typical and fast corners
    * - ``dunoon_mpp.v``
      - final netlist
-   * - ``dunoon_mpp.spef``
-     - extracted parasitics, valid at every corner because the kit has one
-       RC set
+   * - ``dunoon_mpp_SS.spef``, ``dunoon_mpp_TT.spef``,
+       ``dunoon_mpp_FF.spef``
+     - extracted parasitics at the slow, typical and fast corners, three
+       copies of one extraction
    * - ``dunoon_mpp_func.sdc``, ``dunoon_mpp_shift.sdc``
      - constraints of function and scan shift as timed on the final layout
+   * - ``pin_sheet.rst``
+     - pin groups, supply straps and clock insertion delay, as included in
+       the section Pin and latency sheet
    * - ``check.rpt``
-     - result of the view check
+     - result of the view check and of the comparison of the pin sheet
+   * - ``MANIFEST``
+     - size and SHA-256 of every file above, the commit, the run label and
+       the files that are estimates
 
 The LEF blocks M1 to M7 over the whole die, so the top level cannot route a
 signal through the macro below M8. On M8 and M9 only the macro's own straps
 are obstructions (the M8 straps and the M9 supply pins), and the top can
 route across the macro between them. The signal pins lie on the die edge and
 are reached from outside the outline.
+
+The kit has one RC set, so the three SPEF files are copies of one
+extraction of the final layout and carry one checksum in the manifest. They
+are named by corner, as the timing models are, so that a top level reads
+each corner's parasitics by the same rule, and a later kit with RC corners
+changes their content and not the names.
 
 The timing models are written from ``constraints/views.sdc``, each in a
 session with only its own corner loaded. They take ``clk`` at 1 GHz through
@@ -164,23 +380,23 @@ cell arcs. ``scan_en`` is left free, so the
 models hold the function and the scan arcs alike, and the top sets
 ``scan_en`` for each of its modes. The row memory has a typical view only,
 which all three corners use. The ``area`` of the models is that of the cells
-and SRAMs (10,653 um2), not that of the die.
+and SRAMs (10,714 um2 in run 12), not that of the die.
 
-.. list-table:: Model figures
+.. list-table:: Model figures of run 12 (SS and FF are estimates)
    :header-rows: 1
 
    * - Corner
      - Clock to output, smallest slew and load
      - Minimum period of ``clk``
    * - SS
-     - 301 to 408 ps
-     - 899 ps
+     - 302 to 413 ps
+     - 901 ps
    * - TT
-     - 219 to 292 ps
-     - 638 ps
+     - 218 to 295 ps
+     - 645 ps
    * - FF
-     - 171 to 226 ps
-     - 499 ps
+     - 168 to 228 ps
+     - 508 ps
 
 The SDC files are written from ``constraints/func.sdc`` and
 ``constraints/shift.sdc`` on the extracted layout at SS. The port budgets,
@@ -189,32 +405,96 @@ clock pin of the register nearest that mean (``-reference_pin``), so the
 files need no other script. They time the macro on its own, with its
 netlist and SPEF.
 
-The check fails when a port of the netlist is missing from the LEF or from a
-timing model or has another direction there, when the LEF size differs from
-the die of the DEF, when M1 to M7 are not blocked over the whole die or M8
-and M9 are, and when the SS and FF models share their clock-to-output arcs
-or the minimum period of ``clk``. The last condition catches a fast model
-written with the slow corner loaded as well.
+The check fails on any of these:
+
+- a port of the netlist missing from the LEF, a timing model or a SPEF, or
+  with another direction there
+- a pin of the LEF whose shapes differ from those of the DEF
+- a LEF size or a GDS extent other than the die of the DEF, a GDS that
+  cannot be read or whose top cell is not ``dunoon_mpp``
+- M1 to M7 not blocked over the whole die, or M8 and M9 blocked
+- a timing model whose library is not named for its corner, an output that
+  is not faster at TT than at SS and at FF than at TT, or two corners with
+  the same minimum period of ``clk``
+- a SPEF cut short, a SPEF net that the DEF does not have, or a routed net
+  of the DEF without parasitics
+- a mode SDC without a clock, or with a port other than the clock that lacks
+  its minimum or maximum delay
+
+The period condition catches a fast model written with the slow corner
+loaded as well. The check was seen to fail on copies of the views with a
+LEF pin removed, a LEF pin moved by 0.048 um, a pin of the TT model turned
+into an output, the SS model in place of the TT or the FF one, a SPEF cut
+in the middle of a net, a SPEF without its last 100 nets, a GDS cut short,
+and a shift SDC without the delays of one port.
+
+The pin sheet is written from the final DEF and the three timing models.
+``make views`` compares it with the sheet included in the section Pin and
+latency sheet, prints the difference, and fails when they differ. A
+layout change that moves a pin or the clock tree therefore requires the new
+sheet to be copied into the documentation. The comparison was seen to fail
+on a sheet with one pin span changed by hand.
+
+The manifest is written last, once the check has passed, and again on every
+run. It gives the commit of the work tree, marked dirty when it has
+uncommitted or untracked changes, and the run label set with ``RUN``
+(``make views RUN=13``, ``unrecorded`` by default). Files that rest on the
+SRAM's typical-only timing view are marked as estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Estimate
+     - Reason
+   * - ``dunoon_mpp_SS.lib``, ``dunoon_mpp_FF.lib``
+     - yes
+     - the SRAM arcs take the typical view at another corner
+   * - ``check.rpt``
+     - yes
+     - it prints the clock-to-output and period figures of the SS and FF
+       models
+   * - ``dunoon_mpp_TT.lib``
+     - no
+     - the SRAM's view is given for the TT conditions (0.7 V, 25 C)
+   * - ``dunoon_mpp_func.sdc``, ``dunoon_mpp_shift.sdc``
+     - no
+     - they hold constraints and no delay
+   * - ``pin_sheet.rst``
+     - no
+     - its insertion delays end at registers, and each SRAM has a clock
+       buffer of its own, so the SRAM view does not enter them
+   * - GDS, LEF, netlist, SPEF
+     - no
+     - they are read from the layout and hold no timing
 
 Trial top
 ---------
 
-The views are tried at a top level, ``dunoon_mpp_pair``, which places two
-copies of the macro as the headset SoC does: ``left_eye``, mirrored (MY), and
-``right_eye`` (R0). Each copy has an interface of its own at the top's ports.
-Every functional input of a copy, ``rst_n`` included, is driven by a register
-of the top, and every functional output is captured by one, so the top's
-timing runs through the timing models in both directions. ``clk``, ``rst_n``
-and ``scan_en`` are shared, and ``scan_in`` and ``scan_out`` of each copy go
-straight to ports. The top's own logic is these 1,582 registers. The RTL,
-constraints and layout scripts are in ``integration/``.
+The trial top ``dunoon_mpp_pair`` checks the hand-off views at a top level. It
+places two copies of the macro as the headset SoC does, ``left_eye`` mirrored
+(MY) and ``right_eye`` in R0, under the rules of Placement. Each copy has an
+interface of its own at the top's ports. Every functional input of a copy,
+``rst_n`` included, is driven by a register of the top, and every functional
+output is captured by one, so the top's timing runs through the timing models
+in both directions. ``clk``, ``rst_n`` and ``scan_en`` are shared, and
+``scan_in`` and ``scan_out`` of each copy go straight to ports. The top's own
+logic is these 1,582 registers. The RTL, constraints and layout scripts are in
+``integration/``.
+
+Its first run (run 08) found the timing models optimistic on the paths into
+the macro, by up to 19.4 ps for setup and 15.6 ps for hold against flat
+timing, because they had been written without the function mode's derates.
+The models have carried those derates since, and in run 10 the views and
+flat timing agree within 0.7 ps (Results).
 
 Floorplan
 ~~~~~~~~~
 
 Each copy turns its ``src_`` edge to a centre channel and its east edge, with
 the ``md_``, ``rc_`` and ``row_`` pins and the clock, to an outer channel.
-The registers of a copy stand in the channels next to its pins.
+The registers of a copy stand in the channels next to its pins, outside a
+placement and row halo of 2.16 um around each copy.
 
 .. list-table::
    :header-rows: 1
@@ -238,27 +518,26 @@ The registers of a copy stand in the channels next to its pins.
        ``clk``, ``rst_n`` and ``scan_en`` at the middle
 
 The width is two macros (2 x 111.186 um), two outer channels, the centre
-channel and the core margins. The height is the macro (177.660 um), the 16.2 um
-below it that carries the ``src_`` wires from the south edge to the centre
-channel, 8.1 um above it and the core margins. The origins lie on the
-8.64 um grid in y, which is common to the rows and the M2, M4 and M6 tracks,
-and on the 1.728 um grid in x, so that the macro pins land on the top's
-tracks. The west and east edges carry 682 pins each in 204 um, about as
-dense as the macro's own east edge, so the port count needs no reduction.
+channel and the core margins. The height is the macro (177.660 um), the
+16.2 um below it that carries the ``src_`` wires from the south edge to the
+centre channel, 8.1 um above it and the core margins. The origins lie on
+the 8.64 um grid in y and on the 1.728 um grid in x (Placement, Origin). The
+west and east edges carry 682 pins each in 204 um, about as dense as the
+macro's own east edge, so the port count needs no reduction.
 
 Power grid
 ~~~~~~~~~~
 
-In the channels the top repeats the macro's rails and straps on M1, M2 and
-M5 to M7. Straps of 1.6 um on M8 (10.8 um pitch) and M9 (21.6 um pitch, the
-top's supply pins) span the die. Each M8 strap runs midway between two of the
-macro's own M8 straps, which stand 5.4 um apart from 6.48 um above the macro
-origin, and a macro grid places the M8 to M9 vias where it crosses a supply
-pin of its net. The M8 offset of 3.78 um does this for an origin 1.08 um
-above a multiple of 5.4 um, as 17.28 um is. Over ``left_eye`` the top's M9
-straps would fall on the macro's M9 pins and are left out, and over
-``right_eye`` they pass between them. M8 and M9 are given the resistances of
-the block's final report before the supply check.
+In the channels the top repeats the macro's rails and straps on M1, M2 and M5
+to M7. Straps of 1.6 um on M8 (10.8 um pitch) and M9 (21.6 um pitch, the top's
+supply pins) span the die. Over each copy the M8 straps lie midway in the gaps
+of the macro's own M8 straps, as Placement (Supply connection) requires, and a
+macro grid places the M8 to M9 vias where a strap crosses a supply pin of its
+net. With the top's core corner at 1.08 um, the M8 offset of 3.78 um does this
+for an origin 1.08 um above a multiple of 5.4 um, as 17.28 um is. Over
+``left_eye`` the top's M9 straps would fall on the macro's M9 pins and are
+left out, and over ``right_eye`` they pass between them. M8 and M9 are given
+the resistances of the block's final report before the supply check.
 
 Clocking
 ~~~~~~~~

@@ -27,18 +27,176 @@ def read_ports(path, top):
     return ports
 
 
-def read_die(path):
+ROUTING = re.compile(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b")
+PIN_LAYER = re.compile(r"\+ LAYER (\S+)(?: MASK \d+)?(?: (?:SPACING|DESIGNRULEWIDTH) \d+)? "
+                       r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
+PIN_PLACEMENT = re.compile(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def def_pin(path, text, units):
+    words = text.split()
+    name = plain(words[1])
+    if "+ POLYGON" in text or "+ VIA" in text:
+        sys.exit(f"check_views: pin {name} in {path} has polygon or via shapes, which are not read")
+    direction = re.search(r"\+ DIRECTION (\S+)", text)
+    use = re.search(r"\+ USE (\S+)", text)
+    pin = {"direction": direction.group(1).lower() if direction else None,
+           "use": use.group(1) if use else "SIGNAL", "shapes": []}
+    for port in text.split("+ PORT"):
+        layers = PIN_LAYER.findall(port)
+        if not layers:
+            continue
+        placement = PIN_PLACEMENT.search(port)
+        if not placement:
+            sys.exit(f"check_views: pin {name} in {path} has shapes without a placement")
+        x, y, orientation = int(placement.group(1)), int(placement.group(2)), placement.group(3)
+        if orientation != "N":
+            sys.exit(f"check_views: pin {name} in {path} is placed {orientation}, and only N is read")
+        for layer, left, bottom, right, top in layers:
+            pin["shapes"].append((layer, round((x + int(left)) / units, 3), round((y + int(bottom)) / units, 3),
+                                  round((x + int(right)) / units, 3), round((y + int(top)) / units, 3)))
+    return name, pin
+
+
+def read_def(path):
     units = None
+    die = None
+    counts = {}
+    pins = {}
+    nets = {}
+    section = None
+    statement = []
+    net = None
+    wired = False
     with open(path) as text:
         for line in text:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = float(line.split()[3])
-            elif line.startswith("DIEAREA"):
-                corners = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", line)]
-                if units is None or len(corners) != 4:
-                    break
-                return (corners[2] - corners[0]) / units, (corners[3] - corners[1]) / units
-    sys.exit(f"check_views: no rectangular DIEAREA with units in {path}")
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    units = float(words[3])
+                elif words[0] == "DIEAREA":
+                    corners = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", line)]
+                    if units is None or len(corners) != 4:
+                        sys.exit(f"check_views: no rectangular DIEAREA with units in {path}")
+                    die = ((corners[2] - corners[0]) / units, (corners[3] - corners[1]) / units)
+                elif words[0] in ("PINS", "NETS"):
+                    section = words[0]
+                    counts[section] = int(words[1])
+                continue
+            if words[:2] == ["END", section]:
+                section = None
+                continue
+            if section == "PINS":
+                statement.append(line.strip())
+                if line.rstrip().endswith(";"):
+                    name, pin = def_pin(path, " ".join(statement), units)
+                    pins[name] = pin
+                    statement = []
+            else:
+                if net is None:
+                    net, wired = plain(words[1]), False
+                wired = wired or bool(ROUTING.search(line))
+                if line.rstrip().endswith(";"):
+                    nets[net] = wired
+                    net = None
+    if die is None:
+        sys.exit(f"check_views: no rectangular DIEAREA with units in {path}")
+    if len(pins) != counts.get("PINS") or len(nets) != counts.get("NETS"):
+        sys.exit(f"check_views: {path} holds {len(pins)} of {counts.get('PINS')} pins and "
+                 f"{len(nets)} of {counts.get('NETS')} nets")
+    return die, pins, nets
+
+
+def read_spef(path):
+    design = None
+    names = {}
+    ports = {}
+    nets = []
+    ends = 0
+    last = None
+    section = None
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            last = words[0]
+            if words[0] == "*DESIGN":
+                design = words[1].strip('"')
+            elif words[0] in ("*NAME_MAP", "*PORTS"):
+                section = words[0]
+            elif words[0] == "*D_NET":
+                nets.append(words[1])
+                section = "*D_NET"
+            elif words[0] == "*END":
+                ends += 1
+            elif section == "*NAME_MAP" and re.match(r"\*\d+$", words[0]):
+                names[words[0]] = plain(words[1])
+            elif section == "*PORTS" and len(words) > 1:
+                ports[words[0]] = words[1]
+    ports = {names.get(name, plain(name)): direction for name, direction in ports.items()}
+    nets = [names.get(name, plain(name)) for name in nets]
+    return {"design": design, "ports": ports, "nets": nets, "ends": ends, "last": last}
+
+
+def read_gds(path):
+    try:
+        import klayout.db
+    except ImportError:
+        sys.exit("check_views: the GDS cannot be read without the klayout module")
+    layout = klayout.db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        return None, str(error).splitlines()[0]
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        return None, f"{len(tops)} top cells ({', '.join(cell.name for cell in tops)})"
+    box = tops[0].dbbox()
+    return (tops[0].name, (box.left, box.bottom, box.right, box.top)), None
+
+
+def read_sdc(path):
+    design = None
+    clocks = {}
+    delays = {}
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "current_design":
+                design = words[1]
+            elif words[0] == "create_clock":
+                period = re.search(r"-period\s+(\S+)", line)
+                for group in re.findall(r"\[get_ports \{([^}]*)\}\]", line):
+                    for port in group.split():
+                        clocks[port] = float(period.group(1)) if period else None
+            elif words[0] in ("set_input_delay", "set_output_delay"):
+                target = re.search(r"\[get_ports \{([^}]*)\}\]\s*$", line)
+                if not target:
+                    continue
+                kind = "input" if words[0] == "set_input_delay" else "output"
+                limits = [limit for limit in ("min", "max") if f"-{limit}" in words] or ["min", "max"]
+                for port in target.group(1).split():
+                    delays.setdefault(port, set()).update((kind, limit) for limit in limits)
+    return design, clocks, delays
+
+
+def labelled(values, option):
+    files = {}
+    for value in values:
+        label, _, path = value.partition("=")
+        if not label or not path:
+            sys.exit(f"check_views: {option} takes LABEL=FILE, not {value}")
+        files[label] = path
+    return files
 
 
 def read_lef(path, macro):
@@ -64,7 +222,7 @@ def read_lef(path, macro):
                 size = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
                 pin = words[1]
-                pins[pin] = {"direction": None, "use": "SIGNAL"}
+                pins[pin] = {"direction": None, "use": "SIGNAL", "shapes": []}
                 section = "pin"
             elif words[0] == "OBS":
                 section = "obs"
@@ -72,6 +230,10 @@ def read_lef(path, macro):
                 pins[pin]["direction"] = words[1].lower()
             elif section == "pin" and words[0] == "USE":
                 pins[pin]["use"] = words[1]
+            elif section == "pin" and words[0] == "LAYER":
+                layer = words[1]
+            elif section == "pin" and words[0] == "RECT":
+                pins[pin]["shapes"].append((layer,) + tuple(round(float(value), 3) for value in words[1:5]))
             elif section == "pin" and words[:2] == ["END", pin]:
                 section = None
             elif section == "obs" and words[0] == "LAYER":
@@ -130,8 +292,10 @@ def parse_groups(path):
 
 def read_liberty(path, cell_name):
     root = parse_groups(path)
-    cells = [group for library in root["groups"] if library["type"] == "library"
-             for group in library["groups"] if group["type"] == "cell" and group["name"] == cell_name]
+    libraries = [group for group in root["groups"] if group["type"] == "library"]
+    if len(libraries) != 1:
+        sys.exit(f"check_views: {path} has {len(libraries)} libraries")
+    cells = [group for group in libraries[0]["groups"] if group["type"] == "cell" and group["name"] == cell_name]
     if len(cells) != 1:
         sys.exit(f"check_views: {path} has {len(cells)} cells named {cell_name}")
     pins = {}
@@ -142,10 +306,11 @@ def read_liberty(path, cell_name):
                 collect(child, child["attributes"].get("direction", inherited))
             elif child["type"] == "pin":
                 pins[child["name"]] = {"direction": child["attributes"].get("direction", inherited),
+                                       "clock": child["attributes"].get("clock") == "true",
                                        "timing": [timing for timing in child["groups"] if timing["type"] == "timing"]}
 
     collect(cells[0], None)
-    return pins
+    return libraries[0], pins
 
 
 def timing_tables(pin, kinds, table_types):
@@ -174,22 +339,26 @@ def compare_ports(label, ports, view, failures):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="hold the hand-off LEF and Liberty views to the final netlist and DEF")
+    parser = argparse.ArgumentParser(description="hold the hand-off views to the final netlist and DEF")
     parser.add_argument("--top", required=True, help="top module and macro name")
     parser.add_argument("--netlist", required=True, help="final netlist")
     parser.add_argument("--def", dest="layout", required=True, help="final DEF")
+    parser.add_argument("--gds", required=True, help="GDS of the macro")
     parser.add_argument("--lef", required=True, help="LEF abstract")
     parser.add_argument("--ss", required=True, help="Liberty of the slow corner")
     parser.add_argument("--tt", required=True, help="Liberty of the typical corner")
     parser.add_argument("--ff", required=True, help="Liberty of the fast corner")
+    parser.add_argument("--spef", nargs="+", required=True, metavar="CORNER=FILE", help="parasitics by corner")
+    parser.add_argument("--sdc", nargs="+", required=True, metavar="MODE=FILE", help="constraints by mode")
     parser.add_argument("--blocked", nargs="*", default=[], help="layers that the LEF must block over the whole die")
     parser.add_argument("--open", nargs="*", default=[], help="layers that the LEF must leave open outside the macro's shapes")
     args = parser.parse_args()
 
     failures = []
     ports = read_ports(args.netlist, args.top)
-    die = read_die(args.layout)
+    die, def_pins, def_nets = read_def(args.layout)
 
+    # LEF against the netlist and the DEF
     size, lef_pins, obstructions = read_lef(args.lef, args.top)
     signal_pins = {name: pin["direction"] for name, pin in lef_pins.items() if pin["use"] not in ("POWER", "GROUND")}
     supplies = sorted(name for name, pin in lef_pins.items() if pin["use"] in ("POWER", "GROUND"))
@@ -203,12 +372,34 @@ def main():
     for layer in args.open:
         if any(all(abs(a - b) < 0.0005 for a, b in zip(rect, whole)) for rect in obstructions.get(layer, [])):
             failures.append(f"LEF: {layer} is blocked over the whole die")
+    for name in sorted(set(lef_pins) | set(def_pins)):
+        if name not in def_pins:
+            failures.append(f"LEF: pin {name} is not a pin of the DEF")
+        elif name not in lef_pins:
+            failures.append(f"LEF: DEF pin {name} missing")
+        elif sorted(lef_pins[name]["shapes"]) != sorted(def_pins[name]["shapes"]):
+            failures.append(f"LEF: shapes of pin {name} differ from the DEF's")
     print(f"LEF: {size[0]:.3f} x {size[1]:.3f} um, {len(signal_pins)} signal pins, supplies {', '.join(supplies)}")
 
+    # GDS
+    gds, error = read_gds(args.gds)
+    if error:
+        failures.append(f"GDS: {error}")
+    else:
+        name, box = gds
+        if name != args.top:
+            failures.append(f"GDS: top cell is {name}, not {args.top}")
+        if any(abs(a - b) > 0.0005 for a, b in zip(box, whole)):
+            failures.append(f"GDS: extent ({', '.join(f'{value:.3f}' for value in box)}) is not the DEF's die")
+        print(f"GDS: top cell {name}, {box[2] - box[0]:.3f} x {box[3] - box[1]:.3f} um")
+
+    # Liberty at each corner
     corners = {}
     periods = {}
     for corner, path in (("SS", args.ss), ("TT", args.tt), ("FF", args.ff)):
-        pins = read_liberty(path, args.top)
+        library, pins = read_liberty(path, args.top)
+        if library["name"] != f"{args.top}_{corner}":
+            failures.append(f"Liberty {corner}: library is {library['name']}, not {args.top}_{corner}")
         compare_ports(f"Liberty {corner}", ports, {name: pin["direction"] for name, pin in pins.items()}, failures)
         corners[corner] = {name: timing_tables(pin, ("rising_edge", "falling_edge"), ("cell_rise", "cell_fall"))
                            for name, pin in pins.items() if pin["direction"] == "output"}
@@ -224,20 +415,62 @@ def main():
         period = f"{max(limits):.1f}" if limits else "none"
         print(f"{corner:6} {len(outputs):8d} {span:>20} {period:>19}")
 
-    for name in sorted(corners["SS"]):
-        slow = corners["SS"][name]
-        fast = corners["FF"].get(name, {})
-        if not slow or not fast:
-            failures.append(f"Liberty: output {name} has no clock-to-output arc at SS or FF")
-        elif slow == fast:
-            failures.append(f"Liberty: output {name} has equal clock-to-output arcs at SS and FF")
-        elif max(max(values) for values in fast.values()) >= max(max(values) for values in slow.values()):
-            failures.append(f"Liberty: output {name} is not faster at FF than at SS")
+    for slower, faster in (("SS", "TT"), ("TT", "FF")):
+        for name in sorted(corners[slower]):
+            slow = corners[slower][name]
+            fast = corners[faster].get(name, {})
+            if not slow or not fast:
+                failures.append(f"Liberty: output {name} has no clock-to-output arc at {slower} or {faster}")
+            elif slow == fast:
+                failures.append(f"Liberty: output {name} has equal clock-to-output arcs at {slower} and {faster}")
+            elif max(max(values) for values in fast.values()) >= max(max(values) for values in slow.values()):
+                failures.append(f"Liberty: output {name} is not faster at {faster} than at {slower}")
 
     # A fast model written with the slow corner loaded as well kept the slow minimum period.
-    for name, slow in sorted(periods["SS"].items()):
-        if slow and slow == periods["FF"].get(name):
-            failures.append(f"Liberty: clock {name} has an equal minimum period at SS and FF")
+    for slower, faster in (("SS", "TT"), ("TT", "FF"), ("SS", "FF")):
+        for name, slow in sorted(periods[slower].items()):
+            if slow and slow == periods[faster].get(name):
+                failures.append(f"Liberty: clock {name} has an equal minimum period at {slower} and {faster}")
+
+    # parasitics, one file for each corner
+    routed = {name for name, wired in def_nets.items() if wired}
+    spef_directions = {"input": "I", "output": "O", "inout": "B"}
+    for corner, path in labelled(args.spef, "--spef").items():
+        spef = read_spef(path)
+        if spef["design"] != args.top:
+            failures.append(f"SPEF {corner}: design is {spef['design']}, not {args.top}")
+        compare_ports(f"SPEF {corner}", {name: spef_directions[direction] for name, direction in ports.items()},
+                      spef["ports"], failures)
+        if spef["ends"] != len(spef["nets"]) or spef["last"] != "*END":
+            failures.append(f"SPEF {corner}: {len(spef['nets'])} nets and {spef['ends']} ends, "
+                            f"the last keyword is {spef['last']}, so the file is cut short")
+        extracted = set(spef["nets"])
+        foreign = sorted(extracted - set(def_nets))
+        if foreign:
+            failures.append(f"SPEF {corner}: {len(foreign)} nets are not nets of the DEF, such as {foreign[0]}")
+        bare = sorted(routed - extracted)
+        if bare:
+            failures.append(f"SPEF {corner}: {len(bare)} routed nets of the DEF have no parasitics, such as {bare[0]}")
+        print(f"SPEF {corner}: {len(extracted)} nets, {len(routed)} routed in the DEF, "
+              f"{len(def_nets) - len(routed)} nets without wires")
+
+    # mode constraints
+    for mode, path in labelled(args.sdc, "--sdc").items():
+        design, clocks, delays = read_sdc(path)
+        if design != args.top:
+            failures.append(f"SDC {mode}: current design is {design}, not {args.top}")
+        if not clocks or any(port not in ports for port in clocks):
+            failures.append(f"SDC {mode}: no clock on a port of the netlist")
+        for name, direction in sorted(ports.items()):
+            if name in clocks or direction == "inout":
+                continue
+            missing = {(direction, "min"), (direction, "max")} - delays.get(name, set())
+            if missing:
+                failures.append(f"SDC {mode}: port {name} has no {' or '.join(sorted(limit for _, limit in missing))} "
+                                f"{direction} delay")
+        periods = ", ".join(f"{port} {period:g} ps" if period else port for port, period in sorted(clocks.items()))
+        print(f"SDC {mode}: clocks {periods or 'none'}, "
+              f"{sum(1 for name in ports if name in delays)} ports with delays")
 
     for failure in failures[:20]:
         print(f"FAIL {failure}")
@@ -246,7 +479,8 @@ def main():
     if failures:
         print(f"check_views: FAIL, {len(failures)} findings")
         sys.exit(1)
-    print(f"check_views: pass, {len(ports)} ports in the LEF and at SS, TT and FF")
+    print(f"check_views: pass, {len(ports)} ports in the LEF, the Liberty at SS, TT and FF, "
+          f"the SPEF and the SDC of every mode")
 
 
 if __name__ == "__main__":
