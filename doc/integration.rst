@@ -127,7 +127,7 @@ Orientation
 ~~~~~~~~~~~
 
 The macro is placed in R0 or MY. The trial top placed one copy in each
-(run 10), and both were connected, routed and timed with every slack
+(runs 10 and 12), and both were connected, routed and timed with every slack
 positive. MX and R180 were not tried and are not recommended, because no
 origin then puts the M4 and the M6 pins on the top's tracks at once (at best
 the 340 pins on M6 stay off track, computed from the pin positions of the
@@ -158,7 +158,7 @@ from outside, on its own layer. The top must therefore leave a band around the
 outline where those wires can change layer. A placement and row halo of
 2.16 um on every side does this. It is what the trial top used, where all 809
 signal pins of each copy were connected and the router reported no violation
-(run 10). A smaller halo was not tried. With the halo and the core margin, the
+(runs 10 and 12). A smaller halo was not tried. With the halo and the core margin, the
 nearest standard cells of the top and of the macro are 3.24 um apart.
 
 Routing over the macro
@@ -217,22 +217,24 @@ The top meets the macro's supply as follows:
   strap either lies in the 9.2 um between two pins or is left out.
 
 In the trial top this gave each copy 85 vias on its five ``VDD`` pins and 80
-on its five ``VSS`` pins (run 10).
+on its five ``VSS`` pins (runs 10 and 12).
 
 Power
 -----
 
-Sign-off's power analysis of the sustained workload gives 36.9 mW at the
-typical corner (run 07), with the SRAMs taken at 1.5 mW each. The SRAM's
-typical-only model makes this an estimate. At 0.7 V it is about 53 mA on each
+Sign-off's power analysis of the sustained workload gives 37.1 mW at the
+typical corner (run 12). Each SRAM counts 2.9 mW, from the internal power of
+its typical Liberty view. The SRAM's typical-only model makes this an
+estimate. At 0.7 V it is about 53 mA on each
 rail.
 
 The static IR drop budget is 3% of the supply per rail, 21 mV at 0.7 V. The
 drops of the top's grid and of the macro's grid add, so the budget is shared
 between the two levels. The macro's own share, measured by the sign-off of
-run 07 with the supplies fed at the M9 pins, is 0.63% (4.38 mV). It is an
-estimate, because the SRAM model is typical-only. That leaves 2.37% of the
-supply, about 16.6 mV, per rail for the top's grid up to the macro's M9 pins.
+run 12 with the supplies fed at the M9 pins, is 0.64% (4.45 mV) on ``VSS``
+and 0.51% on ``VDD``. It is an estimate, because the SRAM model is
+typical-only. That leaves 2.36% of the supply, about 16.5 mV, per rail for
+the top's grid up to the macro's M9 pins.
 IR drop was not analysed at the trial top.
 
 Reset and test
@@ -247,7 +249,7 @@ the top drives it from a register on ``clk`` and keeps ``clk`` running while
 it is low. One cycle low is enough. From the cycle after the first rising edge
 with ``rst_n`` at 0 the control outputs are 0, no transfer is taken while
 ``rst_n`` is 0, and a transfer in the first cycle with ``rst_n`` at 1 is
-taken. The testbench's reset run, part of the sign-off of run 07, applies
+taken. The testbench's reset run, part of the sign-off of run 12, applies
 resets of one cycle inside a block, a packet and a row return and at c1, each
 with a transfer in the first cycle after it. After reset every block is
 dropped with ``md_error[1]`` until a legal configuration packet has been
@@ -258,7 +260,7 @@ memory and the datapath registers keep what they hold. The four-state run
 holds ``rst_n`` at 0 for four cycles with no packet, checks the control
 outputs after every edge from the first one in reset, and then sends one
 block, which is dropped with ``md_error[1]``. It passed on the RTL and on the
-final netlist in the own checks of runs 07 and 09.
+final netlist in the own checks of run 12.
 
 .. list-table:: Outputs after reset
    :header-rows: 1
@@ -310,10 +312,10 @@ with it at 0. The timing models leave it free (Views).
        a walking one, a walking zero and random bits through every chain
      - every bit out after exactly the chain's length, with the polarity its
        inversions give
-     - own checks of runs 07 and 09
+     - own checks of run 12
    * - shift timing, 10 ns period, 4 ns outside every port
-     - +5.49 ns setup at SS, +5.0 ps hold at FF
-     - sign-off of run 07
+     - +5.51 ns setup at SS, +9.5 ps hold at FF
+     - sign-off of run 12
 
 No test patterns have been generated, so the capture cycle has not been
 simulated and the fault coverage is not known. Shift was not timed at the
@@ -543,11 +545,11 @@ Clocking
 ~~~~~~~~
 
 The timing models give the clock delay inside the macro as clock tree paths
-of ``clk``, about 230 ps at SS. The tree builder
+of ``clk``, about 230 ps at SS (Pin and latency sheet). The tree builder
 takes that delay as the insertion delay of the macro clock pin and starts the
 copies' clock pins early by it, so no latency is set by hand. The result is
 checked in the flat timing below, where the macros' own registers are clocked
-20 ps after the top's at SS and 12 to 15 ps after them at FF.
+31 ps after the top's at SS and 15 to 16 ps after them at FF.
 
 .. list-table:: Mean clock arrival, ps
    :header-rows: 1
@@ -557,13 +559,13 @@ checked in the flat timing below, where the macros' own registers are clocked
      - ``clk`` pin of each copy
      - Registers inside each copy, flat
    * - SS
-     - 342.7
-     - 131.6, 131.8
-     - 362.9, 363.2
+     - 310.8
+     - 112.6, 112.3
+     - 341.6, 341.5
    * - FF
-     - 202.2
-     - 78.2, 81.2
-     - 214.1, 217.1
+     - 190.0
+     - 73.8, 72.4
+     - 206.0, 204.8
 
 Constraints
 ~~~~~~~~~~~
@@ -605,10 +607,10 @@ and with a timing result missing.
 Results
 ~~~~~~~
 
-The figures are from run 10, one run of ``make trial-top`` on the views made
-by ``make views`` at commit 8d6220b with the derates in the models. It took
-82 s on 4 threads, the views included. Timing that rests on the SRAM's
-typical-only view is an estimate.
+The figures are from the trial top of run 12, one run of ``make trial-top``
+on the views of that layout (commit b8a5c3c). It took 45 s on 4 threads
+with the views already made. Timing that rests on the SRAM's typical-only
+view is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -625,8 +627,8 @@ typical-only view is an estimate.
    * - detailed routing
      - no violations
    * - cells of the top
-     - 1,582 registers, 1,613 port buffers, 924 hold buffers, 123 clock
-       buffers
+     - 1,582 registers, 1,613 port buffers, 1,316 hold buffers and the
+       clock tree
 
 .. list-table:: Worst slack of the paths into and out of the macros, both copies, ps
    :header-rows: 1
@@ -637,39 +639,43 @@ typical-only view is an estimate.
      - Flat
    * - into, setup
      - SS
-     - 381.5
-     - 381.5
+     - 352.0
+     - 352.1
    * - into, setup
      - FF
-     - 648.4
-     - 648.5
+     - 618.8
+     - 618.9
    * - into, hold
      - SS
-     - 87.0
-     - 87.1
+     - 75.3
+     - 73.6
    * - into, hold
      - FF
-     - 40.0
-     - 40.0
+     - 31.5
+     - 31.5
    * - out, setup
      - SS
-     - 652.8
-     - 653.5
+     - 675.4
+     - 675.7
    * - out, setup
      - FF
-     - 802.0
-     - 802.6
+     - 820.3
+     - 820.5
    * - out, hold
      - SS
-     - 44.1
-     - 44.1
+     - 49.8
+     - 49.8
    * - out, hold
      - FF
-     - 21.2
-     - 21.2
+     - 20.3
+     - 20.4
 
-Views and flat timing agree within 0.1 ps on the paths into the macros and
-within 0.7 ps on those out of them. The first run (run 08) wrote the models
+Views and flat timing agree within 0.1 ps on the paths into the macros at
+FF and within 0.6 ps on those out of them. Hold into the macros at SS reads
+1.7 ps better with the views than flat, which the top's hold margin covers.
+In run 10, on the layout before the post-route ECO and the bank order, the
+views agreed within 0.1 ps on the paths into the macros. The first run (run
+08) wrote the models
 without derates. Hold into the macros then read 9.3 ps (FF) and 15.6 ps (SS)
 better with the views than flat, and setup up to 19.4 ps better, because the
 models hold the macro's clock tree and input paths inside their setup and
@@ -688,29 +694,29 @@ macros agreed in both runs.
      - Hold inside each copy, register to register
    * - views
      - SS
-     - 241.1
-     - 44.1
+     - 239.8
+     - 45.2
      -
    * - views
      - FF
-     - 343.2
-     - 21.2
+     - 345.4
+     - 20.3
      -
    * - flat
      - SS
-     - 70.7
-     - 21.0
-     - 21.0, 21.0
+     - 68.8
+     - 28.3
+     - 28.3, 28.3
    * - flat
      - FF
-     - 338.1
-     - 5.7
-     - 5.7, 5.7
+     - 346.8
+     - 10.1
+     - 10.1, 10.1
 
 Hold inside the copies in flat timing equals the block's own final report on
-the same layout (+5.7 ps at FF, +21.0 ps at SS). The block's sign-off of
-run 07 read +5.0 ps at FF. No hold was lost inside the block by timing it in
-place. The worst flat setup slack, 70.7 ps at SS, is inside the block too.
+the same layout (+10.1 ps at FF, +28.3 ps at SS). The block's sign-off of
+run 12 read +9.5 ps at FF. No hold was lost inside the block by timing it in
+place. The worst flat setup slack, 68.8 ps at SS, is inside the block too.
 
 Not run at the top: scan shift timing, the TT view, IR drop, DRC beyond the
 router's own, LVS, the GDS merge and sign-off.

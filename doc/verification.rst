@@ -106,7 +106,7 @@ measured at the ports, and the sustained run prints the block rate.
      - a directed case for each lane count; the six-lane one runs on a
        build with ``MPP_LANES`` = 6
 
-The twelve sign-off runs take 1.7 s together in Verilator (run 07). Each prints a
+The twelve sign-off runs take 1.0 s together in Verilator (run 12). Each prints a
 sample latency of 11 cycles and a cost latency of 17, and the sustained run
 one block every 6 cycles. The six-lane build prints 12 and 18.
 
@@ -119,7 +119,8 @@ logic are caught. The two survivors cannot be seen at the ports. One opens a
 clock gate of a stage whose output is held anyway, which changes power
 alone. The other drops the reset of the sequencer's block delay line, whose
 pulses reach only logic that the reset valid chain already blocks. These
-figures come from the sign-off of run 07 (commit 56a7742), and the mutants
+figures come from the sign-off of run 12 (commit b8a5c3c, with the RTL of
+commit 56a7742), and the mutants
 step of CI repeats them at every landing. No test can show
 either survivor at the ports, so they stay listed here rather than answered
 by a test.

@@ -8,6 +8,8 @@ stage reached. Slack is setup at the slow corner (SS, 0.63 V, 100 C), from
 the layout constraints up to placement and from the sign-off's timing with
 extracted parasitics after routing. Hold is at the fast corner. Area is the die. Figures
 that rest on the SRAM's typical-only timing view are estimates.
+``placement.png`` (cells by unit) and ``routed.png`` (signal routing, supply
+nets hidden) were drawn by ``make picture`` from the layout of run 12.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +124,23 @@ that rest on the SRAM's typical-only timing view are estimates.
      - 0 (router)
      - 59,025 (top)
      - ``06_trial_top.rst``
+   * - 11
+     - 1adaba4 and e1ea62d, ECO stage
+     - ``make gds``; ``--only timing,power``, 9 checks passed
+     - +78.6
+     - 0
+     - +7.2
+     - 0
+     - not run
+     - 19,753
+     - ``07_closure.rst``
+   * - 12
+     - b8a5c3c, working tree
+     - sign-off, PASS, recorded; trial top, pass
+     - +79.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 19,753
+     - ``07_closure.rst``
