@@ -144,3 +144,13 @@ nets hidden) were drawn by ``make picture`` from the layout of run 12.
      - 0
      - 19,753
      - ``07_closure.rst``
+   * - 13
+     - 886313e, clean clone, release 1.0
+     - ``make signoff``, PASS; ``make views``, pass; ``--release``, PASS
+     - +79.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 19,753
+     - ``08_release.rst``

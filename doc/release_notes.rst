@@ -1,0 +1,133 @@
+Dunoon-MPP release notes
+========================
+
+1.0
+---
+
+Release 1.0 of ``dunoon_mpp`` is commit 886313e, built and signed off on a
+clean checkout in run 13. The macro is the midpoint-prediction and fallback
+trial-coding path at eight lanes, hardened for the ASAP7 kit at 1.0 GHz
+with four ``fakeram_256x128`` SRAMs. Every result below comes from that one
+build: ``make signoff``, ``make views RUN=13`` and ``signoff run
+signoff/dunoon_mpp.toml --release``, each of which passed with nothing
+pending.
+
+Delivered
+~~~~~~~~~
+
+``make views RUN=13`` writes the hand-off package into ``build/views`` and
+lists every file with its size and SHA-256 in ``MANIFEST``. The package is
+not committed. The same commit rebuilds it, and the final DEF and GDS of run
+13 are byte-identical to those of run 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``dunoon_mpp.gds``
+     - final GDS, top cell ``dunoon_mpp``, write times cleared
+   * - ``dunoon_mpp.lef``
+     - abstract, M1 to M7 blocked, M8 and M9 open between the macro's straps
+   * - ``dunoon_mpp_SS.lib``, ``dunoon_mpp_TT.lib``, ``dunoon_mpp_FF.lib``
+     - timing models, one corner a session; SS and FF are estimates
+   * - ``dunoon_mpp.v``
+     - final netlist, scan chains stitched
+   * - ``dunoon_mpp_SS.spef``, ``dunoon_mpp_TT.spef``, ``dunoon_mpp_FF.spef``
+     - extracted parasitics, one extraction, since the kit has one RC set
+   * - ``dunoon_mpp_func.sdc``, ``dunoon_mpp_shift.sdc``
+     - mode constraints for timing the macro at the top
+   * - ``pin_sheet.rst``
+     - pin groups, supply straps and clock insertion delay, equal to
+       the sheet in the integration notes
+   * - ``check.rpt``, ``MANIFEST``
+     - result of the view check, and the list of files
+
+The documents that go with it are the specification, the interface
+specification, the integration notes with the pin and latency sheet, and
+the verification document, all in ``doc/``.
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All figures are from the sign-off of run 13 unless the row says otherwise.
+Estimates rest on the SRAM's typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Run 13
+   * - setup at SS, function
+     - no violation at 1.0 GHz, 5% OCV, 30 ps uncertainty
+     - +79.5 ps, TNS 0
+   * - hold at SS and FF, function and shift
+     - no violation, 10 ps uncertainty
+     - +9.5 ps at FF
+   * - scan shift
+     - 100 MHz
+     - +5.51 ns setup at SS
+   * - port budgets
+     - ``src_`` 400, ``md_`` 450, ``row_`` 500, ``rc_`` 550 ps outside
+     - met, port registers within 7.5 ps of the mean clock arrival
+   * - clock
+     - slew at most 60 ps
+     - 23.8 ps, skew 22.4 ps, latency 232.5 ps at SS
+   * - slew, capacitance, fanout
+     - Liberty's and the SDC's limits
+     - no violation
+   * - block rate, latencies
+     - at most 8 cycles a block, 12 to the sample, 23 to the costs
+     - 6, 11 and 17 cycles
+   * - cells
+     - at most 52,000
+     - 25,403 synthesized, 32,058 placed
+   * - die area
+     - 19,750 to 19,757 um2
+     - 19,753 um2 (111.186 x 177.660 um), 57.1% utilization routed
+   * - pins and layers
+     - ``src_`` west, the rest east, on M4 and M6; signals on M1 to M7
+     - as specified
+   * - static IR drop
+     - 3% per rail
+     - 0.64% on ``VSS``, 0.51% on ``VDD`` (estimate)
+   * - power
+     - none
+     - 37.1 mW on the sustained workload at TT (estimate)
+   * - DRC, LVS
+     - no error beyond a stock block's
+     - no DRC or router violation, LVS clean; the deck checks a sample of
+       windows by its design, and the kit has no antenna rules
+   * - equivalence
+     - final netlist equal to the RTL
+     - proved with ``scan_en`` at 0
+   * - coverage, mutants
+     - 90% of lines and branches; 85% and 70% of mutants
+     - 100% and 100%; 29 of 30 and 19 of 20
+   * - own checks
+     - scan shift, four-state reset, Vt mix, outline, broadcast loads,
+       equivalence
+     - all pass; SLVT 1.19% of the logic cells, at most 20 loads a
+       broadcast register
+   * - hand-off views
+     - checked against the netlist and the DEF
+     - pass; trial top of two copies with every slack positive (run 12)
+
+Estimates
+~~~~~~~~~
+
+The SRAM has a typical Liberty view only. Every corner uses it with a
+derate of 10%, so the slack of paths through the SRAMs, the SS and FF
+timing models, the power and the IR drop are estimates.
+
+Open
+~~~~
+
+- Two mutants survive, neither visible at the ports (Dunoon-MPP
+  verification, section Coverage and mutants).
+- No test patterns have been generated. The scan shift is simulated, the
+  capture cycle is not, and the fault coverage is not known.
+- In the trial top, hold into the macros at SS reads 1.7 ps better with the
+  views than flat (run 12).
+- The sign-off's DRC checks a sample of the die's windows in each run.

@@ -8,21 +8,25 @@ mode decision receives each path's reconstruction, quantized residuals and
 cost. It is hardened as one flat ASAP7 macro, `dunoon_mpp`, at 1.0 GHz, with
 four 256x128 SRAMs that hold the committed row above the block line.
 
-![Placement of run 12 by unit: SRAM row along the north edge, the YCoCg, RGB and fallback paths from north to south, source port at the west, cost unit at the east](runs/placement.png)
+![Placement of runs 12 and 13 by unit: SRAM row along the north edge, the YCoCg, RGB and fallback paths from north to south, source port at the west, cost unit at the east](runs/placement.png)
 
-The design is signed off. The whole sign-off of run 12 (commit b8a5c3c)
-ended in SIGNOFF PASS (29 checks passed, 5 not applicable) with the goal on
-the die area judged, and the project's own checks passed on the same
-layout. The RTL was frozen at commit b264636 with `LANES` = 8 and one
-change followed for review case R12. The outline is that of the RTL
-freeze: a die of 111.186 x 177.660 um (19,753 um2), a core of 109.026 x
-175.500 um (19,134 um2) and 54.04% utilization at the start of placement.
-The signal routing of the same layout is in `runs/routed.png`.
+Release 1.0 is commit 886313e. On a clean clone of it, run 13 rebuilt the
+design from RTL to GDS and passed `make signoff` (SIGNOFF PASS, 30 checks
+passed and 4 not applicable, with the goal on the die area judged, and the
+project's own checks), `make views RUN=13` (the hand-off package and its
+manifest) and `signoff run signoff/dunoon_mpp.toml --release` (SIGNOFF
+PASS, nothing pending). Its final DEF and GDS are byte-identical to those of
+run 12, whose figures the record holds. The RTL was frozen at commit b264636
+with `LANES` = 8, and one change followed for review case R12. The outline
+is that of the RTL freeze: a die of 111.186 x 177.660 um (19,753 um2), a
+core of 109.026 x 175.500 um (19,134 um2) and 54.04% utilization at the
+start of placement. `doc/release_notes.rst` lists what 1.0 delivers, and
+the signal routing of the same layout is in `runs/routed.png`.
 
 ## Targets and results
 
-Figures come from the sign-off of run 12 (commit b8a5c3c) unless the row
-says otherwise. The SRAM has a typical-only timing view, so slack on its
+Figures come from the sign-off of run 13 (release 1.0, commit 886313e),
+which equal those of run 12, unless the row says otherwise. The SRAM has a typical-only timing view, so slack on its
 paths, the timing models at SS and FF, power and IR drop are estimates.
 
 | Target | Specification | Measured | Source |
@@ -49,7 +53,7 @@ paths, the timing models at SS and FF, power and IR drop are estimates.
 | DRC, LVS | no error beyond a stock block's | 0 routing and DRC violations, LVS clean | sign-off, drc and lvs |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30 and 19 of 20 | sign-off |
 | Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin and latency sheet | built, checked and listed in a manifest; a trial top of two copies routed and timed with them, every slack positive, views within 1.7 ps of flat timing | `make views`, `make trial-top`, run 12 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 12 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | runs 12 and 13 |
 
 The sign-off's DRC runs the deck on a sample of the die's windows by its
 own design (44 of 216 windows of 10 um in each run), so each run checks
@@ -57,6 +61,8 @@ part of the die. No further draws are run, and no DRC of the project's own
 stands beside it.
 
 ## Open items
+
+Every target in the table is met and signed off. These items stay open:
 
 - The SRAM has a typical timing view only, so its paths, the SS and FF
   timing models, the power and the IR drop are estimates.
@@ -112,7 +118,7 @@ tools is in `tools/`.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, verification, integration notes with the pin sheet |
+| `doc/` | specification, interface, design review, verification, integration notes with the pin sheet, release notes |
 | `rtl/` | SystemVerilog of `dunoon_mpp` |
 | `model/` | Python reference model and the case generator |
 | `tests/` | testbench, scan and four-state benches, the project's SRAM and clock-gate models, generated cases |
