@@ -19,7 +19,7 @@ PASS, nothing pending). Its final DEF and GDS are byte-identical to those of
 run 12, whose figures the record holds. The RTL was frozen at commit b264636
 with `LANES` = 8, and one change followed for review case R12. The outline
 is that of the RTL freeze: a die of 111.186 x 177.660 um (19,753 um2), a
-core of 109.026 x 175.500 um (19,134 um2) and 54.04% utilization at the
+core of 109.026 x 175.500 um (19,134 um2) and 54.0% utilization at the
 start of placement. `doc/release_notes.rst` lists what 1.0 delivers, and
 the signal routing of the same layout is in `runs/routed.png`.
 
