@@ -328,6 +328,16 @@ the wire to the predictor's input register. If placed timing needs a second
 cycle, it is a register stage at the SRAM outputs, because the SRAM holds its
 read data for one cycle only.
 
+Each bank has its own clock gate, an instance of ``mpp_clock_gate``, whose
+enable is the bank's chip enable: a read of its pair or a write to it. The
+bank's clock pin then has a rising edge only in the cycles that access it,
+and in scan shift, where ``scan_en`` opens every gate. The SRAM's Liberty
+charges its clock energy on every edge of the clock pin, whatever its chip
+enable, and at eight lanes a bank is accessed in about one cycle of six:
+a block reads one bank pair and writes two words in six cycles. The SRAM
+keeps its read data until its next clock edge, and the predictor takes it in
+the cycle after the read.
+
 The row return writes one word for every two beats. A read never waits, and
 a write to a bank that is being read waits one cycle in a one-word buffer.
 The write column counter restarts at ``row_slice_start``, independently of
@@ -339,9 +349,11 @@ at the slice width.
 
 The kit's behavioural model of the SRAM ORs each write into the old word and
 drives X on idle cycles. The project's own model of ``fakeram_256x128``
-overwrites, and changes its read data to a scrambled value on every cycle
-without a read, so that read data used a cycle late shows in simulation. It
-serves every RTL and netlist simulation.
+overwrites, and changes its read data to a scrambled value on every clock
+edge without a read, so that read data used a cycle late shows in
+simulation. With the bank clocks gated, such an edge comes only with a write
+to the bank, so read data used late shows only where the bank is written in
+between. It serves every RTL and netlist simulation.
 
 Floorplan
 ---------

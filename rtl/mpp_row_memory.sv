@@ -131,14 +131,23 @@ module mpp_row_memory
     buffer_data <= pending_data;
   end
 
+  // Each bank is clocked only in the cycles that access it. The macro draws its clock energy on every edge
+  // of its clock pin, whatever its enable, and a bank is accessed in about one cycle of six.
   for (genvar bank = 0; bank < BANKS; bank++) begin : memories
+    logic access;
+    logic bank_clk;
+
+    assign access = read_bank[bank] | write_bank_enable[bank];
+
+    mpp_clock_gate gate (.clk, .enable(access), .scan_en, .gated_clk(bank_clk));
+
     fakeram_256x128 sram (
       .rd_out(bank_data[bank]),
       .addr_in(read_bank[bank] ? read_column[COLUMN_BITS-1:1] : pending_address),
       .we_in(write_bank_enable[bank]),
       .wd_in({{(WORD_BITS - WORD_PIXEL_BITS){1'b0}}, pending_data}),
-      .clk(clk),
-      .ce_in(read_bank[bank] | write_bank_enable[bank])
+      .clk(bank_clk),
+      .ce_in(access)
     );
   end
 
