@@ -37,3 +37,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/single_step_copy.patch"
 fails = "bench"
+
+# release 1.1: 20% below the 37.1 mW of release 1.0 on the sustained workload at TT
+[[goal]]
+figure = "power_mw"
+max = 29.5
