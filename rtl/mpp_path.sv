@@ -27,6 +27,7 @@ module mpp_path
   logic [LANES-1:0][IN_BITS-1:0] recon_l5;
   logic [LANES-1:0][STAGES:6] stage_enable;
   logic [LANES-1:0][STAGES:6] stage_clk;
+  logic [STAGES:6] force_clk;
   logic unused_group;
 
   // the group index matters only where a lane's component changes
@@ -44,7 +45,7 @@ module mpp_path
   end else begin : unforced
     logic unused_force;
 
-    assign unused_force = ^{force_east, force_l5, block_at[STAGES-1:5]};
+    assign unused_force = ^{force_east, force_l5, block_at[STAGES-1:5], force_clk};
     assign force_l3 = 1'b0;
   end
 
@@ -99,6 +100,15 @@ module mpp_path
     assign residual_l5[lane] = RESIDUAL_BITS'(signed'(residual));
   end
 
+  // force copies load once a block, each stage on the block strobe of the stage before
+  if (FORCE_GATED) begin : force_gates
+    for (genvar stage = 6; stage <= STAGES; stage++) begin : stages
+      mpp_clock_gate gate (.clk, .enable(block_at[stage - 1]), .scan_en, .gated_clk(force_clk[stage]));
+    end
+  end else begin : no_force_gates
+    assign force_clk = '0;
+  end
+
   // stages after l5, each lane with its own force copies
   for (genvar lane = 0; lane < LANES; lane++) begin : late
     logic [STAGES:5][RESIDUAL_BITS-1:0] residual_chain;
@@ -106,12 +116,12 @@ module mpp_path
     if (FORCE_GATED) begin : forced
       logic [STAGES:6] force_late;
 
-      always_ff @(posedge clk) begin
-        if (block_at[5])
-          force_late[6] <= force_l5[lane];
-        for (int stage = 7; stage <= STAGES; stage++)
-          if (block_at[stage - 1])
-            force_late[stage] <= force_late[stage - 1];
+      always_ff @(posedge force_clk[6])
+        force_late[6] <= force_l5[lane];
+
+      for (genvar stage = 7; stage <= STAGES; stage++) begin : copies
+        always_ff @(posedge force_clk[stage])
+          force_late[stage] <= force_late[stage - 1];
       end
 
       assign stage_enable[lane] = valid[STAGES:6] & ~force_late;

@@ -16,6 +16,7 @@ module mpp_row_memory
 );
 
   logic row_clk;
+  logic column_clk;
   logic half_clk;
   logic buffer_clk;
   logic row_in_block;
@@ -59,27 +60,36 @@ module mpp_row_memory
     if (!rst_n) begin
       row_in_block <= 1'b0;
       row_next_beat <= 2'd0;
-      row_column <= '0;
-      next_row_column <= '0;
       take_q <= 1'b0;
     end else begin
       take_q <= row_take;
       if (row_first) begin
         row_in_block <= 1'b1;
         row_next_beat <= 2'd1;
-        row_column <= row_slice_start ? '0 : next_row_column;
-        if (row_slice_start)
-          next_row_column <= COLUMN_BITS'(1);
-        else if (following_column == slice_columns)
-          next_row_column <= '0;
-        else
-          next_row_column <= following_column[COLUMN_BITS-1:0];
       end else if (row_next) begin
         row_in_block <= (row_next_beat != 2'd3);
         row_next_beat <= row_next_beat + 2'd1;
       end else begin
         row_in_block <= 1'b0;
       end
+    end
+  end
+
+  // write column counter, open in reset so that reset clears it
+  mpp_clock_gate column_gate (.clk, .enable(row_first | ~rst_n), .scan_en, .gated_clk(column_clk));
+
+  always_ff @(posedge column_clk) begin
+    if (!rst_n) begin
+      row_column <= '0;
+      next_row_column <= '0;
+    end else begin
+      row_column <= row_slice_start ? '0 : next_row_column;
+      if (row_slice_start)
+        next_row_column <= COLUMN_BITS'(1);
+      else if (following_column == slice_columns)
+        next_row_column <= '0;
+      else
+        next_row_column <= following_column[COLUMN_BITS-1:0];
     end
   end
 

@@ -26,6 +26,7 @@ module mpp_source_port
 
   logic input_clk;
   logic config_clk;
+  logic column_clk;
   logic in_block;
   logic in_packet;
   logic block_started;
@@ -133,11 +134,14 @@ module mpp_source_port
   assign following_column = {1'b0, read_column} + 1'b1;
   assign line_wraps = (following_column == slice_columns);
 
-  always_ff @(posedge clk) begin
+  mpp_clock_gate column_gate (.clk, .enable((block_first & configuration_in_force) | ~rst_n), .scan_en,
+                              .gated_clk(column_clk));
+
+  always_ff @(posedge column_clk) begin
     if (!rst_n) begin
       read_column <= '0;
       next_first_line <= 1'b1;
-    end else if (block_first && configuration_in_force) begin
+    end else begin
       if (src_slice_start) begin
         read_column <= COLUMN_BITS'(1);
         next_first_line <= 1'b1;
