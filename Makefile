@@ -475,6 +475,7 @@ ci-model:
 
 ci-function:
 	signoff run signoff/dunoon_mpp.toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(NUM_CORES)
+	$(MAKE) --no-print-directory check-gating check-gating-faults
 
 .PHONY: ci-flow
 ci-flow:

@@ -146,6 +146,13 @@ them on the final layout.
        (``md_valid``, ``md_sop``, ``md_cost_valid``, the yields,
        ``md_error``) is unknown from the first edge in reset, with no packet
        during reset, and a block after reset is dropped with ``md_error[1]``
+   * - bank clock gating (``tests/gating``)
+     - on the RTL, in the testbench's ``workload`` and ``bank`` runs, each
+       SRAM clock pin rises once in every cycle whose ``ce_in`` is high at
+       the clock edge and never in another cycle, and the four banks' edges
+       equal two for each pair read and one for each write at the SRAM
+       pins. In a scan shift of 40 cycles every bank clock rises in every
+       cycle
    * - Vt mix (``scripts/check_vt_mix.py``)
      - SLVT at most 32% of the standard cells, taps and fill left out
    * - outline (``scripts/check_outline.py``)
@@ -156,6 +163,16 @@ them on the final layout.
        loads, counted through buffers and inverters
    * - equivalence of the final netlist
      - the final netlist against the RTL, ``scan_en`` held at 0
+
+The gating bench (``bank_gating_tb``) runs the testbench unchanged inside it
+and watches the row memory's SRAM pins by their hierarchical names, so a run
+fails when the testbench fails as well. Edges are counted between falling
+edges of ``clk``, so a late, doubled or unknown bank clock is also reported.
+Its shift run (``bank_gating_shift_tb``) drives the ports itself, because
+the testbench holds ``scan_en`` at 0. ``make check-gating`` takes about a
+second. In its ``workload`` run on the RTL of commit acd70cb each bank is
+clocked in 384 of the 2,370 checked cycles (duty 0.162), for 384 pair reads
+and 768 writes.
 
 Clock skew and insertion delay at the port registers are measured by the
 sign-off's own timing (its check ``clocks``, with the figures
@@ -223,6 +240,12 @@ Every check that the project writes was run once on a bad input and failed.
      - the RTL without the reset of the configuration-valid flag, or of the
        error flags; a netlist with an X on the D input of an error flop
      - unknown control outputs on 48, 60 and 60 cycles
+   * - bank clock gating
+     - the RTL with every bank gate held open; with the gate enabled by
+       reads alone; with its test enable tied to 0 (the patches in
+       ``tests/gating``, applied to a copy by ``make check-gating-faults``)
+     - 7,944 edges in idle cycles with the testbench passing; 768 writes
+       without an edge; 160 shift cycles without an edge; ``GATING FAIL``
    * - Vt mix
      - a DEF with four common LVT cells turned to SLVT
      - 43.4% SLVT, exit 1

@@ -14,7 +14,7 @@ include tools/own_checks.mk
 # the final netlist and database are written with the final DEF
 $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.def
 
-OWN_CHECKS = scan fourstate-rtl fourstate-netlist vt-mix outline broadcast equivalence
+OWN_CHECKS = scan fourstate-rtl fourstate-netlist gating vt-mix outline broadcast equivalence
 
 # every check runs, and the target fails at the end if any did
 .PHONY: own-checks
@@ -69,6 +69,51 @@ check-fourstate-netlist: $(CHECK_MODELS) $(CHECKED_NETLIST)
 	@printf '%s\n' tests/fourstate/reset_idle_tb.sv $(CHECKED_NETLIST) tests/models/fakeram_256x128.sv \
 	  $(CHECK_MODELS) > $(CHECKS_DIR)/fourstate-netlist/files.f
 	$(call check_simulation,fourstate-netlist,reset_idle_tb,,FOURSTATE PASS)
+
+# SRAM bank clock gates on the RTL: the functional bench on the workload and bank cases, then a scan shift
+GATING_SOURCES = $(RTL_FILES) tests/models/fakeram_256x128.sv tests/models/icg_model.sv \
+  tests/bench/dunoon_mpp_tb.sv tests/gating/bank_gating_tb.sv
+
+.PHONY: check-gating
+check-gating:
+	@for run in gating-workload gating-bank gating-shift; do \
+	  mkdir -p $(CHECKS_DIR)/$$run && printf '%s\n' $(GATING_SOURCES) > $(CHECKS_DIR)/$$run/files.f; \
+	done
+	$(call check_simulation,gating-workload,bank_gating_tb,+test=workload,GATING PASS)
+	$(call check_simulation,gating-bank,bank_gating_tb,+test=bank,GATING PASS)
+	$(call check_simulation,gating-shift,bank_gating_shift_tb,,GATING PASS)
+
+# one fault patch on a copy of the RTL, passed only when the gating bench fails with the expected
+# message: $(call gating_fault,PATCH,TOP,PLUSARGS,MESSAGE)
+GATING_FAULTS_DIR = $(CHECKS_DIR)/gating-faults
+
+define gating_fault
+@rm -rf $(GATING_FAULTS_DIR)/$(1) && mkdir -p $(GATING_FAULTS_DIR)/$(1)
+@cp --parents $(RTL_FILES) $(GATING_FAULTS_DIR)/$(1)/
+patch --fuzz=0 -p1 -d $(GATING_FAULTS_DIR)/$(1) < tests/gating/$(1).patch
+@printf '%s\n' $(addprefix $(GATING_FAULTS_DIR)/$(1)/,$(RTL_FILES)) $(filter-out $(RTL_FILES),$(GATING_SOURCES)) \
+  > $(GATING_FAULTS_DIR)/$(1)/files.f
+@start=$$(date +%s.%N); \
+$(call sim_run,$(GATING_FAULTS_DIR)/$(1)/files.f,$(2),,$(3),$(GATING_FAULTS_DIR)/$(1)) > $(GATING_FAULTS_DIR)/$(1)/run.log 2>&1; \
+status=$$?; seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+if [ $$status -ne 0 ] && [ "$$(tail -n 1 $(GATING_FAULTS_DIR)/$(1)/run.log)" = "GATING FAIL" ] \
+  && grep -q '^MISMATCH .*$(4)' $(GATING_FAULTS_DIR)/$(1)/run.log; then \
+  grep -m 2 '^MISMATCH' $(GATING_FAULTS_DIR)/$(1)/run.log; \
+  grep -E '^BENCH (PASS|FAIL)|mismatches$$|differ from|expected [0-9]+ in|^GATING' $(GATING_FAULTS_DIR)/$(1)/run.log; \
+  echo "gating fault $(1): fails as expected (exit $$status) in $$seconds s"; \
+else \
+  tail -n 4 $(GATING_FAULTS_DIR)/$(1)/run.log; \
+  echo "gating fault $(1): NOT caught, no '$(4)' (exit $$status) in $$seconds s, see $(GATING_FAULTS_DIR)/$(1)/run.log"; \
+  exit 1; \
+fi
+endef
+
+# The open gates keep the function, so only the gating checks can fail there.
+.PHONY: check-gating-faults
+check-gating-faults:
+	$(call gating_fault,open_gates,bank_gating_tb,+test=workload,clock edge in an idle cycle)
+	$(call gating_fault,lost_write,bank_gating_tb,+test=workload,write without a clock edge)
+	$(call gating_fault,shift_closed,bank_gating_shift_tb,,no clock edge with scan_en at 1)
 
 # share of SLVT cells
 .PHONY: check-vt-mix
