@@ -251,6 +251,14 @@ $(PICTURES) &: $(RESULTS_DIR)/6_final.def $(call content,flow/pictures.tcl) | $(
 .PHONY: picture
 picture: $(PICTURES)
 
+# the ten worst setup paths at SS with the clock arrival at each end, for the run record
+$(REPORTS_DIR)/6_worst_paths.rst: $(RESULTS_DIR)/6_final.def scripts/worst_paths.py
+	python3 scripts/worst_paths.py $(REPORTS_DIR)/6_paths_setup.rpt > $@ || { rm -f $@; exit 1; }
+
+.PHONY: worst-paths
+worst-paths: $(REPORTS_DIR)/6_worst_paths.rst
+	@cat $<
+
 # hand-off views of the final layout
 VIEWS_DIR = build/views
 VIEWS_THREADS = 4
