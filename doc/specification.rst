@@ -442,14 +442,19 @@ Clocking and reset
 
 ``clk`` is the only clock. Clock gates, instances of the wrapper
 ``mpp_clock_gate`` around the kit's ICG cell, gate each lane stage of each
-path, the accumulators, the configuration and the output registers (264
-gates at eight lanes). In scan shift every gate is opened by ``scan_en``
-through its test enable.
+path, the accumulators, the configuration and the output registers, the
+force copies after l5, the column counters of both row sides and each SRAM
+bank (276 gates at eight lanes). Of the 7,840 registers, 107 run on the
+free clock. In scan shift every gate is opened by ``scan_en`` through its
+test enable.
 
 Full scan replaces every flop by the kit's scan flop after the floorplan,
 and the flops are stitched by location into eight chains after the first
 global placement, from ``scan_in[n]`` to ``scan_out[n]``. At eight lanes the
-7,840 flops make chains of 980. The kit's scan flop has an inverting output
+7,840 flops make chains of 980. Once the clock tree is built, each chain is
+stitched again within its band of flops, leaf by leaf of the tree, because
+a hop between two leaves crosses their skew and needs hold buffers, which
+switch with the data in functional mode. The kit's scan flop has an inverting output
 alone, so the chains invert from flop to flop. Scan shift runs at 100 MHz.
 
 ``rst_n`` clears the control state. A synchronous reset cannot act behind a

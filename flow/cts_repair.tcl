@@ -1,3 +1,34 @@
+# scan chains again, each band's flops taken leaf by leaf of the built tree
+set ::scan_stitch_by_leaf 1
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# buffers that drove only the old scan hops
+set removed 0
+while {1} {
+  set unloaded {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+          lappend unloaded $inst
+        }
+      }
+    }
+  }
+  if {$unloaded eq {}} {
+    break
+  }
+  foreach inst $unloaded {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "scan_stitch: $removed buffers without loads removed"
+
 # port budgets from the mean arrival of the tree
 set ::clock_tree_built 1
 source $::env(LAYOUT_SDC)

@@ -19,6 +19,52 @@ proc output_net {block inst} {
   return $net
 }
 
+# the cell that drives a flop's clock pin, or the clock port
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    error "scan_stitch: [$inst getName] has no clock"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  error "scan_stitch: the clock net [$net getName] of [$inst getName] has no driver"
+}
+
+# a leaf's flops from the one nearest the chain so far, each time to the nearest left
+proc nearest_order {flops previous} {
+  if {$previous eq {}} {
+    set previous [lindex $flops 0]
+  }
+  set x [lindex $previous 1]
+  set y [lindex $previous 2]
+  set order {}
+  while {$flops ne {}} {
+    set best 0
+    set best_distance {}
+    set index 0
+    foreach flop $flops {
+      set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+      if {$best_distance eq {} || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $flops $best]
+    lappend order $flop
+    set flops [lreplace $flops $best $best]
+    set x [lindex $flop 1]
+    set y [lindex $flop 2]
+  }
+  return $order
+}
+
 # scan flops by location
 set flops {}
 foreach inst [$block getInsts] {
@@ -43,6 +89,7 @@ if {$total < $chain_count} {
 set flops [lsort -integer -index 2 $flops]
 set dbu [$block getDbUnitsPerMicron]
 set chains {}
+set crossings 0
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
@@ -72,6 +119,47 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lappend order {*}[lsort -integer -increasing -index 1 $members]
     }
   }
+
+  # Once the tree is built, the flops of one leaf are kept together. A hop between two leaves crosses
+  # their skew and needs hold buffers, which switch with the data in functional mode; a hop within a
+  # leaf almost never does.
+  if {![info exists ::scan_stitch_by_leaf]} {
+    lappend chains $order
+    continue
+  }
+  set leaves [dict create]
+  foreach flop $order {
+    dict lappend leaves [clock_source [lindex $flop 0]] $flop
+  }
+
+  # leaves in a serpentine of their own centroids
+  set groups {}
+  dict for {source leaf_flops} $leaves {
+    set x 0.0
+    set y 0.0
+    foreach flop $leaf_flops {
+      set x [expr {$x + [lindex $flop 1]}]
+      set y [expr {$y + [lindex $flop 2]}]
+    }
+    lappend groups [list $source [expr {$x / [llength $leaf_flops]}] [expr {$y / [llength $leaf_flops]}]]
+  }
+  set leaf_pitch [expr {sqrt(3.0 * $area / [llength $groups])}]
+  set leaf_strips [expr {max(2, 2 * int(round(($top - $bottom) / (2.0 * $leaf_pitch))))}]
+  set leaf_height [expr {($top - $bottom + 1.0) / $leaf_strips}]
+  set order {}
+  for {set strip 0} {$strip < $leaf_strips} {incr strip} {
+    set row_groups {}
+    foreach group $groups {
+      if {min($leaf_strips - 1, int(([lindex $group 2] - $bottom) / $leaf_height)) == $strip} {
+        lappend row_groups $group
+      }
+    }
+    set direction [expr {$strip % 2 == 0 ? "-decreasing" : "-increasing"}]
+    foreach group [lsort -real $direction -index 1 $row_groups] {
+      lappend order {*}[nearest_order [dict get $leaves [lindex $group 0]] [lindex $order end]]
+    }
+  }
+  incr crossings [expr {[llength $groups] - 1}]
   lappend chains $order
 }
 
@@ -145,4 +233,7 @@ close $out
 
 set lengths [lmap order $chains {llength $order}]
 puts "scan_stitch: $total scan flops in $chain_count chains of [join $lengths {, }] flops"
+if {[info exists ::scan_stitch_by_leaf]} {
+  puts "scan_stitch: $crossings hops between two leaves of the clock tree"
+}
 puts [format "scan_stitch: %.0f um of chain wire by manhattan distance, written to %s" [expr {double($wire) / $dbu}] $path]
