@@ -11,6 +11,10 @@ import sys
 TARGET_UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.6
+
+# The outline of the RTL freeze (core 109.026 um wide) is kept by later releases, so that each drops into
+# the place of the one before. The width is then fixed, and the utilization only checked.
+FROZEN_CORE_SITES = 2019
 SRAM_MASTER = "fakeram_256x128"
 
 SITE_WIDTH = 0.054
@@ -192,7 +196,8 @@ def row_segments(core_width, core_height, keepout):
 def solve(cell_area, sram, tap_area):
     best = None
     smallest = int(snap_up(4 * sram["width"] + 2 * CHANNEL_WIDTH, SITE_WIDTH) / SITE_WIDTH)
-    for sites in range(smallest, smallest + 20000):
+    widths = [FROZEN_CORE_SITES] if FROZEN_CORE_SITES else range(smallest, smallest + 20000)
+    for sites in widths:
         core_width = sites * SITE_WIDTH
         die_width = core_width + 2 * CORE_MARGIN
         core_height = round((ASPECT * die_width - 2 * CORE_MARGIN) / (2 * ROW_HEIGHT)) * 2 * ROW_HEIGHT
@@ -208,6 +213,11 @@ def solve(cell_area, sram, tap_area):
         candidate = {"core_width": core_width, "core_height": core_height, "banks": banks,
                      "keepout": keepout, "corridor": corridor, "taps": taps,
                      "free": free, "utilization": utilization}
+        if FROZEN_CORE_SITES:
+            if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
+                sys.exit(f"floorplan: the frozen outline of {sites} sites is {100 * utilization:.1f}% full, "
+                         f"outside {100 * TARGET_UTILIZATION:.0f} +/- {100 * UTILIZATION_TOLERANCE:.0f}%")
+            return candidate
         if best is None and utilization < TARGET_UTILIZATION:
             sys.exit(f"floorplan: {cell_area + taps * tap_area:.0f} um2 of cells fill only "
                      f"{100 * utilization:.1f}% of the smallest outline that holds the "
