@@ -36,6 +36,25 @@ proc clock_source {inst} {
   error "scan_stitch: the clock net [$net getName] of [$inst getName] has no driver"
 }
 
+# the buffer that the flow put at a port, once it has: the only load of an input's net, the driver of
+# an output's
+proc port_buffer {net direction} {
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    set master [[$iterm getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    if {$direction eq "input" && [llength $iterms] == 1 && [$iterm isInputSignal]} {
+      return [$iterm getInst]
+    }
+    if {$direction eq "output" && [$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
 # a leaf's flops from the one nearest the chain so far, each time to the nearest left
 proc nearest_order {flops previous} {
   if {$previous eq {}} {
@@ -174,6 +193,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $input connect $net
   }
+  set buffer [port_buffer $net input]
+  if {$buffer ne {}} {
+    set net [[$buffer findITerm Y] getNet]
+  }
 
   set previous {}
   set index 0
@@ -193,7 +216,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   set output [find_port $block "scan_out\[$chain\]"]
   set tie_net [$output getNet]
+  set buffer {}
   if {$tie_net ne "NULL"} {
+    set buffer [port_buffer $tie_net output]
+  }
+  if {$buffer ne {}} {
+    set buffer_input [$buffer findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $net
+  } elseif {$tie_net ne "NULL"} {
     $output disconnect
     if {[llength [$tie_net getBTerms]] == 0} {
       set ties {}
@@ -213,7 +244,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
     }
   }
-  $output connect $net
+  if {$buffer eq {}} {
+    $output connect $net
+  }
   lappend summary "# $chain $index $index"
 }
 
