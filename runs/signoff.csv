@@ -2,15 +2,15 @@ name,figure,value
 dunoon_mpp,bench_cost_latency_cycles,17
 dunoon_mpp,bench_cycles_per_block,6
 dunoon_mpp,bench_recon_latency_cycles,11
-dunoon_mpp,cell_area_um2,5210.63
+dunoon_mpp,cell_area_um2,5062.42
 dunoon_mpp,core_area_um2,19134.1
 dunoon_mpp,die_area_um2,19753.3
 dunoon_mpp,excepted_endpoints,0
 dunoon_mpp,exceptions,2
-dunoon_mpp,hold_slack_ns,0.009468
+dunoon_mpp,hold_slack_ns,0.008601
 dunoon_mpp,period_ns,1
-dunoon_mpp,power_mw,37.094
-dunoon_mpp,setup_slack_ns,0.079537
-dunoon_mpp,synth_cells,25403
-dunoon_mpp,timed_endpoints,34122
-dunoon_mpp,wire_length_um,185275
+dunoon_mpp,power_mw,27.4291
+dunoon_mpp,setup_slack_ns,0.077637
+dunoon_mpp,synth_cells,25124
+dunoon_mpp,timed_endpoints,34146
+dunoon_mpp,wire_length_um,187688
