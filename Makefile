@@ -150,7 +150,8 @@ $(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(RESULTS_DIR)/2_floorplan.odb $(SUMS)/
   $(call content,$(wildcard flow/scan_stitch.tcl))
 	$(ORFS_MAKE) do-3_1_place_gp_skip_io
 
-$(RESULTS_DIR)/3_2_place_iop.odb: $(RESULTS_DIR)/3_1_place_gp_skip_io.odb
+$(RESULTS_DIR)/3_2_place_iop.odb: $(RESULTS_DIR)/3_1_place_gp_skip_io.odb \
+  $(call content,flow/pins_keep.tcl flow/pins_release.txt)
 	$(ORFS_MAKE) do-3_2_place_iop
 
 $(RESULTS_DIR)/3_3_place_gp.odb: $(RESULTS_DIR)/3_2_place_iop.odb
@@ -170,7 +171,7 @@ $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/3_5_place_dp.odb
 place: $(RESULTS_DIR)/3_place.odb
 
 # clock tree
-CTS_HOOKS = $(wildcard flow/cts_*.tcl) flow/check_trees.tcl
+CTS_HOOKS = $(wildcard flow/cts_*.tcl) flow/check_trees.tcl flow/scan_stitch.tcl
 
 $(RESULTS_DIR)/4_1_cts.odb: $(RESULTS_DIR)/3_place.odb $(SUMS)/cts.vars \
   $(call content,$(CTS_HOOKS) $(SDC_FILE) constraints/func.sdc)
@@ -250,6 +251,13 @@ $(PICTURES) &: $(RESULTS_DIR)/6_final.def $(call content,flow/pictures.tcl) | $(
 
 .PHONY: picture
 picture: $(PICTURES)
+
+# signal pins of a released layout, which later layouts keep (flow/pins_release.txt)
+.PHONY: pin-placement
+pin-placement:
+	@test -n "$(PINS_FROM_DEF)" && test -n "$(PINS_SOURCE)" \
+	  || { echo "pin-placement: give PINS_FROM_DEF=<final DEF> and PINS_SOURCE=<release, commit and run>"; exit 1; }
+	python3 scripts/pin_placement.py --def $(PINS_FROM_DEF) --source "$(PINS_SOURCE)" -o flow/pins_release.txt
 
 # the ten worst setup paths at SS with the clock arrival at each end, for the run record
 $(REPORTS_DIR)/6_worst_paths.rst: $(RESULTS_DIR)/6_final.def scripts/worst_paths.py

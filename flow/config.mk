@@ -37,7 +37,10 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 # floorplan
 # The generator writes the die, the core and MACRO_PLACEMENT_TCL for the synthesized netlist.
 -include $(WORK_HOME)/floorplan/floorplan.mk
+# The edge constraints placed the pins of release 1.0. Later releases keep those pins exactly, from the
+# list that scripts/pin_placement.py wrote from its final DEF, so the pin placer has none left to place.
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins_keep.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,41 @@
+# every signal pin where release 1.0 put it, fixed, so that the pin placer leaves it
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set kept 0
+set source [open [file join [file dirname [info script]] pins_release.txt]]
+while {[gets $source line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] != 6} {
+    error "pins_keep: line not understood: $line"
+  }
+  lassign $line name layer_name x1 y1 x2 y2
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pins_keep: the design has no port $name"
+  }
+  set layer [$tech findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "pins_keep: no layer $layer_name"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus "FIRM"
+  incr kept
+}
+close $source
+
+set signals 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signals
+  }
+}
+if {$kept != $signals} {
+  error "pins_keep: $kept pins kept of $signals signal ports"
+}
+puts "pins_keep: $kept signal pins placed as in release 1.0"
