@@ -9,7 +9,9 @@ the layout constraints up to placement and from the sign-off's timing with
 extracted parasitics after routing. Hold is at the fast corner. Area is the die. Figures
 that rest on the SRAM's typical-only timing view are estimates.
 ``placement.png`` (cells by unit) and ``routed.png`` (signal routing, supply
-nets hidden) were drawn by ``make picture`` from the layout of run 12.
+nets hidden) were drawn by ``make picture`` from the layout of run 20.
+Runs 14 to 18 ran only the sign-off's power check, whose figure the Power
+column gives; the runs after release 1.0 give it for the whole sign-off too.
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +25,7 @@ nets hidden) were drawn by ``make picture`` from the layout of run 12.
      - Overflow
      - DRC
      - Die (um2)
+     - Power (mW)
      - Record
    * - 01
      - ed6ac07
@@ -33,6 +36,7 @@ nets hidden) were drawn by ``make picture`` from the layout of run 12.
      - not run
      - not run
      - none
+     - not run
      - ``01_sizing.rst``
    * - 02
      - ed6ac07
@@ -43,6 +47,7 @@ nets hidden) were drawn by ``make picture`` from the layout of run 12.
      - not run
      - not run
      - 17,197
+     - not run
      - ``02_first_placement.rst``
    * - 03
      - d995c82
@@ -53,6 +58,7 @@ nets hidden) were drawn by ``make picture`` from the layout of run 12.
      - not run
      - not run
      - 19,754
+     - not run
      - ``02_first_placement.rst``
    * - 04
      - 1b17b2c (tree unbounded)
@@ -63,6 +69,7 @@ nets hidden) were drawn by ``make picture`` from the layout of run 12.
      - 0
      - 0
      - 19,754
+     - not run
      - ``03_back_end.rst``
    * - 05
      - 1b17b2c
@@ -73,6 +80,7 @@ nets hidden) were drawn by ``make picture`` from the layout of run 12.
      - 0
      - 0
      - 19,754
+     - not run
      - ``03_back_end.rst``, ``04_signoff.rst``
    * - 06
      - 9ac52d2, clean checkout
@@ -83,6 +91,7 @@ nets hidden) were drawn by ``make picture`` from the layout of run 12.
      - 0
      - 0
      - 19,754
+     - not run
      - ``04_signoff.rst``
    * - 07
      - 56a7742, working tree
@@ -93,6 +102,7 @@ nets hidden) were drawn by ``make picture`` from the layout of run 12.
      - 0
      - 0
      - 19,754
+     - not run
      - ``05_second_review.rst``
    * - 08
      - cf301aa, trial top
@@ -103,6 +113,7 @@ nets hidden) were drawn by ``make picture`` from the layout of run 12.
      - 0
      - 0 (router)
      - 59,025 (top)
+     - not run
      - ``06_trial_top.rst``
    * - 09
      - a7a6ce3, clean checkout
@@ -113,6 +124,7 @@ nets hidden) were drawn by ``make picture`` from the layout of run 12.
      - 0
      - 0
      - 19,754
+     - not run
      - ``05_second_review.rst``
    * - 10
      - 8d6220b and the derated models, trial top
@@ -123,6 +135,7 @@ nets hidden) were drawn by ``make picture`` from the layout of run 12.
      - 0
      - 0 (router)
      - 59,025 (top)
+     - not run
      - ``06_trial_top.rst``
    * - 11
      - 1adaba4 and e1ea62d, ECO stage
@@ -133,6 +146,7 @@ nets hidden) were drawn by ``make picture`` from the layout of run 12.
      - 0
      - not run
      - 19,753
+     - 37.2
      - ``07_closure.rst``
    * - 12
      - b8a5c3c, working tree
@@ -143,6 +157,7 @@ nets hidden) were drawn by ``make picture`` from the layout of run 12.
      - 0
      - 0
      - 19,753
+     - 37.09
      - ``07_closure.rst``
    * - 13
      - 886313e, clean clone, release 1.0
@@ -153,4 +168,82 @@ nets hidden) were drawn by ``make picture`` from the layout of run 12.
      - 0
      - 0
      - 19,753
+     - 37.09
      - ``08_release.rst``
+   * - 14
+     - 4c24a95
+     - ``make gds``; ``--only power``, pass
+     - +91.8 (flow)
+     - 0
+     - +10.0 (flow)
+     - 0
+     - not run
+     - 19,871
+     - 27.77
+     - ``09_power.rst``
+   * - 15
+     - acd70cb
+     - ``make gds``; ``--only power``, pass
+     - +72.0 (flow)
+     - 0
+     - +10.0 (flow)
+     - 0
+     - not run
+     - 19,725
+     - 27.49
+     - ``09_power.rst``
+   * - 16
+     - acd70cb and chains by clock gate
+     - ``make gds``; ``--only power``, pass
+     - +60.6 (flow)
+     - 0
+     - +10.9 (flow)
+     - 0
+     - not run
+     - 19,725
+     - 27.36
+     - ``09_power.rst``
+   * - 17
+     - acd70cb and chains by leaf
+     - ``make gds``; ``--only power``, pass
+     - +62.0 (flow)
+     - 0
+     - +11.3 (flow)
+     - 0
+     - not run
+     - 19,725
+     - 27.30
+     - ``09_power.rst``
+   * - 18
+     - 13eb4d1
+     - ``make gds``; ``--only power``, pass
+     - +68.9 (flow)
+     - 0
+     - +10.4 (flow)
+     - 0
+     - not run
+     - 19,725
+     - 27.23
+     - ``09_power.rst``
+   * - 19
+     - 41fe171
+     - sign-off, PASS, recorded
+     - +77.6
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 19,753
+     - 27.43
+     - ``09_power.rst``
+   * - 20
+     - d074c58
+     - sign-off, PASS; views and trial top, pass
+     - +68.0
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 19,753
+     - 27.28
+     - ``09_power.rst``
