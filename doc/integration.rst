@@ -116,7 +116,10 @@ and 10 ps of hold uncertainty. Each port drives or is driven through a
 register next to its pin.
 
 The tables below are generated from the final layout and the timing models,
-and ``make views`` fails when they no longer match them.
+and ``make views`` fails when they no longer match them. From release 1.1
+every signal pin is placed from the list of release 1.0's final pins, so
+the pin table is that of 1.0. The clock insertion delay of 1.1 is 11 to 14
+ps less than 1.0's at SS and 3 to 5 ps less at FF.
 
 .. include:: pin_sheet.rst
 
@@ -217,23 +220,24 @@ The top meets the macro's supply as follows:
   strap either lies in the 9.2 um between two pins or is left out.
 
 In the trial top this gave each copy 85 vias on its five ``VDD`` pins and 80
-on its five ``VSS`` pins (runs 10 and 12).
+on its five ``VSS`` pins (runs 10, 12 and 20).
 
 Power
 -----
 
-Sign-off's power analysis of the sustained workload gives 37.1 mW at the
-typical corner (run 12). Each SRAM counts 2.9 mW, from the internal power of
-its typical Liberty view. The SRAM's typical-only model makes this an
-estimate. At 0.7 V it is about 53 mA on each
-rail.
+Sign-off's power analysis of the sustained workload gives 27.3 mW at the
+typical corner (run 20, release 1.1; 37.1 mW for release 1.0). Each SRAM
+counts about 2.1 mW, 0.6 mW from the internal power of its typical Liberty
+view, now that its clock is gated, and the 1.5 mW that the limits state.
+The SRAM's typical-only model makes this an estimate. At 0.7 V it is about
+39 mA on each rail.
 
 The static IR drop budget is 3% of the supply per rail, 21 mV at 0.7 V. The
 drops of the top's grid and of the macro's grid add, so the budget is shared
 between the two levels. The macro's own share, measured by the sign-off of
-run 12 with the supplies fed at the M9 pins, is 0.64% (4.45 mV) on ``VSS``
-and 0.51% on ``VDD``. It is an estimate, because the SRAM model is
-typical-only. That leaves 2.36% of the supply, about 16.5 mV, per rail for
+run 20 with the supplies fed at the M9 pins, is 0.63% (4.40 mV) on ``VSS``
+and 0.61% on ``VDD``. It is an estimate, because the SRAM model is
+typical-only. That leaves 2.37% of the supply, about 16.6 mV, per rail for
 the top's grid up to the macro's M9 pins.
 IR drop was not analysed at the trial top.
 
@@ -249,7 +253,7 @@ the top drives it from a register on ``clk`` and keeps ``clk`` running while
 it is low. One cycle low is enough. From the cycle after the first rising edge
 with ``rst_n`` at 0 the control outputs are 0, no transfer is taken while
 ``rst_n`` is 0, and a transfer in the first cycle with ``rst_n`` at 1 is
-taken. The testbench's reset run, part of the sign-off of run 12, applies
+taken. The testbench's reset run, part of the sign-off of run 20, applies
 resets of one cycle inside a block, a packet and a row return and at c1, each
 with a transfer in the first cycle after it. After reset every block is
 dropped with ``md_error[1]`` until a legal configuration packet has been
@@ -260,7 +264,7 @@ memory and the datapath registers keep what they hold. The four-state run
 holds ``rst_n`` at 0 for four cycles with no packet, checks the control
 outputs after every edge from the first one in reset, and then sends one
 block, which is dropped with ``md_error[1]``. It passed on the RTL and on the
-final netlist in the own checks of run 12.
+final netlist in the own checks of run 20.
 
 .. list-table:: Outputs after reset
    :header-rows: 1
@@ -312,10 +316,10 @@ with it at 0. The timing models leave it free (Views).
        a walking one, a walking zero and random bits through every chain
      - every bit out after exactly the chain's length, with the polarity its
        inversions give
-     - own checks of run 12
+     - own checks of run 20
    * - shift timing, 10 ns period, 4 ns outside every port
-     - +5.51 ns setup at SS, +9.5 ps hold at FF
-     - sign-off of run 12
+     - +5.48 ns setup at SS, +9.3 ps hold at FF
+     - sign-off of run 20
 
 No test patterns have been generated, so the capture cycle has not been
 simulated and the fault coverage is not known. Shift was not timed at the
@@ -382,23 +386,23 @@ cell arcs. ``scan_en`` is left free, so the
 models hold the function and the scan arcs alike, and the top sets
 ``scan_en`` for each of its modes. The row memory has a typical view only,
 which all three corners use. The ``area`` of the models is that of the cells
-and SRAMs (10,714 um2 in run 12), not that of the die.
+and SRAMs (10,580 um2 in run 20), not that of the die.
 
-.. list-table:: Model figures of run 12 (SS and FF are estimates)
+.. list-table:: Model figures of run 20 (SS and FF are estimates)
    :header-rows: 1
 
    * - Corner
      - Clock to output, smallest slew and load
      - Minimum period of ``clk``
    * - SS
-     - 302 to 413 ps
-     - 901 ps
+     - 290 to 407 ps
+     - 908 ps
    * - TT
-     - 218 to 295 ps
-     - 645 ps
+     - 212 to 290 ps
+     - 638 ps
    * - FF
-     - 168 to 228 ps
-     - 508 ps
+     - 167 to 223 ps
+     - 501 ps
 
 The SDC files are written from ``constraints/func.sdc`` and
 ``constraints/shift.sdc`` on the extracted layout at SS. The port budgets,
@@ -607,10 +611,9 @@ and with a timing result missing.
 Results
 ~~~~~~~
 
-The figures are from the trial top of run 12, one run of ``make trial-top``
-on the views of that layout (commit b8a5c3c). It took 45 s on 4 threads
-with the views already made. Timing that rests on the SRAM's typical-only
-view is an estimate.
+The figures are from the trial top of run 20, one run of ``make trial-top``
+on the views of that layout (commit d074c58, release 1.1). Timing that
+rests on the SRAM's typical-only view is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -627,7 +630,7 @@ view is an estimate.
    * - detailed routing
      - no violations
    * - cells of the top
-     - 1,582 registers, 1,613 port buffers, 1,316 hold buffers and the
+     - 1,582 registers, 1,613 port buffers, 681 hold buffers and the
        clock tree
 
 .. list-table:: Worst slack of the paths into and out of the macros, both copies, ps
@@ -639,50 +642,48 @@ view is an estimate.
      - Flat
    * - into, setup
      - SS
-     - 352.0
-     - 352.1
+     - 351.7
+     - 351.6
    * - into, setup
      - FF
-     - 618.8
-     - 618.9
+     - 642.0
+     - 642.0
    * - into, hold
      - SS
-     - 75.3
-     - 73.6
+     - 95.0
+     - 95.0
    * - into, hold
      - FF
-     - 31.5
-     - 31.5
+     - 36.0
+     - 36.0
    * - out, setup
      - SS
-     - 675.4
-     - 675.7
+     - 685.7
+     - 686.4
    * - out, setup
      - FF
-     - 820.3
-     - 820.5
+     - 817.8
+     - 818.4
    * - out, hold
      - SS
-     - 49.8
-     - 49.8
+     - 47.5
+     - 47.5
    * - out, hold
      - FF
-     - 20.3
-     - 20.4
+     - 23.1
+     - 23.2
 
-Views and flat timing agree within 0.1 ps on the paths into the macros at
-FF and within 0.6 ps on those out of them. Hold into the macros at SS reads
-1.7 ps better with the views than flat, which the top's hold margin covers.
-In run 10, on the layout before the post-route ECO and the bank order, the
-views agreed within 0.1 ps on the paths into the macros. The first run (run
-08) wrote the models
-without derates. Hold into the macros then read 9.3 ps (FF) and 15.6 ps (SS)
+Views and flat timing agree within 0.1 ps on the paths into the macros and
+within 0.7 ps on those out of them. On the layout of release 1.0 (run 12)
+hold into the macros at SS read 1.7 ps better with the views than flat, on
+the input ``rc_step[3]``. The first run (run 08) wrote the models without
+derates. Hold into the macros then read 9.3 ps (FF) and 15.6 ps (SS)
 better with the views than flat, and setup up to 19.4 ps better, because the
 models hold the macro's clock tree and input paths inside their setup and
 hold tables, where the top's 5% derate does not reach. Written with the
 derates of the function mode, the models carry that variation themselves.
 Their clock-to-output arcs come out unchanged, and the paths out of the
-macros agreed in both runs.
+macros agreed in every run.
 
 .. list-table:: Worst slack of the whole top, ps
    :header-rows: 1
@@ -694,29 +695,29 @@ macros agreed in both runs.
      - Hold inside each copy, register to register
    * - views
      - SS
-     - 239.8
-     - 45.2
+     - 235.6
+     - 42.0
      -
    * - views
      - FF
-     - 345.4
-     - 20.3
+     - 344.2
+     - 23.1
      -
    * - flat
      - SS
-     - 68.8
-     - 28.3
-     - 28.3, 28.3
+     - 62.3
+     - 31.0
+     - 31.0, 31.0
    * - flat
      - FF
-     - 346.8
-     - 10.1
-     - 10.1, 10.1
+     - 343.4
+     - 10.5
+     - 10.5, 10.5
 
 Hold inside the copies in flat timing equals the block's own final report on
-the same layout (+10.1 ps at FF, +28.3 ps at SS). The block's sign-off of
-run 12 read +9.5 ps at FF. No hold was lost inside the block by timing it in
-place. The worst flat setup slack, 68.8 ps at SS, is inside the block too.
+the same layout (+10.5 ps at FF, +31.0 ps at SS). The block's sign-off of
+run 20 read +9.3 ps at FF. No hold was lost inside the block by timing it in
+place. The worst flat setup slack, 62.3 ps at SS, is inside the block too.
 
 Not run at the top: scan shift timing, the TT view, IR drop, DRC beyond the
 router's own, LVS, the GDS merge and sign-off.

@@ -1,6 +1,159 @@
 Dunoon-MPP release notes
 ========================
 
+1.1
+---
+
+Release 1.1 of ``dunoon_mpp`` lowers the power on the sustained workload
+and drops into the place of 1.0: the outline, every signal pin's shape, the
+function, the latencies and the block rate are those of 1.0. Its layout is
+that of commit d074c58, signed off whole in run 20. The commits after it
+change only documents and records.
+
+Changes
+~~~~~~~
+
+- Each SRAM bank has a clock gate enabled by its chip enable, so its clock
+  pin toggles only in the cycles that access it (about one in six) and in
+  scan shift.
+- The force copies after l5 of the RGB and YCoCg paths and the column
+  counters of both row sides, 76 registers that loaded once a block on the
+  free clock, are behind clock gates of their own. The design has 276 clock
+  gates, and 107 of its 7,840 registers run on the free clock.
+- After the clock tree is built, each scan chain is stitched again within
+  its band, leaf by leaf of the tree. A hop between two leaves needs hold
+  buffers, and these switch with the data in functional mode. Hold buffers
+  on scan hops fell from 2,495 to 540. The chain ends stay at the port
+  buffers, and the chains' order differs from 1.0's.
+- The floorplan keeps the core width of the RTL freeze, and every signal
+  pin is placed from a list of 1.0's final pins (``flow/pins_release.txt``).
+- The clock insertion delay at the clock pin is 11 to 14 ps less at SS and
+  3 to 5 ps less at FF (the pin sheet).
+- A testbench of the bank clock gates runs in CI and the own checks.
+
+Power
+~~~~~
+
+The sign-off's power check on the sustained workload at TT, by cell group.
+The figures are estimates, because the SRAM has a typical-only view, and
+they leave out glitch power. Both totals include the 6.00 mW that the
+specification's limits state for the four SRAMs in the IR analysis.
+
+.. list-table:: Power by group, mW
+   :header-rows: 1
+
+   * - Group
+     - 1.0 (run 13)
+     - 1.1 (run 20)
+   * - SRAM macros, Liberty
+     - 11.43
+     - 2.30
+   * - SRAM power stated for the IR analysis
+     - 6.00
+     - 6.00
+   * - registers
+     - 9.62
+     - 9.53
+   * - logic
+     - 4.08
+     - 4.00
+   * - clock buffers and gates
+     - 3.72
+     - 3.48
+   * - hold buffers
+     - 0.87
+     - 0.68
+   * - repair and port buffers
+     - 1.38
+     - 1.29
+   * - total
+     - 37.09
+     - 27.28
+   * - of it leakage
+     - 0.56
+     - 0.56
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All figures are from the sign-off of run 20 unless the row says otherwise.
+Estimates rest on the SRAM's typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Run 20
+   * - power
+     - at most 29.5 mW on the sustained workload at TT
+     - 27.3 mW (estimate)
+   * - setup at SS, function
+     - no violation at 1.0 GHz, 5% OCV, 30 ps uncertainty; at least 20 ps
+     - +68.0 ps, TNS 0
+   * - hold at SS and FF, function and shift
+     - no violation, 10 ps uncertainty
+     - +9.3 ps at FF
+   * - scan shift
+     - 100 MHz
+     - +5.48 ns setup at SS
+   * - port budgets
+     - ``src_`` 400, ``md_`` 450, ``row_`` 500, ``rc_`` 550 ps outside
+     - met, port registers within 13.8 ps of the mean clock arrival
+   * - clock
+     - slew at most 60 ps
+     - 28.4 ps, skew 22.4 ps, latency 219.2 ps at SS
+   * - slew, capacitance, fanout
+     - Liberty's and the SDC's limits
+     - no violation
+   * - block rate, latencies
+     - at most 8 cycles a block, 12 to the sample, 23 to the costs
+     - 6, 11 and 17 cycles
+   * - cells
+     - at most 52,000
+     - 25,124 synthesized, 30,301 placed
+   * - die area
+     - 19,750 to 19,757 um2
+     - 19,753 um2 (111.186 x 177.660 um), 56.4% utilization routed
+   * - pins and layers
+     - those of 1.0; signals on M1 to M7
+     - every pin shape equal to 1.0's; nothing above M7
+   * - static IR drop
+     - 3% per rail
+     - 0.63% on ``VSS``, 0.61% on ``VDD`` (estimate)
+   * - DRC, LVS
+     - no error beyond a stock block's
+     - no DRC or router violation, LVS clean; the deck checks a sample of
+       windows by its design
+   * - equivalence
+     - final netlist equal to the RTL
+     - proved with ``scan_en`` at 0 by the own check; the sign-off's rtl
+       check leaves 4 of 24,677 compare points to 20,000 random cycles
+   * - coverage, mutants
+     - 90% of lines and branches; 85% and 70% of mutants
+     - 100% and 100%; 29 of 30 and 19 of 20
+   * - own checks
+     - scan shift, four-state reset, bank clock gating, Vt mix, outline,
+       broadcast loads, equivalence
+     - all pass; SLVT 2.88% of the logic cells, at most 21 loads a
+       broadcast register
+   * - hand-off views
+     - checked against the netlist and the DEF
+     - pass; trial top of two copies with every slack positive, views
+       within 0.7 ps of flat timing
+
+Open
+~~~~
+
+- The SRAM figures are estimates, as in 1.0.
+- Two mutants survive, the same two as in 1.0, neither visible at the ports.
+- No test patterns have been generated, so the scan capture cycle is not
+  simulated, and the new gates' test enables are checked in shift alone.
+- The gated SRAMs keep their read data until their next clock edge, so the
+  SRAM model shows read data used a cycle late only where the bank is
+  written in between.
+- The sign-off's DRC checks a sample of the die's windows in each run.
+
 1.0
 ---
 

@@ -437,6 +437,19 @@ straps (1.0 mV), the M7 straps (0.9 mV) and the M5 to M6 vias (0.8 mV).
 These are estimates with uniform power, and the sign-off's analysis with
 the workload's power decides.
 
+Power
+-----
+
+From release 1.1 the block draws at most 29.5 mW on the testbench's
+sustained workload (``workload``) at the typical corner, 20% below the 37.1
+mW of release 1.0. The figure is the sign-off's power analysis of the final
+netlist with its parasitics and the run's activity, and it counts each
+SRAM at its Liberty view plus the 1.5 mW that the limits state for the IR
+analysis. The power is saved by clock gates, on each SRAM bank and on the
+register groups that load in only some cycles, and by stitching
+the scan chains so that few hops need hold buffers. It must not cost setup
+slack below 20 ps at SS or the post-route hold margin of 10 ps.
+
 Clocking and reset
 ------------------
 
@@ -465,10 +478,14 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit b264636. From there an RTL change needs a reason
-from a report, a review or a failing test. One change has been made since,
-at commit 56a7742: a packet that is not taken clears the configuration-valid
-flag (review case R12, with the errors run failing before it). It kept the
-outline, and the table gives the figures after it.
+from a report, a review or a failing test. Three changes have been made
+since. At commit 56a7742 a packet that is not taken clears the
+configuration-valid flag (review case R12, with the errors run failing
+before it). For release 1.1, after the power analysis of release 1.0, each
+SRAM bank's clock is gated by its access (commit 4c24a95), and the force
+copies after l5 and the column counters moved behind clock gates (commit
+acd70cb). Each kept the outline and the function, and the table gives the
+figures after the last.
 
 .. list-table::
    :header-rows: 1
@@ -478,13 +495,13 @@ outline, and the table gives the figures after it.
    * - ``LANES``
      - 8
    * - synthesized cells
-     - 25,403 (7,840 registers, 264 clock gates, 4 SRAMs)
+     - 25,124 (7,840 registers, 276 clock gates, 4 SRAMs)
    * - die
      - 111.186 x 177.660 um, 19,753 um2
    * - core
      - 109.026 x 175.500 um, 19,134 um2
    * - utilization at the start of placement
-     - 54.03%
+     - 53.94%
 
 The specification's limits hold this outline as a goal on the die area,
 between 19,750 and 19,757 um2, and a ceiling of 52,000 cells, about twice the

@@ -119,9 +119,12 @@ logic are caught. The two survivors cannot be seen at the ports. One opens a
 clock gate of a stage whose output is held anyway, which changes power
 alone. The other drops the reset of the sequencer's block delay line, whose
 pulses reach only logic that the reset valid chain already blocks. These
-figures come from the sign-off of run 12 (commit b8a5c3c, with the RTL of
-commit 56a7742), and the mutants
-step of CI repeats them at every landing. No test can show
+figures come from the sign-off of run 20 (commit d074c58, with the RTL of
+commit acd70cb), which drew the same two survivors as run 12, and the
+mutants step of CI repeats them at every landing. Of the mutants drawn in
+run 20, one fell in the enable of a clock gate added for release 1.1 (the
+read column's, caught by the ``overlap`` run) and none in the bank gates'
+enables, which the gating bench checks instead. No test can show
 either survivor at the ports, so they stay listed here rather than answered
 by a test.
 
@@ -173,6 +176,14 @@ the testbench holds ``scan_en`` at 0. ``make check-gating`` takes about a
 second. In its ``workload`` run on the RTL of commit acd70cb each bank is
 clocked in 384 of the 2,370 checked cycles (duty 0.162), for 384 pair reads
 and 768 writes.
+
+Equivalence is checked three times. The sign-off's equiv check proves the
+final netlist equal to the synthesized one, and its rtl check matches the
+final netlist to the RTL. In run 20 the rtl check proved all but 4 of its
+24,677 compare points (``cost_unit.group_sad[10]``, ``[11]``, ``[7]``
+and one more), which rest on 20,000 random cycles, so it is not a full
+proof. The own check proves the final netlist against the RTL in full, with
+``scan_en`` held at 0, and it is the proof of record.
 
 Clock skew and insertion delay at the port registers are measured by the
 sign-off's own timing (its check ``clocks``, with the figures
@@ -266,6 +277,18 @@ Every check that the project writes was run once on a bad input and failed.
        a hold uncertainty of 60 ps; a global routing log with overflow; a
        missing timing result
      - exit 1, naming the fault
+   * - pin list (``scripts/pin_placement.py``, ``flow/pins_keep.tcl``)
+     - a DEF with an unknown keyword in a pin; a list without
+       ``scan_out[3]``; a list line with five fields
+     - line not understood, exit 1; 808 pins kept of 809 signal ports; line
+       not understood
+   * - power by group (``scripts/power_table.py``)
+     - the sign-off's instance table cut to 60,000 lines
+     - instances add up to 2.231 mW, which the total does not explain,
+       exit 1
+   * - worst setup paths (``scripts/worst_paths.py``)
+     - the final setup report cut after 3,000 bytes
+     - the last path has no slack, exit 1
    * - tree check (``flow/check_trees.tcl``)
      - an SRAM clock pin moved onto the root net; the floorplan database
      - 59.5 ps off the mean arrival; ``scan_en`` on 8,104 pins of one net
