@@ -152,6 +152,9 @@ Open
 - The gated SRAMs keep their read data until their next clock edge, so the
   SRAM model shows read data used a cycle late only where the bank is
   written in between.
+- The SRAMs' write data follows the row return on every beat, written or
+  not (0.15 mW in its drivers and nets), and is not held still while a
+  bank is idle.
 - The sign-off's DRC checks a sample of the die's windows in each run.
 
 1.0

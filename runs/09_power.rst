@@ -121,8 +121,12 @@ the gating testbench's shift run checks on the RTL.
 
 The address and write data pins were not held still while a bank is idle.
 The SRAMs' Liberty charges 0.013 pJ for each transition on them, and all
-their pins together drew 0.02 mW in run 13, while holding them would need
-about 500 gates in front of the banks. Synthesis built run 14 in 26,288
+their pins together drew 0.02 mW in run 13. In run 20 the 524 cells that
+drive the write data, with their nets, draw 0.15 mW and those of the
+address 0.006 mW. The write data follows the row return on every beat, and
+holding it still would need a 120-bit register loaded only for writes,
+which would itself draw a good part of that, or a gate at each bank's 120
+pins, which leaves the long shared nets toggling. Neither was built. Synthesis built run 14 in 26,288
 cells against 25,407 for 1.0, and its logic drew 0.12 mW more; the cause of
 the difference was not traced.
 

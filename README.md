@@ -91,6 +91,9 @@ Every target in the table is met and signed off. These items stay open:
 - Release 1.1's clock insertion delay at the clock pin is 11 to 14 ps less
   than 1.0's at SS and 3 to 5 ps less at FF (the pin sheet), which a top
   balanced to 1.0 must allow for.
+- The SRAMs' write data follows the row return on every beat, written or
+  not; its drivers and nets draw 0.15 mW in run 20. It is not held still
+  while a bank is idle.
 - The release run of 1.1 on a clean checkout has not been made yet.
 
 ## Build and test
