@@ -4,11 +4,15 @@ Dunoon-MPP release notes
 1.1
 ---
 
-Release 1.1 of ``dunoon_mpp`` lowers the power on the sustained workload
-and drops into the place of 1.0: the outline, every signal pin's shape, the
-function, the latencies and the block rate are those of 1.0. Its layout is
-that of commit d074c58, signed off whole in run 20. The commits after it
-change only documents and records.
+Release 1.1 of ``dunoon_mpp`` is commit 3483d12. It lowers the power on the
+sustained workload and drops into the place of 1.0: the outline, every
+signal pin's shape, the function, the latencies and the block rate are
+those of 1.0. Run 21 built it on a clean checkout and passed ``make
+signoff``, ``make views RUN=21`` and ``signoff run signoff/dunoon_mpp.toml
+--release``, each with nothing pending. Its final DEF and GDS are
+byte-identical to those of run 20, the whole sign-off of commit d074c58,
+whose figures are given below. The hand-off package has the files of 1.0,
+and all 811 pins of its LEF equal those of 1.0's.
 
 Changes
 ~~~~~~~

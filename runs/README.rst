@@ -247,3 +247,14 @@ column gives; the runs after release 1.0 give it for the whole sign-off too.
      - 19,753
      - 27.28
      - ``09_power.rst``
+   * - 21
+     - 3483d12, clean clone, release 1.1
+     - ``make signoff``, PASS; ``make views``, pass; ``--release``, PASS
+     - +68.0
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 19,753
+     - 27.28
+     - ``10_release_1_1.rst``

@@ -10,26 +10,31 @@ four 256x128 SRAMs that hold the committed row above the block line.
 
 ![Placement of run 20 by unit: SRAM row along the north edge, the YCoCg, RGB and fallback paths from north to south, source port at the west, cost unit at the east](runs/placement.png)
 
-Release 1.1 cuts the power on the sustained workload from 37.1 to 27.3 mW
-(an estimate, see below), 26% below release 1.0 and within the goal of
-29.5 mW. Each SRAM bank is clocked only in the cycles that access it, 76
-registers that loaded once a block moved behind clock gates, and the scan
-chains are stitched again leaf by leaf once the clock tree is built, which
-removed most hold buffers on scan hops. It is a drop-in replacement for 1.0:
-the same outline, the same signal pins (placed from 1.0's final DEF), the
-same function, latencies and block rate. Run 20, the whole sign-off of
-commit d074c58, passed with every target met, and its figures are those
-below. The commits after it change only documents and records.
-`doc/release_notes.rst` lists what changed against 1.0, and
-`runs/09_power.rst` records each step with its power by group.
+Release 1.1 is commit 3483d12. It cuts the power on the sustained workload
+from 37.1 to 27.3 mW (an estimate, see below), 26% below release 1.0 and
+within the goal of 29.5 mW. Each SRAM bank is clocked only in the cycles
+that access it, 76 registers that loaded once a block moved behind clock
+gates, and the scan chains are stitched again leaf by leaf once the clock
+tree is built, which removed most hold buffers on scan hops. It is a
+drop-in replacement for 1.0: the same outline, the same signal pins (placed
+from 1.0's final DEF), the same function, latencies and block rate. On a
+clean clone of it, run 21 passed `make signoff` (SIGNOFF PASS, 30 checks
+passed and 4 not applicable, with the power and die-area goals judged, and
+the project's own checks), `make views RUN=21` and `signoff run
+signoff/dunoon_mpp.toml --release` (SIGNOFF PASS, nothing pending). Its
+final DEF and GDS are byte-identical to those of run 20, the whole sign-off
+of commit d074c58, whose figures are those below. The commits after 3483d12
+change only documents and records. `doc/release_notes.rst` lists what
+changed against 1.0, and `runs/09_power.rst` records each step with its
+power by group. The placement above and the signal routing in
+`runs/routed.png` are drawn from the layout of run 20.
 
 Release 1.0 is commit 886313e (run 13), and it stays buildable from that
 commit. The RTL was frozen at commit b264636 with `LANES` = 8; one change
 followed for review case R12, and two for the power of release 1.1. The
 outline is that of the RTL freeze: a die of 111.186 x 177.660 um (19,753
 um2), a core of 109.026 x 175.500 um (19,134 um2) and 53.94% utilization at
-the start of placement. The signal routing of the same layout is in
-`runs/routed.png`.
+the start of placement.
 
 ## Targets and results
 
@@ -61,7 +66,7 @@ paths, the timing models at SS and FF, power and IR drop are estimates.
 | DRC, LVS | no error beyond a stock block's | 0 routing and DRC violations, LVS clean | sign-off, drc and lvs |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30 and 19 of 20 | sign-off |
 | Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin and latency sheet | built, checked and listed in a manifest; a trial top of two copies routed and timed with them, every slack positive, views within 0.7 ps of flat timing | `make views`, `make trial-top`, run 20 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | runs 20 and 21 |
 
 The sign-off's DRC runs the deck on a sample of the die's windows by its
 own design (44 of 216 windows of 10 um in each run), so each run checks
@@ -94,7 +99,6 @@ Every target in the table is met and signed off. These items stay open:
 - The SRAMs' write data follows the row return on every beat, written or
   not; its drivers and nets draw 0.15 mW in run 20. It is not held still
   while a bank is idle.
-- The release run of 1.1 on a clean checkout has not been made yet.
 
 ## Build and test
 
