@@ -1,6 +1,7 @@
 # the layout flow on the trial top, with its own configuration and work folder
 TRIAL_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TRIAL_CONFIG) WORK_HOME=$(TRIAL_WORK) \
+  DESIGN_CONFIG=$(TRIAL_CONFIG) WORK_HOME=$(TRIAL_WORK) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+  CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
   OPENROAD_EXE=$(LAYOUT_EXE) YOSYS_EXE=/bin/false CTS_ARGS="$(CTS_ARGS)"
 
 # synthesis of the top registers, with the macros as their SS view
