@@ -2,7 +2,14 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
-DESIGN_CONFIG := $(abspath flow/config.mk)
+# speed grade: empty for the 1.0 GHz grade, 1g2 for the 1.2 GHz grade (make GRADE=1g2 ...)
+# Each grade has its configuration, its sign-off configuration and build folders of its own.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+DESIGN_CONFIG := $(abspath flow/config$(GRADE_SUFFIX).mk)
+SIGNOFF_CONFIG := signoff/dunoon_mpp$(GRADE_SUFFIX).toml
+$(if $(wildcard $(DESIGN_CONFIG)),,$(error GRADE=$(GRADE): no configuration flow/config$(GRADE_SUFFIX).mk))
+$(if $(wildcard $(SIGNOFF_CONFIG)),,$(error GRADE=$(GRADE): no sign-off configuration $(SIGNOFF_CONFIG)))
 VARIABLES_BEFORE_CONFIG := $(.VARIABLES)
 include $(DESIGN_CONFIG)
 CONFIG_VARIABLES := $(filter-out $(VARIABLES_BEFORE_CONFIG) VARIABLES_BEFORE_CONFIG,$(.VARIABLES))
@@ -10,10 +17,11 @@ CONFIG_VARIABLES := $(filter-out $(VARIABLES_BEFORE_CONFIG) VARIABLES_BEFORE_CON
 # The layout flow reads the configuration afresh, so none of it is passed down from here.
 unexport $(CONFIG_VARIABLES)
 
-RESULTS_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
-LOG_DIR = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base
-REPORTS_DIR = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
-OBJECTS_DIR = $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NAME)/base
+VARIANT = $(or $(FLOW_VARIANT),base)
+RESULTS_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(VARIANT)
+LOG_DIR = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(VARIANT)
+REPORTS_DIR = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(VARIANT)
+OBJECTS_DIR = $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NAME)/$(VARIANT)
 SYNTH_DIR = $(WORK_HOME)/synth
 FLOORPLAN_DIR = $(WORK_HOME)/floorplan
 EQUIV_DIR = $(WORK_HOME)/equivalence
@@ -92,7 +100,7 @@ FORCE:
 include tools/flow.mk
 
 # the flow's own settings, as its scripts see them
-$(FLOW_VARS): $(call content,flow/config.mk)
+$(FLOW_VARS): $(call content,flow/config.mk $(DESIGN_CONFIG))
 	$(ORFS_MAKE) vars
 
 # synthesis
@@ -268,7 +276,7 @@ worst-paths: $(REPORTS_DIR)/6_worst_paths.rst
 	@cat $<
 
 # hand-off views of the final layout
-VIEWS_DIR = build/views
+VIEWS_DIR = build/views$(GRADE_SUFFIX)
 VIEWS_THREADS = 4
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
@@ -330,8 +338,11 @@ $(VIEWS_DIR)/pin_sheet.rst: $(RESULTS_DIR)/6_final.def $(VIEW_CORNERS:%=$(VIEWS_
 	python3 scripts/pin_sheet.py --top $(DESIGN_NAME) --def $(RESULTS_DIR)/6_final.def \
 	  --liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) -o $@
 
+# each grade has its committed sheet
+PIN_SHEET = doc/pin_sheet$(GRADE_SUFFIX).rst
+
 $(VIEWS_DIR)/check.rpt: $(VIEWS) $(VIEWS_DIR)/pin_sheet.rst $(RESULTS_DIR)/6_final.def \
-  $(call content,scripts/check_views.py doc/pin_sheet.rst)
+  $(call content,scripts/check_views.py $(PIN_SHEET))
 	rm -f $(VIEWS_DIR)/MANIFEST
 	python3 scripts/check_views.py --top $(DESIGN_NAME) --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v \
 	  --def $(RESULTS_DIR)/6_final.def --gds $(VIEWS_DIR)/$(DESIGN_NAME).gds --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef \
@@ -340,10 +351,10 @@ $(VIEWS_DIR)/check.rpt: $(VIEWS) $(VIEWS_DIR)/pin_sheet.rst $(RESULTS_DIR)/6_fin
 	  --spef $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) \
 	  --sdc $(foreach mode,$(VIEW_MODES),$(mode)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc) \
 	  --blocked M1 M2 M3 M4 M5 M6 M7 --open M8 M9 > $@ || { cat $@; exit 1; }
-	diff -u doc/pin_sheet.rst $(VIEWS_DIR)/pin_sheet.rst >> $@ || { cat $@; \
-	  echo "views: doc/pin_sheet.rst is out of date. Copy $(VIEWS_DIR)/pin_sheet.rst over it if the change is intended."; \
+	diff -u $(PIN_SHEET) $(VIEWS_DIR)/pin_sheet.rst >> $@ || { cat $@; \
+	  echo "views: $(PIN_SHEET) is out of date. Copy $(VIEWS_DIR)/pin_sheet.rst over it if the change is intended."; \
 	  exit 1; }
-	echo "pin sheet: doc/pin_sheet.rst is the sheet of this layout" >> $@
+	echo "pin sheet: $(PIN_SHEET) is the sheet of this layout" >> $@
 	cat $@
 
 # manifest, written last and on every run, because the commit and the run label change apart from the views
@@ -360,7 +371,7 @@ views: $(VIEWS_DIR)/MANIFEST
 
 # trial top of two macros from their hand-off views, placed, routed and timed at SS and FF
 TRIAL_NAME = dunoon_mpp_pair
-TRIAL_DIR = build/trial
+TRIAL_DIR = build/trial$(GRADE_SUFFIX)
 TRIAL_THREADS = 4
 TRIAL_CONFIG = $(abspath integration/config.mk)
 TRIAL_WORK = $(abspath $(TRIAL_DIR)/flow)
@@ -480,7 +491,7 @@ equivalence: $(EQUIV_DIR)/pass
 
 .PHONY: early
 early: $(RESULTS_DIR)/3_place.odb.def
-	signoff run signoff/dunoon_mpp.toml --early $< --out build/signoff_early -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff_early$(GRADE_SUFFIX) -j $(NUM_CORES)
 
 # the checks of every landing: model, testbench and mutants, then the flow through placement
 .PHONY: ci ci-model ci-function
@@ -490,7 +501,7 @@ ci-model:
 	python3 model/test_model.py
 
 ci-function:
-	signoff run signoff/dunoon_mpp.toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function$(GRADE_SUFFIX) -j $(NUM_CORES)
 	$(MAKE) --no-print-directory check-gating check-gating-faults
 
 .PHONY: ci-flow
@@ -505,7 +516,7 @@ include scripts/own_checks.mk
 # the whole sign-off of the final layout, then the project's own checks
 .PHONY: signoff
 signoff: $(RESULTS_DIR)/6_final.gds
-	@signoff run signoff/dunoon_mpp.toml -j $(NUM_CORES) --out build/signoff; verdict=$$?; \
+	@signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff$(GRADE_SUFFIX); verdict=$$?; \
 	$(MAKE) --no-print-directory own-checks; own=$$?; \
 	echo "sign-off exit $$verdict, own checks exit $$own"; \
 	[ $$verdict -eq 0 ] && [ $$own -eq 0 ]

@@ -1,6 +1,11 @@
 # units are those of the ASAP7 libraries: ps and fF
 
-create_clock -name clk -period 1000 [get_ports clk]
+# The period is the speed grade's, in ps: 1000 for the 1.0 GHz grade and 833 for the 1.2 GHz grade. Synthesis,
+# layout and sign-off each set CLOCK_PERIOD_PS from the grade's configuration, and a reader without it stops here.
+if {![info exists ::env(CLOCK_PERIOD_PS)]} {
+  error "func.sdc: CLOCK_PERIOD_PS, the grade's clock period in ps, is not set"
+}
+create_clock -name clk -period $::env(CLOCK_PERIOD_PS) [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 

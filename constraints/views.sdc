@@ -3,7 +3,11 @@
 # The timing models are written from this file alone. It sets no driving cell, because the model would add
 # that cell's delay to every arc, and no uncertainty, which the top applies itself.
 # scan_en is left free, so that the models keep the scan arcs that the shift mode of the top times.
-create_clock -name clk -period 1000 [get_ports clk]
+# the period of the speed grade whose views are written, as in func.sdc
+if {![info exists ::env(CLOCK_PERIOD_PS)]} {
+  error "views.sdc: CLOCK_PERIOD_PS, the grade's clock period in ps, is not set"
+}
+create_clock -name clk -period $::env(CLOCK_PERIOD_PS) [get_ports clk]
 set_propagated_clock [get_clocks clk]
 
 # The setup and hold tables of the models hold the macro's clock tree and input paths, where the top's derate

@@ -33,6 +33,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R \
 # synthesis
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/netlist.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+# the grade's clock period in ps, which the constraints read
+export CLOCK_PERIOD_PS = 1000
 
 # floorplan
 # The generator writes the die, the core and MACRO_PLACEMENT_TCL for the synthesized netlist.

@@ -14,7 +14,9 @@ export SKIP_REPORT_METRICS = 1
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-VIEWS_DIR = $(PROJECT_DIR)/build/views
+# views of the macro's speed grade, and that grade's period in ps, which the constraints read
+VIEWS_DIR ?= $(PROJECT_DIR)/build/views
+export CLOCK_PERIOD_PS ?= 1000
 export ADDITIONAL_LEFS = $(VIEWS_DIR)/dunoon_mpp.lef
 DRIVER_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 DRIVER_SLOW_LIB = $(DRIVER_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz

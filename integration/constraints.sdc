@@ -1,6 +1,10 @@
 # units are those of the ASAP7 libraries: ps and fF
 
-create_clock -name clk -period 1000 [get_ports clk]
+# the period of the speed grade whose views the top reads, as in the macro's func.sdc
+if {![info exists ::env(CLOCK_PERIOD_PS)]} {
+  error "constraints.sdc: CLOCK_PERIOD_PS, the grade's clock period in ps, is not set"
+}
+create_clock -name clk -period $::env(CLOCK_PERIOD_PS) [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 

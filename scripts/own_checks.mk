@@ -1,4 +1,4 @@
-CHECKS_DIR ?= build/own_checks
+CHECKS_DIR ?= build/own_checks$(GRADE_SUFFIX)
 CHECK_THREADS ?= 4
 
 # layout under check, the final stage unless pointed at another

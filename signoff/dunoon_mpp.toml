@@ -11,9 +11,11 @@ gds = "build/flow/results/asap7/dunoon_mpp/base/6_final.gds"
 name = "fakeram_256x128"
 model = ["tests/models/fakeram_256x128.sv"]
 
+# the functional constraints are shared by both speed grades, with the period in ps as a variable
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLOCK_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
