@@ -4,8 +4,9 @@ EQUIVALENCE_EXE := $(shell command -v eqcheck)
 
 # clock tree
 # The tree builder spends skew on timing unless a bound is given. The port registers must lie within
-# 30 ps of the mean arrival, and a bound of 30 ps leaves the builder no reserve for routing, so 50 is set.
-CTS_ARGS = -max_skew 50
+# 30 ps of the mean arrival, and a bound of 30 ps leaves the builder no reserve for routing, so 50 is set
+# unless the configuration gives CTS_SKEW_BOUND_PS.
+CTS_ARGS = -max_skew $(or $(CTS_SKEW_BOUND_PS),50)
 
 # stages of the layout flow
 # The layout flow is never asked to synthesize, and its synthesis command fails if it ever is.

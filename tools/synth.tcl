@@ -34,7 +34,12 @@ link_design $::env(DESIGN_NAME)
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+# effort from the configuration, medium unless SYNTH_EFFORT is set
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort $::env(SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages $out/stages
 
 # netlist, and hints for the equivalence check
 write_netlist $out/netlist.v
