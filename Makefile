@@ -275,6 +275,22 @@ $(REPORTS_DIR)/6_worst_paths.rst: $(RESULTS_DIR)/6_final.def scripts/worst_paths
 worst-paths: $(REPORTS_DIR)/6_worst_paths.rst
 	@cat $<
 
+# another routed layout, such as the other grade's, timed at SS with this grade's functional constraints:
+# make GRADE=1g2 paths-of OTHER_RESULTS=build/flow/results/asap7/dunoon_mpp/base
+OTHER_PATHS = $(REPORTS_DIR)/other_paths
+
+.PHONY: paths-of
+paths-of: $(call content,flow/report_paths.tcl scripts/worst_paths.py constraints/func.sdc) | $(FLOW_VARS)
+	@test -n "$(OTHER_RESULTS)" && test -s $(OTHER_RESULTS)/6_final.odb && test -s $(OTHER_RESULTS)/6_final.spef \
+	  || { echo "paths-of: give OTHER_RESULTS=<results folder with 6_final.odb and 6_final.spef>"; exit 1; }
+	@mkdir -p $(OTHER_PATHS)
+	. $(FLOW_VARS) && PATHS_ODB=$(OTHER_RESULTS)/6_final.odb PATHS_SPEF=$(OTHER_RESULTS)/6_final.spef \
+	  PATHS_SDC=constraints/func.sdc PATHS_SUMMARY=$(OTHER_PATHS)/summary.txt PATHS_REPORT=$(OTHER_PATHS)/setup.rpt \
+	  $(LAYOUT_TCL) flow/report_paths.tcl > $(OTHER_PATHS)/report_paths.log 2>&1 \
+	  || { tail -20 $(OTHER_PATHS)/report_paths.log; exit 1; }
+	python3 scripts/worst_paths.py $(OTHER_PATHS)/setup.rpt > $(OTHER_PATHS)/worst_paths.rst
+	cat $(OTHER_PATHS)/summary.txt $(OTHER_PATHS)/worst_paths.rst
+
 # hand-off views of the final layout
 VIEWS_DIR = build/views$(GRADE_SUFFIX)
 VIEWS_THREADS = 4
