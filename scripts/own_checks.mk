@@ -14,7 +14,7 @@ include tools/own_checks.mk
 # the final netlist and database are written with the final DEF
 $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.def
 
-OWN_CHECKS = scan fourstate-rtl fourstate-netlist gating vt-mix outline broadcast equivalence
+OWN_CHECKS = scan fourstate-rtl fourstate-netlist gating gating-netlist vt-mix outline broadcast equivalence
 
 # every check runs, and the target fails at the end if any did
 .PHONY: own-checks
@@ -33,10 +33,11 @@ $(CHECK_MODELS): scripts/cell_models.py
 	@mkdir -p $(@D)
 	python3 scripts/cell_models.py -o $@
 
-# one testbench run, passed on its exit status and its last line: $(call check_simulation,NAME,TOP,PLUSARGS,LAST_LINE)
+# one testbench run, passed on its exit status and its last line:
+# $(call check_simulation,NAME,TOP,PLUSARGS,LAST_LINE[,DEFINES])
 define check_simulation
 @start=$$(date +%s.%N); \
-$(call sim_run,$(CHECKS_DIR)/$(1)/files.f,$(2),,$(3),$(CHECKS_DIR)/$(1)) > $(CHECKS_DIR)/$(1)/run.log 2>&1; \
+$(call sim_run,$(CHECKS_DIR)/$(1)/files.f,$(2),$(5),$(3),$(CHECKS_DIR)/$(1)) > $(CHECKS_DIR)/$(1)/run.log 2>&1; \
 status=$$?; seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
 if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(CHECKS_DIR)/$(1)/run.log)" = "$(4)" ]; then \
   tail -n 12 $(CHECKS_DIR)/$(1)/run.log; echo "$(1): pass in $$seconds s"; \
@@ -70,6 +71,9 @@ check-fourstate-netlist: $(CHECK_MODELS) $(CHECKED_NETLIST)
 	  $(CHECK_MODELS) > $(CHECKS_DIR)/fourstate-netlist/files.f
 	$(call check_simulation,fourstate-netlist,reset_idle_tb,,FOURSTATE PASS)
 
+# the functional testbench runs at the grade's period
+BENCH_PERIOD = +period_ns=$(shell awk 'BEGIN { print $(CLOCK_PERIOD_PS) / 1000 }')
+
 # SRAM bank clock gates on the RTL: the functional bench on the workload and bank cases, then a scan shift
 GATING_SOURCES = $(RTL_FILES) tests/models/fakeram_256x128.sv tests/models/icg_model.sv \
   tests/bench/dunoon_mpp_tb.sv tests/gating/bank_gating_tb.sv
@@ -79,12 +83,28 @@ check-gating:
 	@for run in gating-workload gating-bank gating-shift; do \
 	  mkdir -p $(CHECKS_DIR)/$$run && printf '%s\n' $(GATING_SOURCES) > $(CHECKS_DIR)/$$run/files.f; \
 	done
-	$(call check_simulation,gating-workload,bank_gating_tb,+test=workload,GATING PASS)
-	$(call check_simulation,gating-bank,bank_gating_tb,+test=bank,GATING PASS)
+	$(call check_simulation,gating-workload,bank_gating_tb,+test=workload $(BENCH_PERIOD),GATING PASS)
+	$(call check_simulation,gating-bank,bank_gating_tb,+test=bank $(BENCH_PERIOD),GATING PASS)
 	$(call check_simulation,gating-shift,bank_gating_shift_tb,,GATING PASS)
 
-# one fault patch on a copy of the RTL, passed only when the gating bench fails with the expected
-# message: $(call gating_fault,PATCH,TOP,PLUSARGS,MESSAGE)
+# one run that must fail with the expected message: $(call gating_fault_run,NAME,DIR,TOP,PLUSARGS,MESSAGE[,DEFINES])
+define gating_fault_run
+@start=$$(date +%s.%N); \
+$(call sim_run,$(2)/files.f,$(3),$(6),$(4),$(2)) > $(2)/run.log 2>&1; \
+status=$$?; seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+if [ $$status -ne 0 ] && [ "$$(tail -n 1 $(2)/run.log)" = "GATING FAIL" ] \
+  && grep -q '^MISMATCH .*$(5)' $(2)/run.log; then \
+  grep -m 2 '^MISMATCH' $(2)/run.log; \
+  grep -E '^BENCH (PASS|FAIL)|mismatches$$|differ from|expected [0-9]+ in|^GATING' $(2)/run.log; \
+  echo "gating fault $(1): fails as expected (exit $$status) in $$seconds s"; \
+else \
+  tail -n 4 $(2)/run.log; \
+  echo "gating fault $(1): NOT caught, no '$(5)' (exit $$status) in $$seconds s, see $(2)/run.log"; \
+  exit 1; \
+fi
+endef
+
+# one fault patch on a copy of the RTL: $(call gating_fault,PATCH,TOP,PLUSARGS,MESSAGE)
 GATING_FAULTS_DIR = $(CHECKS_DIR)/gating-faults
 
 define gating_fault
@@ -93,19 +113,7 @@ define gating_fault
 patch --fuzz=0 -p1 -d $(GATING_FAULTS_DIR)/$(1) < tests/gating/$(1).patch
 @printf '%s\n' $(addprefix $(GATING_FAULTS_DIR)/$(1)/,$(RTL_FILES)) $(filter-out $(RTL_FILES),$(GATING_SOURCES)) \
   > $(GATING_FAULTS_DIR)/$(1)/files.f
-@start=$$(date +%s.%N); \
-$(call sim_run,$(GATING_FAULTS_DIR)/$(1)/files.f,$(2),,$(3),$(GATING_FAULTS_DIR)/$(1)) > $(GATING_FAULTS_DIR)/$(1)/run.log 2>&1; \
-status=$$?; seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
-if [ $$status -ne 0 ] && [ "$$(tail -n 1 $(GATING_FAULTS_DIR)/$(1)/run.log)" = "GATING FAIL" ] \
-  && grep -q '^MISMATCH .*$(4)' $(GATING_FAULTS_DIR)/$(1)/run.log; then \
-  grep -m 2 '^MISMATCH' $(GATING_FAULTS_DIR)/$(1)/run.log; \
-  grep -E '^BENCH (PASS|FAIL)|mismatches$$|differ from|expected [0-9]+ in|^GATING' $(GATING_FAULTS_DIR)/$(1)/run.log; \
-  echo "gating fault $(1): fails as expected (exit $$status) in $$seconds s"; \
-else \
-  tail -n 4 $(GATING_FAULTS_DIR)/$(1)/run.log; \
-  echo "gating fault $(1): NOT caught, no '$(4)' (exit $$status) in $$seconds s, see $(GATING_FAULTS_DIR)/$(1)/run.log"; \
-  exit 1; \
-fi
+$(call gating_fault_run,$(1),$(GATING_FAULTS_DIR)/$(1),$(2),$(3),$(4))
 endef
 
 # The open gates keep the function, so only the gating checks can fail there.
@@ -114,6 +122,35 @@ check-gating-faults:
 	$(call gating_fault,open_gates,bank_gating_tb,+test=workload,clock edge in an idle cycle)
 	$(call gating_fault,lost_write,bank_gating_tb,+test=workload,write without a clock edge)
 	$(call gating_fault,shift_closed,bank_gating_shift_tb,,no clock edge with scan_en at 1)
+
+# the same three gating runs on the checked netlist
+# The package leads the list, because the functional testbench imports it.
+GATING_NETLIST_BENCH = rtl/mpp_pkg.sv tests/bench/dunoon_mpp_tb.sv tests/gating/bank_gating_tb.sv
+
+.PHONY: check-gating-netlist
+check-gating-netlist: $(CHECK_MODELS) $(CHECKED_NETLIST)
+	@for run in gating-netlist-workload gating-netlist-bank gating-netlist-shift; do \
+	  mkdir -p $(CHECKS_DIR)/$$run && printf '%s\n' $(GATING_NETLIST_BENCH) $(CHECKED_NETLIST) \
+	    tests/models/fakeram_256x128.sv $(CHECK_MODELS) > $(CHECKS_DIR)/$$run/files.f; \
+	done
+	$(call check_simulation,gating-netlist-workload,bank_gating_tb,+test=workload $(BENCH_PERIOD),GATING PASS,GATE_LEVEL)
+	$(call check_simulation,gating-netlist-bank,bank_gating_tb,+test=bank $(BENCH_PERIOD),GATING PASS,GATE_LEVEL)
+	$(call check_simulation,gating-netlist-shift,bank_gating_shift_tb,,GATING PASS,GATE_LEVEL)
+
+# bank 1's gate held open in a copy of the checked netlist
+# The edit must hit exactly one line, because a pattern that misses the cell would leave a good netlist that passes.
+GATING_NETLIST_FAULT_DIR = $(CHECKS_DIR)/gating-netlist-fault
+
+.PHONY: check-gating-netlist-fault
+check-gating-netlist-fault: $(CHECK_MODELS) $(CHECKED_NETLIST)
+	@rm -rf $(GATING_NETLIST_FAULT_DIR) && mkdir -p $(GATING_NETLIST_FAULT_DIR)
+	sed -E 's/^(\s*\w+ \\row_memory\.memories\[1\]\.gate\.icg +\(\.ENA\()[^)]*\)/\11'"'"'b1)/' \
+	  $(CHECKED_NETLIST) > $(GATING_NETLIST_FAULT_DIR)/netlist.v
+	@edits=$$(diff $(CHECKED_NETLIST) $(GATING_NETLIST_FAULT_DIR)/netlist.v | grep -c '^>'); \
+	if [ "$$edits" != 1 ]; then echo "gating fault open_gate_netlist: $$edits lines edited, expected 1"; exit 1; fi
+	@printf '%s\n' $(GATING_NETLIST_BENCH) $(GATING_NETLIST_FAULT_DIR)/netlist.v tests/models/fakeram_256x128.sv \
+	  $(CHECK_MODELS) > $(GATING_NETLIST_FAULT_DIR)/files.f
+	$(call gating_fault_run,open_gate_netlist,$(GATING_NETLIST_FAULT_DIR),bank_gating_tb,+test=workload,clock edge in an idle cycle,GATE_LEVEL)
 
 # share of SLVT cells
 .PHONY: check-vt-mix

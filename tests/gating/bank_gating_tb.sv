@@ -2,6 +2,7 @@ module bank_clock_monitor
   import mpp_pkg::*;
 (
   input logic clk,
+  input logic watch,
   input logic scan_en,
   input logic [BANKS-1:0] sram_clk,
   input logic [BANKS-1:0] ce_in,
@@ -74,9 +75,11 @@ module bank_clock_monitor
     end
   end
 
-  // enables as the gate's latch holds them at the free clock's edge
+  // enables as the gate's latch holds them at the free clock's edge, from the first watched edge on
   always @(posedge clk) begin
-    sampled <= 1'b1;
+    if (watch) begin
+      sampled <= 1'b1;
+    end
     sampled_scan <= scan_en;
     sampled_ce <= ce_in;
     sampled_we <= we_in;
@@ -216,13 +219,31 @@ module bank_gating_tb;
   logic [BANKS-1:0] ce_in;
   logic [BANKS-1:0] we_in;
 
+`ifdef GATE_LEVEL
+  // The flat netlist keeps each SRAM under an escaped name, which a genvar cannot index.
+  assign sram_clk[0] = bench.dut.\row_memory.memories[0].sram .clk;
+  assign sram_clk[1] = bench.dut.\row_memory.memories[1].sram .clk;
+  assign sram_clk[2] = bench.dut.\row_memory.memories[2].sram .clk;
+  assign sram_clk[3] = bench.dut.\row_memory.memories[3].sram .clk;
+
+  assign ce_in[0] = bench.dut.\row_memory.memories[0].sram .ce_in;
+  assign ce_in[1] = bench.dut.\row_memory.memories[1].sram .ce_in;
+  assign ce_in[2] = bench.dut.\row_memory.memories[2].sram .ce_in;
+  assign ce_in[3] = bench.dut.\row_memory.memories[3].sram .ce_in;
+
+  assign we_in[0] = bench.dut.\row_memory.memories[0].sram .we_in;
+  assign we_in[1] = bench.dut.\row_memory.memories[1].sram .we_in;
+  assign we_in[2] = bench.dut.\row_memory.memories[2].sram .we_in;
+  assign we_in[3] = bench.dut.\row_memory.memories[3].sram .we_in;
+`else
   for (genvar bank = 0; bank < BANKS; bank++) begin : taps
     assign sram_clk[bank] = bench.dut.row_memory.memories[bank].sram.clk;
     assign ce_in[bank] = bench.dut.row_memory.memories[bank].sram.ce_in;
     assign we_in[bank] = bench.dut.row_memory.memories[bank].sram.we_in;
   end
+`endif
 
-  bank_clock_monitor monitor (.clk(bench.dut.clk), .scan_en(bench.dut.scan_en), .sram_clk, .ce_in, .we_in);
+  bank_clock_monitor monitor (.clk(bench.dut.clk), .watch(1'b1), .scan_en(bench.dut.scan_en), .sram_clk, .ce_in, .we_in);
 
   // The functional bench ends the run with $finish after its last cycle, so the verdict is given here.
   final begin
@@ -255,6 +276,16 @@ module bank_gating_shift_tb;
   localparam int IDLE_CYCLES = 8;
   localparam int SHIFT_CYCLES = 40;
   localparam int CYCLES = RESET_CYCLES + 2 * IDLE_CYCLES + SHIFT_CYCLES;
+
+`ifdef GATE_LEVEL
+  // The netlist's datapath flops have no reset, and a shift would carry their
+  // unknown state into the bank enables. Every chain is filled with a known
+  // pattern first, for more cycles than the longest chain has flops, and the
+  // monitor starts after the fill.
+  localparam int FILL_CYCLES = 1024;
+`else
+  localparam int FILL_CYCLES = 0;
+`endif
 
   // ports
   logic clk;
@@ -296,15 +327,35 @@ module bank_gating_shift_tb;
   logic [BANKS-1:0] ce_in;
   logic [BANKS-1:0] we_in;
 
+`ifdef GATE_LEVEL
+  // escaped names of the flat netlist
+  assign sram_clk[0] = dut.\row_memory.memories[0].sram .clk;
+  assign sram_clk[1] = dut.\row_memory.memories[1].sram .clk;
+  assign sram_clk[2] = dut.\row_memory.memories[2].sram .clk;
+  assign sram_clk[3] = dut.\row_memory.memories[3].sram .clk;
+
+  assign ce_in[0] = dut.\row_memory.memories[0].sram .ce_in;
+  assign ce_in[1] = dut.\row_memory.memories[1].sram .ce_in;
+  assign ce_in[2] = dut.\row_memory.memories[2].sram .ce_in;
+  assign ce_in[3] = dut.\row_memory.memories[3].sram .ce_in;
+
+  assign we_in[0] = dut.\row_memory.memories[0].sram .we_in;
+  assign we_in[1] = dut.\row_memory.memories[1].sram .we_in;
+  assign we_in[2] = dut.\row_memory.memories[2].sram .we_in;
+  assign we_in[3] = dut.\row_memory.memories[3].sram .we_in;
+`else
   for (genvar bank = 0; bank < BANKS; bank++) begin : taps
     assign sram_clk[bank] = dut.row_memory.memories[bank].sram.clk;
     assign ce_in[bank] = dut.row_memory.memories[bank].sram.ce_in;
     assign we_in[bank] = dut.row_memory.memories[bank].sram.we_in;
   end
+`endif
 
-  bank_clock_monitor monitor (.clk, .scan_en, .sram_clk, .ce_in, .we_in);
+  logic watch;
 
-  // reset, idle, shift, idle again, with the inputs set in the low phase
+  bank_clock_monitor monitor (.clk, .watch, .scan_en, .sram_clk, .ce_in, .we_in);
+
+  // fill, reset, idle, shift, idle again, with the inputs set in the low phase
   initial begin
     clk = 1'b0;
     src_valid = 1'b0;
@@ -320,9 +371,10 @@ module bank_gating_shift_tb;
     rc_step = '0;
     rc_force = 1'b0;
 
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+    for (int cycle = -FILL_CYCLES; cycle < CYCLES; cycle++) begin
+      watch = (cycle >= 0);
       rst_n = (cycle >= RESET_CYCLES);
-      scan_en = (cycle >= RESET_CYCLES + IDLE_CYCLES && cycle < RESET_CYCLES + IDLE_CYCLES + SHIFT_CYCLES);
+      scan_en = (cycle < 0) || (cycle >= RESET_CYCLES + IDLE_CYCLES && cycle < RESET_CYCLES + IDLE_CYCLES + SHIFT_CYCLES);
       scan_in = 8'(cycle * 8'h5b);
       #(PERIOD_NS / 2.0) clk = 1'b1;
       #(PERIOD_NS / 2.0) clk = 1'b0;
