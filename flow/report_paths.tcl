@@ -1,13 +1,25 @@
-# setup at the slow corner of a routed layout under the functional constraints of the grade being built
+# setup at the slow corner of a layout under the functional constraints of the grade being built
+# Before the tree the clock is ideal and the parasitics are estimated from the placement. After it the
+# clock is propagated, from the extracted parasitics where a SPEF is given.
 foreach library $::env(SLOW_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(PATHS_ODB)
 
-set ::clock_tree_built 1
+set ideal [expr {[info exists ::env(PATHS_IDEAL)] && $::env(PATHS_IDEAL) eq "1"}]
+if {!$ideal} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(PATHS_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(PATHS_SPEF)
+if {!$ideal} {
+  set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
+  read_spef $::env(PATHS_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # failing endpoints in bands of 20 ps
 set bands [dict create]
