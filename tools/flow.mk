@@ -20,7 +20,7 @@ layout_tcl = $(LAYOUT_EXE) -no_init -no_splash -threads $(1) -exit
 
 # synthesis
 $(SYNTH_DIR)/netlist.v: $(call content,$(RTL_FILES) tools/synth.tcl constraints/func.sdc $(DESIGN_CONFIG)) \
-  $(SUMS)/rtl.vars | $(FLOW_VARS)
+  $(SUMS)/rtl.vars $(SUMS)/synth.vars | $(FLOW_VARS)
 	@mkdir -p $(SYNTH_DIR)
 	. $(FLOW_VARS) && SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_INCLUDE="$(RTL_INCLUDE)" \
 	  SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=constraints/func.sdc SYNTH_SDC_DIR=/opt/signoff \
