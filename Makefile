@@ -279,11 +279,12 @@ worst-paths: $(REPORTS_DIR)/6_worst_paths.rst
 STAGE_TIMING = $(REPORTS_DIR)/stage_timing
 STAGE_TIMING_SPEF_6_final = $(RESULTS_DIR)/6_final.spef
 STAGE_TIMING_IDEAL_3_place = 1
+STAGE_TIMING_RISKS_6_final = 1
 
 $(STAGE_TIMING)/%.txt: $(RESULTS_DIR)/6_final.def $(call content,flow/report_paths.tcl constraints/func.sdc) | $(FLOW_VARS)
 	@mkdir -p $(@D)
 	. $(FLOW_VARS) && PATHS_ODB=$(RESULTS_DIR)/$*.odb PATHS_SPEF=$(STAGE_TIMING_SPEF_$*) \
-	  PATHS_IDEAL=$(STAGE_TIMING_IDEAL_$*) PATHS_SDC=constraints/func.sdc PATHS_SUMMARY=$@.new \
+	  PATHS_IDEAL=$(STAGE_TIMING_IDEAL_$*) PATHS_RISKS=$(STAGE_TIMING_RISKS_$*) PATHS_SDC=constraints/func.sdc PATHS_SUMMARY=$@.new \
 	  PATHS_REPORT=$(@D)/$*_setup.rpt $(LAYOUT_TCL) flow/report_paths.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -20 $(@D)/$*.log; exit 1; }
 	mv $@.new $@
@@ -291,6 +292,7 @@ $(STAGE_TIMING)/%.txt: $(RESULTS_DIR)/6_final.def $(call content,flow/report_pat
 .PHONY: stage-timing
 stage-timing: $(addprefix $(STAGE_TIMING)/,3_place.txt 4_cts.txt 6_final.txt)
 	@for stage in 3_place 4_cts 6_final; do echo "$$stage: $$(head -1 $(STAGE_TIMING)/$$stage.txt)"; done
+	@grep '^  [a-zA-Z]' $(STAGE_TIMING)/6_final.txt
 
 # another routed layout, such as the other grade's, timed at SS with this grade's functional constraints:
 # make GRADE=1g2 paths-of OTHER_RESULTS=build/flow/results/asap7/dunoon_mpp/base

@@ -40,3 +40,43 @@ close $summary
 
 report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 \
   > $::env(PATHS_REPORT)
+
+# the known risks at a shorter period, worst setup slack of each
+if {[info exists ::env(PATHS_RISKS)] && $::env(PATHS_RISKS) eq "1"} {
+  set risks {
+    {SAD accumulators} to {^cost_unit\.(group_sad|sad)\[}
+    {step and force broadcast to the lanes} to {_path\.(lanes\[\d+\]\.unit\.(step|step_upper|force)_l[45]|late\[\d+\]\.forced\.force_late)}
+    {SRAM read data} from {^row_memory\.memories\[\d+\]\.sram$}
+    {SRAM address, data and enables} to {^row_memory\.memories\[\d+\]\.(sram|gate\.icg)$}
+    {cost and rate products} to {^cost_unit\.(product|fallback_product|rate_cost)\[}
+  }
+  # the database escapes the brackets of flat names
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lappend names [string map {\\ {}} [$inst getName]]
+  }
+  set summary [open $::env(PATHS_SUMMARY) a]
+  foreach {risk direction pattern} $risks {
+    set cells {}
+    foreach name $names {
+      if {[regexp $pattern $name]} {
+        lappend cells [get_cells $name]
+      }
+    }
+    if {$cells eq {}} {
+      error "report_paths: no cell matches the risk '$risk'"
+    }
+    set path [lindex [find_timing_paths -path_delay max -$direction $cells -group_path_count 1] 0]
+    puts $summary [format "  %-40s %6.1f ps, %d cells" $risk [sta::time_sta_ui [$path slack]] [llength $cells]]
+  }
+  foreach {risk ports direction} {
+    {src_ inputs} src_* from
+    {row_ inputs} row_* from
+    {rc_ inputs} rc_* from
+    {md_ outputs} md_* to
+  } {
+    set path [lindex [find_timing_paths -path_delay max -$direction [get_ports $ports] -group_path_count 1] 0]
+    puts $summary [format "  %-40s %6.1f ps" $risk [sta::time_sta_ui [$path slack]]]
+  }
+  close $summary
+}
