@@ -8,11 +8,17 @@ EQUIVALENCE_EXE := $(shell command -v eqcheck)
 # unless the configuration gives CTS_SKEW_BOUND_PS.
 CTS_ARGS = -max_skew $(or $(CTS_SKEW_BOUND_PS),50)
 
+# HOLD_REPAIR_MISSED_ONLY = 1 on the make command line: hold repair after global route and in the
+# post-route ECO on missed endpoints only, which the 1.2 GHz grade tried and left out
+ECO_HOLD_ARGS = $(if $(filter 1,$(HOLD_REPAIR_MISSED_ONLY)),-hold_missed_only)
+GRT_TOOL_HOOKS = tools/repair_hold.tcl
+
 # stages of the layout flow
 # The layout flow is never asked to synthesize, and its synthesis command fails if it ever is.
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) \
-  OPENROAD_EXE=$(LAYOUT_EXE) YOSYS_EXE=/bin/false CTS_ARGS="$(CTS_ARGS)"
+  OPENROAD_EXE=$(LAYOUT_EXE) YOSYS_EXE=/bin/false CTS_ARGS="$(CTS_ARGS)" \
+  $(if $(filter 1,$(HOLD_REPAIR_MISSED_ONLY)),PRE_GLOBAL_ROUTE_TCL=$(abspath tools/repair_hold.tcl))
 
 # Tcl scripts on a saved database
 LAYOUT_TCL = $(call layout_tcl,$(NUM_CORES))
