@@ -88,7 +88,7 @@ if {$setup_ends > 0} {
   repair_timing -setup -setup_margin $setup_margin -verbose
 }
 if {$hold_ends > 0} {
-  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose {*}$::env(ECO_HOLD_ARGS)
 }
 
 set added {}
