@@ -509,7 +509,8 @@ $(REPORTS_DIR)/3_place_floorplan.rpt: $(RESULTS_DIR)/3_place.odb.def $(RESULTS_D
   $(call content,scripts/check_floorplan.py) | $(FLOW_VARS)
 	. $(FLOW_VARS) && python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/3_place.odb.def \
 	  --start-def $(RESULTS_DIR)/2_floorplan.odb.def --floorplan $(FLOORPLAN_DIR)/floorplan.json \
-	  --chains $(RESULTS_DIR)/scan_chains.txt --config $(DESIGN_CONFIG) --config $(FLOORPLAN_DIR)/floorplan.mk > $@ \
+	  --chains $(RESULTS_DIR)/scan_chains.txt $(addprefix --config ,$(abspath flow/config.mk) $(filter-out $(abspath flow/config.mk),$(DESIGN_CONFIG))) \
+	  --config $(FLOORPLAN_DIR)/floorplan.mk > $@ \
 	  || { cat $@; exit 1; }
 	cat $@
 
@@ -530,7 +531,7 @@ early: $(RESULTS_DIR)/3_place.odb.def
 
 # the checks of every landing: model, testbench and mutants, then the flow through placement
 .PHONY: ci ci-model ci-function
-ci: ci-model ci-function ci-flow
+ci: ci-model ci-function ci-flow ci-grade
 
 ci-model:
 	python3 model/test_model.py
@@ -538,6 +539,11 @@ ci-model:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function$(GRADE_SUFFIX) -j $(NUM_CORES)
 	$(MAKE) --no-print-directory check-gating check-gating-faults
+
+# the 1.2 GHz grade through placement, with its equivalence and early sign-off
+.PHONY: ci-grade
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=1g2 ci-flow
 
 .PHONY: ci-flow
 ci-flow:
