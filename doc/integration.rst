@@ -28,7 +28,8 @@ Macro
    * - supply
      - 0.7 V typical, 0.63 V at the slow corner
    * - clock
-     - ``clk``, 1.0 GHz in function, 100 MHz in scan shift
+     - ``clk``, 1.0 GHz or 1.2 GHz in function by speed grade, 100 MHz in
+       scan shift
    * - reset
      - ``rst_n``, synchronous, active low
 
@@ -122,6 +123,49 @@ the pin table is that of 1.0. The clock insertion delay of 1.1 is 11 to 14
 ps less than 1.0's at SS and 3 to 5 ps less at FF.
 
 .. include:: pin_sheet.rst
+
+Speed grades
+------------
+
+The macro comes in two speed grades with the same RTL, outline, signal pins,
+LEF abstract, function, latencies and port budgets outside the macro. Only the
+layout inside differs, and with it the timing models, the parasitics and the
+clock insertion delay. A top must take every view of one grade from that
+grade's folder, and must not mix them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Period in function
+     - Views
+     - Pin and latency sheet
+     - Built by
+   * - 1.0 GHz
+     - 1000 ps
+     - ``build/views``
+     - ``doc/pin_sheet.rst``, above
+     - ``make views``
+   * - 1.2 GHz
+     - 833 ps
+     - ``build/views_1g2``
+     - ``doc/pin_sheet_1g2.rst``, below
+     - ``make GRADE=1g2 views``
+
+The two grades' LEF files are the same text. The 1.2 GHz grade's clock
+insertion delay is 4 to 11 ps less than the 1.0 GHz grade's at SS and 4 to 8
+ps less at FF, so a top balanced to one grade must allow for that when it takes
+the other. The 1.2 GHz grade's models have a minimum period of 769.2 ps at SS,
+against 907.7 ps for the 1.0 GHz grade. Its port budgets outside the macro are
+those of the table above, so each port path has 167 ps less inside the macro.
+The 1.2 GHz grade draws 31.4 mW on the sustained workload at TT (run 27, an
+estimate), and its own IR drop is 0.89% on ``VDD`` and 0.75% on ``VSS``.
+
+The 1.2 GHz grade's clock insertion delay, from its own timing models and
+read as the table above:
+
+.. include:: pin_sheet_1g2.rst
+   :start-after: These arcs carry no derate.
 
 Placement
 ---------
@@ -226,7 +270,8 @@ Power
 -----
 
 Sign-off's power analysis of the sustained workload gives 27.3 mW at the
-typical corner (run 20, release 1.1; 37.1 mW for release 1.0). Each SRAM
+typical corner for the 1.0 GHz grade (run 20, release 1.1; 37.1 mW for release
+1.0) and 31.4 mW for the 1.2 GHz grade (run 27). Each SRAM
 counts about 2.1 mW, 0.6 mW from the internal power of its typical Liberty
 view, now that its clock is gated, and the 1.5 mW that the limits state.
 The SRAM's typical-only model makes this an estimate. At 0.7 V it is about
@@ -721,3 +766,44 @@ place. The worst flat setup slack, 62.3 ps at SS, is inside the block too.
 
 Not run at the top: scan shift timing, the TT view, IR drop, DRC beyond the
 router's own, LVS, the GDS merge and sign-off.
+
+The same trial top, with the 1.2 GHz grade's views and its constraints at 833
+ps (``make GRADE=1g2 trial-top``, run 30), routed with no overflow, and every
+slack is positive. On the paths into and out of the macros the views came
+within 0.9 ps of flat timing.
+
+.. list-table:: Worst slack of the whole top at 833 ps, ps
+   :header-rows: 1
+
+   * - Timing
+     - Corner
+     - Setup
+     - Hold
+     - Hold inside each copy, register to register
+   * - views
+     - SS
+     - 46.7
+     - 48.2
+     -
+   * - views
+     - FF
+     - 165.3
+     - 25.3
+     -
+   * - flat
+     - SS
+     - 33.8
+     - 31.6
+     - 31.6, 31.6
+   * - flat
+     - FF
+     - 173.3
+     - 11.5
+     - 11.5, 11.5
+
+Hold inside the copies in flat timing equals the 1.2 GHz grade's own final
+report (+11.5 ps at FF); its sign-off read +10.3 ps. The worst flat setup
+slack, 33.8 ps at SS, lies inside a copy (``cost_unit.rate_cost[43]``), the
+same path and slack as in the block alone. The block's own worst path, +29.2
+ps from its ``rst_n`` port to ``source_port.config_gate``, has 292 ps to spare
+in the top, whose register drives ``rst_n`` instead of the 550 ps budget.

@@ -1,6 +1,113 @@
 Dunoon-MPP release notes
 ========================
 
+1.2
+---
+
+Release 1.2 of ``dunoon_mpp`` is commit 3cd1729. It adds a 1.2 GHz speed grade
+(period 833 ps) beside the 1.0 GHz grade of release 1.1, in the same outline,
+with the same signal pins and LEF abstract, the same RTL, function, latencies
+and block rate, and the same delays outside the macro at every port. An
+encoder that runs at 1.2 GHz can place it in the slot of the 1.0 GHz grade. Run
+30 built both grades on a clean checkout and passed, for each, the whole
+sign-off with the own checks (``make signoff``, ``make GRADE=1g2 signoff``) and
+``signoff run --release``, with nothing pending, and built each grade's views
+and the 1.2 GHz grade's trial top. The 1.0 GHz grade's final DEF and GDS are
+byte-identical to release 1.1's, and the 1.2 GHz grade's to those of run 23,
+whose whole sign-off is run 27.
+
+Changes
+~~~~~~~
+
+- The 1.2 GHz grade: ``flow/config_1g2.mk``, ``design_1g2.json``,
+  ``signoff/dunoon_mpp_1g2.toml`` with the locked limits of the grade, and
+  ``make GRADE=1g2`` for every target. It is synthesized at 833 ps and laid out
+  with the 1.0 GHz grade's settings.
+- ``constraints/func.sdc``, ``constraints/views.sdc`` and the trial top's
+  constraints take the period from ``CLOCK_PERIOD_PS``, which each grade sets.
+- The bank gating bench also runs on the final netlist of each grade, as an own
+  check, with a fault that holds one bank's gate open.
+- ``make stage-timing`` and ``make paths-of`` time a layout after each stage
+  and on the grade's known risks, and another layout at this grade's period.
+- CI builds the 1.2 GHz grade through placement, with its equivalence check and
+  early sign-off.
+
+1.2 GHz grade against its targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All figures are from the sign-off of run 27 unless the row says otherwise.
+Estimates rest on the SRAM's typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Run 27
+   * - setup at SS, function
+     - no violation at 833 ps, 5% OCV, 10% on the SRAM, 30 ps uncertainty
+     - +29.2 ps, TNS 0
+   * - hold at SS and FF, function and shift
+     - no violation, 10 ps uncertainty, 10 ps post-route margin in the flow
+     - +10.3 ps at FF
+   * - scan shift
+     - 100 MHz
+     - +5.61 ns setup at SS
+   * - port budgets
+     - ``src_`` 400, ``md_`` 450, ``row_`` 500, ``rc_`` 550 ps outside
+     - met, port registers within 14.1 ps of the mean clock arrival
+   * - clock
+     - slew at most 60 ps
+     - 29.0 ps, skew 28.0 ps, latency 214.7 ps at SS
+   * - power
+     - at most 33.0 mW on the sustained workload at TT
+     - 31.4 mW (estimate)
+   * - block rate, latencies
+     - at most 8 cycles a block, 12 to the sample, 23 to the costs
+     - 6, 11 and 17 cycles, on the RTL and on both netlists at 833 ps
+   * - cells
+     - at most 52,000
+     - 25,658 synthesized, 30,726 placed
+   * - die area, pins, layers
+     - the 1.0 GHz grade's outline and pins; signals on M1 to M7
+     - 19,753 um2, 56.7% utilization routed; the same LEF; nothing above M7
+   * - static IR drop
+     - 3% per rail
+     - 0.89% on ``VDD``, 0.75% on ``VSS`` (estimate)
+   * - equivalence
+     - final netlist equal to the RTL
+     - proved by the own check; the sign-off's equiv and rtl checks pass
+   * - coverage, mutants
+     - 90% of lines and branches; 85% and 70% of mutants
+     - 100% and 100%; 29 of 30 and 19 of 20
+   * - own checks
+     - scan shift, four-state reset, bank clock gating on RTL and netlist, Vt
+       mix, outline, broadcast loads, equivalence
+     - all pass; SLVT 7.56% of the logic cells, at most 19 loads a broadcast
+       register
+   * - hand-off views
+     - checked against the netlist and the DEF
+     - pass; trial top of two copies at 833 ps with every slack positive
+
+The 1.0 GHz grade's figures are those of release 1.1 (run 20), given below.
+Power on the sustained workload at TT is 31.4 mW against 27.3 mW for the 1.0
+GHz grade: all that switches scales with the clock, and the 6.00 mW stated for
+the SRAMs does not. ``runs/11_grade_1g2.rst`` gives it by group.
+
+Open
+~~~~
+
+- The items of 1.1 below stay open in both grades.
+- The 1.2 GHz grade's clock insertion delay is 4 to 11 ps less than the 1.0
+  GHz grade's at SS and 4 to 8 ps less at FF. A top must take every view from
+  one grade's folder.
+- The grade's worst paths run from ``rst_n`` to clock-gate enables and to
+  free-running control registers that the tree clocks early. No register is
+  skewed on purpose.
+- The hold repair pads endpoints that already meet its margin. Repairing only
+  missed endpoints would save about 1,465 buffers and 0.39 mW in the 1.2 GHz
+  grade, but left 6.9 ps of hold at FF, so it is not used.
+
 1.1
 ---
 

@@ -9,9 +9,10 @@ configuration. For every block the mode decision receives each path's
 reconstructed samples, its quantized residuals and its cost. Two copies serve
 an XR headset, one for each eye's 3200x3200, 120 Hz panel link.
 
-The block is hardened as one flat ASAP7 macro, ``dunoon_mpp``, clocked at
-1.0 GHz, with four ``fakeram_256x128`` SRAMs that hold the committed bottom
-row of the previous block line. Ports, bit order and the outcome of every
+The block is hardened as one flat ASAP7 macro, ``dunoon_mpp``, with four
+``fakeram_256x128`` SRAMs that hold the committed bottom row of the previous
+block line, in two speed grades clocked at 1.0 GHz and 1.2 GHz (Speed
+grades). Ports, bit order and the outcome of every
 meeting of requests are given in the interface specification (Dunoon-MPP
 interface). This document gives the function, the schedule, the memory, the
 floorplan and the clocking.
@@ -449,6 +450,40 @@ analysis. The power is saved by clock gates, on each SRAM bank and on the
 register groups that load in only some cycles, and by stitching
 the scan chains so that few hops need hold buffers. It must not cost setup
 slack below 20 ps at SS or the post-route hold margin of 10 ps.
+
+Speed grades
+------------
+
+The 1.0 GHz grade and the 1.2 GHz grade are built from the same RTL, in the
+same outline and with the same signal pins, and differ only in their layout
+inside. Both keep the schedule, latencies and block rate of this document, and
+both grades take the same delays outside the macro at every port, so each
+port path has 167 ps less inside the 1.2 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz grade
+     - 1.2 GHz grade
+   * - period in function
+     - 1000 ps
+     - 833 ps
+   * - power on the sustained workload at TT
+     - at most 29.5 mW
+     - at most 33.0 mW
+   * - setup slack at SS in sign-off
+     - at least 20 ps
+     - at least 0
+   * - hold margin after routing, in the flow
+     - 10 ps
+     - 10 ps
+
+The 1.2 GHz grade's power goal is the 1.0 GHz grade's 27.3 mW scaled to 1.2
+GHz, about 31.4 mW with the 6.0 mW stated for the SRAMs left unscaled, plus
+5% for faster cells. The functional constraints take the period from
+``CLOCK_PERIOD_PS``, in ps, which each grade's configuration and sign-off mode
+set.
 
 Clocking and reset
 ------------------

@@ -150,7 +150,8 @@ them on the final layout.
        ``md_error``) is unknown from the first edge in reset, with no packet
        during reset, and a block after reset is dropped with ``md_error[1]``
    * - bank clock gating (``tests/gating``)
-     - on the RTL, in the testbench's ``workload`` and ``bank`` runs, each
+     - on the RTL and on the final netlist, at the grade's period, in the
+       testbench's ``workload`` and ``bank`` runs, each
        SRAM clock pin rises once in every cycle whose ``ce_in`` is high at
        the clock edge and never in another cycle, and the four banks' edges
        equal two for each pair read and one for each write at the SRAM
@@ -175,15 +176,28 @@ Its shift run (``bank_gating_shift_tb``) drives the ports itself, because
 the testbench holds ``scan_en`` at 0. ``make check-gating`` takes about a
 second. In its ``workload`` run on the RTL of commit acd70cb each bank is
 clocked in 384 of the 2,370 checked cycles (duty 0.162), for 384 pair reads
-and 768 writes.
+and 768 writes. ``make check-gating-netlist`` runs the same three runs on the
+final netlist with the cell models, and reaches the SRAM pins by their flat
+names. Because the netlist's datapath flops have no reset, its shift run first
+fills every chain with a known pattern for 1,024 cycles, more than the 980 flops
+of a chain, and the monitor starts after the fill. On both grades' netlists it
+counts the same 1,536 bank edges in the ``workload`` run as on the RTL, each
+run in about a second.
+
+Every own check runs on each grade's final layout, with ``make own-checks`` for
+the 1.0 GHz grade and ``make GRADE=1g2 own-checks`` for the 1.2 GHz grade. The
+testbench runs at each grade's period in sign-off (``bench`` and ``gatesim``),
+from the grade's design description.
 
 Equivalence is checked three times. The sign-off's equiv check proves the
 final netlist equal to the synthesized one, and its rtl check matches the
 final netlist to the RTL. In run 20 the rtl check proved all but 4 of its
 24,677 compare points (``cost_unit.group_sad[10]``, ``[11]``, ``[7]``
 and one more), which rest on 20,000 random cycles, so it is not a full
-proof. The own check proves the final netlist against the RTL in full, with
-``scan_en`` held at 0, and it is the proof of record.
+proof. In the 1.2 GHz grade's sign-off (run 27) the rtl check proved every
+output, register and macro input. The own check proves each grade's final
+netlist against the RTL in full, with ``scan_en`` held at 0, and it is the
+proof of record.
 
 Clock skew and insertion delay at the port registers are measured by the
 sign-off's own timing (its check ``clocks``, with the figures
@@ -257,6 +271,11 @@ Every check that the project writes was run once on a bad input and failed.
        ``tests/gating``, applied to a copy by ``make check-gating-faults``)
      - 7,944 edges in idle cycles with the testbench passing; 768 writes
        without an edge; 160 shift cycles without an edge; ``GATING FAIL``
+   * - bank clock gating on the netlist
+     - bank 1's gate enable tied to 1 in a copy of the final netlist (``make
+       check-gating-netlist-fault``); an edit pattern that matches no cell
+     - 3,522 bank edges against 1,536 expected, ``GATING FAIL``; 0 lines
+       edited, expected 1, exit 1
    * - Vt mix
      - a DEF with four common LVT cells turned to SLVT
      - 43.4% SLVT, exit 1
@@ -287,8 +306,15 @@ Every check that the project writes was run once on a bad input and failed.
      - instances add up to 2.231 mW, which the total does not explain,
        exit 1
    * - worst setup paths (``scripts/worst_paths.py``)
-     - the final setup report cut after 3,000 bytes
-     - the last path has no slack, exit 1
+     - the final setup report cut after 3,000 bytes; a sign-off report, whose
+       expanded port paths it did not yet read; a sign-off report of five
+       paths where ten are asked for
+     - the last path has no slack, exit 1; a path from ``src_data[83]``
+       lacks a clock arrival, exit 1; holds 5 paths, not 10, exit 1
+   * - stage timing and other layouts (``flow/report_paths.tcl``)
+     - a risk pattern that matches no cell (the database's escaped names);
+       ``make paths-of`` without a layout
+     - no cell matches the risk, exit 1; asks for ``OTHER_RESULTS``, exit 1
    * - tree check (``flow/check_trees.tcl``)
      - an SRAM clock pin moved onto the root net; the floorplan database
      - 59.5 ps off the mean arrival; ``scan_en`` on 8,104 pins of one net

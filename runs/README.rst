@@ -9,7 +9,12 @@ the layout constraints up to placement and from the sign-off's timing with
 extracted parasitics after routing. Hold is at the fast corner. Area is the die. Figures
 that rest on the SRAM's typical-only timing view are estimates.
 ``placement.png`` (cells by unit) and ``routed.png`` (signal routing, supply
-nets hidden) were drawn by ``make picture`` from the layout of run 20.
+nets hidden) were drawn by ``make picture`` from the layout of run 20, and
+``placement_1g2.png`` and ``routed_1g2.png`` by ``make GRADE=1g2 picture`` from
+the 1.2 GHz grade's layout of run 30. Rows marked (flow) give the flow's own
+final timing, where no sign-off ran; the 1.2 GHz grade's figures are at 833 ps.
+For runs 23 to 29 Overflow is the global router's last count of tracks over
+capacity.
 Runs 14 to 18 ran only the sign-off's power check, whose figure the Power
 column gives; the runs after release 1.0 give it for the whole sign-off too.
 
@@ -258,3 +263,102 @@ column gives; the runs after release 1.0 give it for the whole sign-off too.
      - 19,753
      - 27.28
      - ``10_release_1_1.rst``
+   * - 22
+     - 3483d12 layout (run 21), timed at 833 ps
+     - sign-off timing only, 1.2 GHz grade
+     - -99.0
+     - -23,120
+     - not run
+     - not run
+     - not run
+     - 19,753
+     - not run
+     - ``11_grade_1g2.rst``
+   * - 23
+     - 01d05d3, 1.2 GHz grade
+     - sign-off, FAIL on the record alone (no row yet)
+     - +29.2
+     - 0
+     - +10.3
+     - 1 track, no edge short
+     - 0
+     - 19,753
+     - 31.43
+     - ``11_grade_1g2.rst``
+   * - 24
+     - ae6fc55, 1.2 GHz grade, skew bound 30 ps
+     - GDS, power check
+     - +21.9 (flow)
+     - 0
+     - +11.5 (flow)
+     - 1 track, no edge short
+     - not run
+     - 19,753
+     - 31.33
+     - ``11_grade_1g2.rst``
+   * - 25
+     - ae6fc55, 1.2 GHz grade, synthesis at high effort
+     - GDS, power check
+     - +26.1 (flow)
+     - 0
+     - +11.2 (flow)
+     - 4 tracks, no edge short
+     - not run
+     - 19,753
+     - 31.38
+     - ``11_grade_1g2.rst``
+   * - 26
+     - ae6fc55, 1.2 GHz grade, gate copies allowed
+     - GDS, the DEF of run 23
+     - +28.5 (flow)
+     - 0
+     - +11.5 (flow)
+     - 1 track, no edge short
+     - not run
+     - 19,753
+     - 31.43
+     - ``11_grade_1g2.rst``
+   * - 27
+     - 6329854, the layout of run 23
+     - sign-off, PASS, recorded
+     - +29.2
+     - 0
+     - +10.3
+     - 1 track, no edge short
+     - 0
+     - 19,753
+     - 31.43
+     - ``11_grade_1g2.rst``
+   * - 28
+     - 51683af, 1.2 GHz grade, hold repair on missed endpoints
+     - GDS, power check
+     - +28.4 (flow)
+     - 0
+     - +6.9 (flow)
+     - 1 track, no edge short
+     - not run
+     - 19,753
+     - 31.04
+     - ``11_grade_1g2.rst``
+   * - 29
+     - 51683af, as run 28 with an ECO hold margin of 13 ps
+     - GDS
+     - +28.4 (flow)
+     - 0
+     - +9.9 (flow)
+     - 1 track, no edge short
+     - not run
+     - 19,753
+     - not run
+     - ``11_grade_1g2.rst``
+   * - 30
+     - 3cd1729, clean clone, release 1.2, both grades
+     - ``make signoff`` and ``--release`` for each grade, PASS; views of both and the 1.2 GHz trial top, pass
+     - +68.0 and +29.2
+     - 0
+     - +9.3 and +10.3
+     - 0
+     - 0
+     - 19,753
+     - 27.28 and 31.43
+     - ``12_release_1_2.rst``
