@@ -98,8 +98,11 @@ into and out of the macros the views came within 0.9 ps of flat timing:
    block  FF       120.7    11.5  the macro alone, its final report
 
 Hold inside the copies in flat timing equals the block's own final report on
-the same layout, and the worst flat setup slack lies inside the block. The
-trial top of the 1.0 GHz grade was not run again; its figures are run 20's.
+the same layout, and the worst flat setup slack lies inside the block. After the
+steps above, ``make trial-top RUN=30`` also ran the 1.0 GHz grade's trial top
+in the same build, with the shared constraints at 1000 ps. It passed with the
+worst slacks of run 20, to the tenth of a ps (views 235.6 and 42.0 ps at SS,
+flat 10.5 ps of hold at FF).
 
-CI, ``.ci/run`` with an empty home on a clean clone of commit 8163613, passed
-its four steps in 5 minutes 9 seconds, with other runs on the machine.
+CI, ``.ci/run`` with an empty home on a clean clone of commit 736ce2e, passed
+its four steps in 5 minutes 45 seconds.

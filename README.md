@@ -126,8 +126,8 @@ placement, the checks on the placed design (unconstrained endpoints,
 unmatched constraints, macros, supplies, floorplan and scan targets,
 broadcast loads), the equivalence check of the placed netlist against the
 RTL, and the early sign-off on the placed DEF. `ci-grade` repeats the flow
-steps for the 1.2 GHz grade, up to its early sign-off; it took CI from
-about 3.7 to 5.2 minutes.
+steps for the 1.2 GHz grade, up to its early sign-off; with it CI takes
+about 5.7 minutes, against 3.7 before.
 
 `make` builds the 1.0 GHz grade's layout from RTL to GDS, and `make
 GRADE=1g2` the 1.2 GHz grade's, with `flow/config_1g2.mk`, in
