@@ -155,7 +155,7 @@ floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
 # placement
 $(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(RESULTS_DIR)/2_floorplan.odb $(SUMS)/place.vars \
-  $(call content,$(wildcard flow/scan_stitch.tcl))
+  $(call content,flow/first_placement.tcl flow/spares.tcl flow/spare_plan.txt flow/scan_stitch.tcl)
 	$(ORFS_MAKE) do-3_1_place_gp_skip_io
 
 $(RESULTS_DIR)/3_2_place_iop.odb: $(RESULTS_DIR)/3_1_place_gp_skip_io.odb \
@@ -519,6 +519,23 @@ $(REPORTS_DIR)/3_place_broadcast.rpt: $(RESULTS_DIR)/3_place.odb $(call content,
 	  || { tail -20 $@; exit 1; }
 	tail -3 $@
 
+# the same check with one register's clock tied like a spare flop's, which must fail on it
+PLACED_FAULT = $(REPORTS_DIR)/3_place_check_fault
+
+.PHONY: check-placed-fault
+check-placed-fault: $(RESULTS_DIR)/3_place.odb $(call content,flow/check_placed.tcl tests/cases/placed/unclocked_register.tcl) \
+  | $(FLOW_VARS)
+	@mkdir -p $(PLACED_FAULT)
+	. $(FLOW_VARS) && CHECK_ODB=$(RESULTS_DIR)/3_place.odb CHECK_SDC="$(SDC_FILE) constraints/func.sdc" \
+	  CHECK_SDC_MATCH=constraints/shift.sdc CHECK_REPORT=$(PLACED_FAULT)/check.rpt CHECK_PATHS=$(PLACED_FAULT)/paths.rpt \
+	  CHECK_PLANT=tests/cases/placed/unclocked_register.tcl $(LAYOUT_TCL) flow/check_placed.tcl \
+	  > $(PLACED_FAULT)/check.log 2>&1; status=$$?; \
+	grep -E '^unclocked_register|check_placed: (FAIL|.*left out)' $(PLACED_FAULT)/check.log; \
+	if [ $$status -eq 0 ]; then echo "check-placed-fault: the check passed an unclocked register"; exit 1; fi; \
+	grep -q 'check_placed: FAIL .*unclocked register/latch pins' $(PLACED_FAULT)/check.log \
+	  || { echo "check-placed-fault: the check failed, but not on the unclocked register"; tail -5 $(PLACED_FAULT)/check.log; exit 1; }
+	@echo "check-placed-fault: the check fails on an unclocked register that is not a spare, as it must"
+
 .PHONY: checks
 checks: $(REPORTS_DIR)/3_place_check.rpt $(REPORTS_DIR)/3_place_floorplan.rpt $(REPORTS_DIR)/3_place_broadcast.rpt
 
@@ -550,6 +567,7 @@ ci-flow:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) checks
+	$(MAKE) check-placed-fault
 	$(MAKE) equivalence
 	$(MAKE) early
 include scripts/own_checks.mk

@@ -35,11 +35,36 @@ proc read_strict_sdc {file} {
 }
 
 # unconstrained endpoints, as listed by the timer
+# The clock pins of spare flops are tied low by design (flow/spares.tcl), so they are left out of the
+# unclocked list by name. Any other unclocked register pin still fails.
 proc check_constrained {label} {
   redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
   set text [redirect_string_end]
-  set lines [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*$}]
+  set lines {}
+  set section {}
+  set spare_clocks 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*$} $line]} {
+      continue
+    }
+    if {![string match " *" $line]} {
+      set section $line
+    } elseif {[string match "*unclocked register/latch pins*" $section] && [regexp {^\s*spare_[^/]+/CLK$} $line]} {
+      incr spare_clocks
+      continue
+    }
+    lappend lines $line
+  }
+  set unclocked_header [lsearch -all -regexp $lines {unclocked register/latch pins}]
+  foreach index [lsort -integer -decreasing $unclocked_header] {
+    if {$index == [llength $lines] - 1 || ![string match " *" [lindex $lines [expr {$index + 1}]]]} {
+      set lines [lreplace $lines $index $index]
+    }
+  }
+  if {$spare_clocks > 0} {
+    puts "check_placed: $label: $spare_clocks clock pins of spare flops are tied and left out"
+  }
   if {$lines ne {}} {
     puts $text
     fail "$label: check_setup reports [llength $lines] lines, the first: [lindex $lines 0]"
@@ -51,6 +76,9 @@ foreach lib $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
+if {[info exists ::env(CHECK_PLANT)] && $::env(CHECK_PLANT) ne ""} {
+  source $::env(CHECK_PLANT)
+}
 set dbu [$block getDbUnitsPerMicron]
 
 # macros

@@ -49,8 +49,10 @@ export MAX_ROUTING_LAYER = M7
 export TNS_END_PERCENT = 100
 
 # placement
-# The chains are stitched by location after the first global placement, before the pins are placed.
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# After the first global placement the spare cells are inserted (flow/spare_plan.txt), and the chains
+# are stitched by location, before the pins are placed.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_placement.tcl
+export SPARE_FLOORPLAN = $(WORK_HOME)/floorplan/floorplan.json
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 

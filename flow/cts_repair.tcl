@@ -3,11 +3,18 @@ set ::scan_stitch_by_leaf 1
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # buffers that drove only the old scan hops
+# Spare buffers and inverters (flow/spares.tcl) have no load by design and are dont_touch, so they stay.
 set removed 0
+set spares_kept 0
 while {1} {
   set unloaded {}
+  set spares_kept 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      incr spares_kept
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -27,7 +34,7 @@ while {1} {
     incr removed
   }
 }
-puts "scan_stitch: $removed buffers without loads removed"
+puts "scan_stitch: $removed buffers without loads removed, $spares_kept spare buffers and inverters kept"
 
 # port budgets from the mean arrival of the tree
 set ::clock_tree_built 1

@@ -85,9 +85,15 @@ proc nearest_order {flops previous} {
 }
 
 # scan flops by location
+# Spare flops (flow/spares.tcl) stay out of the chains: they are dont_touch, with every input tied.
 set flops {}
+set spares_left 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares_left
     continue
   }
   if {![$inst isPlaced]} {
@@ -265,7 +271,7 @@ puts $out [join $records "\n"]
 close $out
 
 set lengths [lmap order $chains {llength $order}]
-puts "scan_stitch: $total scan flops in $chain_count chains of [join $lengths {, }] flops"
+puts "scan_stitch: $total scan flops in $chain_count chains of [join $lengths {, }] flops, $spares_left spare flops left out"
 if {[info exists ::scan_stitch_by_leaf]} {
   puts "scan_stitch: $crossings hops between two leaves of the clock tree"
 }
