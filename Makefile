@@ -162,7 +162,7 @@ $(RESULTS_DIR)/3_2_place_iop.odb: $(RESULTS_DIR)/3_1_place_gp_skip_io.odb \
   $(call content,flow/pins_keep.tcl flow/pins_release.txt)
 	$(ORFS_MAKE) do-3_2_place_iop
 
-$(RESULTS_DIR)/3_3_place_gp.odb: $(RESULTS_DIR)/3_2_place_iop.odb
+$(RESULTS_DIR)/3_3_place_gp.odb: $(RESULTS_DIR)/3_2_place_iop.odb $(call content,flow/port_nets.tcl)
 	$(ORFS_MAKE) do-3_3_place_gp
 
 $(RESULTS_DIR)/3_4_place_resized.odb: $(RESULTS_DIR)/3_3_place_gp.odb
@@ -212,7 +212,7 @@ $(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_2_drt.odb $(SUMS)/eco.vars $(call
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	rm -f $@
 	. $(FLOW_VARS) && ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" \
-	  ECO_IN=$< ECO_OUT=$@.new ECO_REPORT=$(REPORTS_DIR)/5_2_eco.rpt ECO_DRC=$(REPORTS_DIR)/5_2_eco_drc.rpt \
+	  ECO_IN=$< ECO_SDC=$(RESULTS_DIR)/5_1_grt.sdc ECO_OUT=$@.new ECO_REPORT=$(REPORTS_DIR)/5_2_eco.rpt ECO_DRC=$(REPORTS_DIR)/5_2_eco_drc.rpt \
 	  ECO_SPEF=$(RESULTS_DIR)/5_2_eco.spef $(LAYOUT_TCL) flow/eco.tcl > $(LOG_DIR)/5_2_eco.log 2>&1 \
 	  || { tail -30 $(LOG_DIR)/5_2_eco.log; exit 1; }
 	mv $@.new $@

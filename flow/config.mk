@@ -56,6 +56,9 @@ export SPARE_FLOORPLAN = $(WORK_HOME)/floorplan/floorplan.json
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 
+# The nets between the ports and their buffers are kept as placement left them.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_nets.tcl
+
 # Broadcast registers still above 32 loads after placement are cloned at their loads' centroid.
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/clone_broadcast.tcl
 

@@ -7,9 +7,11 @@ foreach library $::env(FAST_LIB_FILES) {
 }
 read_db $::env(ECO_IN)
 
-# The layout constraints hold the function mode with scan_en free, so the shift paths are timed as well.
-set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC)
+# The constraints are those that the final report reads, written after global route with the port budgets
+# referred to registers chosen once the tree was built. Read afresh here, before any parasitics, they chose
+# another reference register, whose clock came 3.2 ps later at FF once extracted, so the ECO read 3.2 ps more
+# hold on input ports than the final report (run 28). scan_en is free in both, so shift paths are timed too.
+read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
