@@ -243,18 +243,18 @@ gds: $(RESULTS_DIR)/6_final.gds
 all: gds
 
 # pictures of the final layout
-# OpenROAD draws the cells by unit and the signal routing from the DEF. The log holds the centroid of
-# each unit, and RUN names the run in the captions.
+# OpenROAD draws from the DEF the cells by unit, the signal routing, and the spare groups over the cells
+# by unit. The log holds the centroid of each unit, and RUN names the run in the captions.
 RUN ?= unrecorded
-PICTURES = $(REPORTS_DIR)/final_placement.png $(REPORTS_DIR)/final_routed.png
+PICTURES = $(REPORTS_DIR)/final_placement.png $(REPORTS_DIR)/final_routed.png $(REPORTS_DIR)/final_spares.png
 
 $(PICTURES) &: $(RESULTS_DIR)/6_final.def $(call content,flow/pictures.tcl) | $(FLOW_VARS)
 	rm -f $(PICTURES)
 	. $(FLOW_VARS) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_RUN="$(RUN)" \
-	  PICTURE_PLACEMENT=$(word 1,$(PICTURES)) PICTURE_ROUTED=$(word 2,$(PICTURES)) \
+	  PICTURE_PLACEMENT=$(word 1,$(PICTURES)) PICTURE_ROUTED=$(word 2,$(PICTURES)) PICTURE_SPARES=$(word 3,$(PICTURES)) \
 	  openroad -no_init -no_splash -threads 4 -exit flow/pictures.tcl > $(LOG_DIR)/pictures.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/pictures.log; exit 1; }
-	test -s $(word 1,$(PICTURES)) && test -s $(word 2,$(PICTURES))
+	test -s $(word 1,$(PICTURES)) && test -s $(word 2,$(PICTURES)) && test -s $(word 3,$(PICTURES))
 	grep '^pictures:' $(LOG_DIR)/pictures.log
 
 .PHONY: picture
@@ -376,8 +376,18 @@ $(VIEWS_DIR)/pin_sheet.rst: $(RESULTS_DIR)/6_final.def $(VIEW_CORNERS:%=$(VIEWS_
 # each grade has its committed sheet
 PIN_SHEET = doc/pin_sheet$(GRADE_SUFFIX).rst
 
-$(VIEWS_DIR)/check.rpt: $(VIEWS) $(VIEWS_DIR)/pin_sheet.rst $(RESULTS_DIR)/6_final.def \
-  $(call content,scripts/check_views.py $(PIN_SHEET))
+# spare cells for metal-only changes, with their tie nets and group centres
+VIEW_SPARES = $(VIEWS_DIR)/spares.txt
+SPARE_PLAN = flow/spare_plan.txt
+
+$(VIEW_SPARES): $(RESULTS_DIR)/6_final.def $(call content,scripts/spare_list.py scripts/check_spares.py $(SPARE_PLAN)) \
+  | $(FLOW_VARS)
+	@mkdir -p $(@D)
+	. $(FLOW_VARS) && python3 scripts/spare_list.py $(RESULTS_DIR)/6_final.def --plan $(SPARE_PLAN) \
+	  --lef $$SC_LEF $$ADDITIONAL_LEFS -o $@
+
+$(VIEWS_DIR)/check.rpt: $(VIEWS) $(VIEWS_DIR)/pin_sheet.rst $(VIEW_SPARES) $(RESULTS_DIR)/6_final.def \
+  $(call content,scripts/check_views.py $(PIN_SHEET) $(SPARE_PLAN))
 	rm -f $(VIEWS_DIR)/MANIFEST
 	python3 scripts/check_views.py --top $(DESIGN_NAME) --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v \
 	  --def $(RESULTS_DIR)/6_final.def --gds $(VIEWS_DIR)/$(DESIGN_NAME).gds --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef \
@@ -385,7 +395,8 @@ $(VIEWS_DIR)/check.rpt: $(VIEWS) $(VIEWS_DIR)/pin_sheet.rst $(RESULTS_DIR)/6_fin
 	  --ff $(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib \
 	  --spef $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) \
 	  --sdc $(foreach mode,$(VIEW_MODES),$(mode)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc) \
-	  --blocked M1 M2 M3 M4 M5 M6 M7 --open M8 M9 > $@ || { cat $@; exit 1; }
+	  --blocked M1 M2 M3 M4 M5 M6 M7 --open M8 M9 --spares $(VIEW_SPARES) --spare-plan $(SPARE_PLAN) > $@ \
+	  || { cat $@; exit 1; }
 	diff -u $(PIN_SHEET) $(VIEWS_DIR)/pin_sheet.rst >> $@ || { cat $@; \
 	  echo "views: $(PIN_SHEET) is out of date. Copy $(VIEWS_DIR)/pin_sheet.rst over it if the change is intended."; \
 	  exit 1; }
@@ -398,7 +409,7 @@ VIEW_ESTIMATES = $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib $(VIEWS_DIR)/$(DESIGN_NAME)_
 
 $(VIEWS_DIR)/MANIFEST: $(VIEWS_DIR)/check.rpt $(call content,scripts/views_manifest.py) FORCE
 	python3 scripts/views_manifest.py --design $(DESIGN_NAME) --run "$(RUN)" \
-	  --files $(VIEWS) $(VIEWS_DIR)/pin_sheet.rst $(VIEWS_DIR)/check.rpt --estimates $(VIEW_ESTIMATES) -o $@
+	  --files $(VIEWS) $(VIEWS_DIR)/pin_sheet.rst $(VIEW_SPARES) $(VIEWS_DIR)/check.rpt --estimates $(VIEW_ESTIMATES) -o $@
 	cat $@
 
 .PHONY: views
@@ -519,6 +530,22 @@ $(REPORTS_DIR)/3_place_broadcast.rpt: $(RESULTS_DIR)/3_place.odb $(call content,
 	  || { tail -20 $@; exit 1; }
 	tail -3 $@
 
+# spare cells by kind after placement, after the tree and in the final layout, which must agree
+.PHONY: check-spare-counts
+check-spare-counts: $(RESULTS_DIR)/3_place.odb.def $(RESULTS_DIR)/4_cts.odb.def $(RESULTS_DIR)/6_final.def scripts/count_spares.py
+	python3 scripts/count_spares.py 3_place=$(RESULTS_DIR)/3_place.odb.def 4_cts=$(RESULTS_DIR)/4_cts.odb.def \
+	  6_final=$(RESULTS_DIR)/6_final.def
+
+# the count with one spare buffer taken out of the tree's DEF, which must fail
+.PHONY: check-spare-counts-fault
+check-spare-counts-fault: $(RESULTS_DIR)/3_place.odb.def $(RESULTS_DIR)/4_cts.odb.def scripts/count_spares.py
+	@mkdir -p $(REPORTS_DIR)/spare_counts_fault
+	grep -v '^ *- spare_g00_buf_1 ' $(RESULTS_DIR)/4_cts.odb.def > $(REPORTS_DIR)/spare_counts_fault/4_cts.def
+	@if python3 scripts/count_spares.py 3_place=$(RESULTS_DIR)/3_place.odb.def \
+	  4_cts=$(REPORTS_DIR)/spare_counts_fault/4_cts.def; then \
+	  echo "check-spare-counts-fault: a missing spare buffer passed"; exit 1; fi
+	@echo "check-spare-counts-fault: the count fails on a missing spare buffer, as it must"
+
 # the same check with one register's clock tied like a spare flop's, which must fail on it
 PLACED_FAULT = $(REPORTS_DIR)/3_place_check_fault
 
@@ -573,9 +600,10 @@ ci-flow:
 include scripts/own_checks.mk
 
 # the whole sign-off of the final layout, then the project's own checks
+# SIGNOFF_ARGS=--record renews the run's rows in runs/signoff.csv.
 .PHONY: signoff
 signoff: $(RESULTS_DIR)/6_final.gds
-	@signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff$(GRADE_SUFFIX); verdict=$$?; \
+	@signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff$(GRADE_SUFFIX) $(SIGNOFF_ARGS); verdict=$$?; \
 	$(MAKE) --no-print-directory own-checks; own=$$?; \
 	echo "sign-off exit $$verdict, own checks exit $$own"; \
 	[ $$verdict -eq 0 ] && [ $$own -eq 0 ]

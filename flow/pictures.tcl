@@ -18,6 +18,7 @@ if {[info exists ::env(PICTURE_PIXELS)]} {
 set units {}
 set open {}
 set neutral 0
+set spare_cells 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE"} {
     continue
@@ -26,6 +27,8 @@ foreach inst [$block getInsts] {
   set prefix [lindex [split $name .] 0]
   if {[string match clkbuf* $name]} {
     incr neutral
+  } elseif {[string match spare_* $name]} {
+    incr spare_cells
   } elseif {$prefix ne $name} {
     dict set units $inst $prefix
   } else {
@@ -76,7 +79,7 @@ while {[dict size $open] > 0} {
   incr rounds
 }
 puts "pictures: $named named cells, [expr {[dict size $units] - $named}] assigned in $rounds rounds,\
-  [dict size $open] left without a unit, $neutral clock tree buffers"
+  [dict size $open] left without a unit, $neutral clock tree buffers, $spare_cells spare cells apart"
 
 # place of each unit
 set dbu [$block getDbUnitsPerMicron]
@@ -146,6 +149,26 @@ set legend {
   5 #30a030 "sequencer, rate_port, error_flags"
 }
 
+# spare groups by name, each with the top centre of its cells, where its label goes
+set spare_boxes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(g[0-9]+)_} [$inst getName] -> group]} {
+    set box [$inst getBBox]
+    dict lappend spare_boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set spare_groups {}
+dict for {group boxes} $spare_boxes {
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  dict set spare_groups $group [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {$y1 / double($dbu)}]]
+}
+if {[info exists ::env(PICTURE_SPARES)] && [dict size $spare_groups] == 0} {
+  error "pictures: the layout has no spare groups to draw"
+}
+puts "pictures: [dict size $spare_groups] spare groups of [llength [concat {*}[dict values $spare_boxes]]] cells with their ties"
+
 set die [$block getDieArea]
 lassign [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}] \
   die_x0 die_y0 die_x1 die_y1
@@ -158,7 +181,7 @@ proc micron {value} {
 
 # save_image and the highlights only work inside the gui, which runs this proc
 proc draw {} {
-  global block units unit_groups legend pins run pixels
+  global block units unit_groups legend pins run pixels spare_groups
   global die_x0 die_y0 die_x1 die_y1 core_x1
 
   gui::set_display_controls "*" visible false
@@ -248,6 +271,24 @@ proc draw {} {
   save_image -area $area -resolution [expr {$long / $pixels}] $::env(PICTURE_PLACEMENT)
   if {![file exists $::env(PICTURE_PLACEMENT)]} {
     error "pictures: $::env(PICTURE_PLACEMENT) was not written"
+  }
+
+  # the same view with the spare groups selected and named
+  if {[info exists ::env(PICTURE_SPARES)]} {
+    gui::delete_label caption
+    gui::add_label $x $y "yellow: spare cells, gNN their group" "left center" #ffff60 8 "legend spares"
+    dict for {group place} $spare_groups {
+      lassign $place group_x group_y
+      gui::add_label $group_x [expr {$group_y + 0.3}] $group "bottom center" white 7 spare$group
+    }
+    select -type Inst -name spare_*
+    gui::add_label $die_x0 [expr {$die_y0 - 3}] "dunoon_mpp spare groups over the placement by unit, $run, drawn by flow/pictures.tcl" \
+      "left center" white 8 caption
+    save_image -area $area -resolution [expr {$long / $pixels}] $::env(PICTURE_SPARES)
+    if {![file exists $::env(PICTURE_SPARES)]} {
+      error "pictures: $::env(PICTURE_SPARES) was not written"
+    }
+    gui::clear_selections
   }
 
   # routed view, supply nets and the M8 and M9 mesh hidden

@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 
 import argparse
+import collections
 import re
 import sys
+
+from check_spares import read_plan
 
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[A-Za-z0-9_.\-+\[\]!$\']+|[(){};,:]')
 
@@ -327,6 +330,75 @@ def timing_tables(pin, kinds, table_types):
     return tables
 
 
+SPARE_COLUMNS = ["group", "kind", "instance", "cell", "x_um", "y_um", "tie_net", "group_x_um", "group_y_um"]
+
+
+def read_spare_list(path):
+    rows = []
+    header = None
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if header is None:
+                header = words
+                if header != SPARE_COLUMNS:
+                    sys.exit(f"check_views: {path}:{number}: columns are not {' '.join(SPARE_COLUMNS)}")
+            elif len(words) == len(header):
+                rows.append(dict(zip(header, words)))
+            else:
+                sys.exit(f"check_views: {path}:{number}: line not understood: {line.strip()}")
+    if not rows:
+        sys.exit(f"check_views: {path} lists no spare cell")
+    return rows
+
+
+def def_instances(path, prefix):
+    names = set()
+    inside = False
+    with open(path) as text:
+        for line in text:
+            if not inside:
+                inside = line.startswith("COMPONENTS ")
+            elif line.startswith("END COMPONENTS"):
+                return names
+            else:
+                found = re.match(r"\s*-\s+(\S+)", line)
+                if found and plain(found.group(1)).startswith(prefix):
+                    names.add(plain(found.group(1)))
+    sys.exit(f"check_views: no complete COMPONENTS section in {path}")
+
+
+def check_spares(list_path, plan_path, layout, failures):
+    plan = read_plan(plan_path)
+    rows = read_spare_list(list_path)
+    wanted = {name: (cell, count) for name, cell, count, _row in plan["kinds"]}
+    wanted["tie"] = (plan["tie"][0], 1)
+    per_group = sum(count for _cell, count in wanted.values())
+    groups = collections.defaultdict(collections.Counter)
+    for row in rows:
+        groups[row["group"]][row["kind"]] += 1
+        if row["kind"] in wanted and row["cell"] != wanted[row["kind"]][0]:
+            failures.append(f"spares: {row['instance']} is {row['cell']}, the plan has {wanted[row['kind']][0]}")
+    for group, counts in sorted(groups.items()):
+        if counts != collections.Counter({name: count for name, (_cell, count) in wanted.items()}):
+            failures.append(f"spares: group {group} lists {dict(counts)}, not the plan's kinds and counts")
+    numbers = [f"g{number:02d}" for number in range(len(groups))]
+    if sorted(groups) != numbers:
+        failures.append(f"spares: groups are not numbered g00 to {numbers[-1]}")
+    listed = {row["instance"] for row in rows}
+    placed = def_instances(layout, plan["prefix"])
+    for name in sorted(placed - listed)[:5]:
+        failures.append(f"spares: {name} of the DEF is not listed")
+    for name in sorted(listed - placed)[:5]:
+        failures.append(f"spares: {name} is listed but not in the DEF")
+    if len(rows) != len(listed):
+        failures.append(f"spares: {len(rows) - len(listed)} instances are listed twice")
+    print(f"spares: {len(rows)} cells in {len(groups)} groups of {per_group}, "
+          f"{len(placed)} cells with the prefix {plan['prefix']} in the DEF")
+
+
 def compare_ports(label, ports, view, failures):
     for name, direction in ports.items():
         if name not in view:
@@ -352,7 +424,11 @@ def main():
     parser.add_argument("--sdc", nargs="+", required=True, metavar="MODE=FILE", help="constraints by mode")
     parser.add_argument("--blocked", nargs="*", default=[], help="layers that the LEF must block over the whole die")
     parser.add_argument("--open", nargs="*", default=[], help="layers that the LEF must leave open outside the macro's shapes")
+    parser.add_argument("--spares", help="spare list, held to the spare plan and the DEF")
+    parser.add_argument("--spare-plan", help="spare plan (flow/spare_plan.txt)")
     args = parser.parse_args()
+    if bool(args.spares) != bool(args.spare_plan):
+        parser.error("--spares and --spare-plan go together")
 
     failures = []
     ports = read_ports(args.netlist, args.top)
@@ -472,6 +548,10 @@ def main():
         print(f"SDC {mode}: clocks {periods or 'none'}, "
               f"{sum(1 for name in ports if name in delays)} ports with delays")
 
+    # spare list
+    if args.spares:
+        check_spares(args.spares, args.spare_plan, args.layout, failures)
+
     for failure in failures[:20]:
         print(f"FAIL {failure}")
     if len(failures) > 20:
@@ -480,7 +560,7 @@ def main():
         print(f"check_views: FAIL, {len(failures)} findings")
         sys.exit(1)
     print(f"check_views: pass, {len(ports)} ports in the LEF, the Liberty at SS, TT and FF, "
-          f"the SPEF and the SDC of every mode")
+          f"the SPEF and the SDC of every mode{', and the spare list' if args.spares else ''}")
 
 
 if __name__ == "__main__":

@@ -14,7 +14,7 @@ include tools/own_checks.mk
 # the final netlist and database are written with the final DEF
 $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.def
 
-OWN_CHECKS = scan fourstate-rtl fourstate-netlist gating gating-netlist vt-mix outline broadcast equivalence
+OWN_CHECKS = scan fourstate-rtl fourstate-netlist gating gating-netlist vt-mix outline spares spares-fault spare-counts spare-counts-fault broadcast equivalence
 
 # every check runs, and the target fails at the end if any did
 .PHONY: own-checks
@@ -166,6 +166,42 @@ check-outline: $(CHECKED_DEF) $(START_DEF) $(FLOORPLAN_DIR)/floorplan.json
 	python3 scripts/check_outline.py --def $(CHECKED_DEF) --start-def $(START_DEF) \
 	  --floorplan $(FLOORPLAN_DIR)/floorplan.json > $(CHECKS_DIR)/outline.rpt || { cat $(CHECKS_DIR)/outline.rpt; exit 1; }
 	@cat $(CHECKS_DIR)/outline.rpt
+
+# spare groups against the plan: contents, ties, open outputs and the distance from the logic
+spare_check = . $(FLOW_VARS) && python3 scripts/check_spares.py $(1) --plan $(2) \
+  --floorplan $(FLOORPLAN_DIR)/floorplan.json --lef $$SC_LEF $$ADDITIONAL_LEFS
+
+.PHONY: check-spares
+check-spares: $(CHECKED_DEF) $(FLOORPLAN_DIR)/floorplan.json | $(FLOW_VARS)
+	@mkdir -p $(CHECKS_DIR)
+	$(call spare_check,$(CHECKED_DEF),$(SPARE_PLAN)) > $(CHECKS_DIR)/spares.rpt 2>&1 \
+	  || { cat $(CHECKS_DIR)/spares.rpt; exit 1; }
+	@cat $(CHECKS_DIR)/spares.rpt
+
+# one damaged copy that must fail with the expected line: $(call spare_fault,NAME,DEF,PLAN,PATTERN)
+SPARE_FAULTS_DIR = $(CHECKS_DIR)/spare-faults
+
+define spare_fault
+@$(call spare_check,$(2),$(3)) > $(SPARE_FAULTS_DIR)/$(1).rpt 2>&1; status=$$?; \
+if [ $$status -ne 0 ] && grep -qE '$(4)' $(SPARE_FAULTS_DIR)/$(1).rpt; then \
+  grep -E '$(4)' $(SPARE_FAULTS_DIR)/$(1).rpt | cut -c 1-200; echo "spare fault $(1): fails as expected (exit $$status)"; \
+else \
+  tail -n 5 $(SPARE_FAULTS_DIR)/$(1).rpt; \
+  echo "spare fault $(1): NOT caught, no '$(4)' (exit $$status), see $(SPARE_FAULTS_DIR)/$(1).rpt"; exit 1; \
+fi
+endef
+
+# The damaged copies are 35 MB each, so they are removed once every fault is caught.
+.PHONY: check-spares-fault
+check-spares-fault: $(CHECKED_DEF) $(FLOORPLAN_DIR)/floorplan.json | $(FLOW_VARS)
+	@rm -rf $(SPARE_FAULTS_DIR) && mkdir -p $(SPARE_FAULTS_DIR)
+	python3 tests/cases/spares/plant.py $(CHECKED_DEF) --plan $(SPARE_PLAN) --out $(SPARE_FAULTS_DIR)
+	$(call spare_fault,driven_output,$(SPARE_FAULTS_DIR)/driven_output.def,$(SPARE_PLAN),^FAIL unloaded: .*spare_g12_nand2_1 Y drives)
+	$(call spare_fault,missing_group,$(SPARE_FAULTS_DIR)/missing_group.def,$(SPARE_PLAN),^FAIL groups: .*group g17 missing)
+	$(call spare_fault,untied_input,$(SPARE_FAULTS_DIR)/untied_input.def,$(SPARE_PLAN),^FAIL tied: .*spare_g05_xor2_1 B is on no net)
+	$(call spare_fault,garbled_component,$(SPARE_FAULTS_DIR)/garbled_component.def,$(SPARE_PLAN),^check_spares: .*placement not understood)
+	$(call spare_fault,garbled_plan,$(CHECKED_DEF),$(SPARE_FAULTS_DIR)/garbled_plan.txt,^check_spares: .*line not understood)
+	rm -f $(SPARE_FAULTS_DIR)/*.def
 
 # broadcast registers and their clones on the checked database
 .PHONY: check-broadcast

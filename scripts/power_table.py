@@ -17,6 +17,8 @@ FLOP_PREFIXES = ("SDF", "DFF")
 BUFFER_PREFIXES = ("BUF", "INV", "HB", "CKINV")
 REPAIR_PREFIXES = ("rebuffer", "split", "wire", "max_cap", "max_length", "place")
 PHYSICAL_PREFIXES = ("TAP", "FILL", "DECAP")
+SPARE_PREFIX = "spare_"
+SPARE_GROUP = "spare cells"
 ACTIVITY_LINE = re.compile(r'set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
@@ -87,6 +89,8 @@ def hold_loads(net, cells, pins, loads, depth=0):
 
 
 def group_of(name, cell, cells, pins, loads):
+    if name.startswith(SPARE_PREFIX):
+        return SPARE_GROUP
     if cell.startswith("fakeram"):
         return "SRAM macros"
     if cell.startswith("ICG"):
@@ -128,6 +132,7 @@ def main():
         fail("instances.tsv holds no instance")
 
     groups = collections.defaultdict(lambda: [0, 0.0, 0.0])
+    groups[SPARE_GROUP] = [0, 0.0, 0.0]
     instance_mw = 0.0
     sram_mw = 0.0
     for row in rows:
@@ -180,8 +185,9 @@ def main():
     clock_rate = activity.get("clk")
     if not clock_rate:
         fail("the activity has no rate for clk")
+    # spare flops have their clock tied low and are left out
     for name, cell in cells.items():
-        if not cell.startswith(FLOP_PREFIXES + ("fakeram",)):
+        if not cell.startswith(FLOP_PREFIXES + ("fakeram",)) or name.startswith(SPARE_PREFIX):
             continue
         clock_pin = "clk" if cell.startswith("fakeram") else "CLK"
         source = clock_source(pins[name][clock_pin], cells, pins, drivers)
