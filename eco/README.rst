@@ -1,0 +1,162 @@
+Metal-only changes
+==================
+
+A metal-only change keeps every cell of a routed layout where it is, fill
+included, and makes a logic change by wiring spare cells alone. The spares
+stand in 35 groups on an 18 um grid over the standard-cell area, each with
+the cells below and a tie cell (``TIELOx1``) whose net ``spare_gNN_tie_net``
+holds every spare input low. Spare outputs are open, and spares and tie nets
+are fixed and dont_touch.
+
+.. list-table:: Cells of a group
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Pins
+   * - ``spare_gNN_sdfh_1``
+     - ``SDFHx1``
+     - CLK, D, SE, SI, QN
+   * - ``spare_gNN_xor2_1``
+     - ``XOR2x1``
+     - A, B, Y
+   * - ``spare_gNN_inv_1``, ``_2``
+     - ``INVx2``
+     - A, Y
+   * - ``spare_gNN_aoi22_1``
+     - ``AOI22x1``
+     - A1, A2, B1, B2, Y
+   * - ``spare_gNN_oai22_1``
+     - ``OAI22x1``
+     - A1, A2, B1, B2, Y
+   * - ``spare_gNN_nand2_1``, ``_2``
+     - ``NAND2x1``
+     - A, B, Y
+   * - ``spare_gNN_nor2_1``, ``_2``
+     - ``NOR2x1``
+     - A, B, Y
+   * - ``spare_gNN_buf_1``
+     - ``BUFx2``
+     - A, Y
+
+An AOI21 or OAI21 is an AOI22 or OAI22 with both B pins on one net, and an
+AND2 or OR2 is a NAND2 or NOR2 followed by an inverter.
+
+Patch
+-----
+
+A patch is a text file of lines, one change a line, and ``#`` starts a
+comment. Names are written as in the netlist, without escapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Change
+   * - ``free CELL TIE_NET``
+     - The cell of the layout leaves all its nets, and its inputs join the
+       tie net of a spare group, normally the group nearest to it.
+   * - ``spare SPARE PIN=NET ...``
+     - The spare takes a function. Each listed pin leaves the tie net and
+       joins the net. Pins not listed stay tied or open.
+   * - ``move REGISTER SPARE_FLOP D=NET [CLK=NET]``
+     - The spare flop takes the register's place. Its SE, SI and QN join the
+       register's nets, so it takes the register's place in its scan chain,
+       and CLK joins the register's clock net unless another leaf is given.
+       The register must be freed as well. The two cells then exchange
+       names.
+
+A net is named in one of three forms. The first is preferred, because it
+holds when the nets of a layout are renamed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Net
+   * - ``CELL/PIN``
+     - the net on that pin in the base layout, before any line of the patch
+   * - ``net:NAME``
+     - an existing net by name
+   * - ``new:NAME``
+     - a net that the patch makes, which must not exist yet and must get
+       exactly one driver
+
+The stage refuses a patch, naming the file and line, where a line is not in
+one of these forms, a cell, pin or net does not exist, a ``spare`` or
+``move`` names a cell that is not a spare or a spare already in use, a pin
+is connected twice, a net would get two drivers or none, or a freed cell is
+a spare. The clock of a moved register is traced from its leaf net through
+buffers and inverters to the first clock gate or the clock port, and the
+spare flop's clock net must reach the same one. A spare flop given a
+function on a ``spare`` line must have its clock on a net that reaches a
+clock gate or the port. The patches in ``tests/cases/eco`` each break one
+rule, and ``make eco-metal-faults`` shows that the stage stops on each with
+its message, and that the comparison of the final DEFs fails on a moved
+cell.
+
+The names are exchanged because sign-off pairs the registers of the layout
+with those of the synthesized netlist and the RTL by name. Otherwise its
+equivalence check fails on the moved register and on the registers that it
+feeds, because the freed cell keeps the register's name with its inputs
+tied. After the exchange the register's name stands in the same place of
+its chain, so the chain table is unchanged, and the name
+``spare_gNN_sdfh_1`` marks a free flop at the register's former place, tied
+to the freed cells' tie net, which a later patch can use as a spare. Note
+that sign-off's frozen check counts the two cells in its ``cells_moved``
+figure, which goes by name, while its ``base_layers`` item, which compares
+cells and places, passes.
+
+Stage
+-----
+
+``make eco-metal PATCH=eco/NAME.patch`` applies the patch to the grade's
+final database (``ECO_BASE``, the results folder of the grade unless given)
+and builds a flow variant ``NAME`` in ``build/eco_NAME`` (``ECO_HOME``). The
+base is read and never rebuilt. In one session of the router the stage
+
+1. clears dont_touch on the spares and tie nets that the patch uses, makes
+   the connections, exchanges the names of each moved register and its
+   spare flop, and sets dont_touch again,
+2. removes the wires of every net whose pins changed, and the nets left
+   without pins,
+3. routes those nets again between ``global_route -start_incremental`` and
+   ``-end_incremental``, then with ``detailed_route``,
+4. stops if any cell was added, removed, resized or moved, or if a routing
+   violation, an unrouted net or a net without exactly one driver is left,
+5. extracts the layout and times it at SS and FF, and
+6. writes ``6_1_fill.odb`` and the scan chain table.
+
+The flow's own final steps then write ``6_final.odb``, ``.def``, ``.v``,
+``.spef`` and ``.sdc`` with the final report hooks, and the GDS.
+``eco_metal.rpt`` in the variant's report folder gives the spares used, the
+freed cells, the rerouted nets, the worst setup and hold slack at SS and FF
+through every touched pin before and after, the whole design's slack, and a
+comparison of both final DEFs, which fails if a cell or a supply net
+changed or a changed net runs above M7.
+
+``make eco-candidates`` lists registers whose D cone fits the free spares
+of one group, with at least 100 ps of setup slack at SS and the nearest such
+group at least 10 um from every cell of the cone.
+
+Rehearsal
+---------
+
+``eco/rehearsal.patch`` moves ``predictor.mean_q[5]`` and its D cone, an
+OAI21 (``_31366_``) into an AND2 (``_31368_``), onto group g19, 11.7 um from
+the nearest cell of the cone. The OAI21 becomes the group's OAI22 with both
+B pins on one net, and the AND2 a NAND2 and an inverter. Of the 51 cones
+that ``make eco-candidates`` lists on the base, it is the nearest to its
+group with over 200 ps of setup slack at SS (305 ps) whose two-input gate is
+a NAND2 or NOR2 and not the group's only XOR2. The margin was taken twice
+the 100 ps asked for, because the wires to the group are long. The freed
+cells are tied to ``spare_g25_tie_net``, the nearest group's. The function
+is unchanged.
+
+``make rehearsal`` builds it on the 1.0 GHz grade in ``build/eco_rehearsal``
+and runs the scan shift simulation with the variant's chain table and the
+equivalence proof against the RTL on its netlist. ``make rehearsal-fault``
+builds the same change with a NOR2 in place of the NAND2
+(``tests/cases/eco/changed_function.patch``), on which the proof must fail.
+``signoff/dunoon_mpp_rehearsal.toml`` signs it off against the base, with
+the base layers, pins and outline frozen (``make rehearsal-signoff``).

@@ -1,0 +1,8 @@
+# the rehearsal with the spare flop on a leaf of another clock gate
+free  _31366_                      spare_g25_tie_net
+free  _31368_                      spare_g25_tie_net
+free  predictor.mean_q[5]$_DFF_P_  spare_g25_tie_net
+spare spare_g19_oai22_1  A1=_31366_/A1 A2=_31366_/A2 B1=_31366_/B B2=_31366_/B Y=new:eco_mean_q5_oai
+spare spare_g19_nand2_1  A=new:eco_mean_q5_oai B=_31368_/B Y=new:eco_mean_q5_nand
+spare spare_g19_inv_1    A=new:eco_mean_q5_nand Y=new:eco_mean_q5_d
+move  predictor.mean_q[5]$_DFF_P_  spare_g19_sdfh_1  D=new:eco_mean_q5_d CLK=cost_unit.code[0]$_DFF_P_/CLK
