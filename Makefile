@@ -598,7 +598,7 @@ ci-flow:
 	$(MAKE) equivalence
 	$(MAKE) early
 include scripts/own_checks.mk
--include scripts/eco_metal.mk
+include scripts/eco_metal.mk
 
 # the whole sign-off of the final layout, then the project's own checks
 # SIGNOFF_ARGS=--record renews the run's rows in runs/signoff.csv.

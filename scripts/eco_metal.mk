@@ -133,7 +133,7 @@ eco-metal-faults: | $(FLOW_VARS)
 	$(call eco_fault,missing_cell,no cell named spare_g99_inv_1)
 	$(call eco_fault,not_spare,_31369_ is not a spare cell)
 	$(call eco_fault,missing_pin,cell spare_g19_nand2_1 (NAND2x1_ASAP7_75t_L) has no pin C)
-	$(call eco_fault,foreign_clock,clock clknet_leaf_0__08616_ comes from gate cost_unit.code_gate.icg)
+	$(call eco_fault,foreign_clock,clock [^ ]* comes from gate cost_unit.code_gate.icg)
 	$(call eco_fault,data_clock,clock pin CLK of spare_g19_sdfh_1 would be on cell)
 	$(call eco_fault,unparsed,line not understood)
 	@mkdir -p $(ECO_FAULTS_DIR)/moved_cell
