@@ -2,30 +2,30 @@ name,figure,value
 dunoon_mpp,bench_cost_latency_cycles,17
 dunoon_mpp,bench_cycles_per_block,6
 dunoon_mpp,bench_recon_latency_cycles,11
-dunoon_mpp,cell_area_um2,5062.42
+dunoon_mpp,cell_area_um2,5109.33
 dunoon_mpp,core_area_um2,19134.1
 dunoon_mpp,die_area_um2,19753.3
 dunoon_mpp,excepted_endpoints,0
 dunoon_mpp,exceptions,2
-dunoon_mpp,hold_slack_ns,0.008601
+dunoon_mpp,hold_slack_ns,0.009992
 dunoon_mpp,period_ns,1
-dunoon_mpp,power_mw,27.4291
-dunoon_mpp,setup_slack_ns,0.077637
+dunoon_mpp,power_mw,27.2861
+dunoon_mpp,setup_slack_ns,0.079571
 dunoon_mpp,synth_cells,25124
 dunoon_mpp,timed_endpoints,34146
-dunoon_mpp,wire_length_um,187688
+dunoon_mpp,wire_length_um,188489
 dunoon_mpp_1g2,bench_cost_latency_cycles,17
 dunoon_mpp_1g2,bench_cycles_per_block,6
 dunoon_mpp_1g2,bench_recon_latency_cycles,11
-dunoon_mpp_1g2,cell_area_um2,5131.82
+dunoon_mpp_1g2,cell_area_um2,5171.28
 dunoon_mpp_1g2,core_area_um2,19134.1
 dunoon_mpp_1g2,die_area_um2,19753.3
 dunoon_mpp_1g2,excepted_endpoints,0
 dunoon_mpp_1g2,exceptions,2
-dunoon_mpp_1g2,hold_slack_ns,0.010267
+dunoon_mpp_1g2,hold_slack_ns,0.011288
 dunoon_mpp_1g2,period_ns,0.833
-dunoon_mpp_1g2,power_mw,31.4335
-dunoon_mpp_1g2,setup_slack_ns,0.029238
+dunoon_mpp_1g2,power_mw,31.3598
+dunoon_mpp_1g2,setup_slack_ns,0.026716
 dunoon_mpp_1g2,synth_cells,25658
 dunoon_mpp_1g2,timed_endpoints,34146
-dunoon_mpp_1g2,wire_length_um,189985
+dunoon_mpp_1g2,wire_length_um,189525
