@@ -29,3 +29,18 @@ dunoon_mpp_1g2,setup_slack_ns,0.026716
 dunoon_mpp_1g2,synth_cells,25658
 dunoon_mpp_1g2,timed_endpoints,34146
 dunoon_mpp_1g2,wire_length_um,189525
+dunoon_mpp_rehearsal,bench_cost_latency_cycles,17
+dunoon_mpp_rehearsal,bench_cycles_per_block,6
+dunoon_mpp_rehearsal,bench_recon_latency_cycles,11
+dunoon_mpp_rehearsal,cell_area_um2,5109.33
+dunoon_mpp_rehearsal,core_area_um2,19134.1
+dunoon_mpp_rehearsal,die_area_um2,19753.3
+dunoon_mpp_rehearsal,excepted_endpoints,0
+dunoon_mpp_rehearsal,exceptions,2
+dunoon_mpp_rehearsal,hold_slack_ns,0.009992
+dunoon_mpp_rehearsal,period_ns,1
+dunoon_mpp_rehearsal,power_mw,27.2865
+dunoon_mpp_rehearsal,setup_slack_ns,0.079571
+dunoon_mpp_rehearsal,synth_cells,25124
+dunoon_mpp_rehearsal,timed_endpoints,34146
+dunoon_mpp_rehearsal,wire_length_um,188595
