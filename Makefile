@@ -546,6 +546,19 @@ check-spare-counts-fault: $(RESULTS_DIR)/3_place.odb.def $(RESULTS_DIR)/4_cts.od
 	  echo "check-spare-counts-fault: a missing spare buffer passed"; exit 1; fi
 	@echo "check-spare-counts-fault: the count fails on a missing spare buffer, as it must"
 
+# the port-net hook on a placement whose md_valid has lost its buffer, which must stop on it
+.PHONY: check-port-nets-fault
+check-port-nets-fault: $(RESULTS_DIR)/3_3_place_gp.odb $(call content,flow/port_nets.tcl tests/cases/placed/unbuffered_output.tcl) \
+  | $(FLOW_VARS)
+	@mkdir -p $(REPORTS_DIR)
+	. $(FLOW_VARS) && PLANT_ODB=$< PLANT_SDC=$(RESULTS_DIR)/2_floorplan.sdc \
+	  $(LAYOUT_TCL) tests/cases/placed/unbuffered_output.tcl > $(REPORTS_DIR)/port_nets_fault.log 2>&1; status=$$?; \
+	grep -E '^unbuffered_output|port_nets:' $(REPORTS_DIR)/port_nets_fault.log; \
+	if [ $$status -eq 0 ]; then echo "check-port-nets-fault: the hook passed an unbuffered output"; exit 1; fi; \
+	grep -q 'port_nets: 1 ports without a buffer of their own, such as md_valid' $(REPORTS_DIR)/port_nets_fault.log \
+	  || { echo "check-port-nets-fault: the hook failed, but not on md_valid"; exit 1; }
+	@echo "check-port-nets-fault: the hook stops on an output without its buffer, as it must"
+
 # the same check with one register's clock tied like a spare flop's, which must fail on it
 PLACED_FAULT = $(REPORTS_DIR)/3_place_check_fault
 
@@ -595,6 +608,7 @@ ci-flow:
 	$(MAKE) place
 	$(MAKE) checks
 	$(MAKE) check-placed-fault
+	$(MAKE) check-port-nets-fault
 	$(MAKE) equivalence
 	$(MAKE) early
 include scripts/own_checks.mk
