@@ -160,3 +160,73 @@ now has a directed run. The fourth changed the design.
      - Testbench run ``errors``, lost-packet section: illegal and broken
        packets after a valid frame, each followed by dropped blocks and a
        legal packet. The section failed on the RTL before the fix.
+
+The plan for the spare cells and the metal-only ECO of release 1.3 was
+reviewed in the same way against the flow as built, and rows R13 to R17 are
+its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 28 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R13
+     - serious
+     - Spares inserted after global placement meet the hook after the tree,
+       which stitches every scan flop into a chain and deletes every buffer
+       or inverter without a load. With dont_touch the step stops with an
+       error, and without it the spare flops join the chains and the spare
+       buffers and inverters are removed.
+     - The steps that pick cells by kind skip spares by name. The ECO stage
+       clears dont_touch only on the spares that a patch uses, and sets it
+       again.
+     - ``make check-spare-counts``: spares by kind after placement, after
+       the tree and in the final layout (420 in 35 groups in each, runs 31
+       to 33), seen to fail with one spare taken out. Chains keep 980 flops
+       each.
+   * - R14
+     - serious
+     - The placed-design check in CI reports every register clock pin that
+       no clock reaches, tied ones included, so every spare flop fails the
+       flow steps of CI in both grades.
+     - The check leaves out the clock pins of spare flops by name, with its
+       reason.
+     - ``make checks`` passes with spares, and ``make check-placed-fault``
+       fails on a tied register that is not a spare (CI, both grades).
+   * - R15
+     - serious
+     - A rehearsal that joins the spare flop's clock to the nearest leaf net
+       is likely to take another clock gate's leaf among 276 gates, so the
+       register loads on the wrong cycles, and equivalence and the testbench
+       fail on a change that was meant to keep the function.
+     - The spare flop's clock joins a leaf of the original register's own
+       clock gate or free-running branch, and the patch reader refuses any
+       other clock net.
+     - The rehearsal's own equivalence proof, sign-off's equiv, rtl and
+       gatesim on its netlist (run 34), and a patch with another gate's
+       leaf refused by ``make eco-metal-faults``. Equivalence fails when a
+       NOR2 takes the NAND2's place (``make rehearsal-fault``).
+   * - R16
+     - serious
+     - The frozen check opens an .odb start with the open tools, which
+       cannot read the router's database, so the rehearsal's sign-off would
+       fail by construction.
+     - The start is the base's final DEF, and the configuration gives
+       ``def``.
+     - The rehearsal's frozen check passes with its figures (run 34).
+   * - R17
+     - serious
+     - A rehearsal run by hand and recorded would break the rule that make
+       rebuilds every layout, ECOs included, from a clean checkout with the
+       patch in ``eco/``. Its configuration would also miss the 1.0 GHz
+       grade's power goal of 29.5 mW, which is not among the locked limits,
+       and the record check would have no rows for it.
+     - The patch is in ``eco/``, a make target rebuilds and signs it off in
+       the release run, the power goal is copied into its configuration,
+       and its rows are written with ``--record``.
+     - The rehearsal rebuilt and signed off from a clean checkout in the
+       release run (run 35), with its rows written in run 34.

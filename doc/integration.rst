@@ -152,14 +152,17 @@ grade's folder, and must not mix them.
      - ``doc/pin_sheet_1g2.rst``, below
      - ``make GRADE=1g2 views``
 
-The two grades' LEF files are the same text. The 1.2 GHz grade's clock
-insertion delay is 4 to 11 ps less than the 1.0 GHz grade's at SS and 4 to 8
-ps less at FF, so a top balanced to one grade must allow for that when it takes
-the other. The 1.2 GHz grade's models have a minimum period of 769.2 ps at SS,
-against 907.7 ps for the 1.0 GHz grade. Its port budgets outside the macro are
-those of the table above, so each port path has 167 ps less inside the macro.
-The 1.2 GHz grade draws 31.4 mW on the sustained workload at TT (run 27, an
-estimate), and its own IR drop is 0.89% on ``VDD`` and 0.75% on ``VSS``.
+The two grades' LEF files are the same text, and in release 1.3 the same as
+release 1.2's. In release 1.3 the 1.2 GHz grade's clock insertion delay
+differs from the 1.0 GHz grade's by -3 to +7 ps at SS and 0 to +5 ps at FF,
+so a top balanced to one grade must allow for that when it takes the other,
+and the insertion of each grade moved against release 1.2 (the pin sheets).
+The 1.2 GHz grade's models have a minimum period of 774.5 ps at SS, against
+896.0 ps for the 1.0 GHz grade (run 33). Its port budgets outside the macro
+are those of the table above, so each port path has 167 ps less inside the
+macro. The 1.2 GHz grade draws 31.4 mW on the sustained workload at TT (run
+33, an estimate), and its own IR drop is 0.64% on ``VDD`` and 0.68% on
+``VSS``.
 
 The 1.2 GHz grade's clock insertion delay, from its own timing models and
 read as the table above:
@@ -270,8 +273,8 @@ Power
 -----
 
 Sign-off's power analysis of the sustained workload gives 27.3 mW at the
-typical corner for the 1.0 GHz grade (run 20, release 1.1; 37.1 mW for release
-1.0) and 31.4 mW for the 1.2 GHz grade (run 27). Each SRAM
+typical corner for the 1.0 GHz grade (run 33, release 1.3; 37.1 mW for release
+1.0) and 31.4 mW for the 1.2 GHz grade (run 33). Each SRAM
 counts about 2.1 mW, 0.6 mW from the internal power of its typical Liberty
 view, now that its clock is gated, and the 1.5 mW that the limits state.
 The SRAM's typical-only model makes this an estimate. At 0.7 V it is about
@@ -280,10 +283,11 @@ The SRAM's typical-only model makes this an estimate. At 0.7 V it is about
 The static IR drop budget is 3% of the supply per rail, 21 mV at 0.7 V. The
 drops of the top's grid and of the macro's grid add, so the budget is shared
 between the two levels. The macro's own share, measured by the sign-off of
-run 20 with the supplies fed at the M9 pins, is 0.63% (4.40 mV) on ``VSS``
-and 0.61% on ``VDD``. It is an estimate, because the SRAM model is
-typical-only. That leaves 2.37% of the supply, about 16.6 mV, per rail for
-the top's grid up to the macro's M9 pins.
+run 33 with the supplies fed at the M9 pins, is 0.67% (4.71 mV) on ``VSS``
+and 0.56% on ``VDD`` in the 1.0 GHz grade, and 0.68% and 0.64% in the 1.2
+GHz grade. It is an estimate, because the SRAM model is typical-only. That
+leaves 2.32% of the supply, about 16.2 mV, per rail for the top's grid up to
+the macro's M9 pins.
 IR drop was not analysed at the trial top.
 
 Reset and test
@@ -370,6 +374,62 @@ No test patterns have been generated, so the capture cycle has not been
 simulated and the fault coverage is not known. Shift was not timed at the
 trial top.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.3 both grades carry 420 spare cells in 35 groups for
+metal-only changes, as the specification's section Spare cells plans them.
+Each group holds a scan flop, an XOR2, two inverters, an AOI22, an OAI22, two
+NAND2, two NOR2 and a buffer, all LVT, with a tie cell whose net holds every
+spare input low. ``spares.txt`` in the views lists every spare with its place
+and tie net, and the groups are drawn in ``runs/spares.png``. The spares are
+part of the base layers and change nothing at the ports. Their inputs are
+tied and their outputs open, so they draw only leakage, under 1 uW in all.
+
+A change that must keep the base layers is made with ``make eco-metal
+PATCH=eco/NAME.patch`` on the grade's routed layout. ``eco/README.rst`` gives
+the patch lines and the stage. The procedure for a change of the RTL is:
+
+1. The RTL change is made with its reason and a testbench case that fails
+   without it.
+2. The changed RTL is synthesized in a work folder of its own, and its
+   netlist is compared with the released final netlist by the equivalence
+   check. The registers whose next state differs are the changed ones.
+3. For each of them the fan-in cone of the new netlist is followed back to
+   nets that the released layout already has (registers, ports and nets
+   whose function is unchanged). The cells that differ are mapped onto spare
+   kinds: inverter, NAND2, NOR2, XOR2 and buffer as they are; AOI21 and
+   OAI21 as AOI22 and OAI22 with both B pins on one net; AND2 and OR2 as a
+   NAND2 or NOR2 and an inverter; wider gates as trees of these.
+4. The spares come from the nearest group with enough free cells of each
+   kind, measured from the centroid of the cone's inputs and loads, and a
+   larger cone is split over neighbouring groups along its path. ``make
+   eco-candidates`` lists the registers whose D cone fits the free spares of
+   one group. A new or moved
+   register takes a spare flop clocked from a leaf of its own clock gate,
+   which the patch reader checks. Released cells that no longer drive
+   anything are freed, with their inputs tied to the nearest group's tie net.
+5. The stage's report must show no cell added, removed, resized or moved,
+   and no routing violation, antenna violation or unrouted net. Every
+   touched pin must keep 20 ps of setup at SS and 10 ps of hold at FF, and a
+   path that misses is moved to a nearer group or given the spare buffer.
+6. The own checks run on the variant's netlist as ``make rehearsal`` runs
+   them (scan shift with the variant's chain table, equivalence against the
+   changed RTL), and the whole sign-off runs with a copy of
+   ``signoff/dunoon_mpp_rehearsal.toml`` whose ``files.synth`` is the new
+   synthesized netlist and whose ``[frozen]`` table starts from the released
+   final DEF, keeping the base layers, pins and outline.
+
+A moved register and its spare flop exchange names, because sign-off pairs
+the registers of the layout with those of the synthesized netlist by name.
+The flop cell left at the register's former place then carries the spare's
+name, tied and free for a later change.
+
+``eco/rehearsal.patch`` is such a change on the 1.0 GHz grade, made to prove
+the flow. It keeps the function, and moves ``predictor.mean_q[5]`` and its D
+cone onto group g19, 11.7 um away. It is rebuilt and signed off by ``make
+rehearsal-signoff``, and it is not a release (run 34).
+
 Views
 -----
 
@@ -401,6 +461,9 @@ layout is not run again.
    * - ``pin_sheet.rst``
      - pin groups, supply straps and clock insertion delay, as included in
        the section Pin and latency sheet
+   * - ``spares.txt``
+     - every spare cell with its group, kind, cell, place and tie net, and
+       each group's centre
    * - ``check.rpt``
      - result of the view check and of the comparison of the pin sheet
    * - ``MANIFEST``
@@ -433,21 +496,21 @@ models hold the function and the scan arcs alike, and the top sets
 which all three corners use. The ``area`` of the models is that of the cells
 and SRAMs (10,580 um2 in run 20), not that of the die.
 
-.. list-table:: Model figures of run 20 (SS and FF are estimates)
+.. list-table:: Model figures of the 1.0 GHz grade, run 33 (SS and FF are estimates)
    :header-rows: 1
 
    * - Corner
      - Clock to output, smallest slew and load
      - Minimum period of ``clk``
    * - SS
-     - 290 to 407 ps
-     - 908 ps
+     - 293 to 403 ps
+     - 896 ps
    * - TT
-     - 212 to 290 ps
+     - 213 to 288 ps
      - 638 ps
    * - FF
-     - 167 to 223 ps
-     - 501 ps
+     - 167 to 222 ps
+     - 502 ps
 
 The SDC files are written from ``constraints/func.sdc`` and
 ``constraints/shift.sdc`` on the extracted layout at SS. The port budgets,

@@ -1,6 +1,126 @@
 Dunoon-MPP release notes
 ========================
 
+1.3
+---
+
+Release 1.3 of ``dunoon_mpp`` puts 420 spare cells for metal-only changes into
+the base layers of both grades, and adds a stage that makes such a change on
+a routed layout. The RTL, function, outline, signal pins, LEF abstract,
+latencies and block rate are those of release 1.2. Run 33 built both grades
+with the spares and passed the whole sign-off and the own checks on each, and
+run 34 signed off a rehearsal of a metal-only change on the 1.0 GHz grade.
+
+Changes
+~~~~~~~
+
+- 35 spare groups on an 18 um grid, each with a scan flop, an XOR2, two
+  inverters, an AOI22, an OAI22, two NAND2, two NOR2, a buffer and a tie
+  cell, inserted after the first global placement, fixed and dont_touch, with
+  inputs tied low and outputs open. The specification's section Spare cells
+  gives the plan. The scan chains and the clean-up after the tree leave them
+  out, and the placed-design check leaves out their tied clock pins.
+- Own checks on the final layout: the spares against their plan (kinds,
+  ties, open outputs, distance to every logic cell) and by stage, each with
+  planted faults that must fail it.
+- ``make eco-metal PATCH=eco/NAME.patch``: a gate patch applied to a grade's
+  routed database by its connections alone, with incremental routing,
+  extraction, timing of every touched pin and the final files and GDS of a
+  flow variant. ``eco/README.rst`` gives the patch lines, and the integration
+  notes the procedure for a change of the RTL.
+- ``eco/rehearsal.patch`` with ``signoff/dunoon_mpp_rehearsal.toml``: a change
+  that keeps the function, signed off with the base layers, pins and outline
+  frozen against the base's final DEF (``make rehearsal-signoff``).
+- Every net between a port and its buffer is dont_touch after the second
+  global placement, and an input that lost its buffer gets one again. In the
+  1.2 GHz grade, repair after the tree had left ``rst_n`` driving logic
+  without a buffer (run 32).
+- The post-route ECO times with the constraints written after global route,
+  as the final report does. It had read 3.2 ps more hold on input ports than
+  the final report in release 1.2's run 28, because it chose the port
+  budgets' reference register before any parasitics were read.
+- The views carry ``spares.txt``, the list of every spare with its place and
+  tie net, and the pictures include the spare groups (``runs/spares.png``).
+
+Figures against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All figures are from the sign-off of run 33 unless the row says otherwise.
+Estimates rest on the SRAM's typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz, 1.2
+     - 1.0 GHz, 1.3
+     - 1.2 GHz, 1.2
+     - 1.2 GHz, 1.3
+   * - setup at SS
+     - +68.0 ps
+     - +79.6 ps
+     - +29.2 ps
+     - +26.7 ps
+   * - hold at FF
+     - +9.3 ps
+     - +10.0 ps
+     - +10.3 ps
+     - +11.3 ps
+   * - scan shift setup at SS
+     - +5.48 ns
+     - +5.59 ns
+     - +5.61 ns
+     - +5.61 ns
+   * - power at TT (estimate)
+     - 27.28 mW
+     - 27.29 mW
+     - 31.43 mW
+     - 31.36 mW
+   * - placed cells
+     - 30,301
+     - 30,371
+     - 30,726
+     - 31,129
+   * - utilization, routed
+     - 56.4%
+     - 56.6%
+     - 56.7%
+     - 56.9%
+   * - hold buffers
+     - 3,093
+     - 2,854
+     - 2,773
+     - 2,725
+   * - SLVT
+     - 2.88%
+     - 1.72%
+     - 7.56%
+     - 7.49%
+   * - IR drop, worst rail (estimate)
+     - 0.63%
+     - 0.67%
+     - 0.89%
+     - 0.68%
+
+Every other target of release 1.2 holds in both grades: the port budgets with
+the port registers in the clocks check's window, clock slew, latencies of 11
+and 17 cycles, a block every 6 cycles, at most 21 and 19 loads on a broadcast
+register, signals on M1 to M7, the cell ceiling and the outline. The signal
+pins are those of release 1.0, and both grades' LEF files are the same text
+as release 1.2's. The clock insertion delay moved (the pin sheets). The spare
+cells draw 0.4 uW, all leakage.
+
+Open
+~~~~
+
+- The items of 1.2 and 1.1 below stay open.
+- The router's extraction and timer read less slack than sign-off on long or
+  joined nets, so the flow's and the metal-only stage's figures are on the
+  safe side of sign-off's (``runs/13_spares.rst``).
+- Five spare groups stand where the placer puts no logic.
+- The metal-only flow was rehearsed on the 1.0 GHz grade alone, and a new
+  register on a spare flop cannot yet be renamed by a patch.
+
 1.2
 ---
 

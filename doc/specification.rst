@@ -438,6 +438,88 @@ straps (1.0 mV), the M7 straps (0.9 mV) and the M5 to M6 vias (0.8 mV).
 These are estimates with uniform power, and the sign-off's analysis with
 the workload's power decides.
 
+Spare cells
+-----------
+
+After the base layers are taped out only metal changes are cheap, so the
+block carries spare cells for metal-only ECOs from release 1.3 on. They are
+inserted after the first global placement, so that placement, the clock tree
+and repair all work around them, and every later build carries them.
+
+Each group holds eleven spare cells and a tie cell of its own, in LVT, the
+flavour of the flops and of most of the logic. SLVT would leak about ten times
+more in a cell that never switches, and a metal-only change cannot swap a
+flavour later.
+
+.. list-table:: Contents of a spare group
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Reason
+   * - inverter
+     - ``INVx2``
+     - 2
+     - polarity fixes, and a second stage of any gate
+   * - buffer
+     - ``BUFx2``
+     - 1
+     - a delay or a split load
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any two-input function with the inverters
+   * - AND-OR, OR-AND
+     - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a mux or an enable, and AOI21 or OAI21 with two inputs joined
+   * - XOR2
+     - ``XOR2x1``
+     - 1
+     - arithmetic and parity
+   * - scan flop
+     - ``SDFHx1``
+     - 1
+     - a register added or moved
+   * - tie cell
+     - ``TIELOx1``
+     - 1
+     - the group's tie-off
+
+Drives are the smallest that synthesis may use for each kind, because a spare
+drives one or two loads close by, and a larger one costs leakage and area in
+every group. The inverters are x2, since an inverter is the cell most often
+put on a long or weak net.
+
+Groups stand on a grid over the standard-cell area outside the SRAM block:
+6 by 5 over the logic region (18.2 by 17.5 um) and 1 by 5 in the corridor
+(17.6 um), 35 groups and 420 cells, about 1.4% of the placed cells. A point
+of the logic region is then at most 12.6 um from a group's centre, and every
+logic cell must lie within 15 um of a spare of each kind. Each group is two
+abutting runs of about 2.6 um on two neighbouring rows at its grid point. The
+grid keeps out of the SRAM pin channels, and its outer groups stand about
+7 um or more inside the core edge, clear of the pin fan-out. The few cells in the
+channels (repair and hold buffers on SRAM pins) are farther from a group and
+are counted apart. The grid is not made denser where change is likeliest (the
+cost unit and the control), because the placer decides where a unit lies after
+the grid is fixed, and the uniform grid already gives every unit each kind
+within the bound.
+
+Every spare input is tied to the group's tie cell, so every output is
+constant: the inverters, NAND2, NOR2, AOI22 and OAI22 give 1, the buffer and
+XOR2 give 0, and the flop's clock never rises. Outputs are left open. Spare
+flops take no clock from the tree and stay outside the scan chains, which
+keep their lengths of 980. Spare cells are placed as fixed and marked
+dont_touch with their tie nets, so that buffer removal, repair and resizing
+leave them. The steps that pick cells by kind (the scan stitching and the
+clean-up of unloaded buffers after the tree) skip them by name, and the
+placed-design check leaves the tied clock pins of spare flops out by name.
+
+Names give the group and kind: ``spare_g07_nand2_1`` is the first NAND2 of
+group 7, ``spare_g07_tie`` its tie cell and ``spare_g07_tie_net`` the tie net.
+Groups are numbered from south to north and west to east.
+
 Power
 -----
 

@@ -162,6 +162,14 @@ them on the final layout.
    * - outline (``scripts/check_outline.py``)
      - west and east edges 1.6 times the north and south edges within 1%,
        and the utilization at the start and the end
+   * - spare cells (``scripts/check_spares.py``)
+     - every group of the spare plan with every kind in its count and cell,
+       placed and fixed, each input on its group's tie net and each output
+       without a load, and every logic cell outside the SRAM pin channels
+       within 15 um of a spare of each kind
+   * - spares by stage (``scripts/count_spares.py``)
+     - the same spares by kind after placement, after the tree and in the
+       final layout
    * - broadcast loads (``scripts/broadcast_report.tcl``)
      - every step, force and predictor register and copy within 32 leaf
        loads, counted through buffers and inverters
@@ -191,13 +199,13 @@ from the grade's design description.
 
 Equivalence is checked three times. The sign-off's equiv check proves the
 final netlist equal to the synthesized one, and its rtl check matches the
-final netlist to the RTL. In run 20 the rtl check proved all but 4 of its
-24,677 compare points (``cost_unit.group_sad[10]``, ``[11]``, ``[7]``
-and one more), which rest on 20,000 random cycles, so it is not a full
-proof. In the 1.2 GHz grade's sign-off (run 27) the rtl check proved every
-output, register and macro input. The own check proves each grade's final
-netlist against the RTL in full, with ``scan_en`` held at 0, and it is the
-proof of record.
+final netlist to the RTL. In run 33 the rtl check proved all but 6 of its
+24,677 compare points in the 1.0 GHz grade and all but 3 in the 1.2 GHz
+grade (``cost_unit.group_sad`` bits), which rest on 20,000 random cycles, so
+it is not a full proof. The own check proves each grade's final netlist
+against the RTL in full, with ``scan_en`` held at 0, and it is the proof of
+record. The metal-only rehearsal's netlist is proved the same way (``make
+rehearsal``), and sign-off's equiv, rtl and gatesim pass on it (run 34).
 
 Clock skew and insertion delay at the port registers are measured by the
 sign-off's own timing (its check ``clocks``, with the figures
@@ -246,6 +254,14 @@ Every check that the project writes was run once on a bad input and failed.
      - constraints with a misspelt port; an SRAM moved onto another; a VDD
        pin disconnected; an off-grid macro; missing output delays
      - exit 1, naming the fault
+   * - placed-design check, spare flops
+     - the clock pin of a register that is not a spare tied low like a
+       spare flop's (``make check-placed-fault``, in CI)
+     - exit 1, 36 unclocked register pins against the 35 left out
+   * - port-net hook (``flow/port_nets.tcl``)
+     - the output ``md_valid`` without its buffer after the second global
+       placement (``make check-port-nets-fault``, in CI)
+     - stops, naming ``md_valid``
    * - floorplan check (``scripts/check_floorplan.py``)
      - a pin moved to the wrong edge; an SRAM turned from R0 to MY; a missing chain
        file; no start DEF; a top routing layer of M8
@@ -318,3 +334,23 @@ Every check that the project writes was run once on a bad input and failed.
    * - tree check (``flow/check_trees.tcl``)
      - an SRAM clock pin moved onto the root net; the floorplan database
      - 59.5 ps off the mean arrival; ``scan_en`` on 8,104 pins of one net
+   * - spare cells
+     - a spare whose output drives a net; group g17 taken out; a spare input
+       left untied; an unreadable DEF line; an unreadable plan line (``make
+       check-spares-fault``)
+     - ``FAIL unloaded``, ``FAIL groups``, ``FAIL tied``, and exit 1 naming
+       the line
+   * - spares by stage
+     - one spare buffer taken out of the tree's DEF (``make
+       check-spare-counts-fault``)
+     - ``FAIL`` naming the stage
+   * - metal-only stage
+     - patches naming a missing cell, a cell that is not a spare, a missing
+       pin, a clock leaf of another gate, a data net as clock, and an
+       unreadable line; a final DEF with a moved spare (``make
+       eco-metal-faults``)
+     - stops naming the patch line and the fault; the DEF comparison fails
+   * - equivalence of a metal-only change
+     - the rehearsal with a NOR2 in place of the NAND2 (``make
+       rehearsal-fault``)
+     - not equivalent, exit 1

@@ -8,10 +8,11 @@ stage reached. Slack is setup at the slow corner (SS, 0.63 V, 100 C), from
 the layout constraints up to placement and from the sign-off's timing with
 extracted parasitics after routing. Hold is at the fast corner. Area is the die. Figures
 that rest on the SRAM's typical-only timing view are estimates.
-``placement.png`` (cells by unit) and ``routed.png`` (signal routing, supply
-nets hidden) were drawn by ``make picture`` from the layout of run 20, and
-``placement_1g2.png`` and ``routed_1g2.png`` by ``make GRADE=1g2 picture`` from
-the 1.2 GHz grade's layout of run 30. Rows marked (flow) give the flow's own
+``placement.png`` (cells by unit), ``routed.png`` (signal routing, supply
+nets hidden) and ``spares.png`` (spare groups over the cells by unit) were
+drawn by ``make picture`` from the layout of run 33, and ``placement_1g2.png``
+and ``routed_1g2.png`` by ``make GRADE=1g2 picture`` from the 1.2 GHz grade's
+layout of run 33. Rows marked (flow) give the flow's own
 final timing, where no sign-off ran; the 1.2 GHz grade's figures are at 833 ps.
 For runs 23 to 29 Overflow is the global router's last count of tracks over
 capacity.
@@ -362,3 +363,47 @@ column gives; the runs after release 1.0 give it for the whole sign-off too.
      - 19,753
      - 27.28 and 31.43
      - ``12_release_1_2.rst``
+   * - 31
+     - 1e808c2, spares, 1.0 GHz grade
+     - ``make signoff``, PASS
+     - +80.0
+     - 0
+     - +9.2
+     - 3 tracks, no edge short
+     - 0
+     - 19,753
+     - 27.29
+     - ``13_spares.rst``
+   * - 32
+     - 1e808c2, spares, 1.2 GHz grade
+     - ``make GRADE=1g2 signoff``, FAIL: ``rst_n`` without a port buffer
+     - +28.9
+     - 0
+     - +11.4
+     - 11 tracks, no edge short
+     - 0
+     - 19,753
+     - 31.51
+     - ``13_spares.rst``
+   * - 33
+     - 0c82d1a, port buffers kept, ECO timed as the final report, both grades
+     - ``make signoff`` for each grade, PASS, recorded
+     - +79.6 and +26.7
+     - 0
+     - +10.0 and +11.3
+     - 1 track, no edge short
+     - 0
+     - 19,753
+     - 27.29 and 31.36
+     - ``13_spares.rst``
+   * - 34
+     - 281dd34, metal-only rehearsal on run 33's 1.0 GHz layout
+     - ``make rehearsal-signoff``, PASS with the frozen check, recorded
+     - +79.6
+     - 0
+     - +10.0
+     - not run (incremental)
+     - 0
+     - 19,753
+     - 27.29
+     - ``13_spares.rst``
