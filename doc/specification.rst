@@ -514,7 +514,8 @@ keep their lengths of 980. Spare cells are placed as fixed and marked
 dont_touch with their tie nets, so that buffer removal, repair and resizing
 leave them. The steps that pick cells by kind (the scan stitching and the
 clean-up of unloaded buffers after the tree) skip them by name, and the
-placed-design check leaves the tied clock pins of spare flops out by name.
+placed-design check leaves the tied clock pins of spare flops out by name, as
+the floorplan check leaves the spare flops out of the chains.
 
 Names give the group and kind: ``spare_g07_nand2_1`` is the first NAND2 of
 group 7, ``spare_g07_tie`` its tie cell and ``spare_g07_tie_net`` the tie net.

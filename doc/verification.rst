@@ -264,7 +264,8 @@ Every check that the project writes was run once on a bad input and failed.
      - stops, naming ``md_valid``
    * - floorplan check (``scripts/check_floorplan.py``)
      - a pin moved to the wrong edge; an SRAM turned from R0 to MY; a missing chain
-       file; no start DEF; a top routing layer of M8
+       file; no start DEF; a top routing layer of M8; a chain file without
+       ``cost_unit.sad[33]``, with the 35 spare flops left out by name
      - exit 1, naming the fault
    * - broadcast report (``scripts/broadcast_report.tcl``)
      - the placed design before the step copies were split (55 registers

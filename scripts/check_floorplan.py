@@ -339,7 +339,11 @@ def check_chains(checks, design, masters, path, count):
         checks.report("scan chains", False, f"no chain file at {path}")
         return
     chains, recorded = read_chains(path)
-    scan_flops = {name for name, entry in design["components"].items() if entry["master"].startswith("SDFH")}
+    # Spare flops (flow/spares.tcl) stay out of the chains with their inputs tied, so they are left out by name.
+    scan_flops = {name for name, entry in design["components"].items()
+                  if entry["master"].startswith("SDFH") and not name.startswith("spare_")}
+    spare_flops = sum(1 for name, entry in design["components"].items()
+                      if entry["master"].startswith("SDFH") and name.startswith("spare_"))
     plain_flops = sorted(name for name, entry in design["components"].items()
                          if re.match(r"^DFF", entry["master"]))
 
@@ -418,7 +422,8 @@ def check_chains(checks, design, masters, path, count):
                   "; ".join(problems) if problems else
                   f"{len(listed)} scan flops in {count} chains of {min(lengths)} to {max(lengths)}, "
                   f"each stitched from scan_in to scan_out as the chain file lists, with "
-                  f"{sum(added)} inverters added on the way by repair, in pairs")
+                  f"{sum(added)} inverters added on the way by repair, in pairs; {spare_flops} spare flops "
+                  f"left out")
 
 
 def main():
