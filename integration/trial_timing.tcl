@@ -116,8 +116,9 @@ foreach name $macros {
     set into [list -through $inputs]
     set inside_clocks {}
     set inside_data {}
+    # Spare flops have their clock tied low and no arrival, so they stay out of the mean.
     foreach pin [all_registers -clock_pins] {
-      if {[string match $name/* [get_full_name $pin]]} {
+      if {[string match $name/* [get_full_name $pin]] && ![string match $name/spare_* [get_full_name $pin]]} {
         lappend inside_clocks $pin
       }
     }
