@@ -75,10 +75,14 @@ other term agreed within 0.02 ps:
 
 Extraction, fill and the way the parasitics are read were ruled out, each by
 a session that changed that alone. ``flow/eco.tcl`` now reads the constraints
-written after global route, as the final report reads its copy, and in both
-grades the ECO's figures equal the final report's. In the 1.0 GHz grade the
-sign-off's hold at FF rose from +9.2 to +10.0 ps. Sign-off still chooses its
-own reference register, about 0.5 ps from the flow's on these layouts.
+written after global route, as the final report reads its copy. In run 33
+the ECO's figures after its repair equal the final report's within 0.2 ps in
+both grades (hold at FF 10.1 against 10.2 ps and 11.7 against 11.7 ps, setup at
+SS 74.0 and 26.8 against 74.0 and 26.6 ps). Sign-off still chooses its own
+reference register. A session that chose it as sign-off does, on run 28's
+layout, read 0.4 ps less hold on the port paths than the final report. With this
+fix and the port-net hook together, the 1.0 GHz grade's hold at FF in
+sign-off rose from +9.2 ps (run 31) to +10.0 ps (run 33).
 
 Run 33 rebuilt both grades at commit 0c82d1a and passed the whole sign-off
 and the own checks on each. Its figures are the release's, against release
