@@ -721,7 +721,10 @@ Results
 
 The figures are from the trial top of run 20, one run of ``make trial-top``
 on the views of that layout (commit d074c58, release 1.1). Timing that
-rests on the SRAM's typical-only view is an estimate.
+rests on the SRAM's typical-only view is an estimate. Run 35 repeated the
+trial top of both grades on the views of release 1.3, and every slack stayed
+positive, with the views within 0.7 ps (1.0 GHz) and 1.1 ps (1.2 GHz) of flat
+timing at the macros' pins (``runs/14_release_1_3.rst``).
 
 .. list-table::
    :header-rows: 1

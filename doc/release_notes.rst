@@ -4,12 +4,17 @@ Dunoon-MPP release notes
 1.3
 ---
 
-Release 1.3 of ``dunoon_mpp`` puts 420 spare cells for metal-only changes into
-the base layers of both grades, and adds a stage that makes such a change on
-a routed layout. The RTL, function, outline, signal pins, LEF abstract,
-latencies and block rate are those of release 1.2. Run 33 built both grades
-with the spares and passed the whole sign-off and the own checks on each, and
-run 34 signed off a rehearsal of a metal-only change on the 1.0 GHz grade.
+Release 1.3 of ``dunoon_mpp`` is commit e2bb38f. It puts 420 spare cells for
+metal-only changes into the base layers of both grades, and adds a stage that
+makes such a change on a routed layout. The RTL, function, outline, signal
+pins, LEF abstract, latencies and block rate are those of release 1.2. Run 35
+built it on a clean checkout and passed, for each grade, the whole sign-off
+with the own checks and ``signoff run --release`` with nothing pending, built
+each grade's views and trial top, and rebuilt and signed off the rehearsal of
+a metal-only change on the 1.0 GHz grade with the frozen check. Its layouts
+are byte-identical to those of runs 33 (both grades) and 34 (the rehearsal),
+whose figures are given below. Release 1.2 (commit 3cd1729) stays buildable
+from its commit.
 
 Changes
 ~~~~~~~

@@ -407,3 +407,14 @@ column gives; the runs after release 1.0 give it for the whole sign-off too.
      - 19,753
      - 27.29
      - ``13_spares.rst``
+   * - 35
+     - e2bb38f, clean clone, release 1.3, both grades and the rehearsal
+     - ``make signoff`` and ``--release`` for each grade, PASS; ``make rehearsal-signoff``, PASS; views and trial tops of both, pass
+     - +79.6 and +26.7
+     - 0
+     - +10.0 and +11.3
+     - 1 track, no edge short
+     - 0
+     - 19,753
+     - 27.29 and 31.36
+     - ``14_release_1_3.rst``

@@ -22,9 +22,16 @@ grade's routed layout, and `eco/rehearsal.patch` rehearses it on the 1.0 GHz
 grade: `predictor.mean_q[5]` and its D cone move onto a group 11.7 um away,
 and `make rehearsal-signoff` rebuilds and signs that off with the base
 layers, pins and outline frozen (run 34, SIGNOFF PASS). The rehearsal is not a
-release. Run 33 built both grades with the spares and passed `make signoff`
-on each. `runs/13_spares.rst` records the insertion, its cost and the
-rehearsal, and `doc/release_notes.rst` lists the changes.
+release.
+
+Release 1.3 is commit e2bb38f. On a clean clone of it, run 35 passed `make
+signoff` and `signoff run ... --release` for both grades, each SIGNOFF PASS
+with nothing pending and with the own checks passed, rebuilt the rehearsal and
+signed it off with the frozen check, and built the views and trial tops of
+both grades from that build. Its layouts are byte-identical to those of runs
+33 and 34. `runs/13_spares.rst` records the insertion, its cost and the
+rehearsal, `runs/14_release_1_3.rst` the release run, and
+`doc/release_notes.rst` lists the changes.
 
 Release 1.2 is commit 3cd1729 (run 30), release 1.1 commit 3483d12 (run 21)
 and release 1.0 commit 886313e (run 13); each stays buildable from its commit.
@@ -37,7 +44,7 @@ needed none. The outline is that of the RTL freeze: a die of 111.186 x
 ## Targets and results
 
 The figures of both grades come from the sign-off of run 33 (commit 0c82d1a),
-unless the row says otherwise. The SRAM has a typical-only timing view, so
+which run 35 rebuilt byte for byte, unless the row says otherwise. The SRAM has a typical-only timing view, so
 slack on its paths, the timing models at SS and FF, power and IR drop are
 estimates. `make GRADE=1g2 ...` builds and checks the 1.2 GHz grade; without
 `GRADE`, make builds the 1.0 GHz grade.
@@ -65,10 +72,10 @@ estimates. `make GRADE=1g2 ...` builds and checks the 1.2 GHz grade; without
 | Power | 1.0 GHz: at most 29.5 mW (release 1.1); 1.2 GHz: at most 33.0 mW; on the sustained workload at TT | 27.3 mW (estimate) | 31.4 mW (estimate) | sign-off, power and goals |
 | DRC, LVS | no error beyond a stock block's | 0 routing and DRC violations, LVS clean | the same | sign-off, drc and lvs |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30 and 19 of 20 | the same | sign-off |
-| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin and latency sheet | built and checked with the spare list; LEF the same text as release 1.2's; trial top at 1.0 GHz, views within 0.7 ps of flat timing (run 20) | built and checked with the spare list; the same LEF; trial top at 1.2 GHz, every slack positive (run 30) | `make views`, `make trial-top`, runs 20, 30 and 33 |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin and latency sheet | built and checked with the spare list; LEF the same text as release 1.2's; trial top at 1.0 GHz, views within 0.7 ps of flat timing (run 35) | built and checked with the spare list; the same LEF; trial top at 1.2 GHz, every slack positive, views within 1.1 ps of flat timing (run 35) | `make views`, `make trial-top`, runs 20 and 35 |
 | Spare cells | groups of the kinds that fixes need, 1 to 2% of the cells, each kind within about 15 um of every logic cell | 420 in 35 groups (1.4%), every logic cell outside the SRAM pin channels within 12.96 um of each kind, 0.4 uW | the same | own checks `spares`, `spare-counts` |
 | Metal-only ECO | a change in metal alone, built, timed and signed off against the frozen base | rehearsal: 4 spares take a register and its cone, 0 cells added, removed, resized or moved, 13 nets rerouted, SIGNOFF PASS with the frozen check | not rehearsed | run 34 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | run 33 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, also with `--release` | runs 33 and 35 |
 
 The sign-off's DRC runs the deck on a sample of the die's windows by its
 own design (44 of 216 windows of 10 um in each run), so each run checks
