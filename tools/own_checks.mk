@@ -11,10 +11,10 @@ $(CHECK_EQUIV_DIR)/in/netlist.v: $(CHECKED_NETLIST) FORCE
 	@! grep -q 'output .*scan_out' $@.new
 	$(update_stamp)
 
-$(CHECK_EQUIV_DIR)/job.yaml: $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/in/reference.v
+$(CHECK_EQUIV_DIR)/job.yaml: $(CHECK_EQUIV_SOURCE)/job.yaml $(CHECK_EQUIV_SOURCE)/in/reference.v
 	@mkdir -p $(CHECK_EQUIV_DIR)/in
-	rm -rf $(CHECK_EQUIV_DIR)/in/hints && cp -r $(EQUIV_DIR)/in/hints $(CHECK_EQUIV_DIR)/in/hints
-	cp $(EQUIV_DIR)/in/reference.v $(EQUIV_DIR)/in/reference.v.boxes $(CHECK_EQUIV_DIR)/in/
+	rm -rf $(CHECK_EQUIV_DIR)/in/hints && cp -r $(CHECK_EQUIV_SOURCE)/in/hints $(CHECK_EQUIV_DIR)/in/hints
+	cp $(CHECK_EQUIV_SOURCE)/in/reference.v $(CHECK_EQUIV_SOURCE)/in/reference.v.boxes $(CHECK_EQUIV_DIR)/in/
 	sed -e 's/^threads: .*/threads: $(CHECK_THREADS)/' $< > $@
 
 $(CHECK_EQUIV_DIR)/pass: $(CHECK_EQUIV_DIR)/job.yaml $(CHECK_EQUIV_DIR)/in/netlist.v
