@@ -58,6 +58,46 @@ def read_plan(path):
     return plan
 
 
+def read_patch(path):
+    """Cells that a metal-only patch uses, renames and frees, by the names that the patch gives."""
+    patch = {"spare": {}, "move": {}, "new": {}, "free": {}, "connect": {}}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(str(error))
+    used = {}
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        keyword = words[0]
+        pairs = {}
+        for word in words[1:]:
+            found = re.fullmatch(r"([A-Za-z0-9_]+)=(\S+)", word)
+            if found:
+                pairs[found.group(1)] = found.group(2)
+        if keyword == "free" and len(words) == 3 and not pairs:
+            entry, cell = (number, words[2]), words[1]
+        elif keyword in ("spare", "connect") and len(words) >= 3 and len(pairs) == len(words) - 2:
+            entry, cell = (number, pairs), words[1]
+        elif keyword == "move" and len(words) >= 4 and len(pairs) == len(words) - 3 and "D" in pairs \
+                and set(pairs) <= {"D", "CLK"}:
+            entry, cell = (number, words[2]), words[1]
+        elif keyword == "new" and len(words) == 8 and set(pairs) == {"D", "QN", "CLK", "GATE", "AFTER"}:
+            entry, cell = (number, words[2]), words[1]
+        else:
+            fail(f"{path}:{number}: line not understood: {line.strip()}")
+        if cell in patch[keyword]:
+            fail(f"{path}:{number}: {cell} is on an earlier {keyword} line")
+        patch[keyword][cell] = entry
+        spare = {"spare": cell, "move": words[2], "new": words[2]}.get(keyword)
+        if spare is not None:
+            if spare in used:
+                fail(f"{path}:{number}: {spare} is used on line {used[spare]} already")
+            used[spare] = number
+    return patch
+
+
 def statements(path, lines, section):
     buffer = []
     for number, line in lines:
@@ -179,10 +219,14 @@ def grid_points(pitch, core, keepout):
     return sorted(points, key=lambda point: (round(point[1], 3), round(point[0], 3)))
 
 
+def spare_pattern(plan):
+    prefix = re.escape(plan["prefix"])
+    return re.compile(rf"^{prefix}g(\d+)_(tie|([a-z0-9]+)_(\d+))$")
+
+
 def find_spares(design, plan):
     """Spare instances by group, as {group: {suffix: name}}, and the names that fit no pattern."""
-    prefix = re.escape(plan["prefix"])
-    pattern = re.compile(rf"^{prefix}g(\d+)_(tie|([a-z0-9]+)_(\d+))$")
+    pattern = spare_pattern(plan)
     groups = collections.defaultdict(dict)
     strays = []
     for name in design["components"]:
@@ -253,15 +297,139 @@ def spare_geometry(design, masters, groups):
     return by_kind, group_centres
 
 
+class Patched:
+    """A patch read against the layout: the cells at the spare places, the spares in use and the freed cells."""
+
+    def __init__(self, patch, plan, design, masters, pin_nets, groups):
+        components = design["components"]
+        pattern = spare_pattern(plan)
+        self.tie_net = re.compile(rf"{re.escape(plan['prefix'])}g\d+_tie_net")
+        kinds = {name for name, _cell, _count, _row in plan["kinds"]}
+        self.places = {number: dict(members) for number, members in groups.items()}
+        self.listed = {}
+        self.registers = set()
+        self.renamed = set()
+        self.rows = []
+        self.findings = []
+
+        def locate(spare, line):
+            found = pattern.match(spare)
+            if not found or found.group(3) not in kinds:
+                self.findings.append(f"{spare} of line {line} is not a spare of the plan")
+                return None
+            return int(found.group(1)), found.group(2), found.group(3)
+
+        for spare, (line, pins) in patch["spare"].items():
+            where = locate(spare, line)
+            if where is None:
+                continue
+            self.rows.append((where[0], where[2], spare, "spare", ""))
+            if spare not in components:
+                self.findings.append(f"{spare} of line {line} missing")
+                continue
+            master = masters[components[spare]["master"]]
+            self.findings += [f"{spare} has no pin {pin} of line {line}" for pin in pins if pin not in master["pins"]]
+            self.listed[spare] = set(pins)
+
+        moved = {}
+        for use in ("move", "new"):
+            for register, (line, spare) in patch[use].items():
+                where = locate(spare, line)
+                if where is None:
+                    continue
+                number, suffix, kind = where
+                self.rows.append((number, kind, spare, use, register))
+                self.renamed.add(spare)
+                group = self.places.setdefault(number, {})
+                if use == "move":
+                    moved[register] = spare
+                    if spare not in components:
+                        self.findings.append(f"{spare} of line {line} missing, which takes the freed {register}")
+                    if register not in patch["free"]:
+                        self.findings.append(f"{register} is moved on line {line} and not freed")
+                    if group.get(suffix) == spare:
+                        del group[suffix]
+                elif spare in components:
+                    self.findings.append(f"{spare} still in the layout, though line {line} names it {register}")
+                if register not in components:
+                    self.findings.append(f"{register} missing, which line {line} builds on {spare}")
+                    continue
+                group[suffix] = register
+                self.registers.add(register)
+                for pin, direction in masters[components[register]["master"]]["pins"].items():
+                    net = pin_nets.get((register, pin))
+                    if direction == "INPUT" and net is not None and self.tie_net.fullmatch(net):
+                        self.findings.append(f"{register} {pin} is still on {net}")
+
+        for cell, (line, _pins) in patch["connect"].items():
+            if cell.startswith(plan["prefix"]):
+                self.findings.append(f"{cell} of connect line {line} is a spare, which only a spare line connects")
+
+        # A moved register and its spare flop exchange names, so the freed register stands under the spare's.
+        self.freed = {}
+        for cell, (line, tie) in patch["free"].items():
+            self.freed[moved.get(cell, cell)] = (cell, line, tie)
+
+    def tie_members(self, design, masters):
+        """Input pins of the freed cells by the tie net that they are given."""
+        members = collections.defaultdict(set)
+        for name, (_cell, _line, tie) in self.freed.items():
+            entry = design["components"].get(name)
+            if entry is None:
+                continue
+            for pin, direction in masters[entry["master"]]["pins"].items():
+                if direction == "INPUT":
+                    members[tie].add((name, pin))
+        return members
+
+    def freed_findings(self, design, masters, pin_nets, plan):
+        components, nets = design["components"], design["nets"]
+        findings = []
+        for name, (cell, line, tie) in sorted(self.freed.items()):
+            label = cell if name == cell else f"{cell} (now {name})"
+            if cell.startswith(plan["prefix"]):
+                findings.append(f"{cell} of line {line} is a spare, which a patch never frees")
+            if not self.tie_net.fullmatch(tie) or tie not in nets:
+                findings.append(f"{tie} of line {line} is not the tie net of a spare group")
+                continue
+            if name not in components:
+                findings.append(f"{label} missing")
+                continue
+            for pin, direction in masters[components[name]["master"]]["pins"].items():
+                where = pin_nets.get((name, pin))
+                if direction == "INPUT":
+                    if where is None:
+                        findings.append(f"{label} {pin} is on no net")
+                    elif where != tie:
+                        findings.append(f"{label} {pin} is on {where}, not {tie}")
+                elif direction == "OUTPUT" and where is not None and len(nets[where]) > 1:
+                    findings.append(f"{label} {pin} drives {where} with {len(nets[where]) - 1} other pins")
+        return findings
+
+    def print_tables(self, design):
+        print()
+        print(f"{'group':6} {'kind':6} {'spare':22} {'use':6} now named")
+        for number, kind, spare, use, register in sorted(self.rows):
+            print(f"{group_name(number):6} {kind:6} {spare:22} {use:6} {register}")
+        print()
+        width = max([len(cell) for cell, _line, _tie in self.freed.values()] + [10])
+        print(f"{'freed cell':{width}} {'master':22} {'tie net':18} now named")
+        for name, (cell, _line, tie) in sorted(self.freed.items(), key=lambda item: item[1][0]):
+            master = design["components"].get(name, {}).get("master", "missing")
+            print(f"{cell:{width}} {master:22} {tie:18} {name if name != cell else ''}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="hold the spare cells of a final DEF to the spare plan")
     parser.add_argument("layout", help="final DEF")
     parser.add_argument("--plan", required=True, help="spare plan (flow/spare_plan.txt)")
     parser.add_argument("--floorplan", required=True, help="floorplan.json of the floorplan generator")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of every cell in the DEF")
+    parser.add_argument("--patch", help="metal-only patch applied to the layout (eco/NAME.patch)")
     args = parser.parse_args()
 
     plan = read_plan(args.plan)
+    patch = read_patch(args.patch) if args.patch else None
     try:
         floorplan = json.load(open(args.floorplan))
         core = [float(value) for value in floorplan["core"]]
@@ -293,30 +461,40 @@ def main():
     kinds = {name: (cell, count) for name, cell, count, _row in plan["kinds"]}
     groups, strays = find_spares(design, plan)
     points = grid_points(plan["pitch_um"], core, keepout)
-    by_kind, group_centres = spare_geometry(design, masters, groups)
+
+    # after a patch the cells at the spare places include the registers that took a spare flop's place
+    patched = Patched(patch, plan, design, masters, pin_nets, groups) if patch else None
+    places = patched.places if patched else groups
+    by_kind, group_centres = spare_geometry(design, masters, places)
 
     print(f"spare check of {args.layout} against {args.plan}")
+    if patched:
+        print(f"after {args.patch}: {len(patch['spare'])} spare, {len(patch['move'])} move, {len(patch['new'])} new, "
+              f"{len(patch['connect'])} connect and {len(patch['free'])} free lines")
+        patched.print_tables(design)
+        print()
 
     # contents of every group
     checks = Checks()
     findings = [f"{name} fits no spare name" for name in sorted(strays)]
     expected = set(range(len(points)))
-    findings += [f"group {group_name(number)} missing" for number in sorted(expected - set(groups))]
+    findings += [f"group {group_name(number)} missing" for number in sorted(expected - set(places))]
     findings += [f"group {group_name(number)} is beyond the grid of {len(points)}"
-                 for number in sorted(set(groups) - expected)]
+                 for number in sorted(set(places) - expected)]
     wanted = {"tie": plan["tie"][0]}
     for name, (cell, count) in kinds.items():
         for index in range(1, count + 1):
             wanted[f"{name}_{index}"] = cell
-    for number in sorted(groups):
-        members = groups[number]
+    for number in sorted(places):
+        members = places[number]
         group = group_name(number)
         for suffix, cell in sorted(wanted.items()):
             name = f"{prefix}{group}_{suffix}"
             if suffix not in members:
-                findings.append(f"{name} missing")
-            elif components[name]["master"] != cell:
-                findings.append(f"{name} is {components[name]['master']}, not {cell}")
+                if not patched or name not in patched.renamed:
+                    findings.append(f"{name} missing")
+            elif components[members[suffix]]["master"] != cell:
+                findings.append(f"{members[suffix]} is {components[members[suffix]]['master']}, not {cell}")
         for suffix in sorted(set(members) - set(wanted)):
             findings.append(f"{members[suffix]} is not in the plan")
 
@@ -331,14 +509,14 @@ def main():
         if keepout[0] <= x <= keepout[2] and keepout[1] <= y <= keepout[3]:
             findings.append(f"group {group_name(number)} stands inside the keepout")
     cells_per_group = len(wanted)
-    spare_count = sum(len(members) for members in groups.values())
+    spare_count = sum(len(members) for members in places.values())
     checks.report("groups", findings,
-                  f"{len(groups)} groups of {cells_per_group} cells on a grid of {len(points)} points, "
+                  f"{len(places)} groups of {cells_per_group} cells on a grid of {len(points)} points, "
                   f"{spare_count} cells, each group within {max(offsets, default=0.0):.2f} um of its grid point")
 
     # placed and fixed
     findings = []
-    for members in groups.values():
+    for members in places.values():
         for name in members.values():
             status = components[name]["status"]
             if status in (None, "UNPLACED"):
@@ -347,15 +525,18 @@ def main():
                 findings.append(f"{name} is {status}, not FIXED")
     checks.report("placed", findings, f"{spare_count} cells placed and fixed")
 
-    # ties and loads
+    # ties and loads, leaving out the pins that the patch connects
     tied = []
     loads = []
     tie_cell = plan["tie"][0]
     tie_outputs = [pin for pin, direction in masters[tie_cell]["pins"].items() if direction == "OUTPUT"]
-    for number, members in sorted(groups.items()):
+    freed_ties = patched.tie_members(design, masters) if patched else {}
+    for number, members in sorted(places.items()):
         net = f"{prefix}{group_name(number)}_tie_net"
-        allowed = set()
+        allowed = set(freed_ties.get(net, ()))
         for suffix, name in members.items():
+            if patched and name in patched.registers:
+                continue
             master = masters[components[name]["master"]]
             if suffix == "tie":
                 for pin in tie_outputs:
@@ -363,7 +544,10 @@ def main():
                     if pin_nets.get((name, pin)) != net:
                         tied.append(f"{name} {pin} does not drive {net}")
                 continue
+            connected = patched.listed.get(name, set()) if patched else set()
             for pin, direction in master["pins"].items():
+                if pin in connected:
+                    continue
                 where = pin_nets.get((name, pin))
                 if direction == "INPUT":
                     allowed.add((name, pin))
@@ -384,11 +568,26 @@ def main():
     strays = sorted(net for net in nets if net.startswith(prefix)
                     and not re.fullmatch(rf"{re.escape(prefix)}g(\d+)_tie_net", net))
     tied += [f"net {net} fits no tie net name" for net in strays]
-    checks.report("tied", tied, f"every spare input on its group's tie net, {len(groups)} routed tie nets driven "
-                  f"by their {tie_cell} and carrying nothing else")
-    checks.report("unloaded", loads, "every spare output on no net or alone on its net")
+    if patched:
+        checks.report("tied", tied, f"every input of a free spare and every spare input that the patch leaves alone "
+                      f"on its group's tie net, {len(places)} routed tie nets driven by their {tie_cell} and carrying "
+                      f"nothing else but the inputs of freed cells")
+        checks.report("unloaded", loads, "every output of a free spare and every spare output that the patch leaves "
+                      "alone on no net or alone on its net")
+        checks.report("used", patched.findings, f"{len(patched.rows)} spares in use, each in the layout, the moved and "
+                      f"new flops under their registers' names")
+        checks.report("freed", patched.freed_findings(design, masters, pin_nets, plan),
+                      f"{len(patched.freed)} freed cells with every input on their tie net and every output open")
+    else:
+        checks.report("tied", tied, f"every spare input on its group's tie net, {len(groups)} routed tie nets driven "
+                      f"by their {tie_cell} and carrying nothing else")
+        checks.report("unloaded", loads, "every spare output on no net or alone on its net")
 
-    # distance from every logic cell to the nearest spare of each kind
+    # distance from every logic cell to the nearest spare of each kind, after a patch to the nearest free one
+    if patched:
+        free = {number: {suffix: name for suffix, name in members.items() if name not in patch["spare"]}
+                for number, members in groups.items()}
+        by_kind, _centres = spare_geometry(design, masters, free)
     logic = []
     channel = []
     unplaced = []
@@ -396,6 +595,8 @@ def main():
         master = masters[entry["master"]]
         if (not master["class"].startswith("CORE") or master["class"] in PHYSICAL_CLASSES
                 or PHYSICAL.match(entry["master"]) or name.startswith(prefix)):
+            continue
+        if patched and name in patched.freed:
             continue
         if entry["status"] in (None, "UNPLACED"):
             unplaced.append(name)
@@ -405,10 +606,12 @@ def main():
         (channel if inside else logic).append((x, y, name))
     bound = plan["bound_um"]
     findings = [f"logic cell {name} is not placed" for name in sorted(unplaced)]
+    beyond = []
     worst_overall = 0.0
     channel_worst = 0.0
     print()
-    print(f"{'kind':6} {'cell':22} {'per group':>9} {'found':>6} {'worst um':>9}  worst logic cell")
+    print(f"{'kind':6} {'cell':22} {'per group':>9} {'free' if patched else 'found':>6} {'worst um':>9}"
+          f"{'  beyond' if patched else ''}  worst logic cell")
     for name, cell, count, _row in plan["kinds"]:
         spares = [(x, y) for x, y, _name in by_kind.get(name, [])]
         worst = (0.0, None)
@@ -421,26 +624,38 @@ def main():
                 over += distance > bound
             for x, y, _cell_name in channel:
                 channel_worst = max(channel_worst, math.sqrt(min((x - sx) ** 2 + (y - sy) ** 2 for sx, sy in spares)))
+        elif logic and patched:
+            beyond.append(f"{name} none free")
         elif logic:
             findings.append(f"no {name} spare placed")
-        if over:
+        if over and patched:
+            beyond.append(f"{name} {over}")
+        elif over:
             findings.append(f"{over} logic cells farther than {bound:g} um from any {name}, worst {worst[0]:.2f} um")
         worst_overall = max(worst_overall, worst[0])
         where = f"{worst[1][0]} at ({worst[1][1]:.2f} {worst[1][2]:.2f})" if worst[1] else ""
-        print(f"{name:6} {cell:22} {count:9d} {len(spares):6d} {worst[0]:9.2f}  {where}")
+        print(f"{name:6} {cell:22} {count:9d} {len(spares):6d} {worst[0]:9.2f}{f'{over:8d}' if patched else ''}"
+              f"  {where}")
     print(f"{'tie':6} {tie_cell:22} {1:9d} {len(by_kind.get('tie', [])):6d}")
     print()
-    print(f"{len(groups)} groups, {len(logic):,} logic cells held to {bound:g} um, {len(channel):,} more in the "
-          f"SRAM pin channels counted apart (the farthest {channel_worst:.2f} um from a spare of one kind)")
+    print(f"{len(groups)} groups, {len(logic):,} logic cells {'measured against' if patched else 'held to'} "
+          f"{bound:g} um, {len(channel):,} more in the SRAM pin channels counted apart (the farthest "
+          f"{channel_worst:.2f} um from a spare of one kind)")
     print()
-    checks.report("distance", findings, f"every logic cell outside the channels within {worst_overall:.2f} um "
-                  f"of a spare of each kind, bound {bound:g} um")
+    if patched:
+        # The bound is the base's plan, and a patch that uses a group's only cell of a kind lengthens the distance.
+        print(f"logic cells beyond {bound:g} um of a free spare, reported and not held after a patch: "
+              f"{', '.join(beyond) if beyond else 'none'}")
+        checks.report("distance", findings, f"every logic cell placed, every one outside the channels within "
+                      f"{worst_overall:.2f} um of a free spare of each kind")
+    else:
+        checks.report("distance", findings, f"every logic cell outside the channels within {worst_overall:.2f} um "
+                      f"of a spare of each kind, bound {bound:g} um")
 
     if checks.failed:
         print(f"check_spares: FAIL ({', '.join(checks.failed)})")
         sys.exit(1)
     print("check_spares: PASS")
-
 
 if __name__ == "__main__":
     main()

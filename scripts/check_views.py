@@ -5,7 +5,7 @@ import collections
 import re
 import sys
 
-from check_spares import read_plan
+from check_spares import read_patch, read_plan
 
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[A-Za-z0-9_.\-+\[\]!$\']+|[(){};,:]')
 
@@ -331,11 +331,16 @@ def timing_tables(pin, kinds, table_types):
 
 
 SPARE_COLUMNS = ["group", "kind", "instance", "cell", "x_um", "y_um", "tie_net", "group_x_um", "group_y_um"]
+PATCH_COLUMNS = SPARE_COLUMNS + ["state", "patch_line", "spare"]
+FREED_COLUMNS = ["instance", "cell", "x_um", "y_um", "tie_net", "patch_line", "patch_name"]
 
 
-def read_spare_list(path):
+def read_spare_list(path, patched=False):
     rows = []
+    freed = []
     header = None
+    table = rows
+    columns = PATCH_COLUMNS if patched else SPARE_COLUMNS
     with open(path) as text:
         for number, line in enumerate(text, 1):
             words = line.split()
@@ -343,15 +348,19 @@ def read_spare_list(path):
                 continue
             if header is None:
                 header = words
-                if header != SPARE_COLUMNS:
-                    sys.exit(f"check_views: {path}:{number}: columns are not {' '.join(SPARE_COLUMNS)}")
+                if header != columns:
+                    sys.exit(f"check_views: {path}:{number}: columns are not {' '.join(columns)}")
+            elif patched and table is rows and words == FREED_COLUMNS:
+                header, table = words, freed
             elif len(words) == len(header):
-                rows.append(dict(zip(header, words)))
+                table.append(dict(zip(header, words)))
             else:
                 sys.exit(f"check_views: {path}:{number}: line not understood: {line.strip()}")
     if not rows:
         sys.exit(f"check_views: {path} lists no spare cell")
-    return rows
+    if patched and table is not freed:
+        sys.exit(f"check_views: {path} has no table of freed cells, with columns {' '.join(FREED_COLUMNS)}")
+    return rows, freed
 
 
 def def_instances(path, prefix):
@@ -370,9 +379,133 @@ def def_instances(path, prefix):
     sys.exit(f"check_views: no complete COMPONENTS section in {path}")
 
 
-def check_spares(list_path, plan_path, layout, failures):
+def def_connections(path, prefix, wanted):
+    """Cells of the DEF with the prefix or among the wanted names, the nets on the wanted cells' pins, and the
+    number of pins on every net."""
+    names = set()
+    pins = collections.defaultdict(dict)
+    sizes = {}
+    complete = set()
+    section = None
+    net = None
+    connecting = False
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] in ("COMPONENTS", "NETS") and words[-1] == ";":
+                    section = words[0]
+                continue
+            if words[:2] == ["END", section]:
+                complete.add(section)
+                section = None
+                continue
+            if section == "COMPONENTS":
+                if words[0] == "-" and len(words) > 1:
+                    name = plain(words[1])
+                    if name.startswith(prefix) or name in wanted:
+                        names.add(name)
+                continue
+
+            # connections stand before the first option of a net
+            if net is None:
+                if words[0] != "-" or len(words) < 2:
+                    sys.exit(f"check_views: net not understood in {path}: {line.strip()[:120]}")
+                net, connecting = plain(words[1]), True
+                sizes[net] = 0
+            if connecting:
+                text = re.sub(r"\+\s*SYNTHESIZED", "", line)
+                head, separator, _rest = (re.split(r"([+;])", text, maxsplit=1) + ["", ""])[:3]
+                for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+                    sizes[net] += 1
+                    if plain(inst) in wanted:
+                        pins[plain(inst)][pin] = net
+                connecting = not separator
+            if line.rstrip().endswith(";"):
+                net = None
+    if complete != {"COMPONENTS", "NETS"}:
+        sys.exit(f"check_views: no complete COMPONENTS and NETS sections in {path}")
+    return names, pins, sizes
+
+
+def listed_state(row):
+    text = row["state"] if row["patch_line"] == "-" else f"{row['state']} on line {row['patch_line']}"
+    return text if row["spare"] == "-" else f"{text} as spare {row['spare']}"
+
+
+def spare_states(rows, freed, patch, plan, names, pins, sizes):
+    """Findings on the state of every listed spare and freed cell, against the patch and the DEF's nets."""
+    findings = []
+
+    def tied(name, tie_net, state):
+        if name not in names:
+            return
+        if not any(net == tie_net for net in pins[name].values()):
+            findings.append(f"spares: {name} is listed {state} and has no pin on {tie_net}")
+        for pin, net in sorted(pins[name].items()):
+            if net != tie_net and sizes[net] > 1:
+                findings.append(f"spares: {name} is listed {state} and its {pin} is on {net} with "
+                                f"{sizes[net] - 1} other pin{'s' if sizes[net] > 2 else ''}")
+
+    uses = {spare: (line, spare) for spare, (line, _pins) in patch["spare"].items()}
+    for keyword in ("move", "new"):
+        for register, (line, spare) in patch[keyword].items():
+            uses[spare] = (line, register)
+    seen = set()
+    for row in rows:
+        name = row["instance"]
+        state = (row["state"], row["patch_line"], row["spare"])
+        if row["kind"] == "tie":
+            if state != ("-", "-", "-"):
+                findings.append(f"spares: tie cell {name} is listed {' '.join(state)}, not - - -")
+            if name in names and row["tie_net"] not in pins[name].values():
+                findings.append(f"spares: tie cell {name} does not drive {row['tie_net']}")
+            continue
+        spare = name if row["spare"] == "-" else row["spare"]
+        seen.add(spare)
+        if not re.fullmatch(rf"{re.escape(plan['prefix'])}{row['group']}_{row['kind']}_\d+", spare):
+            findings.append(f"spares: {spare} is not a {row['kind']} spare of group {row['group']}")
+        if spare in uses:
+            line, now = uses[spare]
+            if state[:2] != ("used", str(line)):
+                findings.append(f"spares: {spare} is listed {listed_state(row)}, and line {line} of the patch uses it")
+            if name != now:
+                findings.append(f"spares: {spare} is listed as {name}, and line {line} of the patch names it {now}")
+            elif name in names and not any(net != row["tie_net"] and sizes[net] > 1 for net in pins[name].values()):
+                findings.append(f"spares: {name} is listed used and no pin of it leaves {row['tie_net']}")
+        elif state != ("free", "-", "-"):
+            findings.append(f"spares: {name} is listed {listed_state(row)}, and no line of the patch uses it")
+        else:
+            tied(name, row["tie_net"], "free")
+    for spare in sorted(set(uses) - seen):
+        findings.append(f"spares: {spare}, used on line {uses[spare][0]} of the patch, is not listed")
+
+    # after a move the freed register stands under the spare flop's name
+    moved = {register: spare for register, (_line, spare) in patch["move"].items()}
+    expected = {moved.get(cell, cell): (cell, line, tie) for cell, (line, tie) in patch["free"].items()}
+    for row in freed:
+        name = row["instance"]
+        if name not in expected:
+            findings.append(f"spares: freed cell {name} is listed, and no free line of the patch frees it")
+            continue
+        cell, line, tie = expected.pop(name)
+        given = (row["tie_net"], row["patch_line"], row["patch_name"])
+        if given != (tie, str(line), cell if cell != name else "-"):
+            findings.append(f"spares: freed cell {name} is listed as {' '.join(given)}, and line {line} of the "
+                            f"patch frees {cell} to {tie}")
+        tied(name, tie, "freed")
+    for name, (cell, line, _tie) in sorted(expected.items()):
+        findings.append(f"spares: {cell}, freed on line {line} of the patch, is not listed"
+                        f"{f' under {name}' if name != cell else ''}")
+    return findings
+
+
+def check_spares(list_path, plan_path, layout, failures, patch_path=None):
     plan = read_plan(plan_path)
-    rows = read_spare_list(list_path)
+    patch = read_patch(patch_path) if patch_path else None
+    rows, freed = read_spare_list(list_path, patched=bool(patch))
     wanted = {name: (cell, count) for name, cell, count, _row in plan["kinds"]}
     wanted["tie"] = (plan["tie"][0], 1)
     per_group = sum(count for _cell, count in wanted.values())
@@ -387,16 +520,28 @@ def check_spares(list_path, plan_path, layout, failures):
     numbers = [f"g{number:02d}" for number in range(len(groups))]
     if sorted(groups) != numbers:
         failures.append(f"spares: groups are not numbered g00 to {numbers[-1]}")
-    listed = {row["instance"] for row in rows}
-    placed = def_instances(layout, plan["prefix"])
+
+    # after a patch the list holds registers at spare places and freed cells under their own names
+    listed = {row["instance"] for row in rows + freed}
+    if patch:
+        names, pins, sizes = def_connections(layout, plan["prefix"], listed)
+        placed = {name for name in names if name.startswith(plan["prefix"])}
+    else:
+        names = placed = def_instances(layout, plan["prefix"])
     for name in sorted(placed - listed)[:5]:
         failures.append(f"spares: {name} of the DEF is not listed")
-    for name in sorted(listed - placed)[:5]:
+    for name in sorted(listed - names)[:5]:
         failures.append(f"spares: {name} is listed but not in the DEF")
-    if len(rows) != len(listed):
-        failures.append(f"spares: {len(rows) - len(listed)} instances are listed twice")
+    if len(rows) + len(freed) != len(listed):
+        failures.append(f"spares: {len(rows) + len(freed) - len(listed)} instances are listed twice")
     print(f"spares: {len(rows)} cells in {len(groups)} groups of {per_group}, "
           f"{len(placed)} cells with the prefix {plan['prefix']} in the DEF")
+    if patch:
+        failures += spare_states(rows, freed, patch, plan, names, pins, sizes)
+        states = collections.Counter(row["state"] for row in rows if row["kind"] != "tie")
+        print(f"spares after {patch_path}: {states['free']} free, {states['used']} used by "
+              f"{sum(len(patch[keyword]) for keyword in ('spare', 'move', 'new'))} lines, "
+              f"{len(freed)} freed cells of {len(patch['free'])} free lines")
 
 
 def compare_ports(label, ports, view, failures):
@@ -426,9 +571,12 @@ def main():
     parser.add_argument("--open", nargs="*", default=[], help="layers that the LEF must leave open outside the macro's shapes")
     parser.add_argument("--spares", help="spare list, held to the spare plan and the DEF")
     parser.add_argument("--spare-plan", help="spare plan (flow/spare_plan.txt)")
+    parser.add_argument("--spare-patch", help="metal-only patch of the layout, whose spares the list gives as used")
     args = parser.parse_args()
     if bool(args.spares) != bool(args.spare_plan):
         parser.error("--spares and --spare-plan go together")
+    if args.spare_patch and not args.spares:
+        parser.error("--spare-patch needs --spares")
 
     failures = []
     ports = read_ports(args.netlist, args.top)
@@ -550,7 +698,7 @@ def main():
 
     # spare list
     if args.spares:
-        check_spares(args.spares, args.spare_plan, args.layout, failures)
+        check_spares(args.spares, args.spare_plan, args.layout, failures, args.spare_patch)
 
     for failure in failures[:20]:
         print(f"FAIL {failure}")
@@ -560,7 +708,8 @@ def main():
         print(f"check_views: FAIL, {len(failures)} findings")
         sys.exit(1)
     print(f"check_views: pass, {len(ports)} ports in the LEF, the Liberty at SS, TT and FF, "
-          f"the SPEF and the SDC of every mode{', and the spare list' if args.spares else ''}")
+          f"the SPEF and the SDC of every mode{', and the spare list' if args.spares else ''}"
+          f"{' after the patch' if args.spare_patch else ''}")
 
 
 if __name__ == "__main__":

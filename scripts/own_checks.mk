@@ -8,13 +8,21 @@ CHECKED_NETLIST ?= $(RESULTS_DIR)/6_final.v
 CHECKED_CHAINS ?= $(RESULTS_DIR)/scan_chains.txt
 START_DEF ?= $(RESULTS_DIR)/2_floorplan.odb.def
 
+# inputs that a metal-only change points at its own
+CHECKED_RTL ?= $(RTL_FILES)
+CHECKED_PATCH ?=
+CHECKED_BASE_DEF ?= $(RESULTS_DIR)/6_final.def
+CHECK_EQUIV_SOURCE ?= $(EQUIV_DIR)
+GATING_WORKLOAD_TEST ?= workload
+GATING_BANK_TEST ?= bank
+
 include tools/sim.mk
 include tools/own_checks.mk
 
 # the final netlist and database are written with the final DEF
 $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.def
 
-OWN_CHECKS = scan fourstate-rtl fourstate-netlist gating gating-netlist vt-mix outline spares spares-fault spare-counts spare-counts-fault broadcast equivalence
+OWN_CHECKS ?= scan fourstate-rtl fourstate-netlist gating gating-netlist vt-mix outline spares spares-fault spare-counts spare-counts-fault broadcast equivalence
 
 # every check runs, and the target fails at the end if any did
 .PHONY: own-checks
@@ -60,7 +68,7 @@ check-scan: $(CHECK_MODELS) $(CHECKED_NETLIST) $(CHECKED_CHAINS)
 .PHONY: check-fourstate-rtl
 check-fourstate-rtl:
 	@mkdir -p $(CHECKS_DIR)/fourstate-rtl
-	@printf '%s\n' $(RTL_FILES) tests/models/fakeram_256x128.sv tests/models/icg_model.sv \
+	@printf '%s\n' $(CHECKED_RTL) tests/models/fakeram_256x128.sv tests/models/icg_model.sv \
 	  tests/fourstate/reset_idle_tb.sv > $(CHECKS_DIR)/fourstate-rtl/files.f
 	$(call check_simulation,fourstate-rtl,reset_idle_tb,,FOURSTATE PASS)
 
@@ -75,7 +83,7 @@ check-fourstate-netlist: $(CHECK_MODELS) $(CHECKED_NETLIST)
 BENCH_PERIOD = +period_ns=$(shell awk 'BEGIN { print $(CLOCK_PERIOD_PS) / 1000 }')
 
 # SRAM bank clock gates on the RTL: the functional bench on the workload and bank cases, then a scan shift
-GATING_SOURCES = $(RTL_FILES) tests/models/fakeram_256x128.sv tests/models/icg_model.sv \
+GATING_SOURCES = $(CHECKED_RTL) tests/models/fakeram_256x128.sv tests/models/icg_model.sv \
   tests/bench/dunoon_mpp_tb.sv tests/gating/bank_gating_tb.sv
 
 .PHONY: check-gating
@@ -83,8 +91,8 @@ check-gating:
 	@for run in gating-workload gating-bank gating-shift; do \
 	  mkdir -p $(CHECKS_DIR)/$$run && printf '%s\n' $(GATING_SOURCES) > $(CHECKS_DIR)/$$run/files.f; \
 	done
-	$(call check_simulation,gating-workload,bank_gating_tb,+test=workload $(BENCH_PERIOD),GATING PASS)
-	$(call check_simulation,gating-bank,bank_gating_tb,+test=bank $(BENCH_PERIOD),GATING PASS)
+	$(call check_simulation,gating-workload,bank_gating_tb,+test=$(GATING_WORKLOAD_TEST) $(BENCH_PERIOD),GATING PASS)
+	$(call check_simulation,gating-bank,bank_gating_tb,+test=$(GATING_BANK_TEST) $(BENCH_PERIOD),GATING PASS)
 	$(call check_simulation,gating-shift,bank_gating_shift_tb,,GATING PASS)
 
 # one run that must fail with the expected message: $(call gating_fault_run,NAME,DIR,TOP,PLUSARGS,MESSAGE[,DEFINES])
@@ -109,9 +117,9 @@ GATING_FAULTS_DIR = $(CHECKS_DIR)/gating-faults
 
 define gating_fault
 @rm -rf $(GATING_FAULTS_DIR)/$(1) && mkdir -p $(GATING_FAULTS_DIR)/$(1)
-@cp --parents $(RTL_FILES) $(GATING_FAULTS_DIR)/$(1)/
+@cp --parents $(CHECKED_RTL) $(GATING_FAULTS_DIR)/$(1)/
 patch --fuzz=0 -p1 -d $(GATING_FAULTS_DIR)/$(1) < tests/gating/$(1).patch
-@printf '%s\n' $(addprefix $(GATING_FAULTS_DIR)/$(1)/,$(RTL_FILES)) $(filter-out $(RTL_FILES),$(GATING_SOURCES)) \
+@printf '%s\n' $(addprefix $(GATING_FAULTS_DIR)/$(1)/,$(CHECKED_RTL)) $(filter-out $(CHECKED_RTL),$(GATING_SOURCES)) \
   > $(GATING_FAULTS_DIR)/$(1)/files.f
 $(call gating_fault_run,$(1),$(GATING_FAULTS_DIR)/$(1),$(2),$(3),$(4))
 endef
@@ -119,13 +127,13 @@ endef
 # The open gates keep the function, so only the gating checks can fail there.
 .PHONY: check-gating-faults
 check-gating-faults:
-	$(call gating_fault,open_gates,bank_gating_tb,+test=workload,clock edge in an idle cycle)
-	$(call gating_fault,lost_write,bank_gating_tb,+test=workload,write without a clock edge)
+	$(call gating_fault,open_gates,bank_gating_tb,+test=$(GATING_WORKLOAD_TEST),clock edge in an idle cycle)
+	$(call gating_fault,lost_write,bank_gating_tb,+test=$(GATING_WORKLOAD_TEST),write without a clock edge)
 	$(call gating_fault,shift_closed,bank_gating_shift_tb,,no clock edge with scan_en at 1)
 
 # the same three gating runs on the checked netlist
 # The package leads the list, because the functional testbench imports it.
-GATING_NETLIST_BENCH = rtl/mpp_pkg.sv tests/bench/dunoon_mpp_tb.sv tests/gating/bank_gating_tb.sv
+GATING_NETLIST_BENCH = $(filter %_pkg.sv,$(CHECKED_RTL)) tests/bench/dunoon_mpp_tb.sv tests/gating/bank_gating_tb.sv
 
 .PHONY: check-gating-netlist
 check-gating-netlist: $(CHECK_MODELS) $(CHECKED_NETLIST)
@@ -133,8 +141,8 @@ check-gating-netlist: $(CHECK_MODELS) $(CHECKED_NETLIST)
 	  mkdir -p $(CHECKS_DIR)/$$run && printf '%s\n' $(GATING_NETLIST_BENCH) $(CHECKED_NETLIST) \
 	    tests/models/fakeram_256x128.sv $(CHECK_MODELS) > $(CHECKS_DIR)/$$run/files.f; \
 	done
-	$(call check_simulation,gating-netlist-workload,bank_gating_tb,+test=workload $(BENCH_PERIOD),GATING PASS,GATE_LEVEL)
-	$(call check_simulation,gating-netlist-bank,bank_gating_tb,+test=bank $(BENCH_PERIOD),GATING PASS,GATE_LEVEL)
+	$(call check_simulation,gating-netlist-workload,bank_gating_tb,+test=$(GATING_WORKLOAD_TEST) $(BENCH_PERIOD),GATING PASS,GATE_LEVEL)
+	$(call check_simulation,gating-netlist-bank,bank_gating_tb,+test=$(GATING_BANK_TEST) $(BENCH_PERIOD),GATING PASS,GATE_LEVEL)
 	$(call check_simulation,gating-netlist-shift,bank_gating_shift_tb,,GATING PASS,GATE_LEVEL)
 
 # bank 1's gate held open in a copy of the checked netlist
@@ -150,7 +158,7 @@ check-gating-netlist-fault: $(CHECK_MODELS) $(CHECKED_NETLIST)
 	if [ "$$edits" != 1 ]; then echo "gating fault open_gate_netlist: $$edits lines edited, expected 1"; exit 1; fi
 	@printf '%s\n' $(GATING_NETLIST_BENCH) $(GATING_NETLIST_FAULT_DIR)/netlist.v tests/models/fakeram_256x128.sv \
 	  $(CHECK_MODELS) > $(GATING_NETLIST_FAULT_DIR)/files.f
-	$(call gating_fault_run,open_gate_netlist,$(GATING_NETLIST_FAULT_DIR),bank_gating_tb,+test=workload,clock edge in an idle cycle,GATE_LEVEL)
+	$(call gating_fault_run,open_gate_netlist,$(GATING_NETLIST_FAULT_DIR),bank_gating_tb,+test=$(GATING_WORKLOAD_TEST),clock edge in an idle cycle,GATE_LEVEL)
 
 # share of SLVT cells
 .PHONY: check-vt-mix
@@ -168,21 +176,23 @@ check-outline: $(CHECKED_DEF) $(START_DEF) $(FLOORPLAN_DIR)/floorplan.json
 	@cat $(CHECKS_DIR)/outline.rpt
 
 # spare groups against the plan: contents, ties, open outputs and the distance from the logic
-spare_check = . $(FLOW_VARS) && python3 scripts/check_spares.py $(1) --plan $(2) \
+# $(call spare_check,DEF,PLAN[,PATCH]): after a metal-only change the cells that its patch uses and frees are
+# held to the patch.
+spare_check = . $(FLOW_VARS) && python3 scripts/check_spares.py $(1) --plan $(2) $(if $(3),--patch $(3)) \
   --floorplan $(FLOORPLAN_DIR)/floorplan.json --lef $$SC_LEF $$ADDITIONAL_LEFS
 
 .PHONY: check-spares
 check-spares: $(CHECKED_DEF) $(FLOORPLAN_DIR)/floorplan.json | $(FLOW_VARS)
 	@mkdir -p $(CHECKS_DIR)
-	$(call spare_check,$(CHECKED_DEF),$(SPARE_PLAN)) > $(CHECKS_DIR)/spares.rpt 2>&1 \
+	$(call spare_check,$(CHECKED_DEF),$(SPARE_PLAN),$(CHECKED_PATCH)) > $(CHECKS_DIR)/spares.rpt 2>&1 \
 	  || { cat $(CHECKS_DIR)/spares.rpt; exit 1; }
 	@cat $(CHECKS_DIR)/spares.rpt
 
-# one damaged copy that must fail with the expected line: $(call spare_fault,NAME,DEF,PLAN,PATTERN)
+# one damaged copy that must fail with the expected line: $(call spare_fault,NAME,DEF,PLAN,PATTERN,PATCH)
 SPARE_FAULTS_DIR = $(CHECKS_DIR)/spare-faults
 
 define spare_fault
-@$(call spare_check,$(2),$(3)) > $(SPARE_FAULTS_DIR)/$(1).rpt 2>&1; status=$$?; \
+@$(call spare_check,$(2),$(3),$(5)) > $(SPARE_FAULTS_DIR)/$(1).rpt 2>&1; status=$$?; \
 if [ $$status -ne 0 ] && grep -qE '$(4)' $(SPARE_FAULTS_DIR)/$(1).rpt; then \
   grep -E '$(4)' $(SPARE_FAULTS_DIR)/$(1).rpt | cut -c 1-200; echo "spare fault $(1): fails as expected (exit $$status)"; \
 else \
@@ -191,17 +201,65 @@ else \
 fi
 endef
 
+# The last three copies carry a planted change with a new register, whose own patch is checked first.
 # The damaged copies are 35 MB each, so they are removed once every fault is caught.
 .PHONY: check-spares-fault
 check-spares-fault: $(CHECKED_DEF) $(FLOORPLAN_DIR)/floorplan.json | $(FLOW_VARS)
 	@rm -rf $(SPARE_FAULTS_DIR) && mkdir -p $(SPARE_FAULTS_DIR)
 	python3 tests/cases/spares/plant.py $(CHECKED_DEF) --plan $(SPARE_PLAN) --out $(SPARE_FAULTS_DIR)
-	$(call spare_fault,driven_output,$(SPARE_FAULTS_DIR)/driven_output.def,$(SPARE_PLAN),^FAIL unloaded: .*spare_g12_nand2_1 Y drives)
-	$(call spare_fault,missing_group,$(SPARE_FAULTS_DIR)/missing_group.def,$(SPARE_PLAN),^FAIL groups: .*group g17 missing)
-	$(call spare_fault,untied_input,$(SPARE_FAULTS_DIR)/untied_input.def,$(SPARE_PLAN),^FAIL tied: .*spare_g05_xor2_1 B is on no net)
-	$(call spare_fault,garbled_component,$(SPARE_FAULTS_DIR)/garbled_component.def,$(SPARE_PLAN),^check_spares: .*placement not understood)
-	$(call spare_fault,garbled_plan,$(CHECKED_DEF),$(SPARE_FAULTS_DIR)/garbled_plan.txt,^check_spares: .*line not understood)
+	$(call spare_fault,driven_output,$(SPARE_FAULTS_DIR)/driven_output.def,$(SPARE_PLAN),^FAIL unloaded: .*spare_g12_nand2_1 Y drives,$(CHECKED_PATCH))
+	$(call spare_fault,missing_group,$(SPARE_FAULTS_DIR)/missing_group.def,$(SPARE_PLAN),^FAIL groups: .*group g17 missing,$(CHECKED_PATCH))
+	$(call spare_fault,untied_input,$(SPARE_FAULTS_DIR)/untied_input.def,$(SPARE_PLAN),^FAIL tied: .*spare_g05_xor2_1 B is on no net,$(CHECKED_PATCH))
+	$(call spare_fault,garbled_component,$(SPARE_FAULTS_DIR)/garbled_component.def,$(SPARE_PLAN),^check_spares: .*placement not understood,$(CHECKED_PATCH))
+	$(call spare_fault,garbled_plan,$(CHECKED_DEF),$(SPARE_FAULTS_DIR)/garbled_plan.txt,^check_spares: .*line not understood,$(CHECKED_PATCH))
+	python3 tests/cases/spares/plant_eco.py $(CHECKED_DEF) $(if $(CHECKED_PATCH),--patch $(CHECKED_PATCH)) \
+	  --out $(SPARE_FAULTS_DIR)
+	@$(call spare_check,$(SPARE_FAULTS_DIR)/eco.def,$(SPARE_PLAN),$(SPARE_FAULTS_DIR)/eco.patch) \
+	  > $(SPARE_FAULTS_DIR)/eco.rpt 2>&1 || { grep -E '^(FAIL|check_spares)' $(SPARE_FAULTS_DIR)/eco.rpt; \
+	  echo "spare faults: the planted change fails with its own patch, see $(SPARE_FAULTS_DIR)/eco.rpt"; exit 1; }
+	@echo "spare faults: the planted change passes with its own patch"
+	$(call spare_fault,busy_spare,$(SPARE_FAULTS_DIR)/busy_spare.def,$(SPARE_PLAN),^FAIL tied: .*spare_g[0-9]+_nand2_2 A is on,$(SPARE_FAULTS_DIR)/eco.patch)
+	$(call spare_fault,untied_freed,$(SPARE_FAULTS_DIR)/untied_freed.def,$(SPARE_PLAN),^FAIL freed: .* A is on .*not spare_g[0-9]+_tie_net,$(SPARE_FAULTS_DIR)/eco.patch)
+	$(call spare_fault,missing_new,$(SPARE_FAULTS_DIR)/missing_new.def,$(SPARE_PLAN),^FAIL used: .*plant_eco_q_reg missing,$(SPARE_FAULTS_DIR)/eco.patch)
 	rm -f $(SPARE_FAULTS_DIR)/*.def
+
+# spare cells by kind after a metal-only change: the base's, less the spare flops that new lines rename
+# The base is only read here, never rebuilt, so its DEF is not a prerequisite.
+.PHONY: check-spare-counts-eco
+check-spare-counts-eco: $(CHECKED_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/count_spares.py --base $(CHECKED_BASE_DEF) $(if $(CHECKED_PATCH),--patch $(CHECKED_PATCH)) \
+	  eco=$(CHECKED_DEF) > $(CHECKS_DIR)/spare_counts.rpt 2>&1 || { cat $(CHECKS_DIR)/spare_counts.rpt; exit 1; }
+	@cat $(CHECKS_DIR)/spare_counts.rpt
+
+# one count that must fail: $(call spare_count_fault,NAME,DEF,PATCH)
+SPARE_COUNT_FAULTS_DIR = $(CHECKS_DIR)/spare-count-faults
+
+define spare_count_fault
+@python3 scripts/count_spares.py --base $(CHECKED_DEF) $(if $(3),--patch $(3)) eco=$(2) \
+  > $(SPARE_COUNT_FAULTS_DIR)/$(1).txt 2>&1; status=$$?; \
+if [ $$status -ne 0 ] && grep -q '^count_spares: FAIL the spares differ' $(SPARE_COUNT_FAULTS_DIR)/$(1).txt; then \
+  grep -E '^eco|FAIL' $(SPARE_COUNT_FAULTS_DIR)/$(1).txt; echo "spare count fault $(1): fails as expected (exit $$status)"; \
+else \
+  tail -n 4 $(SPARE_COUNT_FAULTS_DIR)/$(1).txt; \
+  echo "spare count fault $(1): NOT caught (exit $$status), see $(SPARE_COUNT_FAULTS_DIR)/$(1).txt"; exit 1; \
+fi
+endef
+
+# a planted change with a new register on the checked layout, counted with its patch, then without it and with a
+# spare buffer taken out
+.PHONY: check-spare-counts-eco-fault
+check-spare-counts-eco-fault: $(CHECKED_DEF)
+	@rm -rf $(SPARE_COUNT_FAULTS_DIR) && mkdir -p $(SPARE_COUNT_FAULTS_DIR)
+	python3 tests/cases/spares/plant_eco.py $(CHECKED_DEF) $(if $(CHECKED_PATCH),--patch $(CHECKED_PATCH)) \
+	  --out $(SPARE_COUNT_FAULTS_DIR)
+	python3 scripts/count_spares.py --base $(CHECKED_DEF) --patch $(SPARE_COUNT_FAULTS_DIR)/plant.patch \
+	  eco=$(SPARE_COUNT_FAULTS_DIR)/eco.def > $(SPARE_COUNT_FAULTS_DIR)/eco.txt 2>&1 \
+	  || { cat $(SPARE_COUNT_FAULTS_DIR)/eco.txt; exit 1; }
+	@tail -n 1 $(SPARE_COUNT_FAULTS_DIR)/eco.txt
+	$(call spare_count_fault,unpatched,$(SPARE_COUNT_FAULTS_DIR)/eco.def,)
+	$(call spare_count_fault,short_count,$(SPARE_COUNT_FAULTS_DIR)/short_count.def,$(SPARE_COUNT_FAULTS_DIR)/plant.patch)
+	rm -f $(SPARE_COUNT_FAULTS_DIR)/*.def
 
 # broadcast registers and their clones on the checked database
 .PHONY: check-broadcast
