@@ -65,6 +65,15 @@ comment. Names are written as in the netlist, without escapes.
        and CLK joins the register's clock net unless another leaf is given.
        The register must be freed as well. The two cells then exchange
        names.
+   * - ``new REGISTER SPARE_FLOP D=NET QN=NET CLK=NET GATE=GATE AFTER=FLOP``
+     - The spare flop becomes a register that the layout did not have, and
+       takes the name REGISTER, which must be the name that synthesis gives
+       it. CLK must be a leaf of the clock gate GATE. The flop joins the
+       scan chain after FLOP: its SI and SE join FLOP's QN and SE nets, and
+       the flop that followed FLOP takes its SI from the new QN net.
+   * - ``connect CELL PIN=NET ...``
+     - Input pins of a cell of the layout leave their nets and join the
+       given ones. The cell must be neither a spare nor freed.
 
 A net is named in one of three forms. The first is preferred, because it
 holds when the nets of a layout are renamed.
@@ -90,7 +99,10 @@ a spare. The clock of a moved register is traced from its leaf net through
 buffers and inverters to the first clock gate or the clock port, and the
 spare flop's clock net must reach the same one. A spare flop given a
 function on a ``spare`` line must have its clock on a net that reaches a
-clock gate or the port. The patches in ``tests/cases/eco`` each break one
+clock gate or the port. A new register's clock must reach the gate that its
+line names, no cell may have its name yet, and FLOP must have a successor in
+the chain table. A ``connect`` line takes data inputs alone, and refuses a
+freed cell. The patches in ``tests/cases/eco`` each break one
 rule, and ``make eco-metal-faults`` shows that the stage stops on each with
 its message, and that the comparison of the final DEFs fails on a moved
 cell.
@@ -117,7 +129,7 @@ base is read and never rebuilt. In one session of the router the stage
 
 1. clears dont_touch on the spares and tie nets that the patch uses, makes
    the connections, exchanges the names of each moved register and its
-   spare flop, and sets dont_touch again,
+   spare flop, gives each new register its name, and sets dont_touch again,
 2. removes the wires of every net whose pins changed, and the nets left
    without pins,
 3. routes those nets again between ``global_route -start_incremental`` and
@@ -125,7 +137,8 @@ base is read and never rebuilt. In one session of the router the stage
 4. stops if any cell was added, removed, resized or moved, or if a routing
    violation, an unrouted net or a net without exactly one driver is left,
 5. extracts the layout and times it at SS and FF, and
-6. writes ``6_1_fill.odb`` and the scan chain table.
+6. writes ``6_1_fill.odb`` and the scan chain table, in which each new
+   register follows the flop that feeds its SI.
 
 The flow's own final steps then write ``6_final.odb``, ``.def``, ``.v``,
 ``.spef`` and ``.sdc`` with the final report hooks, and the GDS.

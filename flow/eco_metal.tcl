@@ -162,6 +162,32 @@ proc clock_root {net} {
   return "no gate or port within 64 cells"
 }
 
+# scan chains of the base, as lines of chain, position and flop
+set chains_in [open $::env(ECO_CHAINS_IN)]
+set chain_text [read $chains_in]
+close $chains_in
+set chain_rows {}
+foreach row [split $chain_text "\n"] {
+  if {[regexp {^(\d+) (\d+) (\S+)$} $row -> chain position name]} {
+    lappend chain_rows [list $chain $position $name]
+  }
+}
+
+proc chain_next {name} {
+  set rows $::chain_rows
+  for {set index 0} {$index < [llength $rows]} {incr index} {
+    lassign [lindex $rows $index] chain position flop
+    if {$flop eq $name} {
+      set next [lindex $rows [expr {$index + 1}]]
+      if {$next eq {} || [lindex $next 0] ne $chain} {
+        return {}
+      }
+      return [lindex $next 2]
+    }
+  }
+  return {}
+}
+
 # patch
 set patch [open $patch_file]
 set text [read $patch]
@@ -170,6 +196,8 @@ close $patch
 set connections {}
 set frees [dict create]
 set moves {}
+set news {}
+set connected [dict create]
 set used_spares [dict create]
 set assigned [dict create]
 set line_number 0
@@ -255,6 +283,83 @@ foreach raw [split $text "\n"] {
       dict set used_spares [$spare getName] $spare
       lappend moves [list $line_number $register $spare $root]
     }
+    new {
+      if {[llength $words] != 8 || [llength $pairs] != 10} {
+        fail $line_number "line not understood: [string trim $raw]"
+      }
+      set register_name [lindex $words 1]
+      if {[find_inst $register_name] ne "NULL"} {
+        fail $line_number "a cell named $register_name exists already"
+      }
+      if {[string match ${spare_prefix}* $register_name]} {
+        fail $line_number "a new register may not take a spare's name ($register_name)"
+      }
+      set spare [find_cell $line_number [lindex $words 2]]
+      check_spare $line_number $spare
+      foreach pin {CLK D SE SI QN} {
+        find_pin $line_number $spare $pin
+      }
+      foreach pin [dict keys $pairs] {
+        if {$pin ni {D QN CLK GATE AFTER}} {
+          fail $line_number "a new register takes D, QN, CLK, GATE and AFTER only, not $pin"
+        }
+      }
+      set gate [find_cell $line_number [dict get $pairs GATE]]
+      if {![string match ICG* [[$gate getMaster] getName]]} {
+        fail $line_number "[plain [$gate getName]] is not a clock gate"
+      }
+      set clock [resolve $line_number [dict get $pairs CLK]]
+      if {[lindex $clock 0] ne "net"} {
+        fail $line_number "the new register's clock must be an existing clock net"
+      }
+      set root [clock_root [lindex $clock 1]]
+      if {$root ne "gate [plain [$gate getName]]"} {
+        fail $line_number "clock [plain [[lindex $clock 1] getName]] comes from $root, not from gate\
+          [plain [$gate getName]]"
+      }
+      set after [find_cell $line_number [dict get $pairs AFTER]]
+      if {[is_spare $after]} {
+        fail $line_number "[plain [$after getName]] is a spare, not a flop of a scan chain"
+      }
+      set next_name [chain_next [plain [$after getName]]]
+      if {$next_name eq {}} {
+        fail $line_number "[plain [$after getName]] is in no scan chain or ends its chain"
+      }
+      set next [find_cell $line_number $next_name]
+      foreach pin {SE QN} {
+        if {[[find_pin $line_number $after $pin] getNet] eq "NULL"} {
+          fail $line_number "pin $pin of [plain [$after getName]] is on no net"
+        }
+      }
+      find_pin $line_number $next SI
+      set output [resolve $line_number [dict get $pairs QN]]
+      lappend connections [list $line_number [$spare findITerm CLK] $clock]
+      lappend connections [list $line_number [$spare findITerm D] [resolve $line_number [dict get $pairs D]]]
+      lappend connections [list $line_number [$spare findITerm QN] $output]
+      lappend connections [list $line_number [$spare findITerm SE] [list net [[$after findITerm SE] getNet]]]
+      lappend connections [list $line_number [$spare findITerm SI] [list net [[$after findITerm QN] getNet]]]
+      lappend connections [list $line_number [$next findITerm SI] $output]
+      dict set used_spares [$spare getName] $spare
+      dict set connected [$next getName] [list $line_number $next]
+      lappend news [list $line_number $register_name $spare $root [plain [$after getName]] $next_name]
+    }
+    connect {
+      if {[llength $words] < 3 || [llength $pairs] != 2 * ([llength $words] - 2)} {
+        fail $line_number "line not understood: [string trim $raw]"
+      }
+      set inst [find_cell $line_number [lindex $words 1]]
+      if {[is_spare $inst] || [string match ${spare_prefix}* [$inst getName]]} {
+        fail $line_number "[plain [$inst getName]] is a spare cell, which a spare line connects"
+      }
+      foreach {pin ref} $pairs {
+        set iterm [find_pin $line_number $inst $pin]
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" || $pin eq "CLK"} {
+          fail $line_number "pin $pin of [plain [$inst getName]] is not a data input"
+        }
+        lappend connections [list $line_number $iterm [resolve $line_number $ref]]
+      }
+      dict set connected [$inst getName] [list $line_number $inst]
+    }
     free {
       if {[llength $words] != 3} {
         fail $line_number "line not understood: [string trim $raw]"
@@ -275,6 +380,11 @@ foreach raw [split $text "\n"] {
     default {
       fail $line_number "line not understood: [string trim $raw]"
     }
+  }
+}
+dict for {name entry} $connected {
+  if {[dict exists $frees $name]} {
+    fail [lindex $entry 0] "[plain $name] is freed and connected"
   }
 }
 if {$connections eq {} && [dict size $frees] == 0} {
@@ -330,7 +440,7 @@ dict for {name free} $frees {
   }
 }
 puts "eco_metal: $patch_file: [dict size $used_spares] spares take functions, [dict size $frees] cells are freed,\
-  [llength $moves] registers move"
+  [llength $moves] registers move, [llength $news] registers are new, [dict size $connected] cells are rewired"
 
 # timing through the touched pins
 # Each pin reports the worst path through it, or the worst to it where it is a register's data pin.
@@ -386,7 +496,8 @@ proc figures {} {
 set freed_insts [lmap {name free} $frees {lindex $free 1}]
 set spare_insts [dict values $used_spares]
 set spare_names [lmap inst $spare_insts {plain [$inst getName]}]
-set before_rows [pin_rows $freed_insts]
+set connected_insts [lmap {name entry} $connected {lindex $entry 1}]
+set before_rows [pin_rows [concat $freed_insts $connected_insts]]
 set before_figures [figures]
 set clock_before [dict create]
 foreach move $moves {
@@ -421,13 +532,13 @@ dict for {name free} $frees {
 
 # Other nets and cells that the patch touches may carry dont_touch too, and keep it.
 set held {}
-foreach inst [concat $spare_insts $freed_insts] {
+foreach inst [concat $spare_insts $freed_insts $connected_insts] {
   foreach iterm [signal_iterms $inst] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
       lappend held [$iterm getNet]
     }
   }
-  if {[$inst isDoNotTouch] && $inst ni $spare_insts} {
+  if {[$inst isDoNotTouch] && $inst ni $spare_insts && $inst ni $connected_insts} {
     lappend held $inst
   }
 }
@@ -441,7 +552,13 @@ set held [lsort -unique $held]
 
 global_route -start_incremental
 
-foreach object [concat $spare_insts [dict values $tie_nets] $held] {
+set connected_held {}
+foreach inst $connected_insts {
+  if {[$inst isDoNotTouch]} {
+    lappend connected_held $inst
+  }
+}
+foreach object [concat $spare_insts [dict values $tie_nets] $held $connected_held] {
   $object setDoNotTouch 0
 }
 
@@ -496,7 +613,14 @@ foreach move $moves {
   lappend moved_names [plain $register_name] [plain $spare_name]
 }
 
-foreach object [concat $spare_insts [lmap move $moves {lindex $move 1}] [dict values $tie_nets] $held] {
+# A new register takes its name from the patch, written as the database writes the names of registers.
+foreach entry $news {
+  lassign $entry line register_name spare
+  $spare rename [string map {[ \\[ ] \\]} $register_name]
+}
+
+foreach object [concat $spare_insts [lmap move $moves {lindex $move 1}] [dict values $tie_nets] $held \
+  $connected_held] {
   $object setDoNotTouch 1
 }
 
@@ -590,13 +714,11 @@ write_spef $::env(ECO_SPEF)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
-set after_rows [pin_rows $spare_insts]
+set after_rows [pin_rows [concat $spare_insts $connected_insts]]
 set after_figures [figures]
 
-# scan chains, where each moved register's name now stands for its spare flop in the same place
-set chains_in [open $::env(ECO_CHAINS_IN)]
-set chain_text [read $chains_in]
-close $chains_in
+# scan chains, where each moved register's name now stands for its spare flop in the same place, and each
+# new register follows the flop that its scan input comes from
 foreach {register_name spare_name} $moved_names {
   set count 0
   foreach line [split $chain_text "\n"] {
@@ -607,6 +729,34 @@ foreach {register_name spare_name} $moved_names {
   if {$count != 1} {
     error "eco_metal: $::env(ECO_CHAINS_IN) lists $register_name $count times"
   }
+}
+foreach entry $news {
+  lassign $entry line register_name spare root after_name
+  set grown {}
+  foreach row [split $chain_text "\n"] {
+    if {[regexp {^(\d+) \d+ (\S+)$} $row -> chain name] && $name eq $after_name} {
+      set grown $chain
+    }
+  }
+  if {$grown eq {}} {
+    error "eco_metal: $::env(ECO_CHAINS_IN) does not list $after_name"
+  }
+  set rows {}
+  set position -1
+  foreach row [split [string trimright $chain_text "\n"] "\n"] {
+    if {[regexp {^# (\d+) (\d+) (\d+)$} $row -> chain flops inversions] && $chain eq $grown} {
+      set row "# $chain [expr {$flops + 1}] [expr {$inversions + 1}]"
+    }
+    if {[regexp {^(\d+) \d+ (\S+)$} $row -> chain name] && $chain eq $grown} {
+      lappend rows "$chain [incr position] $name"
+      if {$name eq $after_name} {
+        lappend rows "$chain [incr position] $register_name"
+      }
+      continue
+    }
+    lappend rows $row
+  }
+  set chain_text "[join $rows "\n"]\n"
 }
 set chain_out [open $::env(ECO_CHAINS_OUT).new w]
 puts -nonewline $chain_out $chain_text
@@ -630,6 +780,49 @@ foreach move $moves {
     [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}] [plain [$register getName]]]
   puts $report [format "clock from %s, arrival at SS %.1f ps before and %.1f ps after" $root \
     [dict get $clock_before [$spare getName]] [get_property [get_pins "[$spare getName]/CLK"] arrival_max_rise]]
+}
+foreach entry $news {
+  lassign $entry line register_name spare root after_name next_name
+  set box [$spare getBBox]
+  puts $report [format "new register %s on the spare flop at (%.2f %.2f) um, clock from %s, arrival at SS %.1f ps,\
+    scan chain between %s and %s" $register_name [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] \
+    [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}] $root \
+    [get_property [get_pins "[$spare getName]/CLK"] arrival_max_rise] $after_name $next_name]
+}
+puts $report "cells rewired: [join [lmap inst $connected_insts {plain [$inst getName]}] {, }]"
+
+# distance from each spare in use to the nearest cell of the design that its logic joins, through data pins
+# alone, because the clock, scan enable and scan path reach every flop
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+foreach inst $spare_insts name $spare_names {
+  lassign [centre $inst] x y
+  set nearest {}
+  foreach iterm [signal_iterms $inst] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell in $spare_insts || [[$other getMTerm] getName] in {CLK SE SI}} {
+        continue
+      }
+      lassign [centre $cell] other_x other_y
+      set distance [expr {hypot($other_x - $x, $other_y - $y) / $microns}]
+      if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance [plain [$cell getName]]]
+      }
+    }
+  }
+  if {$nearest eq {}} {
+    puts $report "spare $name: joins no cell of the design but other spares"
+  } else {
+    puts $report [format "spare %s: %.1f um from %s" $name {*}$nearest]
+  }
 }
 puts $report "cells: $added added, $removed removed, $resized resized, $moved moved"
 puts $report "nets: [dict size $rerouted] rerouted, [dict size $new_nets] of them new, [llength $removed_nets]\

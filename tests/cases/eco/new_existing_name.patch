@@ -1,0 +1,2 @@
+# a new register under the name of a register that the layout has
+new   cost_unit.limit_second[2]$_DFF_P_  spare_g20_sdfh_1  D=cost_unit.limit_second[3]$_DFF_P_/D  QN=new:eco_limit_second_2_n  CLK=cost_unit.limit_second[2]$_DFF_P_/CLK  GATE=cost_unit.second_gate.icg  AFTER=cost_unit.lambda_midpoint_second[2]$_DFF_P_
