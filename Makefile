@@ -28,6 +28,19 @@ EQUIV_DIR = $(WORK_HOME)/equivalence
 SUMS = $(WORK_HOME)/sums
 FLOW_VARS = $(OBJECTS_DIR)/vars.sh
 
+# release 1.4: the mode header in the bit limit, a metal-only change on the grade's release 1.3 layout
+# The patched RTL, its synthesis and its proof have folders of their own, and the base's inputs stay as they are.
+MODE_HEADER_DIR = build/mode_header
+MODE_HEADER_SOURCE = $(MODE_HEADER_DIR)/source
+MODE_HEADER_FUNCTION_PATCH = eco/mode_header_function.patch
+MODE_HEADER_RTL = $(addprefix $(MODE_HEADER_SOURCE)/,$(RTL_FILES))
+MODE_HEADER_SYNTH_DIR = $(MODE_HEADER_DIR)/synth$(GRADE_SUFFIX)
+MODE_HEADER_EQUIV_DIR = $(MODE_HEADER_DIR)/equivalence$(GRADE_SUFFIX)
+MODE_HEADER_NAME = mode_header$(GRADE_SUFFIX)
+MODE_HEADER_PATCH = eco/$(MODE_HEADER_NAME).patch
+MODE_HEADER_HOME = $(abspath build/eco_$(MODE_HEADER_NAME))
+MODE_HEADER_RESULTS = $(MODE_HEADER_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(MODE_HEADER_NAME)
+
 RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])' 2>/dev/null)
 RTL_INCLUDE := $(shell python3 -c 'import json; print(*(json.load(open("design.json")).get("inc") or []))' 2>/dev/null)
 RTL_DEFINES := $(shell python3 -c 'import json; d = json.load(open("design.json")).get("defines") or []; \
@@ -310,7 +323,17 @@ paths-of: $(call content,flow/report_paths.tcl scripts/worst_paths.py constraint
 	python3 scripts/worst_paths.py $(OTHER_PATHS)/setup.rpt > $(OTHER_PATHS)/worst_paths.rst
 	cat $(OTHER_PATHS)/summary.txt $(OTHER_PATHS)/worst_paths.rst
 
-# hand-off views of the final layout
+# hand-off views of release 1.4, the mode header change's final layout
+VIEW_RESULTS = $(MODE_HEADER_RESULTS)
+VIEW_REPORTS = $(MODE_HEADER_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(MODE_HEADER_NAME)
+
+# The change's files come from its own target, except in the change's own make, which has their rules.
+ifeq ($(PATCH),)
+$(addprefix $(MODE_HEADER_RESULTS)/6_final.,def odb spef v gds) &: $(RESULTS_DIR)/6_final.gds \
+  $(call content,$(MODE_HEADER_PATCH) flow/eco_metal.tcl)
+	$(MAKE) --no-print-directory mode-header
+endif
+
 VIEWS_DIR = build/views$(GRADE_SUFFIX)
 VIEWS_THREADS = 4
 VIEW_CORNERS = SS TT FF
@@ -319,7 +342,7 @@ VIEW_COPIES = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME).,gds v)
 VIEW_PARASITICS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef)
 VIEW_SESSIONS = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib) \
   $(VIEW_MODES:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc)
-VIEW_INPUTS = $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef $(call content,flow/views.tcl)
+VIEW_INPUTS = $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.spef $(call content,flow/views.tcl)
 
 # the row memory has a typical view only, which every corner reads
 VIEW_LIBRARIES_SS = $$WC_NLDM_LIB_FILES $$ADDITIONAL_LIBS
@@ -328,20 +351,20 @@ VIEW_LIBRARIES_FF = $$BC_NLDM_LIB_FILES $$ADDITIONAL_LIBS
 
 $(RESULTS_DIR)/6_final.spef: $(RESULTS_DIR)/6_final.def
 
-$(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN_NAME).%: $(RESULTS_DIR)/6_final.%
+$(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN_NAME).%: $(VIEW_RESULTS)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The kit has one RC set, so the parasitics of every corner are a copy of the one extraction.
-$(VIEW_PARASITICS): $(RESULTS_DIR)/6_final.spef
+$(VIEW_PARASITICS): $(VIEW_RESULTS)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
 # one session for each corner, because a model written with several corners loaded mixes them
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_INPUTS) $(call content,constraints/views.sdc) | $(FLOW_VARS)
 	@mkdir -p $(VIEWS_DIR)/logs
-	. $(FLOW_VARS) && VIEWS_LIBS="$(VIEW_LIBRARIES_$*)" VIEWS_ODB=$(RESULTS_DIR)/6_final.odb \
-	  VIEWS_SPEF=$(RESULTS_DIR)/6_final.spef VIEWS_SDC=constraints/views.sdc VIEWS_WRITE=liberty \
+	. $(FLOW_VARS) && VIEWS_LIBS="$(VIEW_LIBRARIES_$*)" VIEWS_ODB=$(VIEW_RESULTS)/6_final.odb \
+	  VIEWS_SPEF=$(VIEW_RESULTS)/6_final.spef VIEWS_SDC=constraints/views.sdc VIEWS_WRITE=liberty \
 	  VIEWS_LIBRARY=$(DESIGN_NAME)_$* VIEWS_OUT=$@ $(call layout_tcl,$(VIEWS_THREADS)) flow/views.tcl > $(VIEWS_DIR)/logs/$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/logs/$*.log; exit 1; }
 	@test -s $@
@@ -349,8 +372,8 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_INPUTS) $(call content,constraints/vie
 # mode constraints as timed on the final layout, with the port budgets resolved to a register at SS
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEW_INPUTS) $(call content,constraints/%.sdc) | $(FLOW_VARS)
 	@mkdir -p $(VIEWS_DIR)/logs
-	. $(FLOW_VARS) && VIEWS_LIBS="$$SLOW_LIB_FILES" VIEWS_ODB=$(RESULTS_DIR)/6_final.odb \
-	  VIEWS_SPEF=$(RESULTS_DIR)/6_final.spef VIEWS_SDC=constraints/$*.sdc VIEWS_WRITE=sdc \
+	. $(FLOW_VARS) && VIEWS_LIBS="$$SLOW_LIB_FILES" VIEWS_ODB=$(VIEW_RESULTS)/6_final.odb \
+	  VIEWS_SPEF=$(VIEW_RESULTS)/6_final.spef VIEWS_SDC=constraints/$*.sdc VIEWS_WRITE=sdc \
 	  VIEWS_OUT=$@ $(call layout_tcl,$(VIEWS_THREADS)) flow/views.tcl > $(VIEWS_DIR)/logs/$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/logs/$*.log; exit 1; }
 	@test -s $@
@@ -358,8 +381,8 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEW_INPUTS) $(call content,constraints/%.s
 $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEW_INPUTS) $(call content,constraints/views.sdc scripts/merge_abstract.py) \
   | $(FLOW_VARS)
 	@mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/abstract
-	. $(FLOW_VARS) && VIEWS_LIBS="$$SLOW_LIB_FILES" VIEWS_ODB=$(RESULTS_DIR)/6_final.odb \
-	  VIEWS_SPEF=$(RESULTS_DIR)/6_final.spef VIEWS_SDC=constraints/views.sdc VIEWS_WRITE=lef \
+	. $(FLOW_VARS) && VIEWS_LIBS="$$SLOW_LIB_FILES" VIEWS_ODB=$(VIEW_RESULTS)/6_final.odb \
+	  VIEWS_SPEF=$(VIEW_RESULTS)/6_final.spef VIEWS_SDC=constraints/views.sdc VIEWS_WRITE=lef \
 	  VIEWS_OUT=$(VIEWS_DIR)/abstract/$(DESIGN_NAME) $(call layout_tcl,$(VIEWS_THREADS)) flow/views.tcl > $(VIEWS_DIR)/logs/lef.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/logs/lef.log; exit 1; }
 	python3 scripts/merge_abstract.py --blocked $(VIEWS_DIR)/abstract/$(DESIGN_NAME)_blocked.lef \
@@ -368,9 +391,9 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEW_INPUTS) $(call content,constraints/views
 VIEWS = $(VIEW_COPIES) $(VIEW_PARASITICS) $(VIEW_SESSIONS)
 
 # pin groups, supply straps and clock insertion delay, which the check compares with the committed sheet
-$(VIEWS_DIR)/pin_sheet.rst: $(RESULTS_DIR)/6_final.def $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib) \
+$(VIEWS_DIR)/pin_sheet.rst: $(VIEW_RESULTS)/6_final.def $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib) \
   $(call content,scripts/pin_sheet.py scripts/check_views.py)
-	python3 scripts/pin_sheet.py --top $(DESIGN_NAME) --def $(RESULTS_DIR)/6_final.def \
+	python3 scripts/pin_sheet.py --top $(DESIGN_NAME) --def $(VIEW_RESULTS)/6_final.def \
 	  --liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) -o $@
 
 # each grade has its committed sheet
@@ -380,22 +403,23 @@ PIN_SHEET = doc/pin_sheet$(GRADE_SUFFIX).rst
 VIEW_SPARES = $(VIEWS_DIR)/spares.txt
 SPARE_PLAN = flow/spare_plan.txt
 
-$(VIEW_SPARES): $(RESULTS_DIR)/6_final.def $(call content,scripts/spare_list.py scripts/check_spares.py $(SPARE_PLAN)) \
-  | $(FLOW_VARS)
+$(VIEW_SPARES): $(VIEW_RESULTS)/6_final.def \
+  $(call content,scripts/spare_list.py scripts/check_spares.py $(SPARE_PLAN) $(MODE_HEADER_PATCH)) | $(FLOW_VARS)
 	@mkdir -p $(@D)
-	. $(FLOW_VARS) && python3 scripts/spare_list.py $(RESULTS_DIR)/6_final.def --plan $(SPARE_PLAN) \
-	  --lef $$SC_LEF $$ADDITIONAL_LEFS -o $@
+	. $(FLOW_VARS) && python3 scripts/spare_list.py $(VIEW_RESULTS)/6_final.def --plan $(SPARE_PLAN) \
+	  --patch $(MODE_HEADER_PATCH) --lef $$SC_LEF $$ADDITIONAL_LEFS -o $@
 
-$(VIEWS_DIR)/check.rpt: $(VIEWS) $(VIEWS_DIR)/pin_sheet.rst $(VIEW_SPARES) $(RESULTS_DIR)/6_final.def \
-  $(call content,scripts/check_views.py $(PIN_SHEET) $(SPARE_PLAN))
+$(VIEWS_DIR)/check.rpt: $(VIEWS) $(VIEWS_DIR)/pin_sheet.rst $(VIEW_SPARES) $(VIEW_RESULTS)/6_final.def \
+  $(call content,scripts/check_views.py scripts/check_spares.py $(PIN_SHEET) $(SPARE_PLAN) $(MODE_HEADER_PATCH))
 	rm -f $(VIEWS_DIR)/MANIFEST
 	python3 scripts/check_views.py --top $(DESIGN_NAME) --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v \
-	  --def $(RESULTS_DIR)/6_final.def --gds $(VIEWS_DIR)/$(DESIGN_NAME).gds --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef \
+	  --def $(VIEW_RESULTS)/6_final.def --gds $(VIEWS_DIR)/$(DESIGN_NAME).gds --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef \
 	  --ss $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib --tt $(VIEWS_DIR)/$(DESIGN_NAME)_TT.lib \
 	  --ff $(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib \
 	  --spef $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) \
 	  --sdc $(foreach mode,$(VIEW_MODES),$(mode)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc) \
-	  --blocked M1 M2 M3 M4 M5 M6 M7 --open M8 M9 --spares $(VIEW_SPARES) --spare-plan $(SPARE_PLAN) > $@ \
+	  --blocked M1 M2 M3 M4 M5 M6 M7 --open M8 M9 --spares $(VIEW_SPARES) --spare-plan $(SPARE_PLAN) \
+	  --spare-patch $(MODE_HEADER_PATCH) > $@ \
 	  || { cat $@; exit 1; }
 	diff -u $(PIN_SHEET) $(VIEWS_DIR)/pin_sheet.rst >> $@ || { cat $@; \
 	  echo "views: $(PIN_SHEET) is out of date. Copy $(VIEWS_DIR)/pin_sheet.rst over it if the change is intended."; \
@@ -492,7 +516,7 @@ $(TRIAL_DIR)/trial.rpt: $(TRIAL_SESSIONS:%=$(TRIAL_TIMING)/%.txt) $(TRIAL_CHECKS
   $(call content,integration/trial_report.py)
 	python3 integration/trial_report.py --checks $(TRIAL_CHECKS)/checks.txt \
 	  --timing $(foreach session,$(TRIAL_SESSIONS),$(session)=$(TRIAL_TIMING)/$(session).txt) \
-	  --route-log $(TRIAL_LOGS)/5_1_grt.log --block-timing $(REPORTS_DIR)/6_timing.rpt > $@ || { cat $@; exit 1; }
+	  --route-log $(TRIAL_LOGS)/5_1_grt.log --block-timing $(VIEW_REPORTS)/6_timing.rpt > $@ || { cat $@; exit 1; }
 	cat $@
 
 .PHONY: trial-top
@@ -532,7 +556,8 @@ $(REPORTS_DIR)/3_place_broadcast.rpt: $(RESULTS_DIR)/3_place.odb $(call content,
 
 # spare cells by kind after placement, after the tree and in the final layout, which must agree
 .PHONY: check-spare-counts
-check-spare-counts: $(RESULTS_DIR)/3_place.odb.def $(RESULTS_DIR)/4_cts.odb.def $(RESULTS_DIR)/6_final.def scripts/count_spares.py
+check-spare-counts: $(RESULTS_DIR)/3_place.odb.def $(RESULTS_DIR)/4_cts.odb.def $(RESULTS_DIR)/6_final.def scripts/count_spares.py \
+  scripts/check_spares.py
 	python3 scripts/count_spares.py 3_place=$(RESULTS_DIR)/3_place.odb.def 4_cts=$(RESULTS_DIR)/4_cts.odb.def \
 	  6_final=$(RESULTS_DIR)/6_final.def
 
@@ -613,12 +638,17 @@ ci-flow:
 	$(MAKE) early
 include scripts/own_checks.mk
 include scripts/eco_metal.mk
+include scripts/mode_header.mk
 
-# the whole sign-off of the final layout, then the project's own checks
-# SIGNOFF_ARGS=--record renews the run's rows in runs/signoff.csv.
+# the whole sign-off of the base's final layout and its own checks, then the same for the mode header change
+# SIGNOFF_ARGS=--record renews the runs' rows in runs/signoff.csv.
 .PHONY: signoff
 signoff: $(RESULTS_DIR)/6_final.gds
 	@signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff$(GRADE_SUFFIX) $(SIGNOFF_ARGS); verdict=$$?; \
 	$(MAKE) --no-print-directory own-checks; own=$$?; \
-	echo "sign-off exit $$verdict, own checks exit $$own"; \
-	[ $$verdict -eq 0 ] && [ $$own -eq 0 ]
+	$(MAKE) --no-print-directory mode-header; change=$$?; \
+	$(MAKE) --no-print-directory mode-header-signoff; change_verdict=$$?; \
+	$(MAKE) --no-print-directory mode-header-checks; change_own=$$?; \
+	echo "base: sign-off exit $$verdict, own checks exit $$own"; \
+	echo "mode header change: build exit $$change, sign-off exit $$change_verdict, own checks exit $$change_own"; \
+	[ $$verdict -eq 0 ] && [ $$own -eq 0 ] && [ $$change -eq 0 ] && [ $$change_verdict -eq 0 ] && [ $$change_own -eq 0 ]

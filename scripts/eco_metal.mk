@@ -136,6 +136,11 @@ eco-metal-faults: | $(FLOW_VARS)
 	$(call eco_fault,foreign_clock,clock [^ ]* comes from gate cost_unit.code_gate.icg)
 	$(call eco_fault,data_clock,clock pin CLK of spare_g19_sdfh_1 would be on cell)
 	$(call eco_fault,unparsed,line not understood)
+	$(call eco_fault,new_foreign_gate,clock [^ ]* comes from gate cost_unit.first_gate.icg, not from gate cost_unit.second_gate.icg)
+	$(call eco_fault,new_existing_name,a cell named cost_unit.limit_second.2.._DFF_P_ exists already)
+	$(call eco_fault,new_chain_end,_40269_ is in no scan chain or ends its chain)
+	$(call eco_fault,connect_output,pin Y of _40269_ is not a data input)
+	$(call eco_fault,connect_freed,_40269_ is freed and connected)
 	@mkdir -p $(ECO_FAULTS_DIR)/moved_cell
 	sed -E 's/^( *- spare_g00_buf_1 \S+ \+ FIXED \( )([0-9]+)/\1999\2/' $(ECO_BASE)/6_final.def \
 	  > $(ECO_FAULTS_DIR)/moved_cell/6_final.def
@@ -144,3 +149,68 @@ eco-metal-faults: | $(FLOW_VARS)
 	  cat $(ECO_FAULTS_DIR)/moved_cell/compare.txt; echo "eco fault moved_cell: a moved spare passed the comparison"; exit 1; \
 	fi; grep -E '^(cells added|  moved|eco_compare)' $(ECO_FAULTS_DIR)/moved_cell/compare.txt
 	@echo "eco fault moved_cell: the comparison fails on a moved spare, as it must"
+
+# release 1.4 on the grade: the mode header in the bit limit, in metal on the base's routed layout
+# The base's final DEF and GDS are hashed before the change, and the base is made again afterwards, which
+# must leave both as they were.
+MODE_HEADER_BASE_SUMS = $(MODE_HEADER_HOME)/base.sha256
+MODE_HEADER_CONES = $(MODE_HEADER_SYNTH_DIR)/cones.rpt
+
+include tools/mode_header.mk
+
+.PHONY: mode-header
+mode-header: $(RESULTS_DIR)/6_final.gds
+	@mkdir -p $(MODE_HEADER_HOME)
+	cd $(RESULTS_DIR) && sha256sum 6_final.def 6_final.gds > $(MODE_HEADER_BASE_SUMS)
+	$(MAKE) --no-print-directory eco-metal PATCH=$(MODE_HEADER_PATCH)
+	$(MAKE) --no-print-directory $(MODE_HEADER_CONES) $(MODE_HEADER_EQUIV_DIR)/job.yaml
+	$(MAKE) --no-print-directory gds
+	cd $(RESULTS_DIR) && sha256sum --check $(MODE_HEADER_BASE_SUMS) \
+	  || { echo "mode-header: the base's layout changed"; exit 1; }
+
+# the yield cones and the limit registers of the patched RTL's synthesis against the base's
+$(MODE_HEADER_CONES): $(MODE_HEADER_SYNTH_DIR)/netlist.v $(SYNTH_DIR)/netlist.v $(call content,scripts/eco_cones.py)
+	python3 scripts/eco_cones.py --base $(SYNTH_DIR)/netlist.v --changed $< \
+	  --cones 'cost_unit.yield[0]$$_DFF_P_' 'cost_unit.yield[1]$$_DFF_P_' > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# the own checks on the change's layout, with the patched RTL, its proof and its cases
+MODE_HEADER_CHECKS_DIR = build/own_checks_$(MODE_HEADER_NAME)
+MODE_HEADER_CHECKED = CHECKS_DIR=$(MODE_HEADER_CHECKS_DIR) CHECKED_ODB=$(MODE_HEADER_RESULTS)/6_final.odb \
+  CHECKED_DEF=$(MODE_HEADER_RESULTS)/6_final.def CHECKED_NETLIST=$(MODE_HEADER_RESULTS)/6_final.v \
+  CHECKED_CHAINS=$(MODE_HEADER_RESULTS)/scan_chains.txt CHECKED_RTL="$(MODE_HEADER_RTL)" \
+  CHECKED_PATCH=$(MODE_HEADER_PATCH) CHECKED_BASE_DEF=$(RESULTS_DIR)/6_final.def \
+  CHECK_EQUIV_SOURCE=$(MODE_HEADER_EQUIV_DIR) OWN_CHECKS="$(MODE_HEADER_OWN_CHECKS)"
+
+# The count compares the change's final DEF with the base's, because the stages before it are the base's.
+MODE_HEADER_OWN_CHECKS = scan fourstate-rtl fourstate-netlist gating gating-netlist vt-mix outline spares \
+  spares-fault spare-counts-eco spare-counts-eco-fault broadcast equivalence
+
+.PHONY: mode-header-checks
+mode-header-checks:
+	@failed=""; \
+	$(MAKE) --no-print-directory own-checks $(MODE_HEADER_CHECKED) || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory mode-header-equivalence-fault || failed="$$failed equivalence-fault"; \
+	if [ -n "$$failed" ]; then echo "mode header checks failed:$$failed"; exit 1; fi
+
+# the change's netlist against the unpatched RTL, which the proof must reject
+MODE_HEADER_FAULT_DIR = $(MODE_HEADER_CHECKS_DIR)/unpatched_rtl
+
+.PHONY: mode-header-equivalence-fault
+mode-header-equivalence-fault:
+	@mkdir -p $(MODE_HEADER_FAULT_DIR)
+	@$(MAKE) --no-print-directory check-equivalence $(MODE_HEADER_CHECKED) CHECKS_DIR=$(MODE_HEADER_FAULT_DIR) \
+	  CHECK_EQUIV_SOURCE=$(EQUIV_DIR) > $(MODE_HEADER_FAULT_DIR)/equivalence.log 2>&1; status=$$?; \
+	tail -n 2 $(MODE_HEADER_FAULT_DIR)/equivalence.log; \
+	if [ $$status -eq 0 ]; then echo "mode-header-equivalence-fault: the proof passed against the unpatched RTL"; exit 1; fi; \
+	grep -q 'exit 1, not proved' $(MODE_HEADER_FAULT_DIR)/equivalence.log \
+	  || { echo "mode-header-equivalence-fault: the proof failed without an answer"; exit 1; }
+	@echo "mode-header-equivalence-fault: the proof rejects the change against the unpatched RTL, as it must"
+
+# the change's whole sign-off, with the same limits, its frozen base and its own goals
+MODE_HEADER_SIGNOFF = signoff/dunoon_mpp$(GRADE_SUFFIX)_mode_header.toml
+
+.PHONY: mode-header-signoff
+mode-header-signoff:
+	signoff run $(MODE_HEADER_SIGNOFF) -j $(NUM_CORES) --out build/signoff_$(MODE_HEADER_NAME) $(SIGNOFF_ARGS)
