@@ -29,6 +29,36 @@ dunoon_mpp_1g2,setup_slack_ns,0.026716
 dunoon_mpp_1g2,synth_cells,25658
 dunoon_mpp_1g2,timed_endpoints,34146
 dunoon_mpp_1g2,wire_length_um,189525
+dunoon_mpp_1g2_mode_header,bench_cost_latency_cycles,17
+dunoon_mpp_1g2_mode_header,bench_cycles_per_block,6
+dunoon_mpp_1g2_mode_header,bench_recon_latency_cycles,11
+dunoon_mpp_1g2_mode_header,cell_area_um2,5171.28
+dunoon_mpp_1g2_mode_header,core_area_um2,19134.1
+dunoon_mpp_1g2_mode_header,die_area_um2,19753.3
+dunoon_mpp_1g2_mode_header,excepted_endpoints,0
+dunoon_mpp_1g2_mode_header,exceptions,2
+dunoon_mpp_1g2_mode_header,hold_slack_ns,0.011288
+dunoon_mpp_1g2_mode_header,period_ns,0.833
+dunoon_mpp_1g2_mode_header,power_mw,31.3609
+dunoon_mpp_1g2_mode_header,setup_slack_ns,0.026653
+dunoon_mpp_1g2_mode_header,synth_cells,25654
+dunoon_mpp_1g2_mode_header,timed_endpoints,34158
+dunoon_mpp_1g2_mode_header,wire_length_um,189640
+dunoon_mpp_mode_header,bench_cost_latency_cycles,17
+dunoon_mpp_mode_header,bench_cycles_per_block,6
+dunoon_mpp_mode_header,bench_recon_latency_cycles,11
+dunoon_mpp_mode_header,cell_area_um2,5109.33
+dunoon_mpp_mode_header,core_area_um2,19134.1
+dunoon_mpp_mode_header,die_area_um2,19753.3
+dunoon_mpp_mode_header,excepted_endpoints,0
+dunoon_mpp_mode_header,exceptions,2
+dunoon_mpp_mode_header,hold_slack_ns,0.009992
+dunoon_mpp_mode_header,period_ns,1
+dunoon_mpp_mode_header,power_mw,27.2873
+dunoon_mpp_mode_header,setup_slack_ns,0.079489
+dunoon_mpp_mode_header,synth_cells,25297
+dunoon_mpp_mode_header,timed_endpoints,34158
+dunoon_mpp_mode_header,wire_length_um,188609
 dunoon_mpp_rehearsal,bench_cost_latency_cycles,17
 dunoon_mpp_rehearsal,bench_cycles_per_block,6
 dunoon_mpp_rehearsal,bench_recon_latency_cycles,11
