@@ -611,7 +611,8 @@ equivalence: $(EQUIV_DIR)/pass
 early: $(RESULTS_DIR)/3_place.odb.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff_early$(GRADE_SUFFIX) -j $(NUM_CORES)
 
-# the checks of every landing: model, testbench and mutants, then the flow through placement
+# the checks of every landing: model, testbench and mutants, the mode header change's cases and testbench, then
+# the flow through placement
 .PHONY: ci ci-model ci-function
 ci: ci-model ci-function ci-flow ci-grade
 
@@ -621,6 +622,8 @@ ci-model:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function$(GRADE_SUFFIX) -j $(NUM_CORES)
 	$(MAKE) --no-print-directory check-gating check-gating-faults
+	$(MAKE) --no-print-directory mode-header-source check-mode-header-cases
+	signoff run $(MODE_HEADER_SIGNOFF) --only lock,design,bench --out build/signoff_function_$(MODE_HEADER_NAME) -j $(NUM_CORES)
 
 # the 1.2 GHz grade through placement, with its equivalence and early sign-off
 .PHONY: ci-grade

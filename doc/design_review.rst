@@ -230,3 +230,68 @@ its result.
        and its rows are written with ``--record``.
      - The rehearsal rebuilt and signed off from a clean checkout in the
        release run (run 35), with its rows written in run 34.
+
+The plan for the mode header change of release 1.4 was reviewed in the same
+way against the flow and the layouts of release 1.3, and rows R18 to R22 are
+its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 28 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R18
+     - serious
+     - The locked bench reads ``tests/cases/NAME.*`` from the project's
+       root, so cases that exist only in a build copy are never read, and
+       the change is judged against the expected files of release 1.3.
+       Blocks of ``arith`` sit on the new boundary, so ``arith`` fails. A
+       thirteenth run would break the rule of twelve runs.
+     - The change's cases stand in ``tests/cases`` under names of their own,
+       and make generates them from the patched model. The change's design
+       description keeps twelve runs, with the new cases in place of those
+       they replace.
+     - The change's function sign-off and ``make check-mode-header-cases``
+       (run 36).
+   * - R19
+     - serious
+     - A boundary case stated by the bit limit modulo 16 asks for rates that
+       no block has, because every midpoint rate is 12 modulo 16.
+     - The case is stated by rate, with limits from R - 1 to R + 2 for every
+       reachable rate.
+     - The boundary section of ``header_arith`` and ``make
+       mode-header-boundary`` (run 36).
+   * - R20
+     - serious
+     - Pointing the own proof at the patched RTL through ``RTL_FILES`` makes
+       the base's synthesis stale, and the own checks rebuild the base from
+       the patched RTL. The frozen start then changes, and the next patch
+       names cells that no longer exist.
+     - The change has variables and folders of its own, and make checks
+       that the base is unchanged after the change's targets.
+     - ``make mode-header``, which hashes the base's final DEF and GDS
+       before the change and makes the base again afterwards, and the
+       release run (run 38).
+   * - R21
+     - serious
+     - The spare check fails on the changed layout. It finds used spares off
+       their tie nets and freed cells on them, and using a group's only cell
+       of a kind breaks the bound of 15 um.
+     - The check reads the patch's used and freed cells. After a change the
+       distance to the nearest free spare is reported as a figure.
+     - ``check-spares`` with the patch and its planted faults (run 36).
+   * - R22
+     - serious
+     - The new rule reads bit 1 of the limit, whose registers synthesis
+       removed in all three stages, so a patch of the comparators alone
+       cannot express the change.
+     - Three new registers on spare flops, each on a leaf of its own clock
+       gate, stitched into a scan chain in metal and named as synthesis
+       names them. The patch format gains a ``new`` line for them.
+     - The stage's ``new`` line and its faults, the change's own equivalence
+       proof against the patched and the unpatched RTL, and sign-off's
+       equiv and rtl checks (runs 36 and 37).

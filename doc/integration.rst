@@ -416,14 +416,39 @@ the patch lines and the stage. The procedure for a change of the RTL is:
 6. The own checks run on the variant's netlist as ``make rehearsal`` runs
    them (scan shift with the variant's chain table, equivalence against the
    changed RTL), and the whole sign-off runs with a copy of
-   ``signoff/dunoon_mpp_rehearsal.toml`` whose ``files.synth`` is the new
-   synthesized netlist and whose ``[frozen]`` table starts from the released
-   final DEF, keeping the base layers, pins and outline.
+   ``signoff/dunoon_mpp_mode_header.toml``, whose design description is the
+   patched copy's, whose ``files.synth`` is the changed RTL's synthesized
+   netlist and whose ``[frozen]`` table starts from the released final DEF,
+   keeping the base layers, pins and outline. Testbench cases whose expected
+   output changes get new names in ``tests/cases``, because the bench reads
+   its cases from the project's root.
+
+A register that synthesis had removed, because the released RTL never read
+it, comes back with a ``new`` line on a spare flop, under the name that
+synthesis of the changed RTL gives it, and is stitched into a scan chain by
+metal.
 
 A moved register and its spare flop exchange names, because sign-off pairs
 the registers of the layout with those of the synthesized netlist by name.
 The flop cell left at the register's former place then carries the spare's
 name, tied and free for a later change.
+
+Release 1.4 is such a change in both grades. A midpoint path yields when its
+rate plus the coder's 2-bit mode header exceeds the bit limit, where releases
+1.0 to 1.3 yield when the rate alone exceeds it, and the cost leaves the
+header out (the interface specification gives the rule). The change uses
+seven spares in each grade: the scan flops of g18, g19 and g20 as the three
+registers of bit 1 of the bit limit, two inverters, and a NOR2 and an
+inverter beside the yield comparators in the 1.0 GHz grade (g22) or beside
+the limit registers in the 1.2 GHz grade (g20). ``eco/README.rst`` gives each
+spare and the reason for it. After it 378 spares are free, 32 of them scan
+flops. Every logic cell outside the SRAM pin channels lies within 12.96 um
+of a free spare of each other kind, but up to 19.8 um from a free scan flop
+(913 cells beyond 15 um in the 1.0 GHz grade, 985 in the 1.2 GHz grade),
+because g18 to g20 have none left. ``spares.txt`` in the
+views gives each spare's state. The ports, pins, LEF abstract, latencies and
+block rate are unchanged, and the timing figures of both grades are within
+0.2 ps of release 1.3's (runs 36 and 37).
 
 ``eco/rehearsal.patch`` is such a change on the 1.0 GHz grade, made to prove
 the flow. It keeps the function, and moves ``predictor.mean_q[5]`` and its D
@@ -433,9 +458,10 @@ rehearsal-signoff``, and it is not a release (run 34).
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout into
-``build/views``, checks them against the final netlist and DEF, and lists
-them in a manifest. It reads the final stage as it stands, so a current
+``make views`` writes the hand-off views of the release, from release 1.4
+on those of the mode header change's final layout, into ``build/views``,
+checks them against the final netlist and DEF, and lists them in a manifest.
+It builds the change from the base first where either is missing or stale. It reads the final stage as it stands, so a current
 layout is not run again.
 
 .. list-table::

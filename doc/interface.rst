@@ -276,9 +276,15 @@ block that is not dropped. The sample and residual fields change only in
 cycles in which ``md_valid`` is high, and the costs and yield flags only when
 ``md_cost_valid`` is high. They hold their values in every other cycle.
 
-A path yields when its rate exceeds the block's bit limit or when the block
-is forced. A yielding path shows its yield flag and a cost of 1048575. The
-fallback path never yields.
+From release 1.4 a midpoint path yields when its rate plus 2 exceeds the
+block's bit limit, or when the block is forced. The 2 bits are the mode
+header that the downstream coder sends ahead of every midpoint-coded block,
+which the rate buffer counts. Releases 1.0 to 1.3 yield when the rate alone
+exceeds the bit limit. A midpoint rate is always 12 + 16k, so the two rules
+differ only where the bit limit equals the rate or the rate plus 1. A
+yielding path shows its yield flag and a cost of 1048575. The cost of a path
+that does not yield leaves the header out and is the same in every release.
+The fallback path never yields.
 
 For a forced block, the fields of the RGB and YCoCg paths hold the values of
 the last group that was not forced, while ``md_valid`` and the fallback

@@ -217,6 +217,172 @@ a time in a copy of the project and expect the testbench to fail: an SRAM
 model that ORs its writes (R2), a configuration-valid flag that reset leaves
 set (R4), and a dequantizer that reads the L4 step copy (R1).
 
+Mode header change of release 1.4
+---------------------------------
+
+Release 1.4 counts the 2-bit mode header of every midpoint-coded block
+against the bit limit, by the rule that the interface specification gives.
+It is made in metal on the routed layouts of release 1.3 in both grades. The
+RTL in ``rtl/`` stays that of release 1.3, which the sections above
+describe. The change to the RTL, the model and the specification is
+``eco/mode_header_function.patch``, and ``make mode-header-source`` applies
+it to a copy in ``build/mode_header/source``, together with design
+descriptions of both grades that read the copy.
+
+Cases
+~~~~~
+
+The patched model was run on the stimulus of every case, and its expected
+output was compared with that of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected lines changed
+     - Blocks changed
+   * - ``arith``
+     - 906 of 2207
+     - 151
+   * - ``random``
+     - 10 of 1660
+     - 1
+   * - the other twelve cases
+     - 0
+     - 0
+
+The locked bench reads its cases from ``tests/cases``, so the two cases of
+the change carry names of their own. ``make mode-header-cases`` generates
+them with the patched model's generator, whose name stands on the first line
+of each file. The change's design description keeps twelve runs, with
+``header_arith`` and ``header_random`` in place of ``arith`` and ``random``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Contents
+   * - ``header_arith``
+     - 5672
+     - the sections of ``arith``, with the limits of the probes that put the
+       bit limit at a rate or one below it raised by 2, because each probe
+       would otherwise yield under the new rule and show no cost. Boundary
+       section: every midpoint rate that a block can have (k = 0 to 33 in
+       RGB, rates 12 to 540, and k = 0 to 35 in YCoCg, rates 12 to 572),
+       each at bit limits R - 1, R, R + 1 and R + 2, unforced and forced,
+       560 blocks
+   * - ``header_random``
+     - 1660
+     - the stimulus of ``random`` with the patched model's expected output
+
+``header_arith`` runs 5,672 cycles against the 2,207 of ``arith``, and the
+twelve runs of the change take 1.53 s together in Verilator against 1.09 s
+for those of release 1.3 (run 36).
+
+``make check-mode-header-cases`` generates every case again from the patched
+model in a copy of its own. It fails if a committed ``header_`` file is
+missing or differs from the generated one, if ``arith`` or ``random`` keeps
+its expected output or changes its stimulus, or if any other case changes
+below its first line.
+
+Boundary test
+~~~~~~~~~~~~~
+
+``make mode-header-boundary`` runs ``header_arith`` on the RTL of release
+1.3 and on the patched copy. It passes only when the first run fails with
+mismatches on midpoint costs and yield flags alone and the second passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result in run 36
+   * - release 1.3
+     - ``BENCH FAIL`` with 3,324 mismatches, every one on a midpoint cost or
+       yield flag, the first at cycle 246 (``md_rgb_yield`` expected 1, got
+       0). 1,968 of them fall in the boundary section, and the blocks that
+       show them are exactly its 140 unforced blocks at limits R and R + 1
+   * - patched copy
+     - ``BENCH PASS``
+
+Function sign-off
+~~~~~~~~~~~~~~~~~
+
+The change's sign-off configurations (``signoff/dunoon_mpp_mode_header.toml``
+and ``signoff/dunoon_mpp_1g2_mode_header.toml``) read the patched copy's
+design descriptions. The function steps of the change's sign-off (``--only
+lock,design,bench,coverage,mutants``) gave these figures in run 36.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+   * - line coverage
+     - 100% of 413
+   * - branch coverage
+     - 100% of 133
+   * - mutants caught
+     - 29 of 30 over all modules, 19 of 20 in control logic
+   * - surviving mutants
+     - 19 and 109, the same two as in release 1.3
+
+The review faults are planted one at a time in ``rtl/`` of a copy of the
+project, as for the base, and each names ``make mode-header-source`` as its
+build, which carries the fault into the patched copy. The SRAM model that ORs its writes and the dequantizer that
+reads the L4 step copy are caught in ``header_arith``, and the
+configuration-valid flag that reset leaves set in ``reset`` (run 36).
+
+Checks on the changed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make mode-header`` hashes the base's final DEF and GDS, makes the change
+with the metal-only stage, and then makes the base again, which must leave
+both files as they were. ``make mode-header-checks`` runs the own checks on
+the change's final layout, with ``GRADE=1g2`` for the 1.2 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - On the changed layout
+   * - scan shift
+     - the change's chain table, which holds the 3 new registers
+   * - four-state reset
+     - the patched RTL and the change's final netlist
+   * - bank clock gating
+     - the patched RTL and the change's final netlist, in the ``workload``
+       and ``bank`` runs, whose expected output the change leaves alone
+   * - Vt mix, outline, broadcast loads
+     - as on the base
+   * - spare cells
+     - the final DEF read with the change's patch, and the planted faults of
+       the base together with those of a planted change
+   * - spares after the change (``make check-spare-counts-eco``)
+     - the change's final DEF against the base's, which must hold the
+       base's spares less the 3 spare flops that the patch's ``new`` lines
+       rename, and a planted change that must fail the count
+   * - equivalence of the final netlist
+     - against the patched RTL, ``scan_en`` held at 0
+   * - equivalence against the RTL of release 1.3 (``make
+       mode-header-equivalence-fault``)
+     - the same proof against the unpatched RTL, which must fail
+
+With the patch, the spare check accepts the spares that the patch uses and
+the cells that it frees, provided each freed cell has every input on a tie
+net. It still fails on any other spare that is not free and tied, on a freed
+cell that is not tied and on a used spare that is missing. Using a group's
+only cell of a kind leaves logic farther than 15 um from a free spare of that
+kind, so after a change the distance is reported as a figure and is not
+held to the bound.
+
+The own proof of the change's final netlist against the patched RTL is the
+proof of record, and the same proof against the RTL of release 1.3 must
+fail. Sign-off's equiv check compares the change's final netlist with the
+patched RTL's own synthesis, and its rtl check matches it to the patched RTL
+(runs 36 and 37).
+
 Checks seen to fail
 -------------------
 
@@ -355,3 +521,38 @@ Every check that the project writes was run once on a bad input and failed.
      - the rehearsal with a NOR2 in place of the NAND2 (``make
        rehearsal-fault``)
      - not equivalent, exit 1
+   * - testbench, mode header boundary
+     - ``header_arith`` on the RTL of release 1.3 (``make
+       mode-header-boundary``)
+     - 3,324 mismatches on midpoint costs and yield flags, 1,968 of them in
+       the boundary section, ``BENCH FAIL`` (run 36)
+   * - mode header cases (``make check-mode-header-cases``)
+     - a copy with one digit of ``header_arith.exp`` altered; a copy without
+       ``header_random.stim`` and with ``bank.exp`` changed
+     - ``header_arith.exp(differs)``; ``header_random.stim(missing)
+       bank.exp(changed)``, exit 1
+   * - metal-only stage, ``new`` and ``connect`` lines
+     - patches with a new register clocked from another gate's leaf than the
+       gate named, under the name of an existing register, and stitched
+       after a cell in no scan chain; a ``connect`` line on an output pin; a
+       cell both freed and connected (``make eco-metal-faults``)
+     - stops naming the patch line and the fault (run 36)
+   * - spare cells after a metal-only change
+     - a planted change with a new register and its own patch
+       (``tests/cases/spares/plant_eco.py``, in ``make check-spares-fault``),
+       then with a spare used that the patch does not name, with a freed
+       cell off its tie net, and with the new register missing
+     - the planted change passes; ``FAIL tied: spare_g30_nand2_2 A is on
+       _09552_, not spare_g30_tie_net``; ``FAIL freed: _28373_ A is on
+       _09552_, not spare_g30_tie_net``; ``FAIL used: plant_eco_q_reg
+       missing``, naming the patch line that builds it (runs 36 and 37, on
+       the base and on the changed layout)
+   * - spares after a metal-only change, by count
+     - the planted change counted without its patch; the planted change
+       with a spare buffer taken out (``make check-spare-counts-eco-fault``)
+     - one spare fewer than expected in each, ``FAIL`` (runs 36 and 37, on
+       the base and on the changed layout)
+   * - equivalence of the mode header change
+     - the change's final netlist against the RTL of release 1.3 (``make
+       mode-header-equivalence-fault``)
+     - not proved, exit 1 (runs 36 and 37)

@@ -173,3 +173,101 @@ builds the same change with a NOR2 in place of the NAND2
 (``tests/cases/eco/changed_function.patch``), on which the proof must fail.
 ``signoff/dunoon_mpp_rehearsal.toml`` signs it off against the base, with
 the base layers, pins and outline frozen (``make rehearsal-signoff``).
+
+Mode header change
+------------------
+
+Release 1.4 makes a midpoint path yield when its rate plus the coder's 2-bit
+mode header exceeds the bit limit. The RTL, model and specification change is
+``eco/mode_header_function.patch``, which ``make mode-header-source`` applies
+to a copy in ``build/mode_header/source``. Every rate is 12 more than a
+multiple of 16, so the comparison ``{width_sum, 4'b1100} > limit`` becomes
+``{width_sum, 4'b1110} > limit``, and in both grades' netlists the term for
+``limit[3:0] < 12``, the OR of the inverted bits 3 and 2 on three pins of an
+OA331, needs the inverted bit 1 as a third input to become
+``limit[3:0] < 14``. The smallest patch therefore keeps both comparators and
+feeds the pin of inverted bit 2 with the OR of inverted bits 2 and 1, a NOR2
+and an inverter. Synthesis of the patched copy builds the whole comparator
+again (15 cells against the base's 14 in each cone, ``cones.rpt`` in the
+synthesis folder), which would take far more spares.
+
+The old rule never read bits 1 and 0 of the limit, so synthesis had removed
+them in all three register stages. Bit 1 comes back as three registers on
+spare flops, named as synthesis of the patched RTL names them, each clocked
+from a leaf of its own clock gate and stitched into a scan chain beside it. A
+spare flop has only QN, so an inverter after each of the first two restores
+the bit for the next stage, and the third one's QN is the inverted bit that
+the OR takes. No gate of the base becomes dead, so none is freed.
+
+.. list-table:: Spares of ``eco/mode_header.patch`` (1.0 GHz grade)
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Distance and reason
+   * - ``spare_g18_sdfh_1``
+     - ``source_port.bit_limit[1]``, D from the hold-buffered net of
+       ``src_data[97]``, leaf ``clknet_leaf_2__08429_`` of the configuration
+       gate
+     - 5.8 um from ``bit_limit[7]``, 19 um from the tap on the input's
+       buffer chain; g19 is nearer the limit registers but takes the next
+       stage
+   * - ``spare_g18_inv_1``
+     - true bit 1 for the first stage
+     - beside its flop
+   * - ``spare_g19_sdfh_1``
+     - ``cost_unit.limit_first[1]`` on the first stage's gate
+     - 2.1 um from ``limit_first[9]``, in the middle of the stage's
+       registers
+   * - ``spare_g19_inv_1``
+     - true bit 1 for the second stage
+     - beside its flop
+   * - ``spare_g20_sdfh_1``
+     - ``cost_unit.limit_second[1]`` on the second stage's gate
+     - 1.9 um from ``limit_second[3]``
+   * - ``spare_g22_nor2_1``, ``spare_g22_inv_1``
+     - OR of inverted bits 2 and 1 into ``_40269_/B2`` and ``_40282_/B2``
+     - 1.8 to 2.7 um from the comparators. In g20 the OR took inverted bit
+       2's long wire away, and the scan path from ``limit_second[2]`` lost
+       3.6 ps of hold at FF.
+
+.. list-table:: Spares of ``eco/mode_header_1g2.patch`` (1.2 GHz grade)
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Distance and reason
+   * - ``spare_g18_sdfh_1``, ``spare_g18_inv_1``
+     - ``source_port.bit_limit[1]`` and its inverter
+     - 2.3 um from ``bit_limit[5]``, 16 um from the tap on the input's
+       buffer chain
+   * - ``spare_g19_sdfh_1``, ``spare_g19_inv_1``
+     - ``cost_unit.limit_first[1]`` and its inverter
+     - 1.5 um from ``limit_first[3]``
+   * - ``spare_g20_sdfh_1``
+     - ``cost_unit.limit_second[1]``
+     - 0.7 um from ``limit_second[3]``
+   * - ``spare_g20_nor2_1``, ``spare_g20_inv_1``
+     - OR of inverted bits 2 and 1 into ``_41129_/B2`` and ``_41143_/A2``
+     - 2.4 um from ``limit_second[2]``, 38 um from the comparators, with 490
+       ps of setup slack at SS on the path
+
+Each new register's place in its chain was chosen by the hold slack of the
+scan paths at FF. In the 1.2 GHz grade the flops next to the new ones in
+the chain were first taken from other gates' registers, and the shortest scan
+hops then left 3.6 to 6.4 ps of hold at FF. Stitched between registers of
+its own bus, each new flop leaves the whole design's hold at FF where the base
+had it (10.2 ps in the 1.0 GHz grade, 11.7 ps in the 1.2 GHz grade, both in
+the stage's report).
+
+``make mode-header`` builds the grade's change as the variant
+``mode_header`` (``mode_header_1g2``), with the stage report, the
+synthesis of the patched copy and its cone comparison, and the equivalence
+job of the patched RTL. It hashes the base's final DEF and GDS first, makes
+the base again at the end, and fails if either changed.
+``make mode-header-checks`` runs the own checks on the change's layout
+against the patched RTL, and the proof against the unpatched RTL, which must
+fail. ``signoff/dunoon_mpp_mode_header.toml`` and
+``signoff/dunoon_mpp_1g2_mode_header.toml`` sign the change off
+(``make mode-header-signoff``), and ``make signoff`` runs both sign-offs and
+both sets of own checks.
