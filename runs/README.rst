@@ -418,3 +418,25 @@ column gives; the runs after release 1.0 give it for the whole sign-off too.
      - 19,753
      - 27.29 and 31.36
      - ``14_release_1_3.rst``
+   * - 36
+     - 15a97c2, mode header change in metal on run 35's 1.0 GHz layout
+     - ``make mode-header``, stage tries of the new flops' chain places and the OR's group, then ``make mode-header-signoff``, PASS with the frozen check and its goals, recorded; own checks pass
+     - +79.5
+     - 0
+     - +10.0
+     - not run (incremental)
+     - 0
+     - 19,753
+     - 27.29
+     - ``15_mode_header.rst``
+   * - 37
+     - 15a97c2, the same on run 35's 1.2 GHz layout
+     - ``make GRADE=1g2 mode-header``, stage tries as run 36, then ``make GRADE=1g2 mode-header-signoff``, PASS, recorded; own checks pass
+     - +26.7
+     - 0
+     - +11.3
+     - not run (incremental)
+     - 0
+     - 19,753
+     - 31.36
+     - ``15_mode_header.rst``
