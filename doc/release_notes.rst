@@ -1,6 +1,119 @@
 Dunoon-MPP release notes
 ========================
 
+1.4
+---
+
+Release 1.4 of ``dunoon_mpp`` is commit 15a97c2. A midpoint path now yields
+when its rate plus the coder's 2-bit mode header exceeds the bit limit.
+Releases 1.0 to 1.3 yield when the rate alone exceeds it. The cost of a path
+that does not yield still leaves the header out, and forcing, fallback, the
+timing of flags and costs, latencies, block rate, ports and pins are those
+of release 1.3. The change is made in metal alone on release 1.3's routed
+layouts in both grades, so the base layers of both grades are release
+1.3's, cell for cell and place for place. Run 38 built it on a clean
+checkout and passed, for each grade, the whole sign-off of the base and of
+the change with both sets of own checks, ``signoff run --release`` on the
+change, and the views and trial top of the change's layout. It also rebuilt
+and signed off the rehearsal of release 1.3. The base layouts are
+byte-identical to release 1.3's (run 35).
+
+Changes
+~~~~~~~
+
+- The RTL, model and specification change is ``eco/mode_header_function.patch``,
+  which make applies to a copy in ``build/mode_header/source``. The frozen
+  RTL, model, testbench and cases of release 1.3 are unchanged, and ``make``
+  still builds release 1.3's layouts.
+- Two new testbench cases, ``header_arith`` with a boundary section at limits
+  R - 1 to R + 2 for every reachable rate R, and ``header_random``, take the
+  place of ``arith`` and ``random`` in the change's design description, whose
+  expected output changes in 906 and 10 lines.
+- Each grade's gate patch (``eco/mode_header.patch``,
+  ``eco/mode_header_1g2.patch``) brings back bit 1 of the bit limit as three
+  registers on spare flops, each on a leaf of its own clock gate and in a
+  scan chain, and adds the bit to both yield comparators with a NOR2 and an
+  inverter. Seven spares are used in each grade, none is freed, and 378 stay
+  free.
+- The metal-only stage takes ``new`` lines, which make a spare flop a register
+  under its RTL name and stitch it into a scan chain, and ``connect`` lines,
+  which move input pins of a cell of the layout.
+- ``signoff/dunoon_mpp_mode_header.toml`` and
+  ``signoff/dunoon_mpp_1g2_mode_header.toml`` sign the change off against the
+  patched RTL, with the base layers, pins and outline frozen and goals on the
+  cells and nets that the patch may touch. ``make signoff`` signs off the
+  base and the change of its grade and runs both sets of own checks.
+- The own checks read the patch: the spare check accepts the spares that it
+  uses and the cells that it frees, the count compares the change's DEF with
+  the base's, and the proof runs against the patched RTL, and against the
+  release RTL, where it must fail.
+- The views are those of the change's layout. The LEF is the same text as
+  release 1.3's, the spare list gives each spare's state, and the pin sheets
+  move by 0.1 ps at most.
+
+Figures against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are from the sign-offs of runs 36 (1.0 GHz) and 37 (1.2 GHz),
+which run 38 rebuilt byte for byte. Estimates rest on the SRAM's
+typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz, 1.3
+     - 1.0 GHz, 1.4
+     - 1.2 GHz, 1.3
+     - 1.2 GHz, 1.4
+   * - setup at SS
+     - +79.6 ps
+     - +79.5 ps
+     - +26.7 ps
+     - +26.7 ps
+   * - hold at FF
+     - +10.0 ps
+     - +10.0 ps
+     - +11.3 ps
+     - +11.3 ps
+   * - power at TT (estimate)
+     - 27.29 mW
+     - 27.29 mW
+     - 31.36 mW
+     - 31.36 mW
+   * - wire length
+     - 188,489 um
+     - 188,609 um
+     - 189,525 um
+     - 189,640 um
+   * - cells added, removed, resized, moved against 1.3
+     - the base
+     - 3, 3, 0, 0 (the renamed spare flops)
+     - the base
+     - 3, 3, 0, 0
+   * - nets rerouted
+     - the base
+     - 23
+     - the base
+     - 20
+   * - free spares, farthest logic cell from a free scan flop
+     - 420, 12.96 um
+     - 378, 19.76 um
+     - 420, 12.96 um
+     - 378, 19.73 um
+
+Every other target of release 1.3 holds in both grades.
+
+Open
+~~~~
+
+- The items of 1.3 and earlier below stay open, except that a new register
+  on a spare flop can now be named by a patch.
+- The scan capture of the three new registers is not simulated, as for the
+  base.
+- Groups g18 to g20 have no free scan flop left, so 913 (1.0 GHz) and 985
+  (1.2 GHz) logic cells lie more than 15 um from a free one.
+
 1.3
 ---
 

@@ -440,3 +440,14 @@ column gives; the runs after release 1.0 give it for the whole sign-off too.
      - 19,753
      - 31.36
      - ``15_mode_header.rst``
+   * - 38
+     - 15a97c2, clean clone, release 1.4, both grades with the mode header change and the rehearsal
+     - ``make signoff`` for each grade (base and change, PASS, own checks pass), ``--release`` on each change, PASS; ``make rehearsal-signoff``, PASS; views and trial tops of both changed layouts, pass
+     - +79.5 and +26.7
+     - 0
+     - +10.0 and +11.3
+     - 1 track, no edge short (bases)
+     - 0
+     - 19,753
+     - 27.29 and 31.36
+     - ``16_release_1_4.rst``

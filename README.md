@@ -13,7 +13,17 @@ slot of an encoder.
 
 ![Placement of run 33 by unit: SRAM row along the north edge, the YCoCg, RGB and fallback paths from north to south, source port at the west, cost unit at the east](runs/placement.png)
 
-Release 1.3 puts 420 spare cells for metal-only changes into the base layers
+Release 1.4 makes a midpoint path yield when its rate plus the coder's 2-bit
+mode header exceeds the bit limit (releases 1.0 to 1.3 yield when the rate
+alone exceeds it). The change is made in metal alone on release 1.3's routed
+layouts in both grades: three spare flops become the registers of bit 1 of
+the bit limit, which synthesis had removed, and four spare gates add that bit
+to both yield comparators. The RTL in `rtl/` stays release 1.3's, and the
+RTL, model and specification change is `eco/mode_header_function.patch`,
+which make applies to a copy. `make signoff` signs off the base and the
+change of a grade (`eco/README.rst`, `runs/15_mode_header.rst`).
+
+Release 1.3 put 420 spare cells for metal-only changes into the base layers
 of both grades: 35 groups of a scan flop, XOR2, two inverters, AOI22, OAI22,
 two NAND2, two NOR2, a buffer and a tie cell, on an 18 um grid, inserted after
 the first global placement so that placement, the tree and repair work around
@@ -24,34 +34,37 @@ and `make rehearsal-signoff` rebuilds and signs that off with the base
 layers, pins and outline frozen (run 34, SIGNOFF PASS). The rehearsal is not a
 release.
 
-Release 1.3 is commit e2bb38f. On a clean clone of it, run 35 passed `make
-signoff` and `signoff run ... --release` for both grades, each SIGNOFF PASS
-with nothing pending and with the own checks passed, rebuilt the rehearsal and
-signed it off with the frozen check, and built the views and trial tops of
-both grades from that build. Its layouts are byte-identical to those of runs
-33 and 34. `runs/13_spares.rst` records the insertion, its cost and the
-rehearsal, `runs/14_release_1_3.rst` the release run, and
-`doc/release_notes.rst` lists the changes.
+Release 1.4 is commit 15a97c2. On a clean clone of it, run 38 passed `make
+signoff` for both grades, which signs off the base and the change with SIGNOFF
+PASS and runs both sets of own checks, and `signoff run ... --release` on the
+change of both grades, with nothing pending. It rebuilt the rehearsal and
+signed it off, and built the views and trial tops of both grades from the
+changed layouts. The base layouts are byte-identical to release 1.3's, and
+the changed ones to those of runs 36 and 37. `runs/16_release_1_4.rst`
+records the release run, and `doc/release_notes.rst` lists the changes.
 
-Release 1.2 is commit 3cd1729 (run 30), release 1.1 commit 3483d12 (run 21)
+Release 1.3 is commit e2bb38f (run 35), release 1.2 commit 3cd1729 (run 30), release 1.1 commit 3483d12 (run 21)
 and release 1.0 commit 886313e (run 13); each stays buildable from its commit.
 The RTL was frozen at commit b264636 with `LANES` = 8; one change followed for
 review case R12, and two for the power of release 1.1. Releases 1.2 and 1.3
-needed none. The outline is that of the RTL freeze: a die of 111.186 x
+needed none, and release 1.4 changes it by a patch on a copy. The outline is that of the RTL freeze: a die of 111.186 x
 177.660 um (19,753 um2), a core of 109.026 x 175.500 um (19,134 um2) and
 53.94% utilization at the start of placement.
 
 ## Targets and results
 
-The figures of both grades come from the sign-off of run 33 (commit 0c82d1a),
-which run 35 rebuilt byte for byte, unless the row says otherwise. The SRAM has a typical-only timing view, so
+The figures of both grades are release 1.4's, from the sign-offs of the
+change in runs 36 (1.0 GHz) and 37 (1.2 GHz) at commit 15a97c2, which run 38
+rebuilt byte for byte. Rows about the base layers (cells, placement, spares
+before the change) give release 1.3's figures from run 33, which the base of
+release 1.4 keeps cell for cell. The SRAM has a typical-only timing view, so
 slack on its paths, the timing models at SS and FF, power and IR drop are
 estimates. `make GRADE=1g2 ...` builds and checks the 1.2 GHz grade; without
 `GRADE`, make builds the 1.0 GHz grade.
 
 | Target | Specification | 1.0 GHz grade | 1.2 GHz grade | Source |
 |---|---|---|---|---|
-| Clock, setup | 1.0 GHz or 1.2 GHz (833 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty; at least 20 ps at 1.0 GHz | +79.6 ps, TNS 0 | +26.7 ps, TNS 0 | sign-off, func SS |
+| Clock, setup | 1.0 GHz or 1.2 GHz (833 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty; at least 20 ps at 1.0 GHz | +79.5 ps, TNS 0 | +26.7 ps, TNS 0 | sign-off, func SS |
 | Hold | no violation at SS and FF, 10 ps post-route margin in the flow | +10.0 ps at FF | +11.3 ps at FF | sign-off, func FF |
 | Scan shift | 100 MHz | +5.59 ns setup | +5.61 ns setup | sign-off, shift |
 | Port budgets | src_ 400, md_ 450, row_ 500, rc_ 550 ps outside, in both grades | met, port registers 9.1 ps off the mean arrival | met, 16.2 ps off | sign-off, clocks |
@@ -60,22 +73,22 @@ estimates. `make GRADE=1g2 ...` builds and checks the 1.2 GHz grade; without
 | Sample latency | at most 12 cycles | 11 | 11 | every testbench run, RTL and netlists |
 | First sample to costs | at most 23 cycles | 17 | 17 | every testbench run, RTL and netlists |
 | Lanes per path | 6 or 8, nearer the planned size | 8 | 8 | run 01 |
-| Cells | ceiling 52,000 (about twice the first synthesis; the planned 48,000 corrected) | 25,124 synthesized, 30,371 placed with 420 spares | 25,658 synthesized, 31,129 placed with 420 spares | sign-off, size and placement |
+| Cells | ceiling 52,000 (about twice the first synthesis; the planned 48,000 corrected) | 25,124 synthesized, 30,371 placed with 420 spares (run 33) | 25,658 synthesized, 31,129 placed with 420 spares (run 33) | sign-off, size and placement |
 | Outline | W x 1.6 W at 54%, die 19,750 to 19,757 um2 | 111.186 x 177.660 um, 19,753 um2, 53.94% at the start, 56.6% routed | the same outline, 56.9% routed | sign-off goals, floorplan check |
 | Pins | `src_` west, rest east, M4 and M6; those of 1.0 from release 1.1 on | as specified, every shape equal to 1.0's | the same pins | floorplan check, pin sheets |
 | Layers | signals M1 to M7 | nothing above M7 | nothing above M7 | sign-off, routing |
 | Broadcast registers | at most 32 loads | at most 21 | at most 19 | broadcast report, own checks |
 | Vt mix | SLVT at most 32% | 1.72% | 7.49% | own checks |
 | Scan | full scan, clock gating | 8 chains of 980 flops, 276 clock gates, shift simulated | the same | own checks |
-| Equivalence | final netlist equal to RTL | proved by the own check; the sign-off's rtl check rests 6 of 24,677 compare points on random cycles | proved by the own check; the sign-off's rtl check rests 3 compare points on random cycles | own checks, sign-off equiv and rtl |
-| Static IR drop | 3% per rail | 0.67% VSS, 0.56% VDD (estimate) | 0.68% VSS, 0.64% VDD (estimate) | sign-off, ir |
+| Equivalence | final netlist equal to RTL | the change's netlist proved equal to the patched RTL by the own check, and not to the release 1.3 RTL; the sign-off's rtl check rests 4 of 24,686 compare points on random cycles | proved likewise; the sign-off's rtl check proves all 24,686 compare points | own checks, sign-off equiv and rtl |
+| Static IR drop | 3% per rail | 0.67% worst rail (estimate) | 0.68% worst rail (estimate) | sign-off, ir |
 | Power | 1.0 GHz: at most 29.5 mW (release 1.1); 1.2 GHz: at most 33.0 mW; on the sustained workload at TT | 27.3 mW (estimate) | 31.4 mW (estimate) | sign-off, power and goals |
 | DRC, LVS | no error beyond a stock block's | 0 routing and DRC violations, LVS clean | the same | sign-off, drc and lvs |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30 and 19 of 20 | the same | sign-off |
-| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin and latency sheet | built and checked with the spare list; LEF the same text as release 1.2's; trial top at 1.0 GHz, views within 0.7 ps of flat timing (run 35) | built and checked with the spare list; the same LEF; trial top at 1.2 GHz, every slack positive, views within 1.1 ps of flat timing (run 35) | `make views`, `make trial-top`, runs 20 and 35 |
-| Spare cells | groups of the kinds that fixes need, 1 to 2% of the cells, each kind within about 15 um of every logic cell | 420 in 35 groups (1.4%), every logic cell outside the SRAM pin channels within 12.96 um of each kind, 0.4 uW | the same | own checks `spares`, `spare-counts` |
-| Metal-only ECO | a change in metal alone, built, timed and signed off against the frozen base | rehearsal: 4 spares take a register and its cone, 0 cells added, removed, resized or moved, 13 nets rerouted, SIGNOFF PASS with the frozen check | not rehearsed | run 34 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, also with `--release` | runs 33 and 35 |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin and latency sheet | of the changed layout, built and checked with the spare list and its states; LEF the same text as release 1.3's; trial top at 1.0 GHz, every slack positive (run 38) | the same for the 1.2 GHz grade; trial top at 1.2 GHz, every slack positive (run 38) | `make views`, `make trial-top`, runs 20 and 38 |
+| Spare cells | groups of the kinds that fixes need, 1 to 2% of the cells, each kind within about 15 um of every logic cell | 420 in 35 groups (1.4%), every logic cell outside the SRAM pin channels within 12.96 um of each kind, 0.4 uW (run 33); after the change 378 free, and a free scan flop within 19.76 um | the same; after the change 378 free, a free scan flop within 19.73 um | own checks `spares`, `spare-counts` |
+| Metal-only ECO | a change in metal alone, built, timed and signed off against the frozen base | the mode header change: 7 spares, 3 of them new registers, 0 cells resized or moved, 3 renamed spare flops counted as added and removed, 23 nets rerouted, base layers, pins and outline frozen, SIGNOFF PASS; the rehearsal of run 34 rebuilt and signed off | the same change: 7 spares, 20 nets rerouted, SIGNOFF PASS | runs 36, 37 and 38 |
+| Sign-off | SIGNOFF PASS | base and change SIGNOFF PASS, the change also with `--release` | the same | runs 36 to 38 |
 
 The sign-off's DRC runs the deck on a sample of the die's windows by its
 own design (44 of 216 windows of 10 um in each run), so each run checks
@@ -95,10 +108,11 @@ stay open:
 - No test patterns have been generated, so the scan capture cycle has not
   been simulated and the fault coverage is not known. Only the shift is
   simulated, and the clock gates' test enables are checked in shift alone.
-- The sign-off's rtl check proves all but 6 (1.0 GHz grade) and 3 (1.2 GHz
-  grade) of 24,677 compare points of the final netlist against the RTL
-  (`cost_unit.group_sad` bits), which rest on 20,000 random cycles. The own
-  equivalence check proves the final netlist of each grade in full.
+- The sign-off's rtl check proves all but 4 of 24,686 compare points of the
+  1.0 GHz grade's changed netlist against the patched RTL
+  (`cost_unit.group_sad` bits), which rest on 20,000 random cycles, and all of
+  the 1.2 GHz grade's. The own equivalence check proves the final netlist of
+  each grade in full.
 - The gated SRAMs keep their read data until their next clock edge, so the
   SRAM model's scrambling shows read data used a cycle late only where the
   bank is written in between.
@@ -121,15 +135,19 @@ stay open:
   switching together. The flow's own timing, the post-route ECO's and the
   metal-only stage's therefore read less slack than sign-off on long or
   joined nets (3 to 28 ps on the rehearsal's data path, within 0.7 ps on its
-  scan paths). Sign-off is the figure of record, and no other extractor
-  stands in for the router's.
+  scan paths). On the mode header change's short paths the stage agreed with
+  sign-off within 6.3 ps of setup and 2.2 ps of hold, and on one endpoint it
+  read 2.2 ps more hold than sign-off. Sign-off is the figure of record, and
+  no other extractor stands in for the router's.
 - Five spare groups (g00, g01, g06, g07 and g24) stand in the free area at
   the south-west of the logic region, where the placer puts no logic,
   because the grid is fixed before placement.
-- The metal-only flow was rehearsed on the 1.0 GHz grade alone, with one
-  change. A new register built on a spare flop would keep the spare's name,
-  which the sign-off's equiv and rtl checks cannot pair with the RTL, and
-  the patch has no line to rename it.
+- The mode header change used the scan flops of groups g18, g19 and g20, so
+  913 logic cells (1.0 GHz) and 985 (1.2 GHz) lie more than 15 um from a free
+  spare scan flop, up to 19.8 um. Every other kind stays within 12.96 um.
+- No second change was made on top of the mode header change. The scan
+  capture of its three new registers is not simulated, as for every
+  register.
 
 ## Build and test
 
@@ -141,14 +159,17 @@ CI runs it through `.ci/run`, one step at a time (`ci-model`,
 `ci-function`, `ci-flow`, `ci-grade`), and prints how many passed. It runs
 the model's self-checks, `signoff run --only
 lock,design,bench,coverage,mutants`, the testbench of the SRAM bank clock
-gates with its three fault patches, synthesis and the layout flow through
+gates with its three fault patches, the mode header change's cases against
+its generator and its testbench on the patched copy (`--only
+lock,design,bench`), synthesis and the layout flow through
 placement, the checks on the placed design (unconstrained endpoints,
 unmatched constraints, macros, supplies, floorplan and scan targets,
 broadcast loads), with a planted unclocked register and an output without
 its buffer that must fail them, the equivalence check of the placed netlist against the
 RTL, and the early sign-off on the placed DEF. `ci-grade` repeats the flow
-steps for the 1.2 GHz grade, up to its early sign-off; with it CI takes
-about 5.7 minutes, against 3.7 before.
+steps for the 1.2 GHz grade, up to its early sign-off. CI took 8.2 minutes
+on a clean clone of commit 15a97c2, beside a release build on the same
+machine.
 
 `make` builds the 1.0 GHz grade's layout from RTL to GDS, and `make
 GRADE=1g2` the 1.2 GHz grade's, with `flow/config_1g2.mk`, in
@@ -176,7 +197,11 @@ committed pin sheet (`doc/pin_sheet.rst`, `doc/pin_sheet_1g2.rst` for the
 top, routes it, and times it with the views and flat. `make picture
 RUN=NN` draws the placement by unit, the signal routing and the spare groups.
 `make eco-metal PATCH=eco/NAME.patch` makes a metal-only change on the
-grade's routed layout in `build/eco_NAME` (`eco/README.rst`), `make
+grade's routed layout in `build/eco_NAME` (`eco/README.rst`). `make
+mode-header` builds release 1.4's change of the grade and checks that the base
+is unchanged, `make mode-header-checks` and `make mode-header-signoff` check
+and sign it off, and `make mode-header-boundary` shows its boundary case
+failing on the release 1.3 RTL and passing on the patched copy. `make
 rehearsal-signoff` rebuilds and signs off the rehearsal, and `make
 eco-metal-faults` and `make rehearsal-fault` show that bad patches and a
 changed function are caught. `make -f
@@ -196,14 +221,14 @@ tools is in `tools/`.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, verification, integration notes with the pin sheet, release notes |
-| `eco/` | metal-only patches with their format and procedure |
+| `eco/` | metal-only patches with their format and procedure, and the RTL, model and specification patch of release 1.4 |
 | `rtl/` | SystemVerilog of `dunoon_mpp` |
 | `model/` | Python reference model and the case generator |
-| `tests/` | testbench, scan, four-state and clock-gating benches, the project's SRAM and clock-gate models, generated cases |
+| `tests/` | testbench, scan, four-state and clock-gating benches, the project's SRAM and clock-gate models, generated cases, those of the mode header change among them |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the layout flow, the period set by each grade |
 | `flow/` | flow settings of each grade, floorplan generator, layout hooks and the pin list of release 1.0 |
 | `integration/` | trial top of two macros from the hand-off views |
 | `scripts/` | checks on the placed and final design, view check, pin sheet, manifest, pin list, power and path reports |
-| `signoff/` | sign-off configuration and the specification's limits of each grade, and the rehearsal's configuration |
+| `signoff/` | sign-off configuration and the specification's limits of each grade, and the configurations of the mode header change and of the rehearsal |
 | `tools/` | tool-specific scripts, make include and notes |
 | `runs/` | run table, run records, the sign-off record and the layout pictures |
