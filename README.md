@@ -167,9 +167,9 @@ unmatched constraints, macros, supplies, floorplan and scan targets,
 broadcast loads), with a planted unclocked register and an output without
 its buffer that must fail them, the equivalence check of the placed netlist against the
 RTL, and the early sign-off on the placed DEF. `ci-grade` repeats the flow
-steps for the 1.2 GHz grade, up to its early sign-off. CI took 8.2 minutes
-on a clean clone of commit 15a97c2, beside a release build on the same
-machine.
+steps for the 1.2 GHz grade, up to its early sign-off. CI took 6.3 minutes
+on a clean clone of commit 585adfb on an otherwise idle machine, and 8.2
+minutes on one of commit 15a97c2 beside a release build.
 
 `make` builds the 1.0 GHz grade's layout from RTL to GDS, and `make
 GRADE=1g2` the 1.2 GHz grade's, with `flow/config_1g2.mk`, in
