@@ -3,13 +3,17 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 # speed grade: empty for the 1.0 GHz grade, 1g2 for the 1.2 GHz grade (make GRADE=1g2 ...)
-# Each grade has its configuration, its sign-off configuration and build folders of its own.
+# derivative: compact for the compact derivative of the 1.0 GHz grade (make DERIVATIVE=compact ...), laid out
+# from release 1.4's RTL in an outline of its own, with no metal-only change
+# Each grade and derivative has its configuration, its sign-off configuration and build folders of its own.
 GRADE ?=
-GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+DERIVATIVE ?=
+$(if $(and $(GRADE),$(DERIVATIVE)),$(error give GRADE or DERIVATIVE, not both))
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(DERIVATIVE),_$(DERIVATIVE))
 DESIGN_CONFIG := $(abspath flow/config$(GRADE_SUFFIX).mk)
 SIGNOFF_CONFIG := signoff/dunoon_mpp$(GRADE_SUFFIX).toml
-$(if $(wildcard $(DESIGN_CONFIG)),,$(error GRADE=$(GRADE): no configuration flow/config$(GRADE_SUFFIX).mk))
-$(if $(wildcard $(SIGNOFF_CONFIG)),,$(error GRADE=$(GRADE): no sign-off configuration $(SIGNOFF_CONFIG)))
+$(if $(wildcard $(DESIGN_CONFIG)),,$(error GRADE=$(GRADE) DERIVATIVE=$(DERIVATIVE): no configuration flow/config$(GRADE_SUFFIX).mk))
+$(if $(wildcard $(SIGNOFF_CONFIG)),,$(error GRADE=$(GRADE) DERIVATIVE=$(DERIVATIVE): no sign-off configuration $(SIGNOFF_CONFIG)))
 VARIABLES_BEFORE_CONFIG := $(.VARIABLES)
 include $(DESIGN_CONFIG)
 CONFIG_VARIABLES := $(filter-out $(VARIABLES_BEFORE_CONFIG) VARIABLES_BEFORE_CONFIG,$(.VARIABLES))
@@ -46,6 +50,13 @@ RTL_INCLUDE := $(shell python3 -c 'import json; print(*(json.load(open("design.j
 RTL_DEFINES := $(shell python3 -c 'import json; d = json.load(open("design.json")).get("defines") or []; \
   print(*(d if isinstance(d, list) else [f"{k}={v}" for k, v in d.items()]))' 2>/dev/null)
 
+# A derivative is built from release 1.4's RTL, the patched copy that make mode-header-source writes, so its
+# synthesis, proof and RTL checks read that copy. The copy is made again when the RTL or the patch changes.
+RELEASE_RTL_FILES := $(RTL_FILES)
+ifneq ($(DERIVATIVE),)
+RTL_FILES := $(addprefix $(MODE_HEADER_SOURCE)/,$(RELEASE_RTL_FILES))
+endif
+
 # content stamps
 # A stamp changes only when the text of its file does, so a rewritten but equal file starts nothing.
 content = $(foreach file,$(1),$(SUMS)/$(patsubst /%,root/%,$(file)).sum)
@@ -73,7 +84,7 @@ FLOORPLAN_VARIABLES = $(filter-out $(FLOORPLAN_MK_VARIABLES),IO_CONSTRAINTS POST
   HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN,$(CONFIG_VARIABLES)))
 PLACE_VARIABLES = $(filter %_GLOBAL_PLACE_TCL %_GLOBAL_PLACE_SKIP_IO_TCL %_IO_PLACEMENT_TCL %_RESIZE_TCL \
   %_DETAIL_PLACE_TCL PLACE_DENSITY% IO_PLACER_% PLACE_PINS_ARGS GPL_% CELL_PAD_% DETAIL_PLACEMENT_% DPO_% \
-  ENABLE_DPO GLOBAL_PLACEMENT_ARGS EARLY_SIZING_CAP_RATIO,$(CONFIG_VARIABLES))
+  ENABLE_DPO GLOBAL_PLACEMENT_ARGS EARLY_SIZING_CAP_RATIO PIN_LIST SPARE_PLAN_FILE,$(CONFIG_VARIABLES))
 CTS_VARIABLES = $(filter %_CTS_TCL CTS_% SKIP_CTS_REPAIR_TIMING LAYOUT_SDC,$(CONFIG_VARIABLES)) CTS_ARGS CTS_SKEW_BOUND_PS
 GRT_VARIABLES = $(filter %_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS ROUTING_LAYER_ADJUSTMENT FASTROUTE_TCL \
   SKIP_INCREMENTAL_REPAIR SKIP_ANTENNA_% MAX_REPAIR_ANTENNAS_ITER_GRT,$(CONFIG_VARIABLES)) HOLD_REPAIR_MISSED_ONLY
@@ -98,6 +109,7 @@ define newline
 endef
 
 $(eval $(call settings_stamp,rtl,RTL_FILES RTL_INCLUDE RTL_DEFINES))
+$(eval $(call settings_stamp,outline,FLOORPLAN_OUTLINE))
 $(eval $(call settings_stamp,synth,$(SYNTH_VARIABLES)))
 $(eval $(call settings_stamp,floorplan,$(FLOORPLAN_VARIABLES)))
 $(eval $(call settings_stamp,place,$(PLACE_VARIABLES)))
@@ -135,9 +147,10 @@ $(RESULTS_DIR)/1_synth.odb: $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_2_yosys.
 # floorplan
 FLOORPLAN_GENERATOR = flow/floorplan.py
 
-$(FLOORPLAN_DIR)/done: $(call content,$(FLOORPLAN_GENERATOR) $(SYNTH_DIR)/netlist.v)
+$(FLOORPLAN_DIR)/done: $(call content,$(FLOORPLAN_GENERATOR) $(SYNTH_DIR)/netlist.v) $(SUMS)/outline.vars
 	@mkdir -p $(@D)
-	python3 $(FLOORPLAN_GENERATOR) --netlist $(SYNTH_DIR)/netlist.v --out $(FLOORPLAN_DIR)
+	python3 $(FLOORPLAN_GENERATOR) --netlist $(SYNTH_DIR)/netlist.v --out $(FLOORPLAN_DIR) \
+	  $(if $(FLOORPLAN_OUTLINE),--outline $(FLOORPLAN_OUTLINE))
 	touch $@
 
 $(SUMS)/floorplan.mk.sum $(SUMS)/macros.tcl.sum: $(SUMS)/%.sum: $(FLOORPLAN_DIR)/done
@@ -167,12 +180,16 @@ $(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_4_floorplan_pdn.odb
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 
 # placement
+# the spare plan and the pin list of the outline, relative to the project
+SPARE_PLAN = $(if $(SPARE_PLAN_FILE),$(patsubst $(CURDIR)/%,%,$(SPARE_PLAN_FILE)),flow/spare_plan.txt)
+PIN_LIST_FILE = $(if $(PIN_LIST),$(patsubst $(CURDIR)/%,%,$(PIN_LIST)),flow/pins_release.txt)
+
 $(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(RESULTS_DIR)/2_floorplan.odb $(SUMS)/place.vars \
-  $(call content,flow/first_placement.tcl flow/spares.tcl flow/spare_plan.txt flow/scan_stitch.tcl)
+  $(call content,flow/first_placement.tcl flow/spares.tcl $(SPARE_PLAN) flow/scan_stitch.tcl)
 	$(ORFS_MAKE) do-3_1_place_gp_skip_io
 
 $(RESULTS_DIR)/3_2_place_iop.odb: $(RESULTS_DIR)/3_1_place_gp_skip_io.odb \
-  $(call content,flow/pins_keep.tcl flow/pins_release.txt)
+  $(call content,flow/pins_keep.tcl $(PIN_LIST_FILE))
 	$(ORFS_MAKE) do-3_2_place_iop
 
 $(RESULTS_DIR)/3_3_place_gp.odb: $(RESULTS_DIR)/3_2_place_iop.odb $(call content,flow/port_nets.tcl)
@@ -323,12 +340,19 @@ paths-of: $(call content,flow/report_paths.tcl scripts/worst_paths.py constraint
 	python3 scripts/worst_paths.py $(OTHER_PATHS)/setup.rpt > $(OTHER_PATHS)/worst_paths.rst
 	cat $(OTHER_PATHS)/summary.txt $(OTHER_PATHS)/worst_paths.rst
 
-# hand-off views of release 1.4, the mode header change's final layout
+# hand-off views of release 1.4, the mode header change's final layout, or of a derivative's own final layout
+ifneq ($(DERIVATIVE),)
+VIEW_RESULTS = $(RESULTS_DIR)
+VIEW_REPORTS = $(REPORTS_DIR)
+VIEW_PATCH =
+else
 VIEW_RESULTS = $(MODE_HEADER_RESULTS)
 VIEW_REPORTS = $(MODE_HEADER_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(MODE_HEADER_NAME)
+VIEW_PATCH = $(MODE_HEADER_PATCH)
+endif
 
 # The change's files come from its own target, except in the change's own make, which has their rules.
-ifeq ($(PATCH),)
+ifeq ($(PATCH)$(DERIVATIVE),)
 $(addprefix $(MODE_HEADER_RESULTS)/6_final.,def odb spef v gds) &: $(RESULTS_DIR)/6_final.gds \
   $(call content,$(MODE_HEADER_PATCH) flow/eco_metal.tcl)
 	$(MAKE) --no-print-directory mode-header
@@ -401,16 +425,15 @@ PIN_SHEET = doc/pin_sheet$(GRADE_SUFFIX).rst
 
 # spare cells for metal-only changes, with their tie nets and group centres
 VIEW_SPARES = $(VIEWS_DIR)/spares.txt
-SPARE_PLAN = flow/spare_plan.txt
 
 $(VIEW_SPARES): $(VIEW_RESULTS)/6_final.def \
-  $(call content,scripts/spare_list.py scripts/check_spares.py $(SPARE_PLAN) $(MODE_HEADER_PATCH)) | $(FLOW_VARS)
+  $(call content,scripts/spare_list.py scripts/check_spares.py $(SPARE_PLAN) $(VIEW_PATCH)) | $(FLOW_VARS)
 	@mkdir -p $(@D)
 	. $(FLOW_VARS) && python3 scripts/spare_list.py $(VIEW_RESULTS)/6_final.def --plan $(SPARE_PLAN) \
-	  --patch $(MODE_HEADER_PATCH) --lef $$SC_LEF $$ADDITIONAL_LEFS -o $@
+	  $(if $(VIEW_PATCH),--patch $(VIEW_PATCH)) --lef $$SC_LEF $$ADDITIONAL_LEFS -o $@
 
 $(VIEWS_DIR)/check.rpt: $(VIEWS) $(VIEWS_DIR)/pin_sheet.rst $(VIEW_SPARES) $(VIEW_RESULTS)/6_final.def \
-  $(call content,scripts/check_views.py scripts/check_spares.py $(PIN_SHEET) $(SPARE_PLAN) $(MODE_HEADER_PATCH))
+  $(call content,scripts/check_views.py scripts/check_spares.py $(PIN_SHEET) $(SPARE_PLAN) $(VIEW_PATCH))
 	rm -f $(VIEWS_DIR)/MANIFEST
 	python3 scripts/check_views.py --top $(DESIGN_NAME) --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v \
 	  --def $(VIEW_RESULTS)/6_final.def --gds $(VIEWS_DIR)/$(DESIGN_NAME).gds --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef \
@@ -419,7 +442,7 @@ $(VIEWS_DIR)/check.rpt: $(VIEWS) $(VIEWS_DIR)/pin_sheet.rst $(VIEW_SPARES) $(VIE
 	  --spef $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) \
 	  --sdc $(foreach mode,$(VIEW_MODES),$(mode)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc) \
 	  --blocked M1 M2 M3 M4 M5 M6 M7 --open M8 M9 --spares $(VIEW_SPARES) --spare-plan $(SPARE_PLAN) \
-	  --spare-patch $(MODE_HEADER_PATCH) > $@ \
+	  $(if $(VIEW_PATCH),--spare-patch $(VIEW_PATCH)) > $@ \
 	  || { cat $@; exit 1; }
 	diff -u $(PIN_SHEET) $(VIEWS_DIR)/pin_sheet.rst >> $@ || { cat $@; \
 	  echo "views: $(PIN_SHEET) is out of date. Copy $(VIEWS_DIR)/pin_sheet.rst over it if the change is intended."; \
@@ -612,9 +635,9 @@ early: $(RESULTS_DIR)/3_place.odb.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff_early$(GRADE_SUFFIX) -j $(NUM_CORES)
 
 # the checks of every landing: model, testbench and mutants, the mode header change's cases and testbench, then
-# the flow through placement
+# the flow through placement in the 1.0 GHz grade, the 1.2 GHz grade and the compact derivative
 .PHONY: ci ci-model ci-function
-ci: ci-model ci-function ci-flow ci-grade
+ci: ci-model ci-function ci-flow ci-grade ci-derivative
 
 ci-model:
 	python3 model/test_model.py
@@ -630,6 +653,11 @@ ci-function:
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=1g2 ci-flow
 
+# the compact derivative through placement, with its equivalence and early sign-off
+.PHONY: ci-derivative
+ci-derivative:
+	$(MAKE) --no-print-directory DERIVATIVE=compact ci-flow
+
 .PHONY: ci-flow
 ci-flow:
 	$(MAKE) synth
@@ -643,9 +671,17 @@ include scripts/own_checks.mk
 include scripts/eco_metal.mk
 include scripts/mode_header.mk
 
-# the whole sign-off of the base's final layout and its own checks, then the same for the mode header change
+# the whole sign-off of the base's final layout and its own checks, then the same for the mode header change;
+# a derivative has no change, so its own layout and its own checks alone
 # SIGNOFF_ARGS=--record renews the runs' rows in runs/signoff.csv.
 .PHONY: signoff
+ifneq ($(DERIVATIVE),)
+signoff: $(RESULTS_DIR)/6_final.gds
+	@signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff$(GRADE_SUFFIX) $(SIGNOFF_ARGS); verdict=$$?; \
+	$(MAKE) --no-print-directory own-checks; own=$$?; \
+	echo "$(DERIVATIVE): sign-off exit $$verdict, own checks exit $$own"; \
+	[ $$verdict -eq 0 ] && [ $$own -eq 0 ]
+else
 signoff: $(RESULTS_DIR)/6_final.gds
 	@signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff$(GRADE_SUFFIX) $(SIGNOFF_ARGS); verdict=$$?; \
 	$(MAKE) --no-print-directory own-checks; own=$$?; \
@@ -655,3 +691,4 @@ signoff: $(RESULTS_DIR)/6_final.gds
 	echo "base: sign-off exit $$verdict, own checks exit $$own"; \
 	echo "mode header change: build exit $$change, sign-off exit $$change_verdict, own checks exit $$change_own"; \
 	[ $$verdict -eq 0 ] && [ $$own -eq 0 ] && [ $$change -eq 0 ] && [ $$change_verdict -eq 0 ] && [ $$change_own -eq 0 ]
+endif

@@ -8,14 +8,22 @@ import os
 import re
 import sys
 
-TARGET_UTILIZATION = 0.54
-UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.6
-
-# The outline of the RTL freeze (core 109.026 um wide) is kept by later releases, so that each drops into
-# the place of the one before. The width is then fixed, and the utilization only checked.
-FROZEN_CORE_SITES = 2019
 SRAM_MASTER = "fakeram_256x128"
+
+# Outlines, by name. Both keep the core width fixed and only check or report the utilization.
+# release  the outline of the RTL freeze (core 109.026 um wide), kept by releases 1.0 to 1.4 so that each
+#          drops into the place of the one before; 54% at the start of placement, channels of a fixed width
+#          against their pin count and a row-return corridor east of the SRAM row
+# compact  the largest outline on the site and row grid inside the SoC's slot of 98.10 x 156.96 um (core
+#          1,775 sites wide); the channels are as narrow as the distinct nets that leave them need, and the
+#          corridor takes the rest of the width
+OUTLINES = {
+    "release": {"core_sites": 2019, "target_utilization": 0.54, "utilization_tolerance": 0.01,
+                "channel": "pins"},
+    "compact": {"core_sites": 1775, "target_utilization": None, "utilization_tolerance": 0.01,
+                "channel": "nets", "slot": (98.10, 156.96), "max_die_area": 15400.0},
+}
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
@@ -31,6 +39,9 @@ HALO_Y = 2.16
 VERTICAL_LAYERS = ("M3", "M5", "M7")
 ROUTER_ADJUSTMENT = 0.25
 CHANNEL_WIDTH = 11.34
+# A channel of the compact outline is cut to this grid, so that both halos and the soft blockage between
+# them stay on the site grid.
+CHANNEL_GRID = 0.108
 
 # The predictor takes its first word from bank 0 or 2 and its second from bank 1 or 3, by the parity of
 # the block column, so each of those pairs faces one channel.
@@ -156,6 +167,60 @@ def channel_requirement(pin_count, tracks):
     return 2 * pin_count / usable, per_micron, usable
 
 
+TIE_CELL = re.compile(r"^TIE(LO|HI)x\d+_ASAP7_75t_\w+$")
+NET_TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\d+\])?|\d+'[bhd][0-9a-fA-FxzXZ]+")
+
+
+def channel_nets(path, sram_names, pairs):
+    """Distinct nets that must leave each channel: the nets on the signal pins of its two SRAMs, less those
+    that reach nothing else (unread outputs) and constants, which a tie cell at the pin serves."""
+    with open(path) as netlist:
+        text = netlist.read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    uses = {}
+    ties = set()
+    ports = set()
+    pins_of = {}
+    for statement in text.split(";"):
+        found = re.match(r"\s*(input|output|inout)\b(.*)", statement, re.S)
+        if found:
+            for token in re.findall(r"[A-Za-z_][\w$]*", re.sub(r"\[[^\]]*\]", " ", found.group(2))):
+                ports.add(token)
+            continue
+        found = re.match(r"\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\((.*)\)\s*$", statement, re.S)
+        if not found or found.group(1) in KEYWORDS:
+            continue
+        cell, name, body = found.group(1), found.group(2).lstrip("\\"), found.group(3)
+        connections = {pin: [token.replace(" ", "") for token in NET_TOKEN.findall(value)]
+                       for pin, value in re.findall(r"\.(\w+)\s*\(((?:[^()]|\{[^}]*\})*)\)", body)}
+        for nets in connections.values():
+            for net in nets:
+                uses[net] = uses.get(net, 0) + 1
+        if TIE_CELL.match(cell):
+            ties.update(net for nets in connections.values() for net in nets)
+        if name in sram_names:
+            pins_of[name] = connections
+    missing = sorted(set(sram_names) - set(pins_of))
+    if missing:
+        sys.exit(f"floorplan: no connections found for {missing} in {path}")
+    counts = []
+    for pair in pairs:
+        on_pins = {}
+        for name in pair:
+            for pin, nets in pins_of[name].items():
+                for net in nets:
+                    on_pins[net] = on_pins.get(net, 0) + 1
+        leaving = set()
+        for net, count in on_pins.items():
+            constant = "'" in net or net in ties
+            alone = uses.get(net, 0) <= count and net.split("[")[0] not in ports
+            if not constant and not alone:
+                leaving.add(net)
+        counts.append(len(leaving))
+    return counts
+
+
 def tap_estimate(segments, tap_width):
     count = 0
     for length, rows in segments:
@@ -165,7 +230,7 @@ def tap_estimate(segments, tap_width):
     return count
 
 
-def layout(core_width, core_height, sram):
+def layout(core_width, core_height, sram, channel):
     x0 = CORE_MARGIN
     y0 = CORE_MARGIN
     core_top = y0 + core_height
@@ -173,8 +238,8 @@ def layout(core_width, core_height, sram):
 
     banks = []
     x = x0
-    for orient, gap_after in (("MY", CHANNEL_WIDTH), ("R0", 2 * HALO_X),
-                              ("MY", CHANNEL_WIDTH), ("R0", HALO_X)):
+    for orient, gap_after in (("MY", channel), ("R0", 2 * HALO_X),
+                              ("MY", channel), ("R0", HALO_X)):
         banks.append({"x": round(x, 3), "y": round(sram_y, 3), "orient": orient})
         x = snap_up(x + sram["width"] + gap_after, SITE_WIDTH)
     keepout = [x0, sram_y - HALO_Y, x, core_top]
@@ -182,52 +247,66 @@ def layout(core_width, core_height, sram):
     return banks, keepout, corridor
 
 
-def row_segments(core_width, core_height, keepout):
+def row_band(outline, sram_height):
+    """Core and the bottom of the SRAM row's keepout of an outline, which the pin list generator reads too."""
+    core_width = OUTLINES[outline]["core_sites"] * SITE_WIDTH
+    core_height = core_height_of(core_width)
+    core_top = CORE_MARGIN + core_height
+    keepout_bottom = snap_down(core_top - sram_height, MACRO_Y_GRID) - HALO_Y
+    die = [0.0, 0.0, core_width + 2 * CORE_MARGIN, core_height + 2 * CORE_MARGIN]
+    core = [CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_width, core_top]
+    return die, core, keepout_bottom
+
+
+def core_height_of(core_width):
+    die_width = core_width + 2 * CORE_MARGIN
+    return round((ASPECT * die_width - 2 * CORE_MARGIN) / (2 * ROW_HEIGHT)) * 2 * ROW_HEIGHT
+
+
+def row_segments(core_width, core_height, keepout, channel):
     rows_below = int(round((keepout[1] - CORE_MARGIN) / ROW_HEIGHT))
     rows_beside = int(round(core_height / ROW_HEIGHT)) - rows_below
     segments = [(core_width, rows_below)]
-    channel_rows = CHANNEL_WIDTH - 2 * HALO_X
+    channel_rows = channel - 2 * HALO_X
     segments.append((channel_rows, rows_beside))
     segments.append((channel_rows, rows_beside))
     segments.append((CORE_MARGIN + core_width - keepout[2], rows_beside))
     return segments
 
 
-def solve(cell_area, sram, tap_area):
-    best = None
-    smallest = int(snap_up(4 * sram["width"] + 2 * CHANNEL_WIDTH, SITE_WIDTH) / SITE_WIDTH)
-    widths = [FROZEN_CORE_SITES] if FROZEN_CORE_SITES else range(smallest, smallest + 20000)
-    for sites in widths:
-        core_width = sites * SITE_WIDTH
-        die_width = core_width + 2 * CORE_MARGIN
-        core_height = round((ASPECT * die_width - 2 * CORE_MARGIN) / (2 * ROW_HEIGHT)) * 2 * ROW_HEIGHT
-        banks, keepout, corridor = layout(core_width, core_height, sram)
-        if corridor < MIN_CORRIDOR:
-            continue
-        segments = row_segments(core_width, core_height, keepout)
-        taps = tap_estimate(segments, tap_area / ROW_HEIGHT)
-        # utilization counts the cells at the start of placement, scan flops and
-        # taps included, and the SRAMs, over the whole core
-        free = core_width * core_height
-        utilization = (cell_area + taps * tap_area + 4 * sram["width"] * sram["height"]) / free
-        candidate = {"core_width": core_width, "core_height": core_height, "banks": banks,
-                     "keepout": keepout, "corridor": corridor, "taps": taps,
-                     "free": free, "utilization": utilization}
-        if FROZEN_CORE_SITES:
-            if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
-                sys.exit(f"floorplan: the frozen outline of {sites} sites is {100 * utilization:.1f}% full, "
-                         f"outside {100 * TARGET_UTILIZATION:.0f} +/- {100 * UTILIZATION_TOLERANCE:.0f}%")
-            return candidate
-        if best is None and utilization < TARGET_UTILIZATION:
-            sys.exit(f"floorplan: {cell_area + taps * tap_area:.0f} um2 of cells fill only "
-                     f"{100 * utilization:.1f}% of the smallest outline that holds the "
-                     f"SRAM row and a {MIN_CORRIDOR} um corridor; {100 * TARGET_UTILIZATION:.0f}% "
-                     f"needs at least {TARGET_UTILIZATION * free - 4 * sram['width'] * sram['height']:.0f} um2 of cells")
-        if best is not None and utilization < TARGET_UTILIZATION:
-            above = abs(best["utilization"] - TARGET_UTILIZATION)
-            return candidate if abs(utilization - TARGET_UTILIZATION) < above else best
-        best = candidate
-    sys.exit("floorplan: no outline found")
+def solve(outline, cell_area, sram, tap_area, channel):
+    settings = OUTLINES[outline]
+    sites = settings["core_sites"]
+    target = settings["target_utilization"]
+    tolerance = settings["utilization_tolerance"]
+    core_width = sites * SITE_WIDTH
+    core_height = core_height_of(core_width)
+    banks, keepout, corridor = layout(core_width, core_height, sram, channel)
+    if corridor < MIN_CORRIDOR:
+        sys.exit(f"floorplan: the {outline} outline of {sites} sites leaves a corridor of {corridor:.3f} um "
+                 f"east of the SRAM row, below {MIN_CORRIDOR} um")
+    segments = row_segments(core_width, core_height, keepout, channel)
+    taps = tap_estimate(segments, tap_area / ROW_HEIGHT)
+    # utilization counts the cells at the start of placement, scan flops and
+    # taps included, and the SRAMs, over the whole core
+    free = core_width * core_height
+    utilization = (cell_area + taps * tap_area + 4 * sram["width"] * sram["height"]) / free
+    if target is not None and abs(utilization - target) > tolerance:
+        sys.exit(f"floorplan: the {outline} outline of {sites} sites is {100 * utilization:.1f}% full, "
+                 f"outside {100 * target:.0f} +/- {100 * tolerance:.0f}%")
+    die_width = core_width + 2 * CORE_MARGIN
+    die_height = core_height + 2 * CORE_MARGIN
+    if "slot" in settings:
+        slot_width, slot_height = settings["slot"]
+        if die_width > slot_width or die_height > slot_height or die_width * die_height > settings["max_die_area"]:
+            sys.exit(f"floorplan: the {outline} die of {die_width:.3f} x {die_height:.3f} um is outside its slot "
+                     f"of {slot_width} x {slot_height} um and {settings['max_die_area']:.0f} um2")
+        wider = (sites + 1) * SITE_WIDTH
+        if wider + 2 * CORE_MARGIN <= slot_width and core_height_of(wider) + 2 * CORE_MARGIN <= slot_height:
+            sys.exit(f"floorplan: the {outline} core of {sites} sites is not the largest that fits its slot")
+    return {"core_width": core_width, "core_height": core_height, "banks": banks,
+            "keepout": keepout, "corridor": corridor, "taps": taps,
+            "free": free, "utilization": utilization}
 
 
 def keepout_regions(banks, keepout, sram):
@@ -298,6 +377,8 @@ def main():
     parser.add_argument("--top", help="top module, if the netlist holds several")
     parser.add_argument("--platform", help="ASAP7 platform folder (default $PLATFORM_DIR or $FLOW_HOME/platforms/asap7)")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="release",
+                        help="outline to lay out (default release)")
     args = parser.parse_args()
 
     platform = args.platform or os.environ.get("PLATFORM_DIR") or \
@@ -346,13 +427,29 @@ def main():
 
     sram = masters[SRAM_MASTER]
     pin_count, pin_pitch = sram_pins(sram)
-    need, per_micron, usable = channel_requirement(pin_count, tracks)
-    if CHANNEL_WIDTH < need:
-        sys.exit(f"floorplan: channel of {CHANNEL_WIDTH} um is below the {need:.2f} um that {2 * pin_count} pins need")
+    sram_names = sorted(srams)
+    rule = OUTLINES[args.outline]["channel"]
+    if rule == "pins":
+        # every pin of both SRAMs counted as a net of its own
+        routed = 2 * pin_count
+        nets = None
+        need, per_micron, usable = channel_requirement(pin_count, tracks)
+        channel = CHANNEL_WIDTH
+        if channel < need:
+            sys.exit(f"floorplan: channel of {channel} um is below the {need:.2f} um that {routed} pins need")
+    else:
+        # Facing SRAMs share their write data and address nets, which cross the channel on M4 from pin to pin,
+        # so a channel needs a vertical track only for each distinct net that leaves it.
+        pairs = [[sram_names[bank] for bank, place in enumerate(PLACE_OF_BANK) if place // 2 == side]
+                 for side in (0, 1)]
+        nets = channel_nets(args.netlist, sram_names, pairs)
+        routed = max(nets)
+        need, per_micron, usable = channel_requirement(routed / 2, tracks)
+        channel = snap_up(need, CHANNEL_GRID)
 
     tap = masters[TAP_MASTER]
     tap_area = tap["width"] * tap["height"]
-    plan = solve(cell_area, sram, tap_area)
+    plan = solve(args.outline, cell_area, sram, tap_area, channel)
 
     core_width = plan["core_width"]
     core_height = plan["core_height"]
@@ -368,14 +465,14 @@ def main():
     write_macros(macros_path, bank_places, halos, channels)
     write_make(os.path.join(out, "floorplan.mk"), die, core, keepout, macros_path)
 
-    sram_names = sorted(srams)
     record = {
         "design": top,
         "netlist": os.path.abspath(args.netlist),
         "utilization_definition": "standard-cell area at the start of placement (scan flops, taps and "
                                   "end cells included) plus the SRAM area, over the core area",
-        "target_utilization": TARGET_UTILIZATION,
-        "utilization_tolerance": UTILIZATION_TOLERANCE,
+        "outline": args.outline,
+        "target_utilization": OUTLINES[args.outline]["target_utilization"],
+        "utilization_tolerance": OUTLINES[args.outline]["utilization_tolerance"],
         "aspect": ASPECT,
         "cells": len(instances) - len(srams),
         "flops": flops,
@@ -399,8 +496,10 @@ def main():
         "halos": [[round(value, 3) for value in rect] for rect in halos],
         "channels": [[round(value, 3) for value in rect] for rect in channels],
         "channel": {
-            "width_um": CHANNEL_WIDTH,
+            "width_um": round(channel, 3),
+            "rule": rule,
             "pins_per_sram": pin_count,
+            "routed_nets": nets if nets is not None else [routed, routed],
             "pin_pitch_um": round(pin_pitch, 3),
             "vertical_layers": list(VERTICAL_LAYERS),
             "tracks_per_um": round(per_micron, 2),
@@ -423,8 +522,9 @@ def main():
           f"{plan['free']:.0f} um2 = {100 * plan['utilization']:.2f}%")
     print(f"floorplan: die {die[2]:.3f} x {die[3]:.3f} um (aspect {die[3] / die[2]:.4f}), "
           f"core {core_width:.3f} x {core_height:.3f} um")
-    print(f"floorplan: SRAM row from y {keepout[1]:.3f}, channels {CHANNEL_WIDTH} um "
-          f"(at least {need:.2f}), corridor {plan['corridor']:.3f} um")
+    print(f"floorplan: SRAM row from y {keepout[1]:.3f}, channels {channel:g} um "
+          f"(at least {need:.2f} for {routed} {'nets' if nets is not None else 'pins'}), "
+          f"corridor {plan['corridor']:.3f} um")
     for entry in record["srams"]:
         print(f"floorplan: bank {entry['bank']} {entry['instance']} at "
               f"{entry['x']:.3f} {entry['y']:.3f} {entry['orient']}")

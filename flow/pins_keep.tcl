@@ -1,8 +1,14 @@
-# every signal pin where release 1.0 put it, fixed, so that the pin placer leaves it
+# every signal pin at the place that its list gives, fixed, so that the pin placer leaves it: where release
+# 1.0 put it (flow/pins_release.txt) unless PIN_LIST names another list, such as an outline's own
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set kept 0
-set source [open [file join [file dirname [info script]] pins_release.txt]]
+if {[info exists ::env(PIN_LIST)] && $::env(PIN_LIST) ne ""} {
+  set pin_list $::env(PIN_LIST)
+} else {
+  set pin_list [file join [file dirname [info script]] pins_release.txt]
+}
+set source [open $pin_list]
 while {[gets $source line] >= 0} {
   if {[string match "#*" $line] || [string trim $line] eq ""} {
     continue
@@ -38,4 +44,4 @@ foreach bterm [$block getBTerms] {
 if {$kept != $signals} {
   error "pins_keep: $kept pins kept of $signals signal ports"
 }
-puts "pins_keep: $kept signal pins placed as in release 1.0"
+puts "pins_keep: $kept signal pins placed from [file tail $pin_list]"

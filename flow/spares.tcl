@@ -1,6 +1,7 @@
 # Spare cells for metal-only changes, inserted after the first global placement, so that the placer,
-# the clock tree and repair all see them. The plan (kinds, counts, pitch, names) is flow/spare_plan.txt;
-# the specification's section "Spare cells" gives the reasons.
+# the clock tree and repair all see them. The plan (kinds, counts, pitch, names) is flow/spare_plan.txt,
+# or the file that SPARE_PLAN_FILE names for an outline of its own; the specification's section "Spare
+# cells" gives the reasons.
 #
 # Groups stand on a grid over the standard-cell area outside the SRAM block, whose pin channels are
 # kept clear. Each group is two abutting runs of cells on two neighbouring rows at the grid point, with a
@@ -13,7 +14,11 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # plan
-set plan_file [file join [file dirname [file normalize [info script]]] spare_plan.txt]
+if {[info exists ::env(SPARE_PLAN_FILE)] && $::env(SPARE_PLAN_FILE) ne ""} {
+  set plan_file $::env(SPARE_PLAN_FILE)
+} else {
+  set plan_file [file join [file dirname [file normalize [info script]]] spare_plan.txt]
+}
 set plan [open $plan_file]
 set spare_kinds {}
 foreach line [split [read $plan] "\n"] {

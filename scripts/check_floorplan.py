@@ -207,11 +207,18 @@ def check_utilization(checks, start, masters, plan):
     core = plan["core"]
     free = (core[2] - core[0]) * (core[3] - core[1])
     utilization = area / free
-    ok = abs(utilization - plan["target_utilization"]) <= plan["utilization_tolerance"]
+    # An outline sized by its utilization is held to its target; a fixed outline, such as the compact one, to
+    # the generator's own estimate, so that the figure it reports is the one placement starts from.
+    target = plan["target_utilization"]
+    held = target if target is not None else plan["utilization"]
+    ok = abs(utilization - held) <= plan["utilization_tolerance"]
     checks.report("utilization", ok,
                   f"{cells} standard cells and the SRAMs, {area:.1f} um2 over {free:.1f} um2 of core "
-                  f"= {100 * utilization:.2f}% (target {100 * plan['target_utilization']:.0f} "
-                  f"+/- {100 * plan['utilization_tolerance']:.0f}), generator estimated "
+                  f"= {100 * utilization:.2f}% ("
+                  + (f"target {100 * target:.0f}" if target is not None else
+                     f"{plan.get('outline', '')} outline of fixed size, held to the generator's estimate "
+                     f"{100 * held:.2f}") +
+                  f" +/- {100 * plan['utilization_tolerance']:.0f}), generator estimated "
                   f"{100 * plan['utilization']:.2f}%")
     inside = left >= core[0] - 1e-3 and bottom >= core[1] - 1e-3 and right <= core[2] + 1e-3 and top <= core[3] + 1e-3
     checks.report("core", inside, f"rows span {left:.3f} {bottom:.3f} {right:.3f} {top:.3f}, "

@@ -93,8 +93,10 @@ def main():
         print(f"{label:8} {cells:7d} {fill:7d} {area:10.1f} {core_area:10.1f} {100 * share:11.2f}%")
     print(f"utilization: standard cells with taps and end cells, and the SRAMs, over the core; fill and "
           f"decaps left out; {100 * shares[0]:.2f}% at the start, {100 * shares[1]:.2f}% at the end "
-          f"({100 * (shares[1] - shares[0]):+.2f} points), target at the start "
-          f"{100 * plan['target_utilization']:.0f}%")
+          f"({100 * (shares[1] - shares[0]):+.2f} points), "
+          + (f"target at the start {100 * plan['target_utilization']:.0f}%" if plan["target_utilization"] is not None
+             else f"the {plan.get('outline', '')} outline is of fixed size, estimated at "
+                  f"{100 * plan['utilization']:.2f}% at the start by the floorplan generator"))
     sys.exit(0 if outline_ok else 1)
 
 

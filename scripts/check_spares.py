@@ -14,6 +14,8 @@ PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL")
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(N|S|E|W|FN|FS|FE|FW)\b")
 CONNECTION = re.compile(r"\s*\(\s*(\S+)\s+(\S+)(?:\s+\+\s+SYNTHESIZED)?\s*\)")
 SHOWN = 8
+# spare cells as a share of the placed cells, in percent (the specification's section "Spare cells")
+SHARE_PERCENT = (1.0, 2.0)
 
 
 def fail(message):
@@ -651,6 +653,18 @@ def main():
     else:
         checks.report("distance", findings, f"every logic cell outside the channels within {worst_overall:.2f} um "
                       f"of a spare of each kind, bound {bound:g} um")
+
+    # share of the plan: the cells that its grid places, over the placed cells that are not spares, taps or
+    # fill, held to the specification's 1 to 2%
+    planned = len(points) * cells_per_group
+    placed = len(logic) + len(channel)
+    share = 100.0 * planned / placed if placed else 0.0
+    low, high = SHARE_PERCENT
+    checks.report("share", [] if placed and low <= share <= high else
+                  [f"the plan's {planned} cells are {share:.2f}% of {placed:,} placed cells, outside {low:g} to "
+                   f"{high:g}%"],
+                  f"the plan's grid of {len(points)} groups places {planned} cells, {share:.2f}% of {placed:,} "
+                  f"placed cells, within {low:g} to {high:g}%")
 
     if checks.failed:
         print(f"check_spares: FAIL ({', '.join(checks.failed)})")

@@ -100,3 +100,17 @@ mode-header-boundary: mode-header-source
 	fi; \
 	if [ -n "$$failed" ]; then echo "mode-header-boundary: FAIL:$$failed"; exit 1; fi; \
 	echo "mode-header-boundary: pass"
+
+# A derivative reads the patched copy as its RTL (RTL_FILES), which is made again when the frozen RTL, the patch
+# or the design descriptions change.
+ifneq ($(DERIVATIVE),)
+$(RTL_FILES) &: $(call content,$(RELEASE_RTL_FILES) $(MODE_HEADER_FUNCTION_PATCH) scripts/mode_header_design.py \
+  design.json design_1g2.json)
+	$(MAKE) --no-print-directory DERIVATIVE= mode-header-source
+
+mode-header-boundary mode-header mode-header-signoff mode-header-checks eco-metal rehearsal: derivative-has-no-change
+
+.PHONY: derivative-has-no-change
+derivative-has-no-change:
+	@echo "DERIVATIVE=$(DERIVATIVE) is laid out from release 1.4's RTL and has no metal-only change"; exit 1
+endif

@@ -212,6 +212,7 @@ check-spares-fault: $(CHECKED_DEF) $(FLOORPLAN_DIR)/floorplan.json | $(FLOW_VARS
 	$(call spare_fault,untied_input,$(SPARE_FAULTS_DIR)/untied_input.def,$(SPARE_PLAN),^FAIL tied: .*spare_g05_xor2_1 B is on no net,$(CHECKED_PATCH))
 	$(call spare_fault,garbled_component,$(SPARE_FAULTS_DIR)/garbled_component.def,$(SPARE_PLAN),^check_spares: .*placement not understood,$(CHECKED_PATCH))
 	$(call spare_fault,garbled_plan,$(CHECKED_DEF),$(SPARE_FAULTS_DIR)/garbled_plan.txt,^check_spares: .*line not understood,$(CHECKED_PATCH))
+	$(call spare_fault,sparse_plan,$(CHECKED_DEF),$(SPARE_FAULTS_DIR)/sparse_plan.txt,^FAIL share: .* outside 1 to 2%,$(CHECKED_PATCH))
 	python3 tests/cases/spares/plant_eco.py $(CHECKED_DEF) $(if $(CHECKED_PATCH),--patch $(CHECKED_PATCH)) \
 	  --out $(SPARE_FAULTS_DIR)
 	@$(call spare_check,$(SPARE_FAULTS_DIR)/eco.def,$(SPARE_PLAN),$(SPARE_FAULTS_DIR)/eco.patch) \

@@ -115,6 +115,22 @@ def garbled_plan(path, out):
     return "the nand2 count written as a word"
 
 
+def sparse_plan(path, out):
+    """A plan whose grid pitch is half as long again, so that it places too few cells: below 1% in both
+    outlines."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(str(error))
+    found = re.search(r"^pitch_um (\S+)$", text, flags=re.M)
+    if not found:
+        fail(f"no pitch_um in {path}")
+    pitch = float(found.group(1))
+    with open(out, "w") as copy:
+        copy.write(text[:found.start()] + f"pitch_um {1.5 * pitch:g}" + text[found.end():])
+    return f"the grid pitch {pitch:g} um raised to {1.5 * pitch:g} um"
+
+
 def main():
     parser = argparse.ArgumentParser(description="write damaged copies of a final DEF for the spare check")
     parser.add_argument("layout", help="final DEF with spare groups")
@@ -136,6 +152,8 @@ def main():
         print(f"plant: {path}: {what}")
     path = os.path.join(args.out, "garbled_plan.txt")
     print(f"plant: {path}: {garbled_plan(args.plan, path)}")
+    path = os.path.join(args.out, "sparse_plan.txt")
+    print(f"plant: {path}: {sparse_plan(args.plan, path)}")
 
 
 if __name__ == "__main__":
