@@ -242,6 +242,7 @@ $(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_2_drt.odb $(SUMS)/eco.vars $(call
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	rm -f $@
 	. $(FLOW_VARS) && ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" \
+	  ECO_HOLD_MEND=$(ECO_HOLD_MEND) \
 	  ECO_IN=$< ECO_SDC=$(RESULTS_DIR)/5_1_grt.sdc ECO_OUT=$@.new ECO_REPORT=$(REPORTS_DIR)/5_2_eco.rpt ECO_DRC=$(REPORTS_DIR)/5_2_eco_drc.rpt \
 	  ECO_SPEF=$(RESULTS_DIR)/5_2_eco.spef $(LAYOUT_TCL) flow/eco.tcl > $(LOG_DIR)/5_2_eco.log 2>&1 \
 	  || { tail -30 $(LOG_DIR)/5_2_eco.log; exit 1; }
@@ -296,6 +297,35 @@ pin-placement:
 	@test -n "$(PINS_FROM_DEF)" && test -n "$(PINS_SOURCE)" \
 	  || { echo "pin-placement: give PINS_FROM_DEF=<final DEF> and PINS_SOURCE=<release, commit and run>"; exit 1; }
 	python3 scripts/pin_placement.py --def $(PINS_FROM_DEF) --source "$(PINS_SOURCE)" -o flow/pins_release.txt
+
+# pin lists derived by rule (scripts/pin_map.py), which must equal their generator's output: the compact
+# outline's list, and release 1.0's list again from the release outline
+PIN_LISTS_DIR = build/pin_lists
+COMMITTED_COMPACT_PINS ?= flow/pins_compact.txt
+
+.PHONY: check-pin-lists
+check-pin-lists:
+	@mkdir -p $(PIN_LISTS_DIR)
+	python3 scripts/pin_map.py --release flow/pins_release.txt --outline compact -o $(PIN_LISTS_DIR)/pins_compact.txt
+	python3 scripts/pin_map.py --release flow/pins_release.txt --outline release -o $(PIN_LISTS_DIR)/pins_release.txt
+	@cmp -s $(COMMITTED_COMPACT_PINS) $(PIN_LISTS_DIR)/pins_compact.txt \
+	  || { diff $(COMMITTED_COMPACT_PINS) $(PIN_LISTS_DIR)/pins_compact.txt | head -5; \
+	  echo "check-pin-lists: $(COMMITTED_COMPACT_PINS) differs from its generator's output"; exit 1; }
+	@diff -q <(grep -v '^#' flow/pins_release.txt) <(grep -v '^#' $(PIN_LISTS_DIR)/pins_release.txt) > /dev/null \
+	  || { echo "check-pin-lists: the rule does not give release 1.0's pins back on the release outline"; exit 1; }
+	@echo "check-pin-lists: pass, $(COMMITTED_COMPACT_PINS) as generated, and the rule gives release 1.0's list back"
+
+# the same with one pin of the compact list moved by one track, which must fail
+.PHONY: check-pin-lists-fault
+check-pin-lists-fault:
+	@mkdir -p $(PIN_LISTS_DIR)
+	awk '!done && $$1 == "{md_valid}" { $$4 += 48; $$6 += 48; done = 1 } { print }' flow/pins_compact.txt \
+	  > $(PIN_LISTS_DIR)/moved_pin.txt
+	@! cmp -s flow/pins_compact.txt $(PIN_LISTS_DIR)/moved_pin.txt || { echo "check-pin-lists-fault: no pin moved"; exit 1; }
+	@if $(MAKE) --no-print-directory check-pin-lists COMMITTED_COMPACT_PINS=$(PIN_LISTS_DIR)/moved_pin.txt \
+	  > $(PIN_LISTS_DIR)/fault.log 2>&1; then echo "check-pin-lists-fault: a moved pin passed"; exit 1; fi
+	@grep 'differs from its generator' $(PIN_LISTS_DIR)/fault.log
+	@echo "check-pin-lists-fault: the check fails on a moved pin, as it must"
 
 # the ten worst setup paths at SS with the clock arrival at each end, for the run record
 $(REPORTS_DIR)/6_worst_paths.rst: $(RESULTS_DIR)/6_final.def scripts/worst_paths.py
@@ -432,8 +462,10 @@ $(VIEW_SPARES): $(VIEW_RESULTS)/6_final.def \
 	. $(FLOW_VARS) && python3 scripts/spare_list.py $(VIEW_RESULTS)/6_final.def --plan $(SPARE_PLAN) \
 	  $(if $(VIEW_PATCH),--patch $(VIEW_PATCH)) --lef $$SC_LEF $$ADDITIONAL_LEFS -o $@
 
+# A missing committed sheet runs the check again, so that the comparison fails and says how to start it.
 $(VIEWS_DIR)/check.rpt: $(VIEWS) $(VIEWS_DIR)/pin_sheet.rst $(VIEW_SPARES) $(VIEW_RESULTS)/6_final.def \
-  $(call content,scripts/check_views.py scripts/check_spares.py $(PIN_SHEET) $(SPARE_PLAN) $(VIEW_PATCH))
+  $(call content,scripts/check_views.py scripts/check_spares.py $(SPARE_PLAN) $(VIEW_PATCH)) \
+  $(if $(wildcard $(PIN_SHEET)),$(call content,$(PIN_SHEET)),FORCE)
 	rm -f $(VIEWS_DIR)/MANIFEST
 	python3 scripts/check_views.py --top $(DESIGN_NAME) --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v \
 	  --def $(VIEW_RESULTS)/6_final.def --gds $(VIEWS_DIR)/$(DESIGN_NAME).gds --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef \
@@ -445,7 +477,7 @@ $(VIEWS_DIR)/check.rpt: $(VIEWS) $(VIEWS_DIR)/pin_sheet.rst $(VIEW_SPARES) $(VIE
 	  $(if $(VIEW_PATCH),--spare-patch $(VIEW_PATCH)) > $@ \
 	  || { cat $@; exit 1; }
 	diff -u $(PIN_SHEET) $(VIEWS_DIR)/pin_sheet.rst >> $@ || { cat $@; \
-	  echo "views: $(PIN_SHEET) is out of date. Copy $(VIEWS_DIR)/pin_sheet.rst over it if the change is intended."; \
+	  echo "views: $(PIN_SHEET) $(if $(wildcard $(PIN_SHEET)),is out of date. Copy $(VIEWS_DIR)/pin_sheet.rst over it if the change is intended.,is missing. Copy $(VIEWS_DIR)/pin_sheet.rst to it.)"; \
 	  exit 1; }
 	echo "pin sheet: $(PIN_SHEET) is the sheet of this layout" >> $@
 	cat $@
@@ -466,7 +498,15 @@ views: $(VIEWS_DIR)/MANIFEST
 TRIAL_NAME = dunoon_mpp_pair
 TRIAL_DIR = build/trial$(GRADE_SUFFIX)
 TRIAL_THREADS = 4
-TRIAL_CONFIG = $(abspath integration/config.mk)
+# A derivative's top has its own outline and macro places over the release top's configuration.
+ifneq ($(DERIVATIVE),)
+TRIAL_CONFIG_FILES = integration/config.mk integration/config_$(DERIVATIVE).mk
+TRIAL_MACROS = integration/macros_$(DERIVATIVE).tcl
+else
+TRIAL_CONFIG_FILES = integration/config.mk
+TRIAL_MACROS = integration/macros.tcl
+endif
+TRIAL_CONFIG = $(abspath $(lastword $(TRIAL_CONFIG_FILES)))
 TRIAL_WORK = $(abspath $(TRIAL_DIR)/flow)
 TRIAL_SYNTH = $(TRIAL_WORK)/synth
 TRIAL_RESULTS = $(TRIAL_WORK)/results/$(PLATFORM)/$(TRIAL_NAME)/base
@@ -477,7 +517,7 @@ TRIAL_TIMING = $(TRIAL_DIR)/timing
 
 include tools/trial.mk
 
-$(TRIAL_VARS): $(call content,integration/config.mk)
+$(TRIAL_VARS): $(call content,$(TRIAL_CONFIG_FILES))
 	$(TRIAL_ORFS_MAKE) vars
 
 $(TRIAL_RESULTS)/1_2_yosys.v: $(TRIAL_SYNTH)/netlist.v
@@ -489,7 +529,7 @@ $(TRIAL_RESULTS)/1_2_yosys.sdc: $(call content,integration/constraints.sdc)
 	echo "source $(abspath integration/constraints.sdc)" > $@
 
 $(TRIAL_RESULTS)/2_floorplan.odb: $(TRIAL_RESULTS)/1_2_yosys.v $(TRIAL_RESULTS)/1_2_yosys.sdc \
-  $(call content,integration/config.mk integration/macros.tcl integration/pins.tcl integration/pdn.tcl) \
+  $(call content,$(TRIAL_CONFIG_FILES) $(TRIAL_MACROS) integration/pins.tcl integration/pdn.tcl) \
   $(VIEWS_DIR)/$(DESIGN_NAME).lef
 	$(TRIAL_ORFS_MAKE) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
 	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
@@ -653,9 +693,11 @@ ci-function:
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=1g2 ci-flow
 
-# the compact derivative through placement, with its equivalence and early sign-off
+# the compact derivative's pin list against its rule, then its flow through placement, with its equivalence
+# and early sign-off
 .PHONY: ci-derivative
 ci-derivative:
+	$(MAKE) --no-print-directory check-pin-lists check-pin-lists-fault
 	$(MAKE) --no-print-directory DERIVATIVE=compact ci-flow
 
 .PHONY: ci-flow

@@ -20,7 +20,6 @@ export SPARE_PLAN_FILE = $(DERIVATIVE_DIR)/spare_plan_compact.txt
 # channels, above the platform's placement density of 60%.
 export PLACE_DENSITY = 0.72
 
-# Hold is repaired after global routing and in the post-route ECO on the endpoints below the margin only.
-# Here that closed hold at FF at the 10 ps margin with 1,359 fewer cells than the padding of the 1.0 GHz
-# grade (runs 39 and 40), which this outline needs the room for.
-export HOLD_REPAIR_MISSED_ONLY = 1
+# The post-route hold repair left one scan input 0.2 ps under the 10 ps margin (run 39), so each endpoint
+# that it leaves under the margin gets a buffer before its pin.
+export ECO_HOLD_MEND = BUFx2_ASAP7_75t_L

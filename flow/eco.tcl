@@ -93,6 +93,28 @@ if {$hold_ends > 0} {
   repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose {*}$::env(ECO_HOLD_ARGS)
 }
 
+# Hold repair can stop with a few endpoints just under its margin. Where the configuration names a buffer in
+# ECO_HOLD_MEND, each such endpoint gets one before its pin.
+set mended 0
+if {$hold_ends > 0 && [info exists ::env(ECO_HOLD_MEND)] && $::env(ECO_HOLD_MEND) ne ""} {
+  set mend_cell [lindex [get_lib_cells */$::env(ECO_HOLD_MEND)] 0]
+  if {$mend_cell eq ""} {
+    error "eco: no buffer $::env(ECO_HOLD_MEND) for ECO_HOLD_MEND"
+  }
+  set left [dict create]
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max [expr {$hold_margin - 0.001}]] {
+      dict set left [get_full_name [$path pin]] 1
+    }
+  }
+  foreach pin_name [lsort [dict keys $left]] {
+    insert_buffer -buffer_cell $mend_cell -load_pins [get_pins $pin_name] -buffer_name hold_mend \
+      -net_name hold_mend_net
+    incr mended
+  }
+}
+
 set added {}
 set resized {}
 foreach inst [$block getInsts] {
@@ -164,6 +186,9 @@ extract
 set after [figures]
 
 puts $report "cells: [llength $added] added, [llength $resized] resized ($moved of them moved)"
+if {$mended > 0} {
+  puts $report "hold endpoints that the repair left under its margin, given a $::env(ECO_HOLD_MEND) each: $mended"
+}
 puts $report "nets rerouted: [dict size $touched] whose pins changed; left: $violations routing violations, $unrouted unrouted nets"
 puts $report [format "%-8s %-6s %10s %12s %10s %12s %6s %6s %6s %7s %10s" "" corner "setup WNS" "setup TNS" \
   "hold WNS" "hold TNS" slew cap fanout cells "area um2"]

@@ -44,6 +44,21 @@ dunoon_mpp_1g2_mode_header,setup_slack_ns,0.026653
 dunoon_mpp_1g2_mode_header,synth_cells,25654
 dunoon_mpp_1g2_mode_header,timed_endpoints,34158
 dunoon_mpp_1g2_mode_header,wire_length_um,189640
+dunoon_mpp_compact,bench_cost_latency_cycles,17
+dunoon_mpp_compact,bench_cycles_per_block,6
+dunoon_mpp_compact,bench_recon_latency_cycles,11
+dunoon_mpp_compact,cell_area_um2,5125.12
+dunoon_mpp_compact,core_area_um2,14803.1
+dunoon_mpp_compact,die_area_um2,15348.4
+dunoon_mpp_compact,excepted_endpoints,0
+dunoon_mpp_compact,exceptions,2
+dunoon_mpp_compact,hold_slack_ns,0.011085
+dunoon_mpp_compact,period_ns,1
+dunoon_mpp_compact,power_mw,27.3722
+dunoon_mpp_compact,setup_slack_ns,0.087961
+dunoon_mpp_compact,synth_cells,25297
+dunoon_mpp_compact,timed_endpoints,34158
+dunoon_mpp_compact,wire_length_um,186173
 dunoon_mpp_mode_header,bench_cost_latency_cycles,17
 dunoon_mpp_mode_header,bench_cycles_per_block,6
 dunoon_mpp_mode_header,bench_recon_latency_cycles,11
