@@ -170,6 +170,91 @@ read as the table above:
 .. include:: pin_sheet_1g2.rst
    :start-after: These arcs carry no derate.
 
+Compact derivative
+------------------
+
+The compact derivative is the 1.0 GHz grade laid out from release 1.4's RTL
+in a smaller outline, for a slot of 98.10 x 156.96 um. Its function, ports,
+latencies, port budgets and scan chains are those of the 1.0 GHz grade with
+release 1.4's function. The outline, pin positions, supply straps, timing
+models and clock insertion delay are its own, so a top must take every view
+from its folder and must not mix them with a grade's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 98.010 x 156.600 um (15,348 um2)
+   * - signal pins
+     - on M4 and M6, ``src_`` on the west edge from 31.680 to 55.648 um, all
+       others on the east edge, in release 1.0's order on each edge
+   * - supply pins
+     - ``VSS`` on five M9 straps and ``VDD`` on four, 1.6 um wide at a 21.6
+       um pitch, first centres at 6.48 and 17.28 um, from 1.071 to 155.529 um
+   * - views
+     - ``build/views_compact``, built by ``make DERIVATIVE=compact views``
+   * - pin and latency sheet
+     - ``doc/pin_sheet_compact.rst``, below
+
+The rules of Placement hold unchanged: R0 or MY, the origin on the 8.64 um
+grid in y and the 1.728 um grid in x, 1.08 um above a multiple of 5.4 um,
+and a halo of 2.16 um. The models of run 42 give a minimum period of 889.4 ps
+at SS, 632.4 ps at TT and 497.1 ps at FF, and clock to output of 302.2 to
+419.4 ps at SS and 169.4 to 224.5 ps at FF (SS and FF are estimates). The
+clock insertion delay is 13.0 to 14.3 ps longer than the 1.0 GHz grade's at
+SS, 7.1 to 8.7 ps at TT and 5.0 to 6.0 ps at FF.
+
+.. include:: pin_sheet_compact.rst
+   :start-after: These arcs carry no derate.
+
+``make DERIVATIVE=compact trial-top`` builds a trial top with two compact
+copies from ``build/views_compact`` into ``build/trial_compact``, with the
+constraints, pins and grid of the trial top below and an outline and macro
+places of its own (``integration/config_compact.mk``,
+``integration/macros_compact.tcl``). Its die is 263.898 x 183.060 um, with
+``left_eye`` at (20.736, 17.280) um in MY and ``right_eye`` at (145.152,
+17.280) um in R0. The channels are those of the release top, except the
+centre one, 26.406 um, the narrowest on the 1.728 um grid that is at least the
+release top's 25.326 um.
+
+In run 42 every signal pin of both copies was connected, the supply check
+passed, global routing used 3.36% of the tracks with no overflow, and
+detailed routing ended with no violation. The views agreed with flat timing
+within 0.7 ps on every path into and out of the macros.
+
+.. list-table:: Worst slack of the compact trial top, run 42, ps
+   :header-rows: 1
+
+   * - Timing
+     - Corner
+     - Setup
+     - Hold
+   * - views
+     - SS
+     - 240.0
+     - 47.1
+   * - views
+     - FF
+     - 342.1
+     - 12.6
+   * - flat
+     - SS
+     - 80.6
+     - 29.4
+   * - flat
+     - FF
+     - 338.0
+     - 11.3
+
+Flat, the worst setup and the hold inside the copies equal the compact
+block's own final report. The paths out of the compact macros have 12.6 ps of
+hold at FF against 34.6 ps out of the release macro, and the top took 1,123
+hold buffers against 627, so a top should allow for more hold buffers on the
+compact macro's outputs. Not run at this top: scan shift timing, the TT
+view, IR drop, DRC beyond the router's own, LVS, the GDS merge and sign-off.
+
 Placement
 ---------
 

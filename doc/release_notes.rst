@@ -1,6 +1,92 @@
 Dunoon-MPP release notes
 ========================
 
+1.5
+---
+
+Release 1.5 adds ``dunoon_mpp`` in the compact outline, a derivative of the
+1.0 GHz grade for the SoC's revised slot of 98.10 x 156.96 um. It carries
+release 1.4's function, laid out from its RTL, so the three registers of the
+limit's bit 1 come from synthesis and every layer is new. It runs at 1.0 GHz
+and meets every target of the 1.0 GHz grade. The shipped grades, their mode
+header changes and the rehearsal are unchanged and rebuild byte for byte
+(run 43).
+
+Changes
+~~~~~~~
+
+- ``make DERIVATIVE=compact`` builds the derivative from the patched RTL in
+  ``build/flow_compact``, with ``flow/config_compact.mk``, its sign-off
+  configuration ``signoff/dunoon_mpp_compact.toml``, its views in
+  ``build/views_compact`` and its trial top in ``build/trial_compact``. The
+  targets of the metal-only change refuse to run under it.
+- The floorplan generator lays out the release outline and the compact one.
+  In the compact outline each SRAM pin channel is cut to the distinct nets
+  that leave it, 382 against 534 pins, which the generator counts from the
+  netlist, so the channels are 7.992 um and a corridor of 9.666 um stays
+  east of the SRAM row for the row-return logic.
+- The derivative's pins are release 1.0's, moved onto the new edges by the
+  rule of the specification, and ``scripts/pin_map.py`` writes them to
+  ``flow/pins_compact.txt``, which the pin step reads through ``PIN_LIST``.
+  ``make check-pin-lists`` holds the list to its rule.
+- Its spares keep the kinds and rules of release 1.3 on a 15 um grid
+  (``flow/spare_plan_compact.txt``, read through ``SPARE_PLAN_FILE``), 36
+  groups and 432 cells. The spare check now holds the plan's share to 1 to 2%
+  of the placed cells.
+- Hold is repaired as in the 1.0 GHz grade, and the derivative's post-route
+  ECO buffers each endpoint that its hold repair leaves under the margin
+  (``ECO_HOLD_MEND``).
+- The pin sheet of the derivative is ``doc/pin_sheet_compact.rst``, and the
+  integration notes give its outline, views and trial top.
+
+Figures
+~~~~~~~
+
+The derivative's figures are from the sign-off of run 42. Estimates rest on
+the SRAM's typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz grade, 1.4
+     - compact, 1.5
+   * - die
+     - 111.186 x 177.660 um, 19,753 um2
+     - 98.010 x 156.600 um, 15,348 um2
+   * - utilization at the start and routed
+     - 53.94%, 56.56%
+     - 69.74%, 73.13%
+   * - setup at SS, hold at FF
+     - +79.5 ps, +10.0 ps
+     - +88.0 ps, +11.1 ps
+   * - power at TT (estimate)
+     - 27.29 mW
+     - 27.37 mW
+   * - wire length
+     - 188,609 um
+     - 186,173 um
+   * - placed cells, SLVT
+     - 30,371, 1.72%
+     - 30,613, 2.94%
+   * - spares
+     - 420 in 35 groups, 378 free
+     - 432 in 36 groups, all free
+   * - IR drop, worst rail (estimate)
+     - 0.67%
+     - 0.82%
+
+Open
+~~~~
+
+- The items of 1.4 and earlier below stay open for the derivative too, but
+  for those of the metal-only change, which it does not have.
+- The derivative keeps the hold padding, since repairing only missed
+  endpoints left 87 endpoints under 10 ps in sign-off (run 40).
+- The compact macro's outputs leave a top 12.6 ps of hold at FF against 34.6
+  ps for the release macro, and its trial top took 1,123 hold buffers against
+  627.
+
 1.4
 ---
 

@@ -12,7 +12,7 @@ an XR headset, one for each eye's 3200x3200, 120 Hz panel link.
 The block is hardened as one flat ASAP7 macro, ``dunoon_mpp``, with four
 ``fakeram_256x128`` SRAMs that hold the committed bottom row of the previous
 block line, in two speed grades clocked at 1.0 GHz and 1.2 GHz (Speed
-grades). Ports, bit order and the outcome of every
+grades), and in a compact outline at 1.0 GHz (Compact derivative). Ports, bit order and the outcome of every
 meeting of requests are given in the interface specification (Dunoon-MPP
 interface). This document gives the function, the schedule, the memory, the
 floorplan and the clocking.

@@ -383,6 +383,36 @@ fail. Sign-off's equiv check compares the change's final netlist with the
 patched RTL's own synthesis, and its rtl check matches it to the patched RTL
 (runs 36 and 37).
 
+Compact derivative
+------------------
+
+The compact derivative is verified as the 1.0 GHz grade is, with release
+1.4's function. Its synthesis, the proof of its final netlist, the RTL runs
+of the own checks and its gate-level runs read the patched copy that ``make
+mode-header-source`` writes, never ``rtl/`` as it stands. Its sign-off
+configuration (``signoff/dunoon_mpp_compact.toml``) includes the compact
+limits, which are the 1.0 GHz grade's with goals on the die's width, height
+and area and on power, and reads the design description of the mode header
+change, whose twelve runs take ``header_arith`` and ``header_random`` in
+place of ``arith`` and ``random``. The locked testbench and cases are used
+as they are. The three faults of the 1.0 GHz grade are planted in ``rtl/``,
+carried into the copy by ``make mode-header-source``, and each fails the
+derivative's bench.
+
+``make DERIVATIVE=compact own-checks`` runs every own check on the
+derivative's final layout: scan shift, four-state reset on the patched RTL
+and the netlist, bank clock gating on both, Vt mix, outline, spares against
+the compact plan with their faults, spares by stage with its fault, broadcast
+loads, and the equivalence of the final netlist with the patched RTL. The
+spare check also holds the plan's share to 1 to 2% of the placed cells
+(1.40% in the 1.0 GHz grade, 1.43% in the derivative). The floorplan check
+holds a fixed outline's starting utilization to the floorplan generator's
+estimate within 1%, in place of the 54% of the release outline. ``make
+check-pin-lists`` generates the compact pin list again and compares it with
+the committed one, and generates release 1.0's list from the release outline
+by the same rule, which must give it back exactly. Run 42 passed all of
+these, and the whole sign-off.
+
 Checks seen to fail
 -------------------
 
@@ -433,6 +463,17 @@ Every check that the project writes was run once on a bad input and failed.
        file; no start DEF; a top routing layer of M8; a chain file without
        ``cost_unit.sad[33]``, with the 35 spare flops left out by name
      - exit 1, naming the fault
+   * - spare share (``scripts/check_spares.py``)
+     - a copy of the grade's plan with its pitch raised by half (``sparse_plan``
+       in ``make check-spares-fault``): 22.5 um in the compact derivative
+     - ``FAIL share``, 192 cells or 0.64% of 30,180 placed cells
+   * - pin list rule (``make check-pin-lists``)
+     - the compact list with ``md_valid`` moved by one track (``make
+       check-pin-lists-fault``, in CI)
+     - fails, the list differs from its generator's output
+   * - view check, pin sheet
+     - the compact pin sheet edited by hand; the sheet removed
+     - ``make views`` fails, naming the sheet as out of date or missing
    * - broadcast report (``scripts/broadcast_report.tcl``)
      - the placed design before the step copies were split (55 registers
        above 32 loads)

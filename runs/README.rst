@@ -12,7 +12,9 @@ that rest on the SRAM's typical-only timing view are estimates.
 nets hidden) and ``spares.png`` (spare groups over the cells by unit) were
 drawn by ``make picture`` from the layout of run 33, and ``placement_1g2.png``
 and ``routed_1g2.png`` by ``make GRADE=1g2 picture`` from the 1.2 GHz grade's
-layout of run 33. Rows marked (flow) give the flow's own
+layout of run 33. ``placement_compact.png``, ``routed_compact.png`` and
+``spares_compact.png`` were drawn by ``make DERIVATIVE=compact picture`` from
+the compact derivative's layout of run 42. Rows marked (flow) give the flow's own
 final timing, where no sign-off ran; the 1.2 GHz grade's figures are at 833 ps.
 For runs 23 to 29 Overflow is the global router's last count of tracks over
 capacity.
@@ -451,3 +453,58 @@ column gives; the runs after release 1.0 give it for the whole sign-off too.
      - 19,753
      - 27.29 and 31.36
      - ``16_release_1_4.rst``
+   * - 39
+     - f8aae77 without ``HOLD_REPAIR_MISSED_ONLY``, compact derivative, hold padded as in the 1.0 GHz grade
+     - ``make DERIVATIVE=compact gds``, whole sign-off, which failed only on its missing record
+     - +87.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 15,348
+     - 27.37
+     - ``17_compact.rst``
+   * - 40
+     - f8aae77, compact derivative, hold repaired on missed endpoints only
+     - ``make DERIVATIVE=compact gds``, whole sign-off with ``--record``, PASS with 87 hold endpoints under 10 ps
+     - +89.0
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 15,348
+     - 27.05
+     - ``17_compact.rst``
+   * - 41
+     - f8aae77 with a post-route hold margin of 14 ps, compact derivative, missed endpoints only
+     - through GDS in a folder of its own, judged on the ECO's report (flow)
+     - +81.5 (flow)
+     - 0
+     - +13.3 (flow)
+     - 0
+     - 0
+     - 15,348
+     - not run
+     - ``17_compact.rst``
+   * - 42
+     - bf03e2d, compact derivative, hold padded, endpoints left under the margin mended
+     - ``make DERIVATIVE=compact gds``, whole sign-off with ``--record``, PASS; own checks pass; views and trial top, pass
+     - +88.0
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 15,348
+     - 27.37
+     - ``17_compact.rst``
+   * - 43
+     - bf03e2d, both grades, their mode header changes and the rehearsal made again
+     - ``make gds``, ``make mode-header``, ``make rehearsal`` for each grade; every final DEF and GDS equal to run 38's
+     - not run (same layouts)
+     - 0
+     - not run
+     - not run
+     - 0
+     - 19,753
+     - not run
+     - ``17_compact.rst``

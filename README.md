@@ -9,9 +9,24 @@ cost. It is hardened as one flat ASAP7 macro, `dunoon_mpp`, with four
 256x128 SRAMs that hold the committed row above the block line, in two
 speed grades: 1.0 GHz and 1.2 GHz. Both grades have the same RTL, outline,
 signal pins, function, latencies and block rate, so either fits the same
-slot of an encoder.
+slot of an encoder. A compact derivative of the 1.0 GHz grade carries release
+1.4's function in an outline 22.3% smaller, for the SoC's revised slot.
 
 ![Placement of run 33 by unit: SRAM row along the north edge, the YCoCg, RGB and fallback paths from north to south, source port at the west, cost unit at the east](runs/placement.png)
+
+The compact derivative (release 1.5) is laid out from release 1.4's RTL in
+a die of 98.010 x 156.600 um (15,348 um2) inside the slot of 98.10 x 156.96
+um, at 1.0 GHz and with every target of the 1.0 GHz grade. Its SRAM pin
+channels are cut to the distinct nets that leave them (382 against 534 pins,
+7.992 um against 11.34 um), which keeps a corridor for the row-return logic
+beside the `row_` pins. Its pins are release 1.0's, moved onto the new edges
+by a rule that `scripts/pin_map.py` applies, and its spares stand on a 15 um
+grid. `make DERIVATIVE=compact ...` builds and checks it in folders of its
+own, and run 42 signed it off (SIGNOFF PASS, `runs/17_compact.rst`). The
+shipped grades and their mode header changes still rebuild byte for byte
+(run 43).
+
+![Placement of the compact derivative, run 42, by unit: the SRAM row with narrower channels, the corridor at the north-east with the row-return logic, the paths below](runs/placement_compact.png)
 
 Release 1.4 makes a midpoint path yield when its rate plus the coder's 2-bit
 mode header exceeds the bit limit (releases 1.0 to 1.3 yield when the rate
@@ -60,35 +75,36 @@ before the change) give release 1.3's figures from run 33, which the base of
 release 1.4 keeps cell for cell. The SRAM has a typical-only timing view, so
 slack on its paths, the timing models at SS and FF, power and IR drop are
 estimates. `make GRADE=1g2 ...` builds and checks the 1.2 GHz grade; without
-`GRADE`, make builds the 1.0 GHz grade.
+`GRADE`, make builds the 1.0 GHz grade. The compact derivative's figures are
+from run 42 at commit bf03e2d, its sign-off, own checks, views and trial top.
 
-| Target | Specification | 1.0 GHz grade | 1.2 GHz grade | Source |
-|---|---|---|---|---|
-| Clock, setup | 1.0 GHz or 1.2 GHz (833 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty; at least 20 ps at 1.0 GHz | +79.5 ps, TNS 0 | +26.7 ps, TNS 0 | sign-off, func SS |
-| Hold | no violation at SS and FF, 10 ps post-route margin in the flow | +10.0 ps at FF | +11.3 ps at FF | sign-off, func FF |
-| Scan shift | 100 MHz | +5.59 ns setup | +5.61 ns setup | sign-off, shift |
-| Port budgets | src_ 400, md_ 450, row_ 500, rc_ 550 ps outside, in both grades | met, port registers 9.1 ps off the mean arrival | met, 16.2 ps off | sign-off, clocks |
-| Clock slew | at most 60 ps | 28.5 ps, skew 16.2 ps, latency 220.2 ps at SS | 28.6 ps, skew 27.7 ps, latency 225.0 ps | sign-off, clocks |
-| Block rate | at most 8 cycles a block | 6 cycles | 6 cycles | testbench run `workload` |
-| Sample latency | at most 12 cycles | 11 | 11 | every testbench run, RTL and netlists |
-| First sample to costs | at most 23 cycles | 17 | 17 | every testbench run, RTL and netlists |
-| Lanes per path | 6 or 8, nearer the planned size | 8 | 8 | run 01 |
-| Cells | ceiling 52,000 (about twice the first synthesis; the planned 48,000 corrected) | 25,124 synthesized, 30,371 placed with 420 spares (run 33) | 25,658 synthesized, 31,129 placed with 420 spares (run 33) | sign-off, size and placement |
-| Outline | W x 1.6 W at 54%, die 19,750 to 19,757 um2 | 111.186 x 177.660 um, 19,753 um2, 53.94% at the start, 56.6% routed | the same outline, 56.9% routed | sign-off goals, floorplan check |
-| Pins | `src_` west, rest east, M4 and M6; those of 1.0 from release 1.1 on | as specified, every shape equal to 1.0's | the same pins | floorplan check, pin sheets |
-| Layers | signals M1 to M7 | nothing above M7 | nothing above M7 | sign-off, routing |
-| Broadcast registers | at most 32 loads | at most 21 | at most 19 | broadcast report, own checks |
-| Vt mix | SLVT at most 32% | 1.72% | 7.49% | own checks |
-| Scan | full scan, clock gating | 8 chains of 980 flops, 276 clock gates, shift simulated | the same | own checks |
-| Equivalence | final netlist equal to RTL | the change's netlist proved equal to the patched RTL by the own check, and not to the release 1.3 RTL; the sign-off's rtl check rests 4 of 24,686 compare points on random cycles | proved likewise; the sign-off's rtl check proves all 24,686 compare points | own checks, sign-off equiv and rtl |
-| Static IR drop | 3% per rail | 0.67% worst rail (estimate) | 0.68% worst rail (estimate) | sign-off, ir |
-| Power | 1.0 GHz: at most 29.5 mW (release 1.1); 1.2 GHz: at most 33.0 mW; on the sustained workload at TT | 27.3 mW (estimate) | 31.4 mW (estimate) | sign-off, power and goals |
-| DRC, LVS | no error beyond a stock block's | 0 routing and DRC violations, LVS clean | the same | sign-off, drc and lvs |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30 and 19 of 20 | the same | sign-off |
-| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin and latency sheet | of the changed layout, built and checked with the spare list and its states; LEF the same text as release 1.3's; trial top at 1.0 GHz, every slack positive (run 38) | the same for the 1.2 GHz grade; trial top at 1.2 GHz, every slack positive (run 38) | `make views`, `make trial-top`, runs 20 and 38 |
-| Spare cells | groups of the kinds that fixes need, 1 to 2% of the cells, each kind within about 15 um of every logic cell | 420 in 35 groups (1.4%), every logic cell outside the SRAM pin channels within 12.96 um of each kind, 0.4 uW (run 33); after the change 378 free, and a free scan flop within 19.76 um | the same; after the change 378 free, a free scan flop within 19.73 um | own checks `spares`, `spare-counts` |
-| Metal-only ECO | a change in metal alone, built, timed and signed off against the frozen base | the mode header change: 7 spares, 3 of them new registers, 0 cells resized or moved, 3 renamed spare flops counted as added and removed, 23 nets rerouted, base layers, pins and outline frozen, SIGNOFF PASS; the rehearsal of run 34 rebuilt and signed off | the same change: 7 spares, 20 nets rerouted, SIGNOFF PASS | runs 36, 37 and 38 |
-| Sign-off | SIGNOFF PASS | base and change SIGNOFF PASS, the change also with `--release` | the same | runs 36 to 38 |
+| Target | Specification | 1.0 GHz grade | 1.2 GHz grade | Compact derivative | Source |
+|---|---|---|---|---|---|
+| Clock, setup | 1.0 GHz or 1.2 GHz (833 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty; at least 20 ps at 1.0 GHz | +79.5 ps, TNS 0 | +26.7 ps, TNS 0 | +88.0 ps, TNS 0 | sign-off, func SS |
+| Hold | no violation at SS and FF, 10 ps post-route margin in the flow | +10.0 ps at FF | +11.3 ps at FF | +11.1 ps at FF | sign-off, func FF |
+| Scan shift | 100 MHz | +5.59 ns setup | +5.61 ns setup | +5.58 ns setup | sign-off, shift |
+| Port budgets | src_ 400, md_ 450, row_ 500, rc_ 550 ps outside, in both grades | met, port registers 9.1 ps off the mean arrival | met, 16.2 ps off | met, port registers 6.5 ps off the mean arrival | sign-off, clocks |
+| Clock slew | at most 60 ps | 28.5 ps, skew 16.2 ps, latency 220.2 ps at SS | 28.6 ps, skew 27.7 ps, latency 225.0 ps | 24.2 ps, skew 15.0 ps, latency 233.1 ps | sign-off, clocks |
+| Block rate | at most 8 cycles a block | 6 cycles | 6 cycles | 6 cycles | testbench run `workload` |
+| Sample latency | at most 12 cycles | 11 | 11 | 11 | every testbench run, RTL and netlists |
+| First sample to costs | at most 23 cycles | 17 | 17 | 17 | every testbench run, RTL and netlists |
+| Lanes per path | 6 or 8, nearer the planned size | 8 | 8 | 8 | run 01 |
+| Cells | ceiling 52,000 (about twice the first synthesis; the planned 48,000 corrected) | 25,124 synthesized, 30,371 placed with 420 spares (run 33) | 25,658 synthesized, 31,129 placed with 420 spares (run 33) | 25,297 synthesized, 30,613 placed with 432 spares | sign-off, size and placement |
+| Outline | W x 1.6 W at 54%, die 19,750 to 19,757 um2 | 111.186 x 177.660 um, 19,753 um2, 53.94% at the start, 56.6% routed | the same outline, 56.9% routed | 98.010 x 156.600 um, 15,348 um2 (goals: at most 98.10 x 156.96 um and 15,400 um2), 69.74% at the start, 73.13% routed | sign-off goals, floorplan check |
+| Pins | `src_` west, rest east, M4 and M6; those of 1.0 from release 1.1 on | as specified, every shape equal to 1.0's | the same pins | `src_` west, rest east, M4 and M6, release 1.0's moved by the rule of `scripts/pin_map.py` (`flow/pins_compact.txt`) | floorplan check, pin sheets |
+| Layers | signals M1 to M7 | nothing above M7 | nothing above M7 | nothing above M7 | sign-off, routing |
+| Broadcast registers | at most 32 loads | at most 21 | at most 19 | at most 21 | broadcast report, own checks |
+| Vt mix | SLVT at most 32% | 1.72% | 7.49% | 2.94% | own checks |
+| Scan | full scan, clock gating | 8 chains of 980 flops, 276 clock gates, shift simulated | the same | 8 chains of 980 or 981 flops (7,843 with the limit's bit 1 registers), 276 clock gates, shift simulated | own checks |
+| Equivalence | final netlist equal to RTL | the change's netlist proved equal to the patched RTL by the own check, and not to the release 1.3 RTL; the sign-off's rtl check rests 4 of 24,686 compare points on random cycles | proved likewise; the sign-off's rtl check proves all 24,686 compare points | the final netlist proved equal to the patched RTL by the own check; the sign-off's rtl check rests 2 of 24,686 compare points on random cycles | own checks, sign-off equiv and rtl |
+| Static IR drop | 3% per rail | 0.67% worst rail (estimate) | 0.68% worst rail (estimate) | 0.82% worst rail (estimate) | sign-off, ir |
+| Power | 1.0 GHz: at most 29.5 mW (release 1.1); 1.2 GHz: at most 33.0 mW; on the sustained workload at TT | 27.3 mW (estimate) | 31.4 mW (estimate) | 27.4 mW (estimate), goal 29.5 mW | sign-off, power and goals |
+| DRC, LVS | no error beyond a stock block's | 0 routing and DRC violations, LVS clean | the same | the same, on 36 of 160 windows | sign-off, drc and lvs |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30 and 19 of 20 | the same | the same, 29 of 30 and 19 of 20 | sign-off |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin and latency sheet | of the changed layout, built and checked with the spare list and its states; LEF the same text as release 1.3's; trial top at 1.0 GHz, every slack positive (run 38) | the same for the 1.2 GHz grade; trial top at 1.2 GHz, every slack positive (run 38) | of its own layout, checked, with its pin sheet `doc/pin_sheet_compact.rst`; trial top of two compact macros at 1.0 GHz, every slack positive, views within 0.7 ps of flat (run 42) | `make views`, `make trial-top`, runs 20 and 38 |
+| Spare cells | groups of the kinds that fixes need, 1 to 2% of the cells, each kind within about 15 um of every logic cell | 420 in 35 groups (1.4%), every logic cell outside the SRAM pin channels within 12.96 um of each kind, 0.4 uW (run 33); after the change 378 free, and a free scan flop within 19.76 um | the same; after the change 378 free, a free scan flop within 19.73 um | 432 in 36 groups on a 15 um grid (1.43%), every logic cell outside the channels within 11.14 um of each kind, every spare free | own checks `spares`, `spare-counts` |
+| Metal-only ECO | a change in metal alone, built, timed and signed off against the frozen base | the mode header change: 7 spares, 3 of them new registers, 0 cells resized or moved, 3 renamed spare flops counted as added and removed, 23 nets rerouted, base layers, pins and outline frozen, SIGNOFF PASS; the rehearsal of run 34 rebuilt and signed off | the same change: 7 spares, 20 nets rerouted, SIGNOFF PASS | none: laid out from release 1.4's RTL | runs 36, 37 and 38 |
+| Sign-off | SIGNOFF PASS | base and change SIGNOFF PASS, the change also with `--release` | the same | SIGNOFF PASS (run 42) | runs 36 to 38 |
 
 The sign-off's DRC runs the deck on a sample of the die's windows by its
 own design (44 of 216 windows of 10 um in each run), so each run checks
@@ -97,8 +113,8 @@ stands beside it.
 
 ## Open items
 
-Every target in the table is met and signed off in both grades. These items
-stay open:
+Every target in the table is met and signed off in both grades and in the
+compact derivative. These items stay open:
 
 - The SRAM has a typical timing view only, so its paths, the SS and FF
   timing models, the power and the IR drop are estimates. The power also
@@ -145,6 +161,21 @@ stay open:
 - The mode header change used the scan flops of groups g18, g19 and g20, so
   913 logic cells (1.0 GHz) and 985 (1.2 GHz) lie more than 15 um from a free
   spare scan flop, up to 19.8 um. Every other kind stays within 12.96 um.
+- The compact derivative keeps the hold padding. Repairing only missed
+  endpoints saved 1,359 cells and 110 um2 there, and the flow read 10.0 ps at
+  FF, but sign-off read 6.3 ps, with 87 endpoints under 10 ps (run 40). The
+  worst are SRAM write data pins, whose nets cross the SRAM row, where the
+  router's extraction reads up to 3.7 ps more hold than sign-off. The
+  post-route ECO of the compact derivative also buffers the endpoints that
+  its hold repair leaves under the margin, which the shipped grades do not.
+- In the compact derivative's trial top the macros' outputs have less hold
+  slack at FF than the release macro's (12.6 ps against 34.6 ps), and the top
+  took 1,123 hold buffers against 627 (run 42). The cause was not looked
+  into further.
+- The compact derivative's channels are as narrow as the router's track
+  count allows for their 382 nets, with a few tracks to spare. Routing
+  passed with no overflow, but a change that adds nets at the SRAMs would
+  need the channels widened and a new layout.
 - No second change was made on top of the mode header change. The scan
   capture of its three new registers is not simulated, as for every
   register.
@@ -156,7 +187,8 @@ The test command is
     make ci
 
 CI runs it through `.ci/run`, one step at a time (`ci-model`,
-`ci-function`, `ci-flow`, `ci-grade`), and prints how many passed. It runs
+`ci-function`, `ci-flow`, `ci-grade`, `ci-derivative`), and prints how many
+passed. It runs
 the model's self-checks, `signoff run --only
 lock,design,bench,coverage,mutants`, the testbench of the SRAM bank clock
 gates with its three fault patches, the mode header change's cases against
@@ -167,14 +199,22 @@ unmatched constraints, macros, supplies, floorplan and scan targets,
 broadcast loads), with a planted unclocked register and an output without
 its buffer that must fail them, the equivalence check of the placed netlist against the
 RTL, and the early sign-off on the placed DEF. `ci-grade` repeats the flow
-steps for the 1.2 GHz grade, up to its early sign-off. CI took 6.3 minutes
+steps for the 1.2 GHz grade, up to its early sign-off. `ci-derivative` checks
+the compact pin list against its rule (`make check-pin-lists`, with a moved
+pin that must fail it) and repeats the flow steps for the compact
+derivative, up to its early sign-off. CI took 6.3 minutes
 on a clean clone of commit 585adfb on an otherwise idle machine, and 8.2
 minutes on one of commit 15a97c2 beside a release build.
 
 `make` builds the 1.0 GHz grade's layout from RTL to GDS, and `make
 GRADE=1g2` the 1.2 GHz grade's, with `flow/config_1g2.mk`, in
 `build/flow_1g2`; every target below takes `GRADE=1g2` alike, with its
-views, own checks and sign-off in folders of their own. After detailed routing, a
+views, own checks and sign-off in folders of their own. `make
+DERIVATIVE=compact` builds the compact derivative with
+`flow/config_compact.mk` in `build/flow_compact`, from the patched RTL that
+`make mode-header-source` writes; its `signoff` runs its sign-off and own
+checks, its views, pictures and trial top read its own final layout, and the
+targets of the metal-only change refuse to run. After detailed routing, a
 post-route ECO stage (`flow/eco.tcl`, `make eco`) extracts the layout and
 repairs what lies below its margins (20 ps setup, 10 ps hold, and the slew,
 capacitance and fanout limits), and copies the routed database unchanged
@@ -226,9 +266,9 @@ tools is in `tools/`.
 | `model/` | Python reference model and the case generator |
 | `tests/` | testbench, scan, four-state and clock-gating benches, the project's SRAM and clock-gate models, generated cases, those of the mode header change among them |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the layout flow, the period set by each grade |
-| `flow/` | flow settings of each grade, floorplan generator, layout hooks and the pin list of release 1.0 |
-| `integration/` | trial top of two macros from the hand-off views |
+| `flow/` | flow settings of each grade and of the compact derivative, floorplan generator for both outlines, layout hooks, the pin list of release 1.0 and the compact one derived from it, spare plans |
+| `integration/` | trial tops of two macros from the hand-off views, of the release outline and of the compact one |
 | `scripts/` | checks on the placed and final design, view check, pin sheet, manifest, pin list, power and path reports |
-| `signoff/` | sign-off configuration and the specification's limits of each grade, and the configurations of the mode header change and of the rehearsal |
+| `signoff/` | sign-off configuration and the specification's limits of each grade and of the compact derivative, and the configurations of the mode header change and of the rehearsal |
 | `tools/` | tool-specific scripts, make include and notes |
 | `runs/` | run table, run records, the sign-off record and the layout pictures |
