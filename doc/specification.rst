@@ -419,6 +419,104 @@ YCoCg third, and the corridor is the free area next to them. The row-return
 logic keeps the upper half of the corridor beside the ``row_`` pins. The
 port budgets on both sides are met in the sign-off of run 12.
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+The compact derivative (Compact derivative) keeps the SRAM row, its halos of
+1.08 um at the sides and 2.16 um to the south, its bank order and the pin
+edges, in a smaller core.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Release outline
+     - Compact outline
+   * - core
+     - 2,019 sites, 109.026 x 175.500 um
+     - 1,775 sites, 95.850 x 154.440 um
+   * - die
+     - 111.186 x 177.660 um, 19,753 um2
+     - 98.010 x 156.600 um, 15,348 um2
+   * - pin channel between facing SRAMs
+     - 11.34 um
+     - 7.992 um
+   * - corridor east of the SRAM row
+     - 16.146 um
+     - 9.666 um
+   * - logic region below the SRAM row
+     - 87.48 um high
+     - 68.04 um high
+   * - utilization at the start of placement
+     - 53.94%
+     - 69.7%
+
+The core is the largest on the site and row grid inside the slot. One more
+site makes the die 98.064 um wide and, at the aspect of 1.6 with an even
+number of rows, 157.14 um high, above the slot. The SRAMs stand at 71.28 um,
+the highest point of the 2.16 um grid that leaves them inside the core, and
+their keepout starts 69.12 um above the die's south edge, so the logic
+region is 68.04 um high and the band beside the SRAM row 86.40 um.
+
+The release arrangement does not fit this core. Its row with two channels of
+11.34 um ends 92.88 um from the core's west edge, and a corridor of at least
+5.4 um for the row-return logic would need a core 98.28 um wide. The release
+channels are sized by pins, 534 of them (two SRAMs of 267), as if each needed
+a vertical track. A channel needs a vertical track only for each distinct net
+that leaves it. Facing SRAMs share nets, because the pending write word goes
+to all four banks and each pair of banks shares its address, and the write
+data pins of facing banks stand at the same height, so such a net crosses the
+channel on M4 from pin to pin and leaves it once. The 8 unused read bits and
+the 8 constant write bits of each SRAM leave no net.
+
+.. list-table:: Nets that leave a compact channel
+   :header-rows: 1
+
+   * - Pins
+     - Nets
+   * - read data, 120 bits of each SRAM
+     - 240
+   * - write data, shared by both SRAMs
+     - 120
+   * - address, 8 bits of each SRAM
+     - 16
+   * - write enable, chip enable and gated clock of each SRAM
+     - 6
+   * - total
+     - 382
+
+At 48.2 usable tracks per um (Floorplan) 382 nets need 7.93 um, and the
+channel is 7.992 um, the next step of 0.108 um that keeps both halos and the
+soft blockage between them on the site grid. The floorplan generator counts
+these nets from the synthesized netlist. The corridor then takes the rest of
+the width, 9.666 um. It holds the row-return logic beside the ``row_`` pins,
+and below it part of the cost unit and of the YCoCg path. The write data
+crosses the SRAMs on M6 from the corridor to both channels, because the
+SRAMs block M1 to M4 only.
+
+The compact outline's signal pins are those of release 1.0, moved onto the
+new edges by a rule that a script applies to release 1.0's pin list. Each
+pin keeps its edge,
+its layer and its shape. A pin that release 1.0 puts beside the logic region
+(its centre below the bottom of the SRAM row's keepout) stays beside the logic
+region, and the rest stay beside the SRAM row. Within its band a pin's centre
+is scaled linearly from release 1.0's band to the new one and put on the
+nearest track of its layer, and pins of one layer and edge keep their order
+and at least two tracks between centres, as in release 1.0. The largest move
+from the scaled place is 1.16 um.
+
+.. list-table:: Pins of the compact outline
+   :header-rows: 1
+
+   * - Edge and band
+     - Pins
+   * - west, beside the logic region (``src_``)
+     - 124
+   * - east, beside the logic region
+     - 618
+   * - east, beside the SRAM row (``row_``, ``clk``, ``rst_n``, one ``scan_in`` and one ``scan_out``)
+     - 67
+
 Power grid
 ----------
 
@@ -579,93 +677,8 @@ RTL (the copy that the mode header patch makes), so the three registers of
 the limit's bit 1 come from synthesis. Every layer is new and there is no
 metal-only step.
 
-.. list-table:: Outline
-   :header-rows: 1
-
-   * - Item
-     - Release outline
-     - Compact outline
-   * - core
-     - 2,019 sites, 109.026 x 175.500 um
-     - 1,775 sites, 95.850 x 154.440 um
-   * - die
-     - 111.186 x 177.660 um, 19,753 um2
-     - 98.010 x 156.600 um, 15,348 um2
-   * - pin channel between facing SRAMs
-     - 11.34 um
-     - 7.992 um
-   * - corridor east of the SRAM row
-     - 16.146 um
-     - 9.666 um
-   * - logic region below the SRAM row
-     - 87.48 um high
-     - 68.04 um high
-   * - utilization at the start of placement
-     - 53.94%
-     - 69.7%
-
-The core is the largest on the site and row grid inside the slot. One more
-site makes the die 98.064 um wide and, at the aspect of 1.6 with an even
-number of rows, 157.14 um high, above the slot. The SRAM
-row keeps its place against the north edge, its halos and its bank order.
-
-The release arrangement does not fit this core. Its row with two channels of
-11.34 um ends 92.88 um from the core's west edge, and a corridor of at least
-5.4 um for the row-return logic would need a core 98.28 um wide. The release
-channels are sized by pins, 534 of them (two SRAMs of 267), as if each needed
-a vertical track. A channel needs a vertical track only for each distinct net
-that leaves it. Facing SRAMs share nets, because the pending write word goes
-to all four banks and each pair of banks shares its address, and the write
-data pins of facing banks stand at the same height, so such a net crosses the
-channel on M4 from pin to pin and leaves it once. The 8 unused read bits and
-the 8 constant write bits of each SRAM leave no net.
-
-.. list-table:: Nets that leave a compact channel
-   :header-rows: 1
-
-   * - Pins
-     - Nets
-   * - read data, 120 bits of each SRAM
-     - 240
-   * - write data, shared by both SRAMs
-     - 120
-   * - address, 8 bits of each SRAM
-     - 16
-   * - write enable, chip enable and gated clock of each SRAM
-     - 6
-   * - total
-     - 382
-
-At 48.2 usable tracks per um (Floorplan) 382 nets need 7.93 um, and the
-channel is 7.992 um, the next step of 0.108 um that keeps both halos and the
-soft blockage between them on the site grid. The floorplan generator counts
-these nets from the synthesized netlist. The corridor then takes the rest of
-the width, 9.666 um. It holds the row-return logic beside the ``row_`` pins,
-and below it part of the cost unit and of the YCoCg path. The write data
-crosses the SRAMs on M6 from the corridor to both channels, because the
-SRAMs block M1 to M4 only.
-
-The signal pins are those of release 1.0, moved onto the new edges by a rule
-that a script applies to release 1.0's pin list. Each pin keeps its edge,
-its layer and its shape. A pin that release 1.0 puts beside the logic region
-(its centre below the bottom of the SRAM row's keepout) stays beside the logic
-region, and the rest stay beside the SRAM row. Within its band a pin's centre
-is scaled linearly from release 1.0's band to the new one and put on the
-nearest track of its layer, and pins of one layer and edge keep their order
-and at least two tracks between centres, as in release 1.0. The largest move
-from the scaled place is 1.16 um.
-
-.. list-table:: Pins of the compact outline
-   :header-rows: 1
-
-   * - Edge and band
-     - Pins
-   * - west, beside the logic region (``src_``)
-     - 124
-   * - east, beside the logic region
-     - 618
-   * - east, beside the SRAM row (``row_``, ``clk``, ``rst_n``, one ``scan_in`` and one ``scan_out``)
-     - 67
+Its outline, channels, corridor and pins are derived in Floorplan (Compact
+outline).
 
 The spare groups keep their kinds, contents and rules (Spare cells) on a grid
 of 15 um. At the shipped 18 um the smaller regions would hold 25 groups, under
@@ -682,9 +695,9 @@ the SRAMs, whose nets cross the SRAM row and which the router's extraction
 reads with more wire delay than sign-off. A post-route margin of 14 ps in that
 mode took 2,397 cells and more area than the padding (run 41). The
 post-route hold repair can stop with a few endpoints just under its margin,
-9.8 ps on one scan input in run 39, so each such endpoint gets a
-buffer before its pin (``ECO_HOLD_MEND``), which gives 11.3 ps in the flow and
-11.1 ps in sign-off (run 42).
+9.8 ps on one scan input in run 39, so each such endpoint gets a buffer
+before its pin (``ECO_HOLD_MEND``), which gives 11.3 ps in the flow and 11.1
+ps in sign-off (run 42).
 
 Clocking and reset
 ------------------

@@ -53,6 +53,14 @@ grade's known risks on the final layout of run 42:
    rc_ inputs                                219.6 ps
    md_ outputs                               297.4 ps
 
+The ten worst setup paths of the flow's final report (``make
+DERIVATIVE=compact worst-paths``) run from the group counter
+``sequencer.group[7]`` to the ``magnitude_l3`` registers of RGB and YCoCg
+lanes, at +80.6 to +95.9 ps. The group counter is clocked 46 ps after the
+registers that capture, which is the tree's spread and not a long wire:
+these registers lie within the logic region, and no worst path crosses a
+channel or the corridor.
+
 Hold repair
 -----------
 
