@@ -463,6 +463,11 @@ Every check that the project writes was run once on a bad input and failed.
        file; no start DEF; a top routing layer of M8; a chain file without
        ``cost_unit.sad[33]``, with the 35 spare flops left out by name
      - exit 1, naming the fault
+   * - floorplan generator, compact outline (``flow/floorplan.py``)
+     - its ``solve`` called by hand with a core of 1,776 sites, of 1,774
+       sites, and with the release channels of 11.34 um
+     - stops: the die of 98.064 x 157.140 um is outside the slot; the core
+       is not the largest that fits; the corridor of 2.970 um is below 5.4 um
    * - spare share (``scripts/check_spares.py``)
      - a copy of the grade's plan with its pitch raised by half (``sparse_plan``
        in ``make check-spares-fault``): 22.5 um in the compact derivative
