@@ -108,9 +108,11 @@ $(RTL_FILES) &: $(call content,$(RELEASE_RTL_FILES) $(MODE_HEADER_FUNCTION_PATCH
   design.json design_1g2.json)
 	$(MAKE) --no-print-directory DERIVATIVE= mode-header-source
 
-mode-header-boundary mode-header mode-header-signoff mode-header-checks eco-metal rehearsal: derivative-has-no-change
-
-.PHONY: derivative-has-no-change
-derivative-has-no-change:
-	@echo "DERIVATIVE=$(DERIVATIVE) is laid out from release 1.4's RTL and has no metal-only change"; exit 1
+# The metal-only targets write into the shipped grades' folders, so they stop before make reads a rule.
+METAL_ONLY_GOALS = mode-header mode-header-boundary mode-header-checks mode-header-equivalence-fault mode-header-signoff \
+  eco-metal eco-metal-faults eco-candidates rehearsal rehearsal-fault rehearsal-signoff
+ifneq ($(filter $(METAL_ONLY_GOALS),$(MAKECMDGOALS)),)
+$(error DERIVATIVE=$(DERIVATIVE) is laid out from release 1.4's RTL and has no metal-only change: \
+  $(filter $(METAL_ONLY_GOALS),$(MAKECMDGOALS)))
+endif
 endif
