@@ -250,9 +250,13 @@ within 0.7 ps on every path into and out of the macros.
 
 Flat, the worst setup and the hold inside the copies equal the compact
 block's own final report. The paths out of the compact macros have 12.6 ps of
-hold at FF against 34.6 ps out of the release macro, and the top took 1,123
-hold buffers against 627, so a top should allow for more hold buffers on the
-compact macro's outputs. Not run at this top: scan shift timing, the TT
+hold at FF against 34.6 ps in the release trial top, and the top took 1,123
+hold buffers against 627. The macro is not the cause: its clock to output at
+FF starts at 169.4 ps, 2.9 ps later than the release macro's. The compact
+trial top's own tree clocks its registers 34.4 ps later at FF than the
+release trial top's (212.0 against 177.6 ps), while the macros' clock pins
+come 8 to 12 ps later, so the top's capture registers stand further after
+the launch inside the macros. Not run at this top: scan shift timing, the TT
 view, IR drop, DRC beyond the router's own, LVS, the GDS merge and sign-off.
 
 Placement

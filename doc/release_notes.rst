@@ -83,9 +83,10 @@ Open
   for those of the metal-only change, which it does not have.
 - The derivative keeps the hold padding, since repairing only missed
   endpoints left 87 endpoints under 10 ps in sign-off (run 40).
-- The compact macro's outputs leave a top 12.6 ps of hold at FF against 34.6
-  ps for the release macro, and its trial top took 1,123 hold buffers against
-  627.
+- The compact trial top has 12.6 ps of hold at FF on the paths out of the
+  macros against 34.6 ps in the release trial top, and took 1,123 hold
+  buffers against 627. Its own tree clocks its registers 34.4 ps later, and
+  that tree was not tuned.
 
 1.4
 ---

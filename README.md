@@ -168,10 +168,12 @@ compact derivative. These items stay open:
   router's extraction reads up to 3.7 ps more hold than sign-off. The
   post-route ECO of the compact derivative also buffers the endpoints that
   its hold repair leaves under the margin, which the shipped grades do not.
-- In the compact derivative's trial top the macros' outputs have less hold
-  slack at FF than the release macro's (12.6 ps against 34.6 ps), and the top
-  took 1,123 hold buffers against 627 (run 42). The cause was not looked
-  into further.
+- In the compact derivative's trial top the paths out of the macros have
+  less hold slack at FF than in the release trial top (12.6 ps against 34.6
+  ps), and the top took 1,123 hold buffers against 627 (run 42). The trial
+  top's own tree clocks its registers 34.4 ps later at FF, against 8 to 12 ps
+  later at the macros' clock pins, and the macro's clock to output is 2.9 ps
+  longer. That top's tree was not tuned.
 - The compact derivative's channels are as narrow as the router's track
   count allows for their 382 nets, with a few tracks to spare. Routing
   passed with no overflow, but a change that adds nets at the SRAMs would
