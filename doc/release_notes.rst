@@ -4,13 +4,16 @@ Dunoon-MPP release notes
 1.5
 ---
 
-Release 1.5 adds ``dunoon_mpp`` in the compact outline, a derivative of the
-1.0 GHz grade for the SoC's revised slot of 98.10 x 156.96 um. It carries
+Release 1.5 of ``dunoon_mpp`` is commit 94cf3a5. It adds the macro in the
+compact outline, a derivative of the 1.0 GHz grade for the SoC's revised
+slot of 98.10 x 156.96 um. It carries
 release 1.4's function, laid out from its RTL, so the three registers of the
 limit's bit 1 come from synthesis and every layer is new. It runs at 1.0 GHz
-and meets every target of the 1.0 GHz grade. The shipped grades, their mode
-header changes and the rehearsal are unchanged and rebuild byte for byte
-(run 43).
+and meets every target of the 1.0 GHz grade. Run 44 built it on a clean
+checkout and passed its whole sign-off with the own checks, ``signoff run
+--release`` with nothing pending, and its views and trial top, and rebuilt
+the shipped grades, their mode header changes and the rehearsal byte for
+byte, each signed off again.
 
 Changes
 ~~~~~~~

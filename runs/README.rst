@@ -508,3 +508,14 @@ column gives; the runs after release 1.0 give it for the whole sign-off too.
      - 19,753
      - not run
      - ``17_compact.rst``
+   * - 44
+     - 94cf3a5, clean clone, release 1.5: the compact derivative, both grades with the mode header change and the rehearsal
+     - ``make DERIVATIVE=compact signoff`` (PASS, own checks pass), ``--release`` on it, PASS; views, trial top and pin lists, pass; ``make signoff`` for each grade (base and change, PASS, own checks pass); ``make rehearsal-signoff``, PASS; views and trial tops of both grades, pass; every DEF and GDS equal to runs 42 and 38
+     - +88.0, +79.5 and +26.7
+     - 0
+     - +11.1, +10.0 and +11.3
+     - 0 (compact)
+     - 0
+     - 15,348 and 19,753
+     - 27.37, 27.29 and 31.36
+     - ``18_release_1_5.rst``

@@ -22,9 +22,15 @@ channels are cut to the distinct nets that leave them (382 against 534 pins,
 beside the `row_` pins. Its pins are release 1.0's, moved onto the new edges
 by a rule that `scripts/pin_map.py` applies, and its spares stand on a 15 um
 grid. `make DERIVATIVE=compact ...` builds and checks it in folders of its
-own, and run 42 signed it off (SIGNOFF PASS, `runs/17_compact.rst`). The
-shipped grades and their mode header changes still rebuild byte for byte
-(run 43).
+own, and run 42 signed it off (SIGNOFF PASS, `runs/17_compact.rst`).
+
+Release 1.5 is commit 94cf3a5. On a clean clone of it, run 44 passed `make
+DERIVATIVE=compact signoff` (SIGNOFF PASS and every own check) and `signoff
+run signoff/dunoon_mpp_compact.toml --release` with nothing pending, built
+the derivative's views and trial top, and passed `make signoff` for both
+grades (base and mode header change) and `make rehearsal-signoff`. The
+derivative's DEF and GDS equal run 42's, and every layout of release 1.4
+rebuilt byte for byte (`runs/18_release_1_5.rst`).
 
 ![Placement of the compact derivative, run 42, by unit: the SRAM row with narrower channels, the corridor at the north-east with the row-return logic, the paths below](runs/placement_compact.png)
 
@@ -76,7 +82,8 @@ release 1.4 keeps cell for cell. The SRAM has a typical-only timing view, so
 slack on its paths, the timing models at SS and FF, power and IR drop are
 estimates. `make GRADE=1g2 ...` builds and checks the 1.2 GHz grade; without
 `GRADE`, make builds the 1.0 GHz grade. The compact derivative's figures are
-from run 42 at commit bf03e2d, its sign-off, own checks, views and trial top.
+from run 42 at commit bf03e2d, its sign-off, own checks, views and trial top,
+which run 44 rebuilt byte for byte at commit 94cf3a5 (release 1.5).
 
 | Target | Specification | 1.0 GHz grade | 1.2 GHz grade | Compact derivative | Source |
 |---|---|---|---|---|---|
