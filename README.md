@@ -211,9 +211,9 @@ RTL, and the early sign-off on the placed DEF. `ci-grade` repeats the flow
 steps for the 1.2 GHz grade, up to its early sign-off. `ci-derivative` checks
 the compact pin list against its rule (`make check-pin-lists`, with a moved
 pin that must fail it) and repeats the flow steps for the compact
-derivative, up to its early sign-off. CI took 6.3 minutes
-on a clean clone of commit 585adfb on an otherwise idle machine, and 8.2
-minutes on one of commit 15a97c2 beside a release build.
+derivative, up to its early sign-off. CI took 8.4 minutes on a clean clone of commit d190eeb
+on an otherwise idle machine (five steps, the compact derivative included), and 8.9
+minutes on one of commit bf03e2d.
 
 `make` builds the 1.0 GHz grade's layout from RTL to GDS, and `make
 GRADE=1g2` the 1.2 GHz grade's, with `flow/config_1g2.mk`, in
