@@ -109,7 +109,7 @@ define newline
 endef
 
 $(eval $(call settings_stamp,rtl,RTL_FILES RTL_INCLUDE RTL_DEFINES))
-$(eval $(call settings_stamp,outline,FLOORPLAN_OUTLINE))
+$(eval $(call settings_stamp,outline,FLOORPLAN_OUTLINE SRAM_MASTER))
 $(eval $(call settings_stamp,synth,$(SYNTH_VARIABLES)))
 $(eval $(call settings_stamp,floorplan,$(FLOORPLAN_VARIABLES)))
 $(eval $(call settings_stamp,place,$(PLACE_VARIABLES)))
@@ -150,7 +150,7 @@ FLOORPLAN_GENERATOR = flow/floorplan.py
 $(FLOORPLAN_DIR)/done: $(call content,$(FLOORPLAN_GENERATOR) $(SYNTH_DIR)/netlist.v) $(SUMS)/outline.vars
 	@mkdir -p $(@D)
 	python3 $(FLOORPLAN_GENERATOR) --netlist $(SYNTH_DIR)/netlist.v --out $(FLOORPLAN_DIR) \
-	  $(if $(FLOORPLAN_OUTLINE),--outline $(FLOORPLAN_OUTLINE))
+	  $(if $(FLOORPLAN_OUTLINE),--outline $(FLOORPLAN_OUTLINE)) --sram $(SRAM_MASTER)
 	touch $@
 
 $(SUMS)/floorplan.mk.sum $(SUMS)/macros.tcl.sum: $(SUMS)/%.sum: $(FLOORPLAN_DIR)/done

@@ -14,8 +14,18 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # the row memory has a typical view only, so it takes twice the derate of the cells
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+# The master is the level's SRAM_MASTER. A name that matches no loaded cell stops here, because the derate would
+# otherwise be left out without a word.
+set sram_master fakeram_256x128
+if {[info exists ::env(SRAM_MASTER)]} {
+  set sram_master $::env(SRAM_MASTER)
+}
+set row_memory [get_lib_cells -quiet */$sram_master]
+if {![llength $row_memory]} {
+  error "shift.sdc: no library cell $sram_master is loaded for the row memory's derate (SRAM_MASTER)"
+}
+set_timing_derate -early 0.90 -cell_delay $row_memory
+set_timing_derate -late 1.10 -cell_delay $row_memory
 
 # drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -17,5 +17,15 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# the row memory, the level's SRAM_MASTER, at twice the derate of the cells as in func.sdc
+set sram_master fakeram_256x128
+if {[info exists ::env(SRAM_MASTER)]} {
+  set sram_master $::env(SRAM_MASTER)
+}
+set row_memory [get_lib_cells -quiet */$sram_master]
+if {![llength $row_memory]} {
+  error "views.sdc: no library cell $sram_master is loaded for the row memory's derate (SRAM_MASTER)"
+}
+set_timing_derate -early 0.90 -cell_delay $row_memory
+set_timing_derate -late 1.10 -cell_delay $row_memory

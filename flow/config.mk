@@ -15,8 +15,11 @@ export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 RAM_DIR = $(FLOW_HOME)/platforms/asap7
-export ADDITIONAL_LEFS = $(RAM_DIR)/lef/fakeram_256x128.lef
-export ADDITIONAL_LIBS = $(RAM_DIR)/lib/NLDM/fakeram_256x128.lib
+# the level's SRAM master, which the constraints, the floorplan, the grid and the checks read; the grades and
+# the compact derivative keep fakeram_256x128
+export SRAM_MASTER ?= fakeram_256x128
+export ADDITIONAL_LEFS = $(RAM_DIR)/lef/$(SRAM_MASTER).lef
+export ADDITIONAL_LIBS = $(RAM_DIR)/lib/NLDM/$(SRAM_MASTER).lib
 
 # The port driver of the constraints is an RVT buffer, so its library is read in both corners.
 # Every RVT cell is barred below.

@@ -43,9 +43,19 @@ CHANNEL_WIDTH = 11.34
 # them stay on the site grid.
 CHANNEL_GRID = 0.108
 
-# The predictor takes its first word from bank 0 or 2 and its second from bank 1 or 3, by the parity of
-# the block column, so each of those pairs faces one channel.
-PLACE_OF_BANK = (0, 2, 1, 3)
+# SRAM rows, by master: the orientation of each place from west to east, what follows each place (a pin
+# channel or a halo), and the place of each bank.
+# fakeram_256x128   The predictor takes its first word from bank 0 or 2 and its second from bank 1 or 3, by
+#                   the parity of the block column, so each of those pairs faces one channel.
+# fakeram7_256x256  The two banks face one channel, which carries the shared write data and address once.
+SRAM_ROWS = {
+    "fakeram_256x128": {"orients": ("MY", "R0", "MY", "R0"),
+                        "after": ("channel", "gap", "channel", "halo"),
+                        "place_of_bank": (0, 2, 1, 3)},
+    "fakeram7_256x256": {"orients": ("MY", "R0"),
+                         "after": ("channel", "halo"),
+                         "place_of_bank": (0, 1)},
+}
 
 # row-return corridor east of the SRAM row
 MIN_CORRIDOR = 5.4
@@ -150,14 +160,14 @@ def read_netlist(path, top):
     return top, flat
 
 
-def sram_pins(master):
+def sram_pins(master, name):
     signal = [pin for pin in master["pins"].values()
               if pin["use"] == "SIGNAL" and pin["rects"]]
     lows = sorted(min(rect[1] for rect in pin["rects"]) for pin in signal)
     pitch = min(b - a for a, b in zip(lows, lows[1:]) if b - a > 1e-6)
     on_west = all(min(rect[0] for rect in pin["rects"]) < 1e-6 for pin in signal)
     if not on_west:
-        sys.exit(f"floorplan: {SRAM_MASTER} signal pins are not all on its west edge")
+        sys.exit(f"floorplan: {name} signal pins are not all on its west edge")
     return len(signal), pitch
 
 
@@ -230,18 +240,18 @@ def tap_estimate(segments, tap_width):
     return count
 
 
-def layout(core_width, core_height, sram, channel):
+def layout(core_width, core_height, sram, row, channel):
     x0 = CORE_MARGIN
     y0 = CORE_MARGIN
     core_top = y0 + core_height
     sram_y = snap_down(core_top - sram["height"], MACRO_Y_GRID)
 
+    gaps = {"channel": channel, "gap": 2 * HALO_X, "halo": HALO_X}
     banks = []
     x = x0
-    for orient, gap_after in (("MY", channel), ("R0", 2 * HALO_X),
-                              ("MY", channel), ("R0", HALO_X)):
+    for orient, after in zip(row["orients"], row["after"]):
         banks.append({"x": round(x, 3), "y": round(sram_y, 3), "orient": orient})
-        x = snap_up(x + sram["width"] + gap_after, SITE_WIDTH)
+        x = snap_up(x + sram["width"] + gaps[after], SITE_WIDTH)
     keepout = [x0, sram_y - HALO_Y, x, core_top]
     corridor = x0 + core_width - x
     return banks, keepout, corridor
@@ -263,34 +273,34 @@ def core_height_of(core_width):
     return round((ASPECT * die_width - 2 * CORE_MARGIN) / (2 * ROW_HEIGHT)) * 2 * ROW_HEIGHT
 
 
-def row_segments(core_width, core_height, keepout, channel):
+def row_segments(core_width, core_height, keepout, row, channel):
     rows_below = int(round((keepout[1] - CORE_MARGIN) / ROW_HEIGHT))
     rows_beside = int(round(core_height / ROW_HEIGHT)) - rows_below
     segments = [(core_width, rows_below)]
     channel_rows = channel - 2 * HALO_X
-    segments.append((channel_rows, rows_beside))
-    segments.append((channel_rows, rows_beside))
+    for _ in range(row["after"].count("channel")):
+        segments.append((channel_rows, rows_beside))
     segments.append((CORE_MARGIN + core_width - keepout[2], rows_beside))
     return segments
 
 
-def solve(outline, cell_area, sram, tap_area, channel):
+def solve(outline, cell_area, sram, row, tap_area, channel):
     settings = OUTLINES[outline]
     sites = settings["core_sites"]
     target = settings["target_utilization"]
     tolerance = settings["utilization_tolerance"]
     core_width = sites * SITE_WIDTH
     core_height = core_height_of(core_width)
-    banks, keepout, corridor = layout(core_width, core_height, sram, channel)
+    banks, keepout, corridor = layout(core_width, core_height, sram, row, channel)
     if corridor < MIN_CORRIDOR:
         sys.exit(f"floorplan: the {outline} outline of {sites} sites leaves a corridor of {corridor:.3f} um "
                  f"east of the SRAM row, below {MIN_CORRIDOR} um")
-    segments = row_segments(core_width, core_height, keepout, channel)
+    segments = row_segments(core_width, core_height, keepout, row, channel)
     taps = tap_estimate(segments, tap_area / ROW_HEIGHT)
     # utilization counts the cells at the start of placement, scan flops and
     # taps included, and the SRAMs, over the whole core
     free = core_width * core_height
-    utilization = (cell_area + taps * tap_area + 4 * sram["width"] * sram["height"]) / free
+    utilization = (cell_area + taps * tap_area + len(banks) * sram["width"] * sram["height"]) / free
     if target is not None and abs(utilization - target) > tolerance:
         sys.exit(f"floorplan: the {outline} outline of {sites} sites is {100 * utilization:.1f}% full, "
                  f"outside {100 * target:.0f} +/- {100 * tolerance:.0f}%")
@@ -309,9 +319,12 @@ def solve(outline, cell_area, sram, tap_area, channel):
             "free": free, "utilization": utilization}
 
 
-def keepout_regions(banks, keepout, sram):
+def keepout_regions(banks, keepout, sram, row):
     channels = []
-    for west, east in ((banks[0], banks[1]), (banks[2], banks[3])):
+    for place, after in enumerate(row["after"]):
+        if after != "channel":
+            continue
+        west, east = banks[place], banks[place + 1]
         channels.append([west["x"] + sram["width"] + HALO_X, keepout[1],
                          east["x"] - HALO_X, keepout[3]])
     edges = [keepout[0]] + [edge for channel in channels for edge in (channel[0], channel[2])] + [keepout[2]]
@@ -319,22 +332,26 @@ def keepout_regions(banks, keepout, sram):
     return halos, channels
 
 
-def write_macros(path, banks, halos, channels):
+def write_macros(path, banks, halos, channels, master):
+    count = {2: "two", 4: "four"}.get(len(banks), str(len(banks)))
     lines = []
     lines.append("set block [ord::get_db_block]")
     lines.append("")
     lines.append("set srams {}")
     lines.append("foreach inst [$block getInsts] {")
-    lines.append(f"  if {{[[$inst getMaster] getName] eq \"{SRAM_MASTER}\"}} {{")
+    lines.append(f"  if {{[[$inst getMaster] getName] eq \"{master}\"}} {{")
     lines.append("    lappend srams [$inst getName]")
     lines.append("  }")
     lines.append("}")
     lines.append("set srams [lsort $srams]")
-    lines.append("if {[llength $srams] != 4} {")
-    lines.append(f"  error \"macros: expected four {SRAM_MASTER} instances, found [llength $srams]\"")
+    lines.append(f"if {{[llength $srams] != {len(banks)}}} {{")
+    lines.append(f"  error \"macros: expected {count} {master} instances, found [llength $srams]\"")
     lines.append("}")
     lines.append("")
-    lines.append("# banks 0 and 2 face channel A, banks 1 and 3 channel B")
+    if len(channels) == 2:
+        lines.append("# banks 0 and 2 face channel A, banks 1 and 3 channel B")
+    else:
+        lines.append("# both banks face the one channel")
     lines.append("set places {")
     for bank in banks:
         lines.append(f"  {{{bank['x']:.3f} {bank['y']:.3f} {bank['orient']}}}")
@@ -346,7 +363,7 @@ def write_macros(path, banks, halos, channels):
     lines.append("  puts \"macros: [string map {\\\\ {}} $name] at $x $y $orient\"")
     lines.append("}")
     lines.append("")
-    lines.append("# halos, and the gap between the two pairs")
+    lines.append("# halos, and the gap between the two pairs" if len(channels) == 2 else "# halos")
     for rect in halos:
         lines.append("create_blockage -region {%.3f %.3f %.3f %.3f}" % tuple(rect))
     lines.append("")
@@ -379,13 +396,17 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
     parser.add_argument("--outline", choices=sorted(OUTLINES), default="release",
                         help="outline to lay out (default release)")
+    parser.add_argument("--sram", choices=sorted(SRAM_ROWS), default=SRAM_MASTER,
+                        help=f"SRAM master of the row memory (default {SRAM_MASTER})")
     args = parser.parse_args()
+    master_name = args.sram
+    row = SRAM_ROWS[master_name]
 
     platform = args.platform or os.environ.get("PLATFORM_DIR") or \
         os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
     lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
     lefs += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
-    lefs += [os.path.join(platform, "lef", f"{SRAM_MASTER}.lef")] + args.lef
+    lefs += [os.path.join(platform, "lef", f"{master_name}.lef")] + args.lef
     masters, tracks = read_lef(lefs)
 
     top, instances = read_netlist(args.netlist, args.top)
@@ -403,7 +424,7 @@ def main():
     for cell, name in instances:
         master = masters[cell]
         if master["class"].startswith("BLOCK"):
-            if cell == SRAM_MASTER:
+            if cell == master_name:
                 srams.append(name)
             continue
         area = master["width"] * master["height"]
@@ -421,12 +442,12 @@ def main():
             if OTHER_FLOP.match(cell) and not cell.startswith("SDF"):
                 orphans.append(name)
             logic_area += area
-    if len(srams) != 4:
-        sys.exit(f"floorplan: expected four {SRAM_MASTER} instances, found {len(srams)}")
+    if len(srams) != len(row["orients"]):
+        sys.exit(f"floorplan: expected {len(row['orients'])} {master_name} instances, found {len(srams)}")
     cell_area = logic_area + scan_area
 
-    sram = masters[SRAM_MASTER]
-    pin_count, pin_pitch = sram_pins(sram)
+    sram = masters[master_name]
+    pin_count, pin_pitch = sram_pins(sram, master_name)
     sram_names = sorted(srams)
     rule = OUTLINES[args.outline]["channel"]
     if rule == "pins":
@@ -440,8 +461,9 @@ def main():
     else:
         # Facing SRAMs share their write data and address nets, which cross the channel on M4 from pin to pin,
         # so a channel needs a vertical track only for each distinct net that leaves it.
-        pairs = [[sram_names[bank] for bank, place in enumerate(PLACE_OF_BANK) if place // 2 == side]
-                 for side in (0, 1)]
+        channel_places = [place for place, after in enumerate(row["after"]) if after == "channel"]
+        pairs = [[sram_names[bank] for bank, place in enumerate(row["place_of_bank"]) if place in (west, west + 1)]
+                 for west in channel_places]
         nets = channel_nets(args.netlist, sram_names, pairs)
         routed = max(nets)
         need, per_micron, usable = channel_requirement(routed / 2, tracks)
@@ -449,7 +471,7 @@ def main():
 
     tap = masters[TAP_MASTER]
     tap_area = tap["width"] * tap["height"]
-    plan = solve(args.outline, cell_area, sram, tap_area, channel)
+    plan = solve(args.outline, cell_area, sram, row, tap_area, channel)
 
     core_width = plan["core_width"]
     core_height = plan["core_height"]
@@ -460,9 +482,9 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     out = os.path.abspath(args.out)
     macros_path = os.path.join(out, "macros.tcl")
-    halos, channels = keepout_regions(plan["banks"], keepout, sram)
-    bank_places = [plan["banks"][place] for place in PLACE_OF_BANK]
-    write_macros(macros_path, bank_places, halos, channels)
+    halos, channels = keepout_regions(plan["banks"], keepout, sram, row)
+    bank_places = [plan["banks"][place] for place in row["place_of_bank"]]
+    write_macros(macros_path, bank_places, halos, channels, master_name)
     write_make(os.path.join(out, "floorplan.mk"), die, core, keepout, macros_path)
 
     record = {
@@ -471,6 +493,7 @@ def main():
         "utilization_definition": "standard-cell area at the start of placement (scan flops, taps and "
                                   "end cells included) plus the SRAM area, over the core area",
         "outline": args.outline,
+        "sram_master": master_name,
         "target_utilization": OUTLINES[args.outline]["target_utilization"],
         "utilization_tolerance": OUTLINES[args.outline]["utilization_tolerance"],
         "aspect": ASPECT,

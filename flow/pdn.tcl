@@ -24,7 +24,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: M5 straps across their M4 supply pins, tied to the M6 straps above
-define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE \
+define_pdn_grid -name sram -macro -cells $::env(SRAM_MASTER) -voltage_domains CORE \
   -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 4.32 -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -208,20 +208,22 @@ proc draw {} {
         [micron [expr {([$box yMin] + [$box yMax]) / 2}]]]
     }
   }
-  foreach bank [lsort -real -index 0 $banks] index {0 1 2 3} {
+  set index 0
+  foreach bank [lsort -real -index 0 $banks] {
     lassign $bank x y
     gui::add_label $x $y "bank $index" center white 8 bank$index
+    incr index
   }
-  set channel 0
+  set channels {}
   set keepout_x1 0
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     set keepout_x1 [expr {max($keepout_x1, [micron [$box xMax]])}]
     if {[$blockage isSoft]} {
-      set name [lindex {A B C D} $channel]
+      set name [format %c [expr {65 + [llength $channels]}]]
       gui::add_label [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [micron [$box yMax]] $name \
         "top center" white 8 channel$name
-      incr channel
+      lappend channels $name
     }
   }
   gui::add_label [expr {($keepout_x1 + $core_x1) / 2}] [expr {$die_y1 - 2}] corridor "top center" white 8 corridor
@@ -260,7 +262,13 @@ proc draw {} {
     gui::add_label $x $y $text "left center" $colour 8 legend$group
     set y [expr {$y - 4.5}]
   }
-  foreach text {"grey: clock tree buffers" "- scan_ pin" "A, B: SRAM pin channels"} {
+  set keys {"grey: clock tree buffers" "- scan_ pin"}
+  if {[llength $channels] == 1} {
+    lappend keys "$channels: SRAM pin channel"
+  } elseif {[llength $channels] > 1} {
+    lappend keys "[join $channels {, }]: SRAM pin channels"
+  }
+  foreach text $keys {
     gui::add_label $x $y $text "left center" #c0c0c0 8 "legend $text"
     set y [expr {$y - 4.5}]
   }

@@ -60,7 +60,9 @@ export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 5
 
 # the macros' own cells and row memory in place of their views, for flat timing
+# SRAM_MASTER is the macro's, and the constraints read it for the row memory's derate.
 RAM_DIR = $(FLOW_HOME)/platforms/asap7
-export FLAT_LEFS = $(filter-out $(VIEWS_DIR)/%,$(ADDITIONAL_LEFS)) $(RAM_DIR)/lef/fakeram_256x128.lef
-export FLAT_SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(DRIVER_SLOW_LIB) $(RAM_DIR)/lib/NLDM/fakeram_256x128.lib
-export FLAT_FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(DRIVER_FAST_LIB) $(RAM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SRAM_MASTER ?= fakeram_256x128
+export FLAT_LEFS = $(filter-out $(VIEWS_DIR)/%,$(ADDITIONAL_LEFS)) $(RAM_DIR)/lef/$(SRAM_MASTER).lef
+export FLAT_SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(DRIVER_SLOW_LIB) $(RAM_DIR)/lib/NLDM/$(SRAM_MASTER).lib
+export FLAT_FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(DRIVER_FAST_LIB) $(RAM_DIR)/lib/NLDM/$(SRAM_MASTER).lib

@@ -17,12 +17,19 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The row memory inside the macros has a typical view only, so it takes twice the derate of the cells.
-# Its cells are loaded only when the macros are timed flat.
-set row_memory [get_lib_cells -quiet */fakeram_256x128]
+# The row memory inside the macros, the level's SRAM_MASTER, has a typical view only, so it takes twice the
+# derate of the cells. Its cells are loaded only when the macros are timed flat, which is when the macro's own
+# view is not. Timed flat, a master that matches no loaded cell stops here, or the derate would be left out.
+set sram_master fakeram_256x128
+if {[info exists ::env(SRAM_MASTER)]} {
+  set sram_master $::env(SRAM_MASTER)
+}
+set row_memory [get_lib_cells -quiet */$sram_master]
 if {[llength $row_memory]} {
   set_timing_derate -early 0.90 -cell_delay $row_memory
   set_timing_derate -late 1.10 -cell_delay $row_memory
+} elseif {![llength [get_lib_cells -quiet */dunoon_mpp]]} {
+  error "constraints.sdc: macros timed flat, but no library cell $sram_master for the row memory's derate (SRAM_MASTER)"
 }
 
 # drive and load

@@ -13,6 +13,7 @@ PIN_LAYERS = {"M4", "M6"}
 SIGNAL_TOP_LAYER = "M7"
 PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 INVERTING = re.compile(r"^(INV|CKINV)")
+SRAM_MASTER = "fakeram_256x128"
 
 
 class Checks:
@@ -151,13 +152,29 @@ def read_settings(paths, overrides):
     for path in paths:
         with open(path) as config:
             for line in config:
-                found = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$", line)
-                if found:
-                    settings[found.group(1)] = found.group(2)
+                found = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*([:?]?)=\s*(.*?)\s*$", line)
+                if found and not (found.group(2) == "?" and found.group(1) in settings):
+                    settings[found.group(1)] = found.group(3)
     for item in overrides:
         key, _, value = item.partition("=")
         settings[key] = value
     return settings
+
+
+# the level's SRAM master, which the floorplan and the configuration must name alike where both name it
+def sram_master(plan, settings):
+    named = {}
+    if plan.get("sram_master") is not None:
+        named["floorplan"] = plan["sram_master"]
+    if settings.get("SRAM_MASTER") is not None:
+        named["configuration"] = settings["SRAM_MASTER"]
+    for source, name in named.items():
+        if not re.fullmatch(r"\w+", name):
+            sys.exit(f"check_floorplan: the {source} names the SRAM master {name!r}, which is no plain cell name")
+    if len(set(named.values())) > 1:
+        sys.exit(f"check_floorplan: the floorplan plans {named['floorplan']}, the configuration names "
+                 f"{named['configuration']}")
+    return next(iter(named.values()), SRAM_MASTER)
 
 
 def footprint(entry, master, units):
@@ -261,17 +278,17 @@ def check_keepouts(checks, design, masters, plan):
                   + f"; {in_channels} cells other than taps in the pin channels")
 
 
-def check_macros(checks, design, plan):
+def check_macros(checks, design, plan, master):
     units = design["units"]
     found = sorted((name, entry) for name, entry in design["components"].items()
-                   if entry["master"] == "fakeram_256x128")
+                   if entry["master"] == master)
     problems = []
     if len(found) != len(plan["srams"]):
-        problems.append(f"{len(found)} SRAMs in the layout, {len(plan['srams'])} planned")
-    for (name, entry), wanted in zip(found, plan["srams"]):
+        problems.append(f"{len(found)} {master} in the layout, {len(plan['srams'])} planned")
+    for index, ((name, entry), wanted) in enumerate(zip(found, plan["srams"])):
         orient = ORIENTATIONS.get(entry.get("orient"), entry.get("orient"))
         if name != wanted["instance"]:
-            problems.append(f"bank {wanted['bank']} is {name}, planned {wanted['instance']}")
+            problems.append(f"bank {wanted.get('bank', index)} is {name}, planned {wanted['instance']}")
         if entry["status"] not in ("FIXED", "FIRM"):
             problems.append(f"{name} is {entry['status']}, not fixed")
             continue
@@ -280,8 +297,8 @@ def check_macros(checks, design, plan):
         if abs(entry["x"] / units - wanted["x"]) > 1e-3 or abs(entry["y"] / units - wanted["y"]) > 1e-3:
             problems.append(f"{name} at {entry['x'] / units:.3f} {entry['y'] / units:.3f}, "
                             f"planned {wanted['x']:.3f} {wanted['y']:.3f}")
-    summary = ", ".join(f"bank {index} {ORIENTATIONS.get(entry.get('orient'))}"
-                        for index, (name, entry) in enumerate(found))
+    summary = f"{len(found)} {master}, " + ", ".join(f"bank {index} {ORIENTATIONS.get(entry.get('orient'))}"
+                                                     for index, (name, entry) in enumerate(found))
     checks.report("macro placement", not problems, "; ".join(problems) if problems else summary)
 
 
@@ -449,13 +466,16 @@ def main():
     platform = args.platform or os.environ.get("PLATFORM_DIR") or \
         os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
     lefs = sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
-    lefs += [os.path.join(platform, "lef", "fakeram_256x128.lef")] + args.lef
-    masters = read_lef(lefs)
     with open(args.floorplan) as text:
         plan = json.load(text)
+    settings = read_settings(args.config, args.set)
+    master = sram_master(plan, settings)
+    sram_lef = os.path.join(platform, "lef", f"{master}.lef")
+    if not os.path.exists(sram_lef):
+        sys.exit(f"check_floorplan: no LEF for the SRAM master {master} at {sram_lef}")
+    masters = read_lef(lefs + [sram_lef] + args.lef)
     design = read_def(args.placed)
     start = read_def(args.start_def) if args.start_def else None
-    settings = read_settings(args.config, args.set)
 
     unknown = sorted({entry["master"] for entry in design["components"].values()} - set(masters))
     if unknown:
@@ -465,7 +485,7 @@ def main():
     check_outline(checks, design, plan)
     check_utilization(checks, start, masters, plan)
     check_keepouts(checks, design, masters, plan)
-    check_macros(checks, design, plan)
+    check_macros(checks, design, plan, master)
     check_pins(checks, design)
     check_chains(checks, design, masters, args.chains, args.chain_count)
     check_layers(checks, design, settings)

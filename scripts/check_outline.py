@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-from check_floorplan import read_lef
+from check_floorplan import SRAM_MASTER, read_lef
 
 FILL = re.compile(r"^(FILLER|DECAP)")
 
@@ -65,10 +65,13 @@ def main():
     platform = args.platform or os.environ.get("PLATFORM_DIR") or \
         os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
     lefs = sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
-    lefs.append(os.path.join(platform, "lef", "fakeram_256x128.lef"))
-    masters = read_lef(lefs)
     with open(args.floorplan) as text:
         plan = json.load(text)
+    master = plan.get("sram_master") or SRAM_MASTER
+    sram_lef = os.path.join(platform, "lef", f"{master}.lef")
+    if not re.fullmatch(r"\w+", master) or not os.path.exists(sram_lef):
+        sys.exit(f"check_outline: no LEF for the floorplan's SRAM master {master!r} at {sram_lef}")
+    masters = read_lef(lefs + [sram_lef])
     final = read_cells(args.final)
     start = read_cells(args.start_def)
 

@@ -16,6 +16,9 @@ CHECK_EQUIV_SOURCE ?= $(EQUIV_DIR)
 GATING_WORKLOAD_TEST ?= workload
 GATING_BANK_TEST ?= bank
 
+# the project's model of the level's SRAM master
+SRAM_MODEL ?= tests/models/$(SRAM_MASTER).sv
+
 include tools/sim.mk
 include tools/own_checks.mk
 
@@ -60,7 +63,7 @@ endef
 .PHONY: check-scan
 check-scan: $(CHECK_MODELS) $(CHECKED_NETLIST) $(CHECKED_CHAINS)
 	@mkdir -p $(CHECKS_DIR)/scan
-	@printf '%s\n' tests/scan/scan_shift_tb.sv $(CHECKED_NETLIST) tests/models/fakeram_256x128.sv \
+	@printf '%s\n' tests/scan/scan_shift_tb.sv $(CHECKED_NETLIST) $(SRAM_MODEL) \
 	  $(CHECK_MODELS) > $(CHECKS_DIR)/scan/files.f
 	$(call check_simulation,scan,scan_shift_tb,+chains=$(CHECKED_CHAINS),SCAN PASS)
 
@@ -68,14 +71,14 @@ check-scan: $(CHECK_MODELS) $(CHECKED_NETLIST) $(CHECKED_CHAINS)
 .PHONY: check-fourstate-rtl
 check-fourstate-rtl:
 	@mkdir -p $(CHECKS_DIR)/fourstate-rtl
-	@printf '%s\n' $(CHECKED_RTL) tests/models/fakeram_256x128.sv tests/models/icg_model.sv \
+	@printf '%s\n' $(CHECKED_RTL) $(SRAM_MODEL) tests/models/icg_model.sv \
 	  tests/fourstate/reset_idle_tb.sv > $(CHECKS_DIR)/fourstate-rtl/files.f
 	$(call check_simulation,fourstate-rtl,reset_idle_tb,,FOURSTATE PASS)
 
 .PHONY: check-fourstate-netlist
 check-fourstate-netlist: $(CHECK_MODELS) $(CHECKED_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/fourstate-netlist
-	@printf '%s\n' tests/fourstate/reset_idle_tb.sv $(CHECKED_NETLIST) tests/models/fakeram_256x128.sv \
+	@printf '%s\n' tests/fourstate/reset_idle_tb.sv $(CHECKED_NETLIST) $(SRAM_MODEL) \
 	  $(CHECK_MODELS) > $(CHECKS_DIR)/fourstate-netlist/files.f
 	$(call check_simulation,fourstate-netlist,reset_idle_tb,,FOURSTATE PASS)
 
@@ -83,7 +86,7 @@ check-fourstate-netlist: $(CHECK_MODELS) $(CHECKED_NETLIST)
 BENCH_PERIOD = +period_ns=$(shell awk 'BEGIN { print $(CLOCK_PERIOD_PS) / 1000 }')
 
 # SRAM bank clock gates on the RTL: the functional bench on the workload and bank cases, then a scan shift
-GATING_SOURCES = $(CHECKED_RTL) tests/models/fakeram_256x128.sv tests/models/icg_model.sv \
+GATING_SOURCES = $(CHECKED_RTL) $(SRAM_MODEL) tests/models/icg_model.sv \
   tests/bench/dunoon_mpp_tb.sv tests/gating/bank_gating_tb.sv
 
 .PHONY: check-gating
@@ -139,7 +142,7 @@ GATING_NETLIST_BENCH = $(filter %_pkg.sv,$(CHECKED_RTL)) tests/bench/dunoon_mpp_
 check-gating-netlist: $(CHECK_MODELS) $(CHECKED_NETLIST)
 	@for run in gating-netlist-workload gating-netlist-bank gating-netlist-shift; do \
 	  mkdir -p $(CHECKS_DIR)/$$run && printf '%s\n' $(GATING_NETLIST_BENCH) $(CHECKED_NETLIST) \
-	    tests/models/fakeram_256x128.sv $(CHECK_MODELS) > $(CHECKS_DIR)/$$run/files.f; \
+	    $(SRAM_MODEL) $(CHECK_MODELS) > $(CHECKS_DIR)/$$run/files.f; \
 	done
 	$(call check_simulation,gating-netlist-workload,bank_gating_tb,+test=$(GATING_WORKLOAD_TEST) $(BENCH_PERIOD),GATING PASS,GATE_LEVEL)
 	$(call check_simulation,gating-netlist-bank,bank_gating_tb,+test=$(GATING_BANK_TEST) $(BENCH_PERIOD),GATING PASS,GATE_LEVEL)
@@ -156,7 +159,7 @@ check-gating-netlist-fault: $(CHECK_MODELS) $(CHECKED_NETLIST)
 	  $(CHECKED_NETLIST) > $(GATING_NETLIST_FAULT_DIR)/netlist.v
 	@edits=$$(diff $(CHECKED_NETLIST) $(GATING_NETLIST_FAULT_DIR)/netlist.v | grep -c '^>'); \
 	if [ "$$edits" != 1 ]; then echo "gating fault open_gate_netlist: $$edits lines edited, expected 1"; exit 1; fi
-	@printf '%s\n' $(GATING_NETLIST_BENCH) $(GATING_NETLIST_FAULT_DIR)/netlist.v tests/models/fakeram_256x128.sv \
+	@printf '%s\n' $(GATING_NETLIST_BENCH) $(GATING_NETLIST_FAULT_DIR)/netlist.v $(SRAM_MODEL) \
 	  $(CHECK_MODELS) > $(GATING_NETLIST_FAULT_DIR)/files.f
 	$(call gating_fault_run,open_gate_netlist,$(GATING_NETLIST_FAULT_DIR),bank_gating_tb,+test=$(GATING_WORKLOAD_TEST),clock edge in an idle cycle,GATE_LEVEL)
 

@@ -2,16 +2,20 @@
 """Power of a sign-off run by cell group, and the clock-gate duty of the registers.
 
 Reads the sign-off's power folder (instances.tsv), its activity annotation and the final netlist that it
-timed, and prints reStructuredText tables. Any file missing, any line not understood, or instance power
-that does not add up to the sign-off's own total is an error.
+timed, and prints reStructuredText tables. The SRAM masters and the power that the limits state for each
+come from the level's sign-off configuration. Any file missing, any line not understood, a cell that is
+neither a standard cell nor a macro of the configuration, or instance power that does not add up to the
+sign-off's own total is an error.
 """
 
 import argparse
 import collections
 import csv
 import json
+import os
 import re
 import sys
+import tomllib
 
 FLOP_PREFIXES = ("SDF", "DFF")
 BUFFER_PREFIXES = ("BUF", "INV", "HB", "CKINV")
@@ -19,6 +23,7 @@ REPAIR_PREFIXES = ("rebuffer", "split", "wire", "max_cap", "max_length", "place"
 PHYSICAL_PREFIXES = ("TAP", "FILL", "DECAP")
 SPARE_PREFIX = "spare_"
 SPARE_GROUP = "spare cells"
+STANDARD_CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 ACTIVITY_LINE = re.compile(r'set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
@@ -26,6 +31,26 @@ CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
 
 def fail(message):
     sys.exit(f"power_table: {message}")
+
+
+def read_level(path):
+    macros = []
+    stated = {}
+    pending = [path]
+    while pending:
+        name = pending.pop(0)
+        try:
+            with open(name, "rb") as text:
+                config = tomllib.load(text)
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            fail(f"{name}: {error}")
+        macros += [entry["name"] for entry in config.get("macro", [])]
+        stated.update(config.get("power", {}).get("macro_mw", {}))
+        included = config.get("include", [])
+        pending += [included] if isinstance(included, str) else included
+    if not macros:
+        fail(f"{path} names no macro")
+    return set(macros), stated
 
 
 def read_activity(path):
@@ -88,11 +113,13 @@ def hold_loads(net, cells, pins, loads, depth=0):
     return found
 
 
-def group_of(name, cell, cells, pins, loads):
+def group_of(name, cell, cells, pins, loads, macros):
     if name.startswith(SPARE_PREFIX):
         return SPARE_GROUP
-    if cell.startswith("fakeram"):
+    if cell in macros:
         return "SRAM macros"
+    if not STANDARD_CELL.search(cell):
+        fail(f"instance {name} is a {cell}, which is neither a standard cell nor a macro of the configuration")
     if cell.startswith("ICG"):
         return "clock gates"
     if cell.startswith(FLOP_PREFIXES):
@@ -115,11 +142,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("signoff", help="the sign-off output folder")
     parser.add_argument("--run", required=True, help="run label for the table caption")
+    parser.add_argument("--config", help="the level's sign-off configuration (default signoff/NAME.toml, NAME "
+                        "from the sign-off's report)")
     arguments = parser.parse_args()
     folder = arguments.signoff
 
     try:
         report = json.load(open(f"{folder}/report.json"))
+        config = arguments.config or os.path.join("signoff", f"{report['name']}.toml")
         figures = report["checks"]["power"]["figures"]
         total_mw = figures["power_mw"]["value"]
         macro_mw = figures["macro_power_mw"]["value"]
@@ -130,11 +160,13 @@ def main():
         fail(str(error))
     if not rows:
         fail("instances.tsv holds no instance")
+    macros, stated_each = read_level(config)
 
     groups = collections.defaultdict(lambda: [0, 0.0, 0.0])
     groups[SPARE_GROUP] = [0, 0.0, 0.0]
     instance_mw = 0.0
     sram_mw = 0.0
+    macro_count = collections.Counter()
     for row in rows:
         name = row["instance"]
         if row["cell"].startswith(PHYSICAL_PREFIXES):
@@ -148,10 +180,11 @@ def main():
             leakage = float(row["leakage_w"]) * 1e3
         except (KeyError, ValueError):
             fail(f"instances.tsv: line not understood: {row}")
-        group = group_of(name, row["cell"], cells, pins, loads)
+        group = group_of(name, row["cell"], cells, pins, loads, macros)
         instance_mw += total
         if group == "SRAM macros":
             sram_mw += total
+            macro_count[row["cell"]] += 1
         entry = groups[group]
         entry[0] += 1
         entry[1] += total
@@ -162,6 +195,12 @@ def main():
     if stated_mw < -1e-6 or abs(sram_mw + stated_mw - macro_mw) > 1e-3:
         fail(f"instances add up to {instance_mw:.3f} mW, which the total {total_mw:.3f} and the macro "
              f"figure {macro_mw:.3f} do not explain")
+    if not macro_count:
+        fail(f"instances.tsv holds none of the configuration's macros {sorted(macros)}")
+    expected_mw = sum(count * stated_each.get(cell, 0.0) for cell, count in macro_count.items())
+    if abs(stated_mw - expected_mw) > 1e-3:
+        fail(f"the sign-off adds {stated_mw:.3f} mW for the macros, and {config} states {expected_mw:.3f} mW for "
+             + ", ".join(f"{count} {cell}" for cell, count in sorted(macro_count.items())))
 
     print(f"Power by group, sign-off power check of {arguments.run}, in mW")
     print()
@@ -187,11 +226,11 @@ def main():
         fail("the activity has no rate for clk")
     # spare flops have their clock tied low and are left out
     for name, cell in cells.items():
-        if not cell.startswith(FLOP_PREFIXES + ("fakeram",)) or name.startswith(SPARE_PREFIX):
+        if not (cell.startswith(FLOP_PREFIXES) or cell in macros) or name.startswith(SPARE_PREFIX):
             continue
-        clock_pin = "clk" if cell.startswith("fakeram") else "CLK"
+        clock_pin = "clk" if cell in macros else "CLK"
         source = clock_source(pins[name][clock_pin], cells, pins, drivers)
-        if cell.startswith("fakeram"):
+        if cell in macros:
             continue
         if source is None:
             free += 1
