@@ -56,6 +56,10 @@ RELEASE_RTL_FILES := $(RTL_FILES)
 ifneq ($(DERIVATIVE),)
 RTL_FILES := $(addprefix $(MODE_HEADER_SOURCE)/,$(RELEASE_RTL_FILES))
 endif
+# The wide-word derivative reads its own row memory in place of the copy's.
+ifeq ($(DERIVATIVE),wide)
+RTL_FILES := $(patsubst $(MODE_HEADER_SOURCE)/rtl/mpp_row_memory.sv,rtl_wide/mpp_row_memory.sv,$(RTL_FILES))
+endif
 
 # content stamps
 # A stamp changes only when the text of its file does, so a rewritten but equal file starts nothing.
@@ -712,6 +716,7 @@ ci-flow:
 include scripts/own_checks.mk
 include scripts/eco_metal.mk
 include scripts/mode_header.mk
+include scripts/wide.mk
 
 # the whole sign-off of the base's final layout and its own checks, then the same for the mode header change;
 # a derivative has no change, so its own layout and its own checks alone

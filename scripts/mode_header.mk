@@ -104,7 +104,7 @@ mode-header-boundary: mode-header-source
 # A derivative reads the patched copy as its RTL (RTL_FILES), which is made again when the frozen RTL, the patch
 # or the design descriptions change.
 ifneq ($(DERIVATIVE),)
-$(RTL_FILES) &: $(call content,$(RELEASE_RTL_FILES) $(MODE_HEADER_FUNCTION_PATCH) scripts/mode_header_design.py \
+$(filter $(MODE_HEADER_SOURCE)/%,$(RTL_FILES)) &: $(call content,$(RELEASE_RTL_FILES) $(MODE_HEADER_FUNCTION_PATCH) scripts/mode_header_design.py \
   design.json design_1g2.json)
 	$(MAKE) --no-print-directory DERIVATIVE= mode-header-source
 

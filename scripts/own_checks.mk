@@ -86,17 +86,30 @@ check-fourstate-netlist: $(CHECK_MODELS) $(CHECKED_NETLIST)
 BENCH_PERIOD = +period_ns=$(shell awk 'BEGIN { print $(CLOCK_PERIOD_PS) / 1000 }')
 
 # SRAM bank clock gates on the RTL: the functional bench on the workload and bank cases, then a scan shift
+# The two banks of fakeram7_256x256 have a bench of their own, which also follows every row write.
+ifeq ($(SRAM_MASTER),fakeram7_256x256)
+GATING_BENCH = tests/gating/bank_gating_wide_tb.sv
+GATING_TOP = bank_gating_wide_tb
+GATING_SHIFT_TOP = bank_gating_wide_shift_tb
+GATING_FAULT_PREFIX = wide_
+else
+GATING_BENCH = tests/gating/bank_gating_tb.sv
+GATING_TOP = bank_gating_tb
+GATING_SHIFT_TOP = bank_gating_shift_tb
+GATING_FAULT_PREFIX =
+endif
+
 GATING_SOURCES = $(CHECKED_RTL) $(SRAM_MODEL) tests/models/icg_model.sv \
-  tests/bench/dunoon_mpp_tb.sv tests/gating/bank_gating_tb.sv
+  tests/bench/dunoon_mpp_tb.sv $(GATING_BENCH)
 
 .PHONY: check-gating
 check-gating:
 	@for run in gating-workload gating-bank gating-shift; do \
 	  mkdir -p $(CHECKS_DIR)/$$run && printf '%s\n' $(GATING_SOURCES) > $(CHECKS_DIR)/$$run/files.f; \
 	done
-	$(call check_simulation,gating-workload,bank_gating_tb,+test=$(GATING_WORKLOAD_TEST) $(BENCH_PERIOD),GATING PASS)
-	$(call check_simulation,gating-bank,bank_gating_tb,+test=$(GATING_BANK_TEST) $(BENCH_PERIOD),GATING PASS)
-	$(call check_simulation,gating-shift,bank_gating_shift_tb,,GATING PASS)
+	$(call check_simulation,gating-workload,$(GATING_TOP),+test=$(GATING_WORKLOAD_TEST) $(BENCH_PERIOD),GATING PASS)
+	$(call check_simulation,gating-bank,$(GATING_TOP),+test=$(GATING_BANK_TEST) $(BENCH_PERIOD),GATING PASS)
+	$(call check_simulation,gating-shift,$(GATING_SHIFT_TOP),,GATING PASS)
 
 # one run that must fail with the expected message: $(call gating_fault_run,NAME,DIR,TOP,PLUSARGS,MESSAGE[,DEFINES])
 define gating_fault_run
@@ -127,16 +140,22 @@ patch --fuzz=0 -p1 -d $(GATING_FAULTS_DIR)/$(1) < tests/gating/$(1).patch
 $(call gating_fault_run,$(1),$(GATING_FAULTS_DIR)/$(1),$(2),$(3),$(4))
 endef
 
-# The open gates keep the function, so only the gating checks can fail there.
+# The open gates keep the function, so only the gating checks can fail there. The two-bank level adds a
+# blocked write that is dropped and one that lands a cycle late, which its row write check must report. The
+# late one passes the testbench itself.
 .PHONY: check-gating-faults
 check-gating-faults:
-	$(call gating_fault,open_gates,bank_gating_tb,+test=$(GATING_WORKLOAD_TEST),clock edge in an idle cycle)
-	$(call gating_fault,lost_write,bank_gating_tb,+test=$(GATING_WORKLOAD_TEST),write without a clock edge)
-	$(call gating_fault,shift_closed,bank_gating_shift_tb,,no clock edge with scan_en at 1)
+	$(call gating_fault,$(GATING_FAULT_PREFIX)open_gates,$(GATING_TOP),+test=$(GATING_WORKLOAD_TEST),clock edge in an idle cycle)
+	$(call gating_fault,$(GATING_FAULT_PREFIX)lost_write,$(GATING_TOP),+test=$(GATING_WORKLOAD_TEST),write without a clock edge)
+	$(call gating_fault,$(GATING_FAULT_PREFIX)shift_closed,$(GATING_SHIFT_TOP),,no clock edge with scan_en at 1)
+ifeq ($(SRAM_MASTER),fakeram7_256x256)
+	$(call gating_fault,wide_dropped_write,$(GATING_TOP),+test=$(GATING_BANK_TEST),blocked write of column)
+	$(call gating_fault,wide_late_write,$(GATING_TOP),+test=$(GATING_BANK_TEST),blocked write of column)
+endif
 
 # the same three gating runs on the checked netlist
 # The package leads the list, because the functional testbench imports it.
-GATING_NETLIST_BENCH = $(filter %_pkg.sv,$(CHECKED_RTL)) tests/bench/dunoon_mpp_tb.sv tests/gating/bank_gating_tb.sv
+GATING_NETLIST_BENCH = $(filter %_pkg.sv,$(CHECKED_RTL)) tests/bench/dunoon_mpp_tb.sv $(GATING_BENCH)
 
 .PHONY: check-gating-netlist
 check-gating-netlist: $(CHECK_MODELS) $(CHECKED_NETLIST)
@@ -144,24 +163,32 @@ check-gating-netlist: $(CHECK_MODELS) $(CHECKED_NETLIST)
 	  mkdir -p $(CHECKS_DIR)/$$run && printf '%s\n' $(GATING_NETLIST_BENCH) $(CHECKED_NETLIST) \
 	    $(SRAM_MODEL) $(CHECK_MODELS) > $(CHECKS_DIR)/$$run/files.f; \
 	done
-	$(call check_simulation,gating-netlist-workload,bank_gating_tb,+test=$(GATING_WORKLOAD_TEST) $(BENCH_PERIOD),GATING PASS,GATE_LEVEL)
-	$(call check_simulation,gating-netlist-bank,bank_gating_tb,+test=$(GATING_BANK_TEST) $(BENCH_PERIOD),GATING PASS,GATE_LEVEL)
-	$(call check_simulation,gating-netlist-shift,bank_gating_shift_tb,,GATING PASS,GATE_LEVEL)
+	$(call check_simulation,gating-netlist-workload,$(GATING_TOP),+test=$(GATING_WORKLOAD_TEST) $(BENCH_PERIOD),GATING PASS,GATE_LEVEL)
+	$(call check_simulation,gating-netlist-bank,$(GATING_TOP),+test=$(GATING_BANK_TEST) $(BENCH_PERIOD),GATING PASS,GATE_LEVEL)
+	$(call check_simulation,gating-netlist-shift,$(GATING_SHIFT_TOP),,GATING PASS,GATE_LEVEL)
 
 # bank 1's gate held open in a copy of the checked netlist
 # The edit must hit exactly one line, because a pattern that misses the cell would leave a good netlist that passes.
+# The synthesized netlist gives each pin a line of its own, so on the two-bank level the edit looks for the
+# enable from the gate's name to the end of its instance.
 GATING_NETLIST_FAULT_DIR = $(CHECKS_DIR)/gating-netlist-fault
+
+ifeq ($(SRAM_MASTER),fakeram7_256x256)
+GATING_OPEN_GATE_EDIT = sed -E '/\\row_memory\.memories\[1\]\.gate\.icg /,/;/ s/\.ENA\([^)]*\)/.ENA(1'"'"'b1)/'
+else
+GATING_OPEN_GATE_EDIT = sed -E 's/^(\s*\w+ \\row_memory\.memories\[1\]\.gate\.icg +\(\.ENA\()[^)]*\)/\11'"'"'b1)/'
+endif
 
 .PHONY: check-gating-netlist-fault
 check-gating-netlist-fault: $(CHECK_MODELS) $(CHECKED_NETLIST)
 	@rm -rf $(GATING_NETLIST_FAULT_DIR) && mkdir -p $(GATING_NETLIST_FAULT_DIR)
-	sed -E 's/^(\s*\w+ \\row_memory\.memories\[1\]\.gate\.icg +\(\.ENA\()[^)]*\)/\11'"'"'b1)/' \
+	$(GATING_OPEN_GATE_EDIT) \
 	  $(CHECKED_NETLIST) > $(GATING_NETLIST_FAULT_DIR)/netlist.v
 	@edits=$$(diff $(CHECKED_NETLIST) $(GATING_NETLIST_FAULT_DIR)/netlist.v | grep -c '^>'); \
 	if [ "$$edits" != 1 ]; then echo "gating fault open_gate_netlist: $$edits lines edited, expected 1"; exit 1; fi
 	@printf '%s\n' $(GATING_NETLIST_BENCH) $(GATING_NETLIST_FAULT_DIR)/netlist.v $(SRAM_MODEL) \
 	  $(CHECK_MODELS) > $(GATING_NETLIST_FAULT_DIR)/files.f
-	$(call gating_fault_run,open_gate_netlist,$(GATING_NETLIST_FAULT_DIR),bank_gating_tb,+test=$(GATING_WORKLOAD_TEST),clock edge in an idle cycle,GATE_LEVEL)
+	$(call gating_fault_run,open_gate_netlist,$(GATING_NETLIST_FAULT_DIR),$(GATING_TOP),+test=$(GATING_WORKLOAD_TEST),clock edge in an idle cycle,GATE_LEVEL)
 
 # share of SLVT cells
 .PHONY: check-vt-mix

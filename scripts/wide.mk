@@ -1,0 +1,14 @@
+# Wide-word derivative: release 1.4's patched copy with the wide row memory (rtl_wide/) in place of the
+# four-bank one, and a design description of its own
+WIDE_DIR ?= build/wide
+WIDE_DESIGN = $(WIDE_DIR)/design.json
+WIDE_ROW_MEMORY = rtl_wide/mpp_row_memory.sv
+
+# the patched copy, then the description that points at it and at the wide row memory
+.PHONY: wide-source
+wide-source:
+	$(MAKE) --no-print-directory DERIVATIVE= mode-header-source
+	python3 scripts/wide_design.py --base $(MODE_HEADER_SOURCE)/design.json \
+	  --replace $(MODE_HEADER_SOURCE)/rtl/mpp_row_memory.sv=$(WIDE_ROW_MEMORY) --macro fakeram7_256x256 \
+	  --config flow/config_wide.mk -o $(WIDE_DESIGN)
+	@echo "wide-source: $(WIDE_DESIGN) and $(WIDE_DIR)/rtl_files.txt written"
