@@ -15,6 +15,7 @@ CHECKED_BASE_DEF ?= $(RESULTS_DIR)/6_final.def
 CHECK_EQUIV_SOURCE ?= $(EQUIV_DIR)
 GATING_WORKLOAD_TEST ?= workload
 GATING_BANK_TEST ?= bank
+GATING_ROWS_TEST ?= rows
 
 # the project's model of the level's SRAM master
 SRAM_MODEL ?= tests/models/$(SRAM_MASTER).sv
@@ -110,6 +111,10 @@ check-gating:
 	$(call check_simulation,gating-workload,$(GATING_TOP),+test=$(GATING_WORKLOAD_TEST) $(BENCH_PERIOD),GATING PASS)
 	$(call check_simulation,gating-bank,$(GATING_TOP),+test=$(GATING_BANK_TEST) $(BENCH_PERIOD),GATING PASS)
 	$(call check_simulation,gating-shift,$(GATING_SHIFT_TOP),,GATING PASS)
+ifeq ($(SRAM_MASTER),fakeram7_256x256)
+	@mkdir -p $(CHECKS_DIR)/gating-rows && printf '%s\n' $(GATING_SOURCES) > $(CHECKS_DIR)/gating-rows/files.f
+	$(call check_simulation,gating-rows,$(GATING_TOP),+test=$(GATING_ROWS_TEST) $(BENCH_PERIOD),GATING PASS)
+endif
 
 # one run that must fail with the expected message: $(call gating_fault_run,NAME,DIR,TOP,PLUSARGS,MESSAGE[,DEFINES])
 define gating_fault_run
@@ -128,16 +133,17 @@ else \
 fi
 endef
 
-# one fault patch on a copy of the RTL: $(call gating_fault,PATCH,TOP,PLUSARGS,MESSAGE)
+# one fault patch on a copy of the RTL: $(call gating_fault,PATCH,TOP,PLUSARGS,MESSAGE[,RUN])
+# RUN names the run where one patch runs on two cases.
 GATING_FAULTS_DIR = $(CHECKS_DIR)/gating-faults
 
 define gating_fault
-@rm -rf $(GATING_FAULTS_DIR)/$(1) && mkdir -p $(GATING_FAULTS_DIR)/$(1)
-@cp --parents $(CHECKED_RTL) $(GATING_FAULTS_DIR)/$(1)/
-patch --fuzz=0 -p1 -d $(GATING_FAULTS_DIR)/$(1) < tests/gating/$(1).patch
-@printf '%s\n' $(addprefix $(GATING_FAULTS_DIR)/$(1)/,$(CHECKED_RTL)) $(filter-out $(CHECKED_RTL),$(GATING_SOURCES)) \
-  > $(GATING_FAULTS_DIR)/$(1)/files.f
-$(call gating_fault_run,$(1),$(GATING_FAULTS_DIR)/$(1),$(2),$(3),$(4))
+@rm -rf $(GATING_FAULTS_DIR)/$(or $(5),$(1)) && mkdir -p $(GATING_FAULTS_DIR)/$(or $(5),$(1))
+@cp --parents $(CHECKED_RTL) $(GATING_FAULTS_DIR)/$(or $(5),$(1))/
+patch --fuzz=0 -p1 -d $(GATING_FAULTS_DIR)/$(or $(5),$(1)) < tests/gating/$(1).patch
+@printf '%s\n' $(addprefix $(GATING_FAULTS_DIR)/$(or $(5),$(1))/,$(CHECKED_RTL)) $(filter-out $(CHECKED_RTL),$(GATING_SOURCES)) \
+  > $(GATING_FAULTS_DIR)/$(or $(5),$(1))/files.f
+$(call gating_fault_run,$(or $(5),$(1)),$(GATING_FAULTS_DIR)/$(or $(5),$(1)),$(2),$(3),$(4))
 endef
 
 # The open gates keep the function, so only the gating checks can fail there. The two-bank level adds a
@@ -151,6 +157,7 @@ check-gating-faults:
 ifeq ($(SRAM_MASTER),fakeram7_256x256)
 	$(call gating_fault,wide_dropped_write,$(GATING_TOP),+test=$(GATING_BANK_TEST),blocked write of column)
 	$(call gating_fault,wide_late_write,$(GATING_TOP),+test=$(GATING_BANK_TEST),blocked write of column)
+	$(call gating_fault,wide_late_write,$(GATING_TOP),+test=$(GATING_ROWS_TEST),blocked write of column .* to bank 0,wide_late_write_rows)
 endif
 
 # the same three gating runs on the checked netlist

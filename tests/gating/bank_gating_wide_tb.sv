@@ -231,6 +231,7 @@ module row_write_checker #(
   int expected_writes;
   int checked_writes;
   int collisions;
+  int bank_collisions [2];
   bit reset_seen;
 
   // configuration and row-return framing as the pins give them
@@ -258,6 +259,7 @@ module row_write_checker #(
     expected_writes = 0;
     checked_writes = 0;
     collisions = 0;
+    bank_collisions = '{0, 0};
     reset_seen = 1'b0;
     slice_columns = 0;
     packet_open = 1'b0;
@@ -298,6 +300,7 @@ module row_write_checker #(
           checked_writes++;
           if (due_blocked) begin
             collisions++;
+            bank_collisions[due_bank]++;
             if (collisions <= COLLISIONS_SHOWN) begin
               $display("COLLISION cycle %0d: the read of column %0d on bank %0d went ahead, the write of column %0d landed in the next cycle",
                        cycle - 1, 2 * read_address + due_bank, due_bank, due_column);
@@ -407,6 +410,8 @@ module row_write_checker #(
              expected_writes, checked_writes, mismatches);
     $display("FIGURE row_writes %0d", checked_writes);
     $display("FIGURE collisions %0d", collisions);
+    $display("FIGURE bank0_collisions %0d", bank_collisions[0]);
+    $display("FIGURE bank1_collisions %0d", bank_collisions[1]);
     if (mismatches > 0) begin
       failures++;
     end
@@ -476,6 +481,11 @@ module bank_gating_wide_tb;
     end
     if (bench.test_name == "bank" && writes.collisions == 0) begin
       $display("no write met a read of its bank in the bank case");
+      failures++;
+    end
+    // The bank case meets on bank 1 only, so the rows case stands for bank 0.
+    if (bench.test_name == "rows" && writes.bank_collisions[0] == 0) begin
+      $display("no write met a read of bank 0 in the rows case");
       failures++;
     end
     if (bench.mismatches != 0 || bench.checked == 0) begin
