@@ -358,6 +358,19 @@ stage-timing: $(addprefix $(STAGE_TIMING)/,3_place.txt 4_cts.txt 6_final.txt)
 	@for stage in 3_place 4_cts 6_final; do echo "$$stage: $$(head -1 $(STAGE_TIMING)/$$stage.txt)"; done
 	@grep '^  [a-zA-Z]' $(STAGE_TIMING)/6_final.txt
 
+# SRAM write data toggles on the sustained workload, from the RTL, for the row memory's figures
+WRITE_TOGGLES = build/write_toggles$(GRADE_SUFFIX)
+
+.PHONY: write-toggles
+write-toggles:
+	@mkdir -p $(WRITE_TOGGLES)
+	@printf '%s\n' $(RTL_FILES) tests/models/$(SRAM_MASTER).sv tests/models/icg_model.sv tests/bench/dunoon_mpp_tb.sv \
+	  tests/power/write_toggles_tb.sv > $(WRITE_TOGGLES)/files.f
+	$(call sim_run,$(WRITE_TOGGLES)/files.f,write_toggles_tb,,+test=workload +period_ns=1.0,$(WRITE_TOGGLES)) \
+	  > $(WRITE_TOGGLES)/run.log 2>&1 || { tail -5 $(WRITE_TOGGLES)/run.log; exit 1; }
+	@grep -x 'BENCH PASS' $(WRITE_TOGGLES)/run.log > /dev/null || { tail -5 $(WRITE_TOGGLES)/run.log; exit 1; }
+	@grep '^FIGURE' $(WRITE_TOGGLES)/run.log
+
 # another routed layout, such as the other grade's, timed at SS with this grade's functional constraints:
 # make GRADE=1g2 paths-of OTHER_RESULTS=build/flow/results/asap7/dunoon_mpp/base
 OTHER_PATHS = $(REPORTS_DIR)/other_paths
@@ -679,9 +692,9 @@ early: $(RESULTS_DIR)/3_place.odb.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff_early$(GRADE_SUFFIX) -j $(NUM_CORES)
 
 # the checks of every landing: model, testbench and mutants, the mode header change's cases and testbench, then
-# the flow through placement in the 1.0 GHz grade, the 1.2 GHz grade and the compact derivative
+# the flow through placement in the 1.0 GHz grade, the 1.2 GHz grade and both derivatives
 .PHONY: ci ci-model ci-function
-ci: ci-model ci-function ci-flow ci-grade ci-derivative
+ci: ci-model ci-function ci-flow ci-grade ci-derivative ci-wide
 
 ci-model:
 	python3 model/test_model.py
@@ -703,6 +716,20 @@ ci-grade:
 ci-derivative:
 	$(MAKE) --no-print-directory check-pin-lists check-pin-lists-fault
 	$(MAKE) --no-print-directory DERIVATIVE=compact ci-flow
+
+# the wide-word derivative's function (its bench, coverage and mutants with the wide row memory, and the
+# two-bank gating bench with its faults), then its flow through placement, with its equivalence and early
+# sign-off
+.PHONY: ci-wide ci-wide-function
+ci-wide:
+	$(MAKE) --no-print-directory DERIVATIVE=wide ci-wide-function
+	$(MAKE) --no-print-directory DERIVATIVE=wide ci-flow
+
+ci-wide-function:
+	$(if $(filter wide,$(DERIVATIVE)),,$(error ci-wide-function runs under DERIVATIVE=wide))
+	$(MAKE) --no-print-directory wide-source
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function$(GRADE_SUFFIX) -j $(NUM_CORES)
+	$(MAKE) --no-print-directory check-gating check-gating-faults
 
 .PHONY: ci-flow
 ci-flow:
