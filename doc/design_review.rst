@@ -386,3 +386,93 @@ the test or run that covers each.
        endpoints saved 1,359 cells and 110 um2, but left 87 endpoints under
        10 ps in sign-off, and a higher margin cost more than the padding.
      - Runs 39 to 42.
+
+The work order of the wide-word derivative was reviewed against the
+constraints, the Makefile's function and CI targets, the sign-off command's
+design and bench rules, the fault patches and the macro views before its
+RTL. Rows R30 to R34 are the faults found then. Rows R35 and R36 were found
+while the derivative was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 28 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R30
+     - serious
+     - The SRAM derate in the functional, shift and view constraints names
+       ``fakeram_256x128``, so with the wide macros it matches nothing. The
+       placed check and the sign-off's constraint check fail, and the trial
+       top's quiet lookup drops the 10% derate without a word.
+     - Every constraint file, the floorplan generator, the grid, the
+       checks, the pictures, the power table and the trial top take the
+       master from the level's ``SRAM_MASTER``, ``fakeram_256x128`` by
+       default. A master that matches no loaded cell stops the
+       constraints.
+     - The derivative's placed check, early and full sign-off (run 45); the
+       same constraints failing on a master that does not exist; the
+       shipped layouts rebuilt byte for byte.
+   * - R31
+     - serious
+     - CI runs the function checks and the gating faults on ``rtl/`` and
+       the mode header copy only, so the new row memory is never
+       simulated, covered or mutated in CI, and no two-bank gating fault
+       runs anywhere.
+     - ``ci-wide`` runs the derivative's bench, coverage and mutants and
+       its two-bank gating bench with the fault patches, then its flow
+       through placement. The derivative's own checks run the gating bench
+       on its RTL and final netlist.
+     - CI on a clean clone.
+   * - R32
+     - serious
+     - Release 1.5 already has twelve bench runs, the sign-off's maximum,
+       so a run for the collision or for every locked case fails the
+       design check.
+     - The derivative keeps release 1.5's twelve runs. The collision is
+       shown in the gating bench, which follows every row write and counts
+       the writes that wait for a read on the locked ``bank`` case (block
+       i's write against block i+3's read of column i+4).
+     - ``check-gating`` (10 blocked writes on the ``bank`` case) and the
+       faults ``wide_dropped_write`` and ``wide_late_write``.
+   * - R33
+     - serious
+     - ``tests/faults/sram_or_write.patch`` edits the 256x128 model, which
+       the derivative's bench never compiles, so the fault changes nothing
+       and the faults check fails.
+     - ``tests/faults/sram_or_write_wide.patch`` on the write of the
+       256x256 model. The two RTL faults keep their patches, and their
+       build remakes the derivative's RTL (``make wide-source``).
+     - The derivative's faults check, all three failing the bench (run
+       45).
+   * - R34
+     - serious
+     - A design description copied from the patched copy names
+       ``fakeram_256x128`` and lists the four-bank row memory, so the
+       design check fails and the old row memory is simulated.
+     - ``make wide-source`` writes the derivative's own description: the
+       copy's files with ``rtl_wide/mpp_row_memory.sv`` in place of the
+       four-bank module, ``fakeram7_256x256`` and the copy's twelve runs.
+     - The derivative's design and bench checks (run 45).
+   * - R35
+     - minor
+     - A block column is one word and the SRAM has no write mask, so a row
+       block that breaks before its fourth beat writes nothing, where the
+       four-bank memory and the model keep the word of its first two
+       beats.
+     - No change to the RTL. Within the row-return rules no read can see
+       the difference (Row memory, Wide-word row memory), and the interface
+       specification states it.
+     - Reasoning only. No test reads a column after such a break.
+   * - R36
+     - moderate
+     - The locked ``bank`` case meets a read and a write on bank 1 only, and
+       the workload never, so a write that waits for a read on bank 0 is
+       checked by no gating run.
+     - The two-bank gating bench also runs the ``rows`` case, which meets
+       four times on bank 0, and fails if none meets there.
+     - ``check-gating`` (``gating-rows``) and the fault
+       ``wide_late_write_rows``.

@@ -259,6 +259,74 @@ come 8 to 12 ps later, so the top's capture registers stand further after
 the launch inside the macros. Not run at this top: scan shift timing, the TT
 view, IR drop, DRC beyond the router's own, LVS, the GDS merge and sign-off.
 
+Wide-word derivative
+--------------------
+
+The wide-word derivative is the compact derivative with its row memory in
+two ``fakeram7_256x256``. It keeps the compact derivative's die, signal and
+supply pins, function, latencies, port budgets, scan chains and rules of
+placement, so a top takes it in the compact derivative's place with the same
+outline, pins and routing. Inside the macro only the SRAM row and what lies
+around it have changed.
+
+A top that takes this macro in place of release 1.5's changes the
+following, and nothing else:
+
+- Every view comes from ``build/views_wide`` (``make DERIVATIVE=wide
+  views``), the LEF included, whose blockages follow the new SRAM row.
+- The timing models are new. Clock to output is 266.2 to 388.4 ps at SS and
+  151.9 to 214.8 ps at FF, 17.5 ps earlier at FF than the compact macro's
+  earliest, and the minimum period is 910.3 ps at SS, 646.7 ps at TT and
+  509.9 ps at FF (SS and FF are estimates).
+- The clock insertion delay is 37 to 45 ps shorter at SS, 24 to 34 ps at TT
+  and 17 to 26 ps at FF, so a top that balanced its tree to the compact
+  macro must balance it again.
+- The block draws 26.47 mW on the sustained workload at TT against 27.37 mW,
+  and the SRAM power stated for the IR analysis stays 6.0 mW in all, now
+  3.0 mW for each of two macros (estimates).
+- The test and repair hookups of the SRAMs are two in place of four.
+
+.. include:: pin_sheet_wide.rst
+   :start-after: These arcs carry no derate.
+
+``make DERIVATIVE=wide trial-top`` builds the compact trial top with two
+wide-word copies from ``build/views_wide`` into ``build/trial_wide``
+(``integration/config_wide.mk``, ``integration/macros_wide.tcl``), with the
+same die and macro places as the compact trial top. In run 45 every signal
+pin of both copies was connected, the supply check passed, global routing
+used 3.34% of the tracks with no overflow, and the views agreed with flat
+timing within 1.2 ps on every path into and out of the macros.
+
+.. list-table:: Worst slack of the wide-word trial top, run 45, ps
+   :header-rows: 1
+
+   * - Timing
+     - Corner
+     - Setup
+     - Hold
+   * - views
+     - SS
+     - 234.8
+     - 46.2
+   * - views
+     - FF
+     - 342.2
+     - 23.7
+   * - flat
+     - SS
+     - 59.7
+     - 33.7
+   * - flat
+     - FF
+     - 343.1
+     - 11.5
+
+Flat, the worst setup and the hold inside the copies equal the wide-word
+block's own final report. The paths out of the macros have 23.7 ps of hold
+at FF, against 12.6 ps in the compact trial top, and the top took 713 hold
+buffers against 1,123. Not run at this top: scan shift timing, the TT view,
+IR drop, DRC beyond the router's own, LVS, the GDS merge and sign-off.
+
 Placement
 ---------
 

@@ -325,7 +325,10 @@ until reset.
        or a row block whose next beat is missing or arrives with
        ``row_sop`` = 1
      - The words already written stay. A beat with ``row_sop`` = 1 starts a
-       new row block.
+       new row block. In the wide-word derivative, whose word is a whole
+       block column, a row block broken before its fourth beat writes
+       nothing, and no read within the row-return rules above can tell the
+       difference.
 
 An early block (one that breaks the spacing) does not start, so it does not
 move the spacing reference and gets no rate-control word. Nor does a block
@@ -349,7 +352,8 @@ Where requests meet
      - Outcome
    * - A predictor read and a row-return write on one bank in one cycle
      - The read goes ahead. The write waits one cycle in a one-word buffer.
-       It never meets the next write, which comes at least two cycles later.
+       It never meets the next write, which comes at least two cycles later
+       (four in the wide-word derivative).
    * - A read and a write on one address
      - Does not occur within the row-return bound above, because a block
        column's word is read for the next line before that line's row

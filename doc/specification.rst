@@ -12,8 +12,9 @@ an XR headset, one for each eye's 3200x3200, 120 Hz panel link.
 The block is hardened as one flat ASAP7 macro, ``dunoon_mpp``, with four
 ``fakeram_256x128`` SRAMs that hold the committed bottom row of the previous
 block line, in two speed grades clocked at 1.0 GHz and 1.2 GHz (Speed
-grades), and in a compact outline at 1.0 GHz (Compact derivative). Ports, bit order and the outcome of every
-meeting of requests are given in the interface specification (Dunoon-MPP
+grades), and in a compact outline at 1.0 GHz (Compact derivative), which the wide-word derivative
+keeps with two ``fakeram7_256x256`` in place of the four SRAMs (Wide-word derivative). Ports, bit order and the
+outcome of every meeting of requests are given in the interface specification (Dunoon-MPP
 interface). This document gives the function, the schedule, the memory, the
 floorplan and the clocking.
 
@@ -356,6 +357,98 @@ simulation. With the bank clocks gated, such an edge comes only with a write
 to the bank, so read data used late shows only where the bank is written in
 between. It serves every RTL and netlist simulation.
 
+Wide-word row memory
+~~~~~~~~~~~~~~~~~~~~
+
+The wide-word derivative holds the same row in two ``fakeram7_256x256``
+SRAMs (33.25 x 84.0 um, 256 bits, with the ports, pin edge and 218 ps access
+of ``fakeram_256x128``) behind a wrapper with the same name and ports,
+``mpp_row_memory`` in ``rtl_wide/``, so the top and the predictor are
+unchanged. A word holds one block column's eight pixels, the four row-return
+beats in order with beat 0 in bits 59 to 0, and bits 255 to 240 are written
+as 0. The capacity stays 512 block columns, 4,096 pixels.
+
+.. list-table:: Memory map of the wide-word derivative
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - word of block column b
+     - one word, pixel column x in bits ``30 * (x mod 8) + 29`` to
+       ``30 * (x mod 8)``
+   * - bank
+     - ``b mod 2``
+   * - address
+     - ``b >> 1``
+
+The predictor reads one word in c1, from the bank of the column's parity, and
+a bank select registered with the read picks that bank's read data in the
+cycle after, where the four-bank memory picks a pair.
+
+The SRAM has no write mask, so a block column is written once and whole. The
+first three beats of the row return wait in three 60-bit registers, each
+behind a clock gate of its own that opens only in the cycle that takes its
+beat. The fourth beat goes from the row-return register straight into the
+word, which is written in the cycle after the fourth beat is taken, two
+cycles after the beat is at the pins.
+
+A read and a pending write on one bank in one cycle are resolved as in the
+four-bank memory: the read goes ahead and the write waits one cycle. Only
+the fourth beat, the bank and the address are buffered (69 bits, against
+130 in the four-bank memory), because the held beats are replaced only when
+the next block column's first beat is taken, at the end of the buffered
+write's cycle at the earliest. Writes come at least four cycles apart and
+reads at least six, so a buffered write never meets the next write and is
+never blocked twice. In the locked ``bank`` case block i's write lands in the
+cycle in which block i+3 reads column i+4, which lies in the same bank.
+
+Each bank has its own clock gate, enabled by the bank's chip enable, a read
+of the bank or a write to it, as in the four-bank memory.
+
+.. list-table:: SRAM accesses per block at eight lanes, one block column of
+   row return per block
+   :header-rows: 1
+
+   * - Figure
+     - Four banks (release 1.5)
+     - Two wide banks
+   * - reads
+     - 2 words of 128 bits
+     - 1 word of 256 bits
+   * - writes
+     - 2 words, one for every two beats
+     - 1 word
+   * - clocked bank cycles
+     - 4
+     - 2
+   * - cycles in which a bank is accessed
+     - about 1 in 6
+     - about 1 in 6
+   * - SRAM clock energy (Liberty, 1.345 pJ an edge)
+     - 10.8 pJ, 1.79 mW at a block every 6 ns
+     - 5.4 pJ, 0.90 mW
+   * - SRAM leakage (Liberty, 128.9 uW a macro)
+     - 0.52 mW
+     - 0.26 mW
+   * - registers that hold row-return data
+     - 60 (first half word) and 130 (buffer)
+     - 180 (held beats) and 69 (buffer)
+
+The SRAM figures come from the macros' typical-only Liberty views and are
+estimates.
+
+A row block whose framing breaks before its fourth beat writes nothing,
+where the four-bank memory keeps the word of its first two beats. No read
+can tell the two apart within the row-return rules of the interface
+specification. The model then treats the write column as unknown. If the
+next row block does not open a slice, its first write makes the whole row
+unknown, before the next block line reads the broken column. If it opens a
+slice, the new slice's first line overwrites the column before its second
+line reads it, and a column beyond the new slice width is never read.
+
+The project's model of ``fakeram7_256x256`` behaves as that of
+``fakeram_256x128`` and serves every simulation of the derivative.
+
 Floorplan
 ---------
 
@@ -516,6 +609,70 @@ from the scaled place is 1.16 um.
      - 618
    * - east, beside the SRAM row (``row_``, ``clk``, ``rst_n``, one ``scan_in`` and one ``scan_out``)
      - 67
+
+Wide-word arrangement
+~~~~~~~~~~~~~~~~~~~~~
+
+The wide-word derivative (Wide-word derivative) keeps the compact outline,
+its pins, the height of the SRAM row, the halos and the 2.16 um grid, and
+puts its two ``fakeram7_256x256`` side by side around one pin channel: bank
+0 (MY) at the core's west edge and bank 1 (R0) east of the channel, both
+with their pins in it. The bank select then draws both its inputs from that
+channel, as each pair select of the four-bank row does from its own.
+
+.. list-table:: SRAM row of the compact outline
+   :header-rows: 1
+
+   * - Item
+     - Compact derivative
+     - Wide-word derivative
+   * - SRAMs
+     - 4 x 16.72 x 84 um, 5,618 um2
+     - 2 x 33.25 x 84 um, 5,586 um2
+   * - signal pins of each SRAM
+     - 267 at a 0.288 um pitch
+     - 523 at a 0.144 um pitch
+   * - pin channels
+     - 2 of 7.992 um, 382 nets each
+     - 1 of 15.444 um, 742 nets
+   * - SRAM row with its halos, from the core's west edge
+     - 86.184 um
+     - 83.052 um
+   * - corridor east of the SRAM row
+     - 9.666 um
+     - 12.798 um
+   * - utilization at the start of placement
+     - 69.7%
+     - 69.5%
+
+The channel is sized by the same rule as a compact channel. The write data
+and the address of both banks are shared, so each such net crosses the
+channel on M4 from pin to pin and leaves it once. The 16 unused read bits
+and the 16 constant write bits of each SRAM leave no net.
+
+.. list-table:: Nets that leave the wide-word channel
+   :header-rows: 1
+
+   * - Pins
+     - Nets
+   * - read data, 240 bits of each SRAM
+     - 480
+   * - write data, shared by both SRAMs
+     - 240
+   * - address, 8 bits of each SRAM
+     - 16
+   * - write enable, chip enable and gated clock of each SRAM
+     - 6
+   * - total
+     - 742
+
+At 48.2 usable tracks per um, 742 nets need 15.40 um, and the channel is
+15.444 um, the next step of 0.108 um. The floorplan generator counts the
+nets from the synthesized netlist, and takes the arrangement from the
+level's SRAM master. The row ends 3.13 um further west than the compact
+row, so the corridor is 12.798 um wide. It holds the row-return logic beside
+the ``row_`` pins and, below it, part of the YCoCg path. The write data
+crosses bank 1 on M6 from the corridor to the channel.
 
 Power grid
 ----------
@@ -698,6 +855,82 @@ post-route hold repair can stop with a few endpoints just under its margin,
 9.8 ps on one scan input in run 39, so each such endpoint gets a buffer
 before its pin (``ECO_HOLD_MEND``), which gives 11.3 ps in the flow and 11.1
 ps in sign-off (run 42).
+
+Wide-word derivative
+--------------------
+
+The wide-word derivative is the compact derivative with its row memory in
+two ``fakeram7_256x256`` in place of four ``fakeram_256x128``. It drops into
+the same slot with the same die, pins, function, latencies and block rate,
+and meets every target of the 1.0 GHz grade. Its RTL is release 1.4's, the
+copy that the mode header patch makes, with the wide row memory of
+``rtl_wide/`` in place of the four-bank one (Row memory, Wide-word row
+memory). The SRAM row and its channel are derived in Floorplan (Wide-word
+arrangement). Every setting that names the SRAM (the derate in the
+constraints, the floorplan generator, the SRAM grid, the checks and the
+trial top) takes the master from the level's ``SRAM_MASTER``, which the
+derivative's configuration sets.
+
+Its spare plan keeps the kinds, contents and rules of the compact plan on a
+grid of 15 um over its own regions. The logic region holds 6 by 5 groups and
+the wider corridor still 1 by 6, 36 groups and 432 cells, 1.40% of the placed
+cells, with every logic cell outside the channel within 11.18 um of a spare
+of each kind (run 45).
+
+.. list-table:: The derivative against release 1.5, from the sign-off of
+   each final layout (runs 42 and 45)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Wide-word derivative
+   * - setup slack at SS, function
+     - +88.0 ps
+     - +65.7 ps
+   * - setup slack of the SRAM read paths, at SS in the flow
+     - +593.8 ps
+     - +584.3 ps
+   * - setup slack of the SRAM address, data and enables, at SS in the flow
+     - +302.8 ps
+     - +192.0 ps
+   * - hold slack at FF
+     - +11.1 ps
+     - +11.2 ps
+   * - placed cells, standard-cell area
+     - 30,613, 5,125 um2
+     - 31,237, 5,200 um2
+   * - utilization, start and routed
+     - 69.74% and 73.13%
+     - 69.52% and 73.29%
+   * - SLVT share of the logic cells
+     - 2.94%
+     - 1.05%
+   * - clock latency, skew and slew at SS
+     - 233, 15.0 and 24.2 ps
+     - 196, 19.6 and 24.6 ps
+   * - power on the sustained workload at TT
+     - 27.37 mW
+     - 26.47 mW
+   * - SRAMs' Liberty power in that figure
+     - 2.30 mW
+     - 1.17 mW
+   * - SRAM write data bit changes per block, RTL
+     - 76.8 on 120 nets
+     - 107.7 on 240 nets
+   * - IR drop, worst rail
+     - 0.82%
+     - 0.82%
+
+The power, the SRAMs' share and the IR drop rest on the SRAMs' typical-only
+views and are estimates. The SRAMs' Liberty power halves with the clocked
+bank cycles and the leakage of two macros in place of four. The write data
+changes more often, because its top 60 bits follow the row-return register
+on every beat and the held beats change once a block column each, where
+the four-bank memory's 120 bits change on every beat and every second beat.
+The worst setup paths of the derivative are a broadcast from the sequencer
+into a YCoCg lane and the cost unit's rate product, whose registers the
+tree clocks 36 to 43 ps apart against the path. The SRAM paths keep more
+than 190 ps.
 
 Clocking and reset
 ------------------

@@ -413,6 +413,69 @@ the committed one, and generates release 1.0's list from the release outline
 by the same rule, which must give it back exactly. Run 42 passed all of
 these, and the whole sign-off.
 
+Wide-word derivative
+--------------------
+
+The wide-word derivative is verified as the compact derivative is, with its
+own RTL. ``make wide-source`` writes the mode header copy and the
+derivative's design description, which lists the copy's files with
+``rtl_wide/mpp_row_memory.sv`` in place of the four-bank row memory, names
+``fakeram7_256x256`` as its macro and keeps the copy's twelve bench runs. The
+sign-off configuration (``signoff/dunoon_mpp_wide.toml``) includes the
+derivative's limits and passes ``SRAM_MASTER`` to both modes' constraints.
+The sign-off's bench, gate-level runs, coverage and mutants therefore run on
+the new row memory, which is among the mutated units. The SRAM write fault is
+a patch on the project's model of ``fakeram7_256x256``. The two RTL faults
+keep their patches on ``rtl/`` and are carried into the derivative's RTL by
+``make wide-source``. Each of the three fails the bench.
+
+The twelve runs are the sign-off's maximum, so the collision of a read and a
+write on one bank is shown by the two-bank gating bench
+(``tests/gating/bank_gating_wide_tb.sv``). Besides the clock checks of the
+four-bank bench, it predicts every row write from the pins, the slice width
+included, and checks that each block column is written once, in the cycle
+after its fourth beat is taken, to bank ``b mod 2`` at address ``b >> 1``
+with the beats as data. A write that meets a read of its bank must land in
+the next cycle with its address and data. The bench counts these meetings
+on each bank and fails if the ``bank`` case has none, or the ``rows`` case
+none on bank 0.
+
+.. list-table:: Two-bank gating runs on the RTL
+   :header-rows: 1
+
+   * - Case
+     - SRAM reads
+     - SRAM writes
+     - Bank clock edges
+     - Writes that waited, bank 0 and bank 1
+   * - ``workload``
+     - 384
+     - 384
+     - 768
+     - 0 and 0
+   * - ``bank``
+     - 64
+     - 64
+     - 128
+     - 0 and 10
+   * - ``rows``
+     - 64
+     - 64
+     - 128
+     - 4 and 0
+
+The same workload on the four-bank memory gives 384 pair reads, 768 writes
+and 1,536 bank clock edges. Every case of the sign-off's bench was also run
+through the two-bank gating bench once by hand. Writes waited in
+``header_random`` (11 on bank 0 and 7 on bank 1), ``slice4096`` (42 and 40)
+and the two cases above, and in no other. The directed cases of
+``tests/bench.mk`` pass on the derivative's RTL at eight and six lanes,
+also run by hand.
+
+``make DERIVATIVE=wide own-checks`` runs every own check on the derivative's
+final layout, with the two-bank gating bench and its faults in place of the
+four-bank ones.
+
 Checks seen to fail
 -------------------
 
@@ -602,3 +665,35 @@ Every check that the project writes was run once on a bad input and failed.
      - the change's final netlist against the RTL of release 1.3 (``make
        mode-header-equivalence-fault``)
      - not proved, exit 1 (runs 36 and 37)
+   * - SRAM master in the constraints (``constraints/*.sdc``,
+       ``integration/constraints.sdc``)
+     - ``SRAM_MASTER`` naming a cell that is not loaded, in the placed check,
+       in a copy of the compact sign-off configuration, in a view session and
+       in the trial top's flat timing; the wide master on the compact layout
+     - stops with "no library cell ... is loaded", SIGNOFF FAIL on the
+       constraints, exit 1
+   * - floorplan and outline checks, SRAM master
+     - the configuration and the floorplan naming different masters; a
+       floorplan naming a master with no LEF; a floorplan planning two SRAMs
+       on a layout with four
+     - exit 1, naming the disagreement or ``4 fakeram_256x128 in the layout,
+       2 planned``
+   * - power table (``scripts/power_table.py``)
+     - the wide configuration on the compact results; ``macro_mw`` of 3.0 for
+       ``fakeram_256x128``; no configuration
+     - exit 1, naming the unknown cell or the SRAM power that does not add up
+   * - two-bank gating bench
+     - the wide RTL with every bank gate held open, with the gate enabled by
+       reads alone, with its test enable tied to 0, with the blocked write
+       dropped, and with the blocked write landing a cycle late on the
+       ``bank`` and the ``rows`` case (``make DERIVATIVE=wide
+       check-gating-faults``); bank 1's gate held open in the netlist (``make
+       DERIVATIVE=wide check-gating-netlist-fault``)
+     - ``GATING FAIL``, naming the idle clock edge, the write without an
+       edge, the missing edge in shift or the blocked write that does not
+       land. The late write passes the functional bench and fails only the
+       row write check, and on the ``rows`` case also the rule that a write
+       waits on bank 0.
+   * - SRAM write fault of the derivative
+     - ``tests/faults/sram_or_write_wide.patch`` on the 256x256 model
+     - the derivative's bench fails (sign-off's faults check, run 47)

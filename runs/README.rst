@@ -14,7 +14,9 @@ drawn by ``make picture`` from the layout of run 33, and ``placement_1g2.png``
 and ``routed_1g2.png`` by ``make GRADE=1g2 picture`` from the 1.2 GHz grade's
 layout of run 33. ``placement_compact.png``, ``routed_compact.png`` and
 ``spares_compact.png`` were drawn by ``make DERIVATIVE=compact picture`` from
-the compact derivative's layout of run 42. Rows marked (flow) give the flow's own
+the compact derivative's layout of run 42, and ``placement_wide.png``,
+``routed_wide.png`` and ``spares_wide.png`` by ``make DERIVATIVE=wide picture``
+from the wide-word derivative's layout of run 47. Rows marked (flow) give the flow's own
 final timing, where no sign-off ran; the 1.2 GHz grade's figures are at 833 ps.
 For runs 23 to 29 Overflow is the global router's last count of tracks over
 capacity.
@@ -519,3 +521,36 @@ column gives; the runs after release 1.0 give it for the whole sign-off too.
      - 15,348 and 19,753
      - 27.37, 27.29 and 31.36
      - ``18_release_1_5.rst``
+   * - 45
+     - 09a5bd3, wide-word derivative, hold padded, endpoints left under the margin mended
+     - ``make DERIVATIVE=wide gds``, whole sign-off, FAIL on the record alone; own checks pass; views and trial top, pass
+     - +65.7
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 15,348
+     - 26.47
+     - ``19_wide.rst``
+   * - 46
+     - 2e11496, wide-word derivative, hold repaired on missed endpoints only
+     - ``make DERIVATIVE=wide gds HOLD_REPAIR_MISSED_ONLY=1`` in a work folder of its own; sign-off's slack, electrical, corners and parasitics, pass
+     - +65.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 15,348
+     - not run
+     - ``19_wide.rst``
+   * - 47
+     - 2e11496 and uncommitted documents, wide-word derivative as run 45
+     - ``make DERIVATIVE=wide signoff SIGNOFF_ARGS=--record``, PASS; own checks pass; DEF and GDS equal to run 45's
+     - +65.7
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 15,348
+     - 26.47
+     - ``19_wide.rst``

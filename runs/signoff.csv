@@ -89,3 +89,18 @@ dunoon_mpp_rehearsal,setup_slack_ns,0.079571
 dunoon_mpp_rehearsal,synth_cells,25124
 dunoon_mpp_rehearsal,timed_endpoints,34146
 dunoon_mpp_rehearsal,wire_length_um,188595
+dunoon_mpp_wide,bench_cost_latency_cycles,17
+dunoon_mpp_wide,bench_cycles_per_block,6
+dunoon_mpp_wide,bench_recon_latency_cycles,11
+dunoon_mpp_wide,cell_area_um2,5199.64
+dunoon_mpp_wide,core_area_um2,14803.1
+dunoon_mpp_wide,die_area_um2,15348.4
+dunoon_mpp_wide,excepted_endpoints,0
+dunoon_mpp_wide,exceptions,2
+dunoon_mpp_wide,hold_slack_ns,0.011243
+dunoon_mpp_wide,period_ns,1
+dunoon_mpp_wide,power_mw,26.4745
+dunoon_mpp_wide,setup_slack_ns,0.065695
+dunoon_mpp_wide,synth_cells,25447
+dunoon_mpp_wide,timed_endpoints,34354
+dunoon_mpp_wide,wire_length_um,197064
