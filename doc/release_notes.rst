@@ -1,6 +1,113 @@
 Dunoon-MPP release notes
 ========================
 
+1.6
+---
+
+Release 1.6 of ``dunoon_mpp`` is commit ccecdf6. It adds the wide-word
+derivative, release 1.5's compact derivative with the committed row in two
+``fakeram7_256x256`` in place of four ``fakeram_256x128``, for the SoC's
+memory plan with one 256-word SRAM type. It drops into release 1.5's slot
+with the same die, pins, function, latencies and block rate, and meets every
+target of the 1.0 GHz grade. Run 48 built it on a clean checkout and passed its
+whole sign-off with the own checks, ``signoff run --release`` with nothing
+pending, and its views and trial top, and rebuilt release 1.5's compact
+derivative, the shipped grades, their mode header changes and the rehearsal
+byte for byte, each signed off again.
+
+Changes
+~~~~~~~
+
+- The row memory of the derivative, ``rtl_wide/mpp_row_memory.sv``, has the
+  ports of the four-bank one. A word holds one block column's eight pixels,
+  block column b in bank b mod 2 at address b >> 1, written once after the
+  column's fourth row-return beat. A write that meets a read of its bank
+  waits one cycle, and each bank keeps its own clock gate. ``make
+  wide-source`` assembles the derivative's RTL from release 1.4's patched
+  copy and the new module and writes its design description.
+- ``make DERIVATIVE=wide`` builds it in ``build/flow_wide`` with
+  ``flow/config_wide.mk`` and signs it off with
+  ``signoff/dunoon_mpp_wide.toml``. Its views are in ``build/views_wide`` and
+  its trial top in ``build/trial_wide``. The targets of the metal-only change
+  refuse to run under it.
+- Every file that names the SRAM takes the master from the level's
+  ``SRAM_MASTER``: the derate in the constraints, the floorplan generator
+  and its SRAM row, the SRAM grid, the floorplan and outline checks, the own
+  checks, the power table, the pictures and the trial top. A master that
+  matches no loaded cell stops the constraints. The shipped layouts are
+  unchanged.
+- The two SRAMs face one pin channel of 15.444 um, sized for the 742 nets
+  that leave it, and the corridor east of the SRAM row is 12.798 um.
+- The project's model of ``fakeram7_256x256`` serves every simulation of the
+  derivative, and the SRAM write fault has a patch on it.
+- A two-bank gating bench checks every bank clock edge and every row write,
+  counts the writes that wait for a read on each bank, and has five fault
+  patches. It runs on the ``workload``, ``bank`` and ``rows`` cases and on
+  the final netlist.
+- The spare plan of the derivative is ``flow/spare_plan_wide.txt``, 36
+  groups on a 15 um grid over its own regions.
+- CI runs the derivative's bench, coverage, mutants and gating faults, then
+  its flow through placement with its checks, equivalence and early
+  sign-off (``ci-wide``).
+- The pin sheet of the derivative is ``doc/pin_sheet_wide.rst``, and the
+  integration notes say what a top changes when it takes this macro in place
+  of release 1.5's.
+
+Figures
+~~~~~~~
+
+The derivative's figures are from the sign-off of run 47. Estimates rest on
+the SRAMs' typical-only views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - compact, 1.5
+     - wide-word, 1.6
+   * - die
+     - 98.010 x 156.600 um, 15,348 um2
+     - the same
+   * - SRAMs
+     - 4 x ``fakeram_256x128``, two channels of 7.992 um
+     - 2 x ``fakeram7_256x256``, one channel of 15.444 um
+   * - utilization at the start and routed
+     - 69.74%, 73.13%
+     - 69.52%, 73.29%
+   * - setup at SS, hold at FF
+     - +88.0 ps, +11.1 ps
+     - +65.7 ps, +11.2 ps
+   * - SRAM accesses per block
+     - 2 reads, 2 writes
+     - 1 read, 1 write
+   * - power at TT (estimate)
+     - 27.37 mW
+     - 26.47 mW
+   * - placed cells, SLVT
+     - 30,613, 2.94%
+     - 31,237, 1.05%
+   * - spares
+     - 432 in 36 groups, all free
+     - 432 in 36 groups, all free
+   * - IR drop, worst rail (estimate)
+     - 0.82%
+     - 0.82%
+
+Open
+~~~~
+
+- The items of 1.5 and earlier stay open for the derivative too, but for
+  those of the metal-only change, which it does not have.
+- A row block whose framing breaks before its fourth beat writes nothing in
+  the derivative, where the four-bank memory keeps its first word. No read
+  within the row-return rules can see it, which rests on reasoning, not on a
+  test.
+- The derivative keeps the hold padding, since repairing only missed
+  endpoints left 8.2 ps of hold at FF in sign-off (run 46).
+- The sign-off's rtl check rests 4 of 24,839 compare points of the
+  derivative on random cycles. The own equivalence check proves its final
+  netlist in full.
+
 1.5
 ---
 

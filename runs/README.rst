@@ -554,3 +554,14 @@ column gives; the runs after release 1.0 give it for the whole sign-off too.
      - 15,348
      - 26.47
      - ``19_wide.rst``
+   * - 48
+     - ccecdf6, clean clone, release 1.6: the wide-word derivative, the compact derivative, both grades with the mode header change and the rehearsal
+     - ``make DERIVATIVE=wide signoff`` (PASS, own checks pass), ``--release`` on it, PASS; views and trial top, pass; ``make DERIVATIVE=compact signoff``, PASS; ``make signoff`` for each grade (base and change, PASS, own checks pass); ``make rehearsal-signoff``, PASS; views and trial tops of the compact derivative and both grades, pass; every DEF and GDS equal to runs 47, 42 and 38. A first try on e405b22 stopped on the missing design description of the derivative.
+     - +65.7, +88.0, +79.5 and +26.7
+     - 0
+     - +11.2, +11.1, +10.0 and +11.3
+     - 0 (wide)
+     - 0
+     - 15,348 and 19,753
+     - 26.47, 27.37, 27.29 and 31.36
+     - ``20_release_1_6.rst``

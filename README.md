@@ -10,7 +10,9 @@ cost. It is hardened as one flat ASAP7 macro, `dunoon_mpp`, with four
 speed grades: 1.0 GHz and 1.2 GHz. Both grades have the same RTL, outline,
 signal pins, function, latencies and block rate, so either fits the same
 slot of an encoder. A compact derivative of the 1.0 GHz grade carries release
-1.4's function in an outline 22.3% smaller, for the SoC's revised slot.
+1.4's function in an outline 22.3% smaller, for the SoC's revised slot, and a
+wide-word derivative keeps that outline with two 256x256 SRAMs in place of the
+four 256x128.
 
 ![Placement of run 33 by unit: SRAM row along the north edge, the YCoCg, RGB and fallback paths from north to south, source port at the west, cost unit at the east](runs/placement.png)
 
@@ -31,6 +33,27 @@ the derivative's views and trial top, and passed `make signoff` for both
 grades (base and mode header change) and `make rehearsal-signoff`. The
 derivative's DEF and GDS equal run 42's, and every layout of release 1.4
 rebuilt byte for byte (`runs/18_release_1_5.rst`).
+
+The wide-word derivative (release 1.6) holds the committed row in two
+`fakeram7_256x256`, for the SoC's memory plan with one 256-word SRAM type, in
+the compact derivative's die with its pins, function, latencies and block
+rate. Its row memory (`rtl_wide/mpp_row_memory.sv`) writes one 240-bit word
+for each block column, after the column's fourth row-return beat, and reads
+one word a block, so the SRAMs see half the accesses. The two SRAMs face one
+pin channel of 15.444 um for the 742 nets that leave it, and the corridor
+east of them widens to 12.798 um. Every file that names the SRAM takes the
+master from the level's `SRAM_MASTER`. `make DERIVATIVE=wide ...` builds and
+checks it, and run 47 signed it off (SIGNOFF PASS, `runs/19_wide.rst`).
+
+Release 1.6 is commit ccecdf6. On a clean clone of it, run 48 passed `make
+DERIVATIVE=wide signoff` (SIGNOFF PASS and every own check) and `signoff run
+signoff/dunoon_mpp_wide.toml --release` with nothing pending, built the
+derivative's views and trial top, and passed `make DERIVATIVE=compact
+signoff`, `make signoff` and `make GRADE=1g2 signoff` (base and mode header
+change) and `make rehearsal-signoff`. The wide-word derivative's DEF and GDS
+equal run 47's, and every layout of releases 1.4 and 1.5 rebuilt byte for
+byte (`runs/20_release_1_6.rst`, `doc/release_notes.rst`). Its layout
+pictures are `runs/*_wide.png`.
 
 ![Placement of the compact derivative, run 42, by unit: the SRAM row with narrower channels, the corridor at the north-east with the row-return logic, the paths below](runs/placement_compact.png)
 
@@ -83,35 +106,38 @@ slack on its paths, the timing models at SS and FF, power and IR drop are
 estimates. `make GRADE=1g2 ...` builds and checks the 1.2 GHz grade; without
 `GRADE`, make builds the 1.0 GHz grade. The compact derivative's figures are
 from run 42 at commit bf03e2d, its sign-off, own checks, views and trial top,
-which run 44 rebuilt byte for byte at commit 94cf3a5 (release 1.5).
+which run 44 rebuilt byte for byte at commit 94cf3a5 (release 1.5). The
+wide-word derivative's figures are from the sign-off of run 47 at commit
+2e11496 and from the views and trial top of run 45, on the same DEF and GDS,
+which run 48 rebuilt byte for byte at commit ccecdf6 (release 1.6).
 
-| Target | Specification | 1.0 GHz grade | 1.2 GHz grade | Compact derivative | Source |
-|---|---|---|---|---|---|
-| Clock, setup | 1.0 GHz or 1.2 GHz (833 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty; at least 20 ps at 1.0 GHz | +79.5 ps, TNS 0 | +26.7 ps, TNS 0 | +88.0 ps, TNS 0 | sign-off, func SS |
-| Hold | no violation at SS and FF, 10 ps post-route margin in the flow | +10.0 ps at FF | +11.3 ps at FF | +11.1 ps at FF | sign-off, func FF |
-| Scan shift | 100 MHz | +5.59 ns setup | +5.61 ns setup | +5.58 ns setup | sign-off, shift |
-| Port budgets | src_ 400, md_ 450, row_ 500, rc_ 550 ps outside, in both grades | met, port registers 9.1 ps off the mean arrival | met, 16.2 ps off | met, port registers 6.5 ps off the mean arrival | sign-off, clocks |
-| Clock slew | at most 60 ps | 28.5 ps, skew 16.2 ps, latency 220.2 ps at SS | 28.6 ps, skew 27.7 ps, latency 225.0 ps | 24.2 ps, skew 15.0 ps, latency 233.1 ps | sign-off, clocks |
-| Block rate | at most 8 cycles a block | 6 cycles | 6 cycles | 6 cycles | testbench run `workload` |
-| Sample latency | at most 12 cycles | 11 | 11 | 11 | every testbench run, RTL and netlists |
-| First sample to costs | at most 23 cycles | 17 | 17 | 17 | every testbench run, RTL and netlists |
-| Lanes per path | 6 or 8, nearer the planned size | 8 | 8 | 8 | run 01 |
-| Cells | ceiling 52,000 (about twice the first synthesis; the planned 48,000 corrected) | 25,124 synthesized, 30,371 placed with 420 spares (run 33) | 25,658 synthesized, 31,129 placed with 420 spares (run 33) | 25,297 synthesized, 30,613 placed with 432 spares | sign-off, size and placement |
-| Outline | W x 1.6 W at 54%, die 19,750 to 19,757 um2 | 111.186 x 177.660 um, 19,753 um2, 53.94% at the start, 56.6% routed | the same outline, 56.9% routed | 98.010 x 156.600 um, 15,348 um2 (goals: at most 98.10 x 156.96 um and 15,400 um2), 69.74% at the start, 73.13% routed | sign-off goals, floorplan check |
-| Pins | `src_` west, rest east, M4 and M6; those of 1.0 from release 1.1 on | as specified, every shape equal to 1.0's | the same pins | `src_` west, rest east, M4 and M6, release 1.0's moved by the rule of `scripts/pin_map.py` (`flow/pins_compact.txt`) | floorplan check, pin sheets |
-| Layers | signals M1 to M7 | nothing above M7 | nothing above M7 | nothing above M7 | sign-off, routing |
-| Broadcast registers | at most 32 loads | at most 21 | at most 19 | at most 21 | broadcast report, own checks |
-| Vt mix | SLVT at most 32% | 1.72% | 7.49% | 2.94% | own checks |
-| Scan | full scan, clock gating | 8 chains of 980 flops, 276 clock gates, shift simulated | the same | 8 chains of 980 or 981 flops (7,843 with the limit's bit 1 registers), 276 clock gates, shift simulated | own checks |
-| Equivalence | final netlist equal to RTL | the change's netlist proved equal to the patched RTL by the own check, and not to the release 1.3 RTL; the sign-off's rtl check rests 4 of 24,686 compare points on random cycles | proved likewise; the sign-off's rtl check proves all 24,686 compare points | the final netlist proved equal to the patched RTL by the own check; the sign-off's rtl check rests 2 of 24,686 compare points on random cycles | own checks, sign-off equiv and rtl |
-| Static IR drop | 3% per rail | 0.67% worst rail (estimate) | 0.68% worst rail (estimate) | 0.82% worst rail (estimate) | sign-off, ir |
-| Power | 1.0 GHz: at most 29.5 mW (release 1.1); 1.2 GHz: at most 33.0 mW; on the sustained workload at TT | 27.3 mW (estimate) | 31.4 mW (estimate) | 27.4 mW (estimate), goal 29.5 mW | sign-off, power and goals |
-| DRC, LVS | no error beyond a stock block's | 0 routing and DRC violations, LVS clean | the same | the same, on 36 of 160 windows | sign-off, drc and lvs |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30 and 19 of 20 | the same | the same, 29 of 30 and 19 of 20 | sign-off |
-| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin and latency sheet | of the changed layout, built and checked with the spare list and its states; LEF the same text as release 1.3's; trial top at 1.0 GHz, every slack positive (run 38) | the same for the 1.2 GHz grade; trial top at 1.2 GHz, every slack positive (run 38) | of its own layout, checked, with its pin sheet `doc/pin_sheet_compact.rst`; trial top of two compact macros at 1.0 GHz, every slack positive, views within 0.7 ps of flat (run 42) | `make views`, `make trial-top`, runs 20 and 38 |
-| Spare cells | groups of the kinds that fixes need, 1 to 2% of the cells, each kind within about 15 um of every logic cell | 420 in 35 groups (1.4%), every logic cell outside the SRAM pin channels within 12.96 um of each kind, 0.4 uW (run 33); after the change 378 free, and a free scan flop within 19.76 um | the same; after the change 378 free, a free scan flop within 19.73 um | 432 in 36 groups on a 15 um grid (1.43%), every logic cell outside the channels within 11.14 um of each kind, every spare free | own checks `spares`, `spare-counts` |
-| Metal-only ECO | a change in metal alone, built, timed and signed off against the frozen base | the mode header change: 7 spares, 3 of them new registers, 0 cells resized or moved, 3 renamed spare flops counted as added and removed, 23 nets rerouted, base layers, pins and outline frozen, SIGNOFF PASS; the rehearsal of run 34 rebuilt and signed off | the same change: 7 spares, 20 nets rerouted, SIGNOFF PASS | none: laid out from release 1.4's RTL | runs 36, 37 and 38 |
-| Sign-off | SIGNOFF PASS | base and change SIGNOFF PASS, the change also with `--release` | the same | SIGNOFF PASS (run 42) | runs 36 to 38 |
+| Target | Specification | 1.0 GHz grade | 1.2 GHz grade | Compact derivative | Wide-word derivative | Source |
+|---|---|---|---|---|---|---|
+| Clock, setup | 1.0 GHz or 1.2 GHz (833 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty; at least 20 ps at 1.0 GHz | +79.5 ps, TNS 0 | +26.7 ps, TNS 0 | +88.0 ps, TNS 0 | +65.7 ps, TNS 0 | sign-off, func SS |
+| Hold | no violation at SS and FF, 10 ps post-route margin in the flow | +10.0 ps at FF | +11.3 ps at FF | +11.1 ps at FF | +11.2 ps at FF | sign-off, func FF |
+| Scan shift | 100 MHz | +5.59 ns setup | +5.61 ns setup | +5.58 ns setup | +5.61 ns setup | sign-off, shift |
+| Port budgets | src_ 400, md_ 450, row_ 500, rc_ 550 ps outside, in both grades | met, port registers 9.1 ps off the mean arrival | met, 16.2 ps off | met, port registers 6.5 ps off the mean arrival | met, port registers 8.9 ps off | sign-off, clocks |
+| Clock slew | at most 60 ps | 28.5 ps, skew 16.2 ps, latency 220.2 ps at SS | 28.6 ps, skew 27.7 ps, latency 225.0 ps | 24.2 ps, skew 15.0 ps, latency 233.1 ps | 24.6 ps, skew 19.6 ps, latency 196.2 ps | sign-off, clocks |
+| Block rate | at most 8 cycles a block | 6 cycles | 6 cycles | 6 cycles | 6 cycles | testbench run `workload` |
+| Sample latency | at most 12 cycles | 11 | 11 | 11 | 11 | every testbench run, RTL and netlists |
+| First sample to costs | at most 23 cycles | 17 | 17 | 17 | 17 | every testbench run, RTL and netlists |
+| Lanes per path | 6 or 8, nearer the planned size | 8 | 8 | 8 | 8 | run 01 |
+| Cells | ceiling 52,000 (about twice the first synthesis; the planned 48,000 corrected) | 25,124 synthesized, 30,371 placed with 420 spares (run 33) | 25,658 synthesized, 31,129 placed with 420 spares (run 33) | 25,297 synthesized, 30,613 placed with 432 spares | 25,447 synthesized, 31,237 placed with 432 spares | sign-off, size and placement |
+| Outline | W x 1.6 W at 54%, die 19,750 to 19,757 um2 | 111.186 x 177.660 um, 19,753 um2, 53.94% at the start, 56.6% routed | the same outline, 56.9% routed | 98.010 x 156.600 um, 15,348 um2 (goals: at most 98.10 x 156.96 um and 15,400 um2), 69.74% at the start, 73.13% routed | the compact outline, 69.52% at the start, 73.29% routed; two 256x256 SRAMs around one channel of 15.444 um, corridor 12.798 um | sign-off goals, floorplan check |
+| Pins | `src_` west, rest east, M4 and M6; those of 1.0 from release 1.1 on | as specified, every shape equal to 1.0's | the same pins | `src_` west, rest east, M4 and M6, release 1.0's moved by the rule of `scripts/pin_map.py` (`flow/pins_compact.txt`) | the compact derivative's pins; the pin sheet differs only in the clock insertion delay | floorplan check, pin sheets |
+| Layers | signals M1 to M7 | nothing above M7 | nothing above M7 | nothing above M7 | nothing above M7 | sign-off, routing |
+| Broadcast registers | at most 32 loads | at most 21 | at most 19 | at most 21 | at most 20 | broadcast report, own checks |
+| Vt mix | SLVT at most 32% | 1.72% | 7.49% | 2.94% | 1.05% | own checks |
+| Scan | full scan, clock gating | 8 chains of 980 flops, 276 clock gates, shift simulated | the same | 8 chains of 980 or 981 flops (7,843 with the limit's bit 1 registers), 276 clock gates, shift simulated | 8 chains of 987 or 988 flops (7,902), 276 clock gates, shift simulated | own checks |
+| Equivalence | final netlist equal to RTL | the change's netlist proved equal to the patched RTL by the own check, and not to the release 1.3 RTL; the sign-off's rtl check rests 4 of 24,686 compare points on random cycles | proved likewise; the sign-off's rtl check proves all 24,686 compare points | the final netlist proved equal to the patched RTL by the own check; the sign-off's rtl check rests 2 of 24,686 compare points on random cycles | the final netlist proved equal to the derivative's RTL by the own check; the sign-off's rtl check rests 4 of 24,839 compare points on random cycles | own checks, sign-off equiv and rtl |
+| Static IR drop | 3% per rail | 0.67% worst rail (estimate) | 0.68% worst rail (estimate) | 0.82% worst rail (estimate) | 0.82% worst rail (estimate) | sign-off, ir |
+| Power | 1.0 GHz: at most 29.5 mW (release 1.1); 1.2 GHz: at most 33.0 mW; on the sustained workload at TT | 27.3 mW (estimate) | 31.4 mW (estimate) | 27.4 mW (estimate), goal 29.5 mW | 26.5 mW (estimate), goal 29.5 mW | sign-off, power and goals |
+| DRC, LVS | no error beyond a stock block's | 0 routing and DRC violations, LVS clean | the same | the same, on 36 of 160 windows | the same, on 36 of 160 windows | sign-off, drc and lvs |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30 and 19 of 20 | the same | the same, 29 of 30 and 19 of 20 | the same, none surviving in the new row memory | sign-off |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin and latency sheet | of the changed layout, built and checked with the spare list and its states; LEF the same text as release 1.3's; trial top at 1.0 GHz, every slack positive (run 38) | the same for the 1.2 GHz grade; trial top at 1.2 GHz, every slack positive (run 38) | of its own layout, checked, with its pin sheet `doc/pin_sheet_compact.rst`; trial top of two compact macros at 1.0 GHz, every slack positive, views within 0.7 ps of flat (run 42) | of its own layout, checked, with its pin sheet `doc/pin_sheet_wide.rst`; trial top of two wide-word macros at 1.0 GHz, every slack positive, views within 1.2 ps of flat (run 45) | `make views`, `make trial-top`, runs 20 and 38 |
+| Spare cells | groups of the kinds that fixes need, 1 to 2% of the cells, each kind within about 15 um of every logic cell | 420 in 35 groups (1.4%), every logic cell outside the SRAM pin channels within 12.96 um of each kind, 0.4 uW (run 33); after the change 378 free, and a free scan flop within 19.76 um | the same; after the change 378 free, a free scan flop within 19.73 um | 432 in 36 groups on a 15 um grid (1.43%), every logic cell outside the channels within 11.14 um of each kind, every spare free | 432 in 36 groups on a 15 um grid (1.40%), every logic cell outside the channel within 11.18 um of each kind, every spare free | own checks `spares`, `spare-counts` |
+| Metal-only ECO | a change in metal alone, built, timed and signed off against the frozen base | the mode header change: 7 spares, 3 of them new registers, 0 cells resized or moved, 3 renamed spare flops counted as added and removed, 23 nets rerouted, base layers, pins and outline frozen, SIGNOFF PASS; the rehearsal of run 34 rebuilt and signed off | the same change: 7 spares, 20 nets rerouted, SIGNOFF PASS | none: laid out from release 1.4's RTL | none: laid out from release 1.4's RTL with the wide row memory | runs 36, 37 and 38 |
+| Sign-off | SIGNOFF PASS | base and change SIGNOFF PASS, the change also with `--release` | the same | SIGNOFF PASS (run 42) | SIGNOFF PASS (run 47) | runs 36 to 38 |
 
 The sign-off's DRC runs the deck on a sample of the die's windows by its
 own design (44 of 216 windows of 10 um in each run), so each run checks
@@ -120,8 +146,8 @@ stands beside it.
 
 ## Open items
 
-Every target in the table is met and signed off in both grades and in the
-compact derivative. These items stay open:
+Every target in the table is met and signed off in both grades and in both
+derivatives. These items stay open:
 
 - The SRAM has a typical timing view only, so its paths, the SS and FF
   timing models, the power and the IR drop are estimates. The power also
@@ -188,6 +214,20 @@ compact derivative. These items stay open:
 - No second change was made on top of the mode header change. The scan
   capture of its three new registers is not simulated, as for every
   register.
+- In the wide-word derivative a row block whose framing breaks before its
+  fourth beat writes nothing, where the four-bank memory keeps the word of its
+  first two beats. That no read within the row-return rules can tell the two
+  apart rests on reasoning (the specification, Row memory), not on a test.
+- The wide-word derivative keeps the hold padding. Repairing only missed
+  endpoints saved 1,394 cells there, but left 9.6 ps of hold at FF in the flow
+  and 8.2 ps in sign-off (run 46).
+- The wide-word derivative's sign-off rtl check rests 4 of 24,839 compare
+  points on random cycles (`cost_unit.group_sad` bits). The own equivalence
+  check proves its final netlist in full.
+- The wide-word derivative's setup slack is 22 ps below the compact
+  derivative's (+65.7 against +88.0 ps). Its worst paths stay in the logic
+  region, where the tree clocks the launching registers 36 to 43 ps after the
+  capturing ones, and no skew was set on purpose.
 
 ## Build and test
 
@@ -196,8 +236,8 @@ The test command is
     make ci
 
 CI runs it through `.ci/run`, one step at a time (`ci-model`,
-`ci-function`, `ci-flow`, `ci-grade`, `ci-derivative`), and prints how many
-passed. It runs
+`ci-function`, `ci-flow`, `ci-grade`, `ci-derivative`, `ci-wide`), and prints
+how many passed. It runs
 the model's self-checks, `signoff run --only
 lock,design,bench,coverage,mutants`, the testbench of the SRAM bank clock
 gates with its three fault patches, the mode header change's cases against
@@ -211,9 +251,13 @@ RTL, and the early sign-off on the placed DEF. `ci-grade` repeats the flow
 steps for the 1.2 GHz grade, up to its early sign-off. `ci-derivative` checks
 the compact pin list against its rule (`make check-pin-lists`, with a moved
 pin that must fail it) and repeats the flow steps for the compact
-derivative, up to its early sign-off. CI took 8.4 minutes on a clean clone of commit d190eeb
-on an otherwise idle machine (five steps, the compact derivative included), and 8.9
-minutes on one of commit bf03e2d.
+derivative, up to its early sign-off. `ci-wide` runs the wide-word
+derivative's `--only lock,design,bench,coverage,mutants` on its own RTL and
+its two-bank gating bench with six fault runs, then repeats the flow steps
+for it, up to its early sign-off. CI took 11.7 minutes on a clean clone of
+commit 2e11496 on an otherwise idle machine (six steps, both derivatives
+included), against 8.4 minutes for the five steps of commit d190eeb, and 10.9
+minutes on one of commit ccecdf6 beside the release run.
 
 `make` builds the 1.0 GHz grade's layout from RTL to GDS, and `make
 GRADE=1g2` the 1.2 GHz grade's, with `flow/config_1g2.mk`, in
@@ -223,7 +267,13 @@ DERIVATIVE=compact` builds the compact derivative with
 `flow/config_compact.mk` in `build/flow_compact`, from the patched RTL that
 `make mode-header-source` writes; its `signoff` runs its sign-off and own
 checks, its views, pictures and trial top read its own final layout, and the
-targets of the metal-only change refuse to run. After detailed routing, a
+targets of the metal-only change refuse to run. `make DERIVATIVE=wide`
+builds the wide-word derivative with `flow/config_wide.mk` in
+`build/flow_wide`, from the RTL that `make wide-source` assembles (the
+patched copy with `rtl_wide/mpp_row_memory.sv` in place of the four-bank row
+memory), and takes every target of the compact derivative; `make
+write-toggles` counts the SRAM write data toggles of a level's RTL on the
+workload. After detailed routing, a
 post-route ECO stage (`flow/eco.tcl`, `make eco`) extracts the layout and
 repairs what lies below its margins (20 ps setup, 10 ps hold, and the slew,
 capacitance and fanout limits), and copies the routed database unchanged
@@ -272,12 +322,13 @@ tools is in `tools/`.
 | `doc/` | specification, interface, design review, verification, integration notes with the pin sheet, release notes |
 | `eco/` | metal-only patches with their format and procedure, and the RTL, model and specification patch of release 1.4 |
 | `rtl/` | SystemVerilog of `dunoon_mpp` |
+| `rtl_wide/` | the wide-word derivative's row memory, which takes the place of `rtl/mpp_row_memory.sv` in its RTL |
 | `model/` | Python reference model and the case generator |
-| `tests/` | testbench, scan, four-state and clock-gating benches, the project's SRAM and clock-gate models, generated cases, those of the mode header change among them |
+| `tests/` | testbench, scan, four-state and clock-gating benches (four-bank and two-bank), the project's SRAM models and clock-gate model, the write data toggle count, generated cases, those of the mode header change among them |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the layout flow, the period set by each grade |
-| `flow/` | flow settings of each grade and of the compact derivative, floorplan generator for both outlines, layout hooks, the pin list of release 1.0 and the compact one derived from it, spare plans |
-| `integration/` | trial tops of two macros from the hand-off views, of the release outline and of the compact one |
+| `flow/` | flow settings of each grade and of both derivatives, floorplan generator for both outlines and both SRAM rows, layout hooks, the pin list of release 1.0 and the compact one derived from it, spare plans |
+| `integration/` | trial tops of two macros from the hand-off views, of the release outline and of the compact one, for either derivative |
 | `scripts/` | checks on the placed and final design, view check, pin sheet, manifest, pin list, power and path reports |
-| `signoff/` | sign-off configuration and the specification's limits of each grade and of the compact derivative, and the configurations of the mode header change and of the rehearsal |
+| `signoff/` | sign-off configuration and the specification's limits of each grade and of both derivatives, and the configurations of the mode header change and of the rehearsal |
 | `tools/` | tool-specific scripts, make include and notes |
 | `runs/` | run table, run records, the sign-off record and the layout pictures |
