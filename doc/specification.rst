@@ -877,6 +877,12 @@ the wider corridor still 1 by 6, 36 groups and 432 cells, 1.40% of the placed
 cells, with every logic cell outside the channel within 11.18 um of a spare
 of each kind (run 45).
 
+Hold is repaired as in the compact derivative, with the padding and the
+post-route mend. Repairing only the endpoints below the margin saved 1,394
+cells and 115 um2, but read 9.6 ps at FF in the flow and 8.2 ps in sign-off,
+under the post-route margin of 10 ps (run 46), where the padding gives 11.5
+and 11.2 ps (run 45).
+
 .. list-table:: The derivative against release 1.5, from the sign-off of
    each final layout (runs 42 and 45)
    :header-rows: 1
