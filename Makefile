@@ -499,13 +499,17 @@ $(VIEWS_DIR)/check.rpt: $(VIEWS) $(VIEWS_DIR)/pin_sheet.rst $(VIEW_SPARES) $(VIE
 	echo "pin sheet: $(PIN_SHEET) is the sheet of this layout" >> $@
 	cat $@
 
+# scan DEF, its check report, and the test protocol and patterns in STIL (rules in scripts/scan_views.mk)
+SCAN_VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.scandef .stil _patterns.stil) $(VIEWS_DIR)/scan_check.rpt
+
 # manifest, written last and on every run, because the commit and the run label change apart from the views
 # The SS and FF models time the row memory with its typical view, and the check report prints their figures.
 VIEW_ESTIMATES = $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib $(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib $(VIEWS_DIR)/check.rpt
 
-$(VIEWS_DIR)/MANIFEST: $(VIEWS_DIR)/check.rpt $(call content,scripts/views_manifest.py) FORCE
+$(VIEWS_DIR)/MANIFEST: $(VIEWS_DIR)/check.rpt $(SCAN_VIEWS) $(call content,scripts/views_manifest.py) FORCE
 	python3 scripts/views_manifest.py --design $(DESIGN_NAME) --run "$(RUN)" \
-	  --files $(VIEWS) $(VIEWS_DIR)/pin_sheet.rst $(VIEW_SPARES) $(VIEWS_DIR)/check.rpt --estimates $(VIEW_ESTIMATES) -o $@
+	  --files $(VIEWS) $(VIEWS_DIR)/pin_sheet.rst $(VIEW_SPARES) $(VIEWS_DIR)/check.rpt $(SCAN_VIEWS) \
+	  --estimates $(VIEW_ESTIMATES) -o $@
 	cat $@
 
 .PHONY: views
@@ -744,6 +748,9 @@ include scripts/own_checks.mk
 include scripts/eco_metal.mk
 include scripts/mode_header.mk
 include scripts/wide.mk
+include scripts/scan_test.mk
+# after the scan test's make file, whose SCAN_PATTERNS the scan views read
+include scripts/scan_views.mk
 
 # the whole sign-off of the base's final layout and its own checks, then the same for the mode header change;
 # a derivative has no change, so its own layout and its own checks alone

@@ -184,8 +184,8 @@ MODE_HEADER_CHECKED = CHECKS_DIR=$(MODE_HEADER_CHECKS_DIR) CHECKED_ODB=$(MODE_HE
   CHECK_EQUIV_SOURCE=$(MODE_HEADER_EQUIV_DIR) OWN_CHECKS="$(MODE_HEADER_OWN_CHECKS)"
 
 # The count compares the change's final DEF with the base's, because the stages before it are the base's.
-MODE_HEADER_OWN_CHECKS = scan fourstate-rtl fourstate-netlist gating gating-netlist vt-mix outline spares \
-  spares-fault spare-counts-eco spare-counts-eco-fault broadcast equivalence
+MODE_HEADER_OWN_CHECKS = scan scan-def scan-test scan-test-fault fourstate-rtl fourstate-netlist gating gating-netlist \
+  vt-mix outline spares spares-fault spare-counts-eco spare-counts-eco-fault broadcast equivalence
 
 .PHONY: mode-header-checks
 mode-header-checks:

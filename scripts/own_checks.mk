@@ -26,7 +26,7 @@ include tools/own_checks.mk
 # the final netlist and database are written with the final DEF
 $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.def
 
-OWN_CHECKS ?= scan fourstate-rtl fourstate-netlist gating gating-netlist vt-mix outline spares spares-fault spare-counts spare-counts-fault broadcast equivalence
+OWN_CHECKS ?= scan scan-def scan-test scan-test-fault fourstate-rtl fourstate-netlist gating gating-netlist vt-mix outline spares spares-fault spare-counts spare-counts-fault broadcast equivalence
 
 # every check runs, and the target fails at the end if any did
 .PHONY: own-checks
