@@ -695,13 +695,15 @@ equivalence: $(EQUIV_DIR)/pass
 early: $(RESULTS_DIR)/3_place.odb.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff_early$(GRADE_SUFFIX) -j $(NUM_CORES)
 
-# the checks of every landing: model, testbench and mutants, the mode header change's cases and testbench, then
-# the flow through placement in the 1.0 GHz grade, the 1.2 GHz grade and both derivatives
+# the checks of every landing: model, fault simulator, testbench and mutants, the mode header change's cases and
+# testbench, then the flow through placement in the 1.0 GHz grade (with its scan chains and a short scan test), the
+# 1.2 GHz grade and both derivatives
 .PHONY: ci ci-model ci-function
 ci: ci-model ci-function ci-flow ci-grade ci-derivative ci-wide
 
 ci-model:
 	python3 model/test_model.py
+	$(MAKE) --no-print-directory check-fault-sim
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function$(GRADE_SUFFIX) -j $(NUM_CORES)
@@ -740,6 +742,7 @@ ci-flow:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) checks
+	$(if $(GRADE)$(DERIVATIVE),,$(MAKE) check-scan-placed)
 	$(MAKE) check-placed-fault
 	$(MAKE) check-port-nets-fault
 	$(MAKE) equivalence
@@ -751,6 +754,7 @@ include scripts/wide.mk
 include scripts/scan_test.mk
 # after the scan test's make file, whose SCAN_PATTERNS the scan views read
 include scripts/scan_views.mk
+include scripts/fault_grade.mk
 
 # the whole sign-off of the base's final layout and its own checks, then the same for the mode header change;
 # a derivative has no change, so its own layout and its own checks alone

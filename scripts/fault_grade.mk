@@ -1,0 +1,98 @@
+# stuck-at fault grading of the level's final netlist with the project's fault simulator
+FAULT_SIM_DIR ?= build/fault_sim
+FAULT_SIM = $(FAULT_SIM_DIR)/fault_sim
+FAULT_SIM_SOURCES = $(sort $(wildcard scripts/fault_sim/*.cpp scripts/fault_sim/*.h))
+
+$(FAULT_SIM): $(FAULT_SIM_SOURCES)
+	@mkdir -p $(@D)
+	g++ -O2 -std=c++17 -pthread -o $@.new $(filter %.cpp,$^)
+	mv $@.new $@
+
+FAULT_GRADE_DIR = $(CHECKS_DIR)/fault-grade
+FAULT_GRADE_PATTERNS ?= $(SCAN_PATTERNS)
+FAULT_GRADE_RANDOM ?= 65536
+FAULT_GRADE_SEED ?= 1
+FAULT_GRADE_THREADS ?= 4
+FAULT_GRADE_SOLVER ?= z3 -dimacs
+FAULT_GRADE_SOLVER_TIMEOUT ?= 10
+FAULT_GRADE_SOLVER_BUDGET ?= 1800
+
+# the scan test's patterns, then random ones, then the solver on what is left
+# The flow's variables are read for the level's Liberty files only, so they are not a prerequisite.
+$(FAULT_GRADE_DIR)/fault_grade.rpt: $(FAULT_SIM) $(FAULT_GRADE_PATTERNS) $(CHECKED_NETLIST) scripts/fault_grade.py
+	@mkdir -p $(@D)
+	@test -s $(FLOW_VARS) || { echo "fault-grade: no $(FLOW_VARS), run make vars first"; exit 1; }
+	. $(FLOW_VARS) && python3 scripts/fault_grade.py grade --simulator $(FAULT_SIM) --netlist $(CHECKED_NETLIST) \
+	  --liberty "$$LIB_FILES" --patterns $(FAULT_GRADE_PATTERNS) --def $(CHECKED_DEF) --level $(SCAN_TEST_LEVEL) \
+	  --random $(FAULT_GRADE_RANDOM) --seed $(FAULT_GRADE_SEED) --rare-low rst_n --threads $(FAULT_GRADE_THREADS) \
+	  --solver "$(FAULT_GRADE_SOLVER)" --solver-timeout $(FAULT_GRADE_SOLVER_TIMEOUT) \
+	  --solver-budget $(FAULT_GRADE_SOLVER_BUDGET) --out $(@D) > $(@D)/grade.log \
+	  || { tail -n 20 $(@D)/grade.log; exit 1; }
+	tail -n 48 $@
+
+# a grade's level is its mode header change, a derivative's level its own layout
+.PHONY: fault-grade fault-grade-level
+ifneq ($(DERIVATIVE),)
+fault-grade: fault-grade-level
+else
+fault-grade:
+	@$(MAKE) --no-print-directory fault-grade-level $(MODE_HEADER_CHECKED)
+endif
+
+# The patterns that the solver found join the set only once they pass the scan test like the others.
+FAULT_FOUND_DIR = $(FAULT_GRADE_DIR)/found
+
+fault-grade-level: $(FAULT_GRADE_DIR)/fault_grade.rpt
+	@rm -rf $(FAULT_FOUND_DIR)
+	@$(MAKE) --no-print-directory check-scan-test CHECKS_DIR=$(FAULT_FOUND_DIR) \
+	  SCAN_TEST_GIVEN=$(FAULT_GRADE_DIR)/found_patterns.json > $(FAULT_GRADE_DIR)/found.log 2>&1 \
+	  || { tail -n 5 $(FAULT_GRADE_DIR)/found.log; echo "fault-grade: the found patterns fail the scan test"; exit 1; }
+	@grep -E '^(patterns|bits compared|mismatches):' $(FAULT_FOUND_DIR)/scan-test/scan_test.rpt
+	@echo "fault-grade: the found patterns pass the scan test, see $(FAULT_FOUND_DIR)/scan-test/scan_test.rpt"
+
+# the hand-counted case, then a copy of its count with one fault in another class, which must fail
+FAULT_CASE = tests/cases/fault_sim
+FAULT_CASE_DIR = $(CHECKS_DIR)/fault-sim
+FAULT_CASE_LIBS = $(addprefix $(FLOW_HOME)/platforms/$(PLATFORM)/lib/NLDM/,asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib)
+
+.PHONY: check-fault-sim
+check-fault-sim: $(FAULT_SIM)
+	@rm -rf $(FAULT_CASE_DIR) && mkdir -p $(FAULT_CASE_DIR)
+	$(FAULT_SIM) --netlist $(FAULT_CASE)/case.v --liberty "$(FAULT_CASE_LIBS)" --patterns $(FAULT_CASE)/patterns.json \
+	  --check-expected --verify 100 --solver "$(FAULT_GRADE_SOLVER) -T:$(FAULT_GRADE_SOLVER_TIMEOUT)" --threads 1 \
+	  --work $(FAULT_CASE_DIR) --faults $(FAULT_CASE_DIR)/faults.tsv --result $(FAULT_CASE_DIR)/result.json \
+	  --found $(FAULT_CASE_DIR)/found_patterns.json 2> $(FAULT_CASE_DIR)/fault_sim.log \
+	  || { cat $(FAULT_CASE_DIR)/fault_sim.log; exit 1; }
+	python3 scripts/fault_grade.py compare --faults $(FAULT_CASE_DIR)/faults.tsv --expected $(FAULT_CASE)/expected.tsv
+	sed 's/^g_nor\tA\t0\tpattern_found$$/g_nor\tA\t0\tdetected/' $(FAULT_CASE)/expected.tsv \
+	  > $(FAULT_CASE_DIR)/expected_wrong.tsv
+	@test "$$(diff $(FAULT_CASE)/expected.tsv $(FAULT_CASE_DIR)/expected_wrong.tsv | grep -c '^>')" = 1 \
+	  || { echo "check-fault-sim: the wrong count does not differ in exactly one line"; exit 1; }
+	@if python3 scripts/fault_grade.py compare --faults $(FAULT_CASE_DIR)/faults.tsv \
+	  --expected $(FAULT_CASE_DIR)/expected_wrong.tsv; then \
+	  echo "check-fault-sim: a wrong hand count passed"; exit 1; fi
+	@echo "check-fault-sim: the lists equal the hand count, and a wrong count fails, as it must"
+
+# Faults of the grading are put into copies of the netlist, one each, and run through the scan test with the
+# graded patterns. The test must fail on those detected by its patterns and those credited to the shift, and
+# pass on the rest, and it must fail on a fault of a found pattern when it runs the found patterns.
+FAULT_AGREE_DIR = $(FAULT_GRADE_DIR)/agreement
+
+.PHONY: fault-grade-agreement fault-grade-agreement-level
+ifneq ($(DERIVATIVE),)
+fault-grade-agreement: fault-grade-agreement-level
+else
+fault-grade-agreement:
+	@$(MAKE) --no-print-directory fault-grade-agreement-level $(MODE_HEADER_CHECKED)
+endif
+
+fault-grade-agreement-level: $(FAULT_GRADE_DIR)/fault_grade.rpt $(SCAN_TEST_DEF) $(CHECK_MODELS)
+	@rm -rf $(FAULT_AGREE_DIR) && mkdir -p $(FAULT_AGREE_DIR)
+	python3 scripts/fault_grade.py select --faults $(FAULT_GRADE_DIR)/faults.tsv --patterns $(FAULT_GRADE_PATTERNS) \
+	  -o $(FAULT_AGREE_DIR)/faults.txt
+	. $(FLOW_VARS) && python3 scripts/fault_grade.py agree --list $(FAULT_AGREE_DIR)/faults.txt \
+	  --netlist $(CHECKED_NETLIST) --runs $(FAULT_AGREE_DIR) --target check-scan-test \
+	  --set SCAN_TEST_DEF=$(SCAN_TEST_DEF) --set CHECK_MODELS=$(CHECK_MODELS) --simulator $(FAULT_SIM) \
+	  --liberty "$$LIB_FILES" --patterns $(FAULT_GRADE_PATTERNS) --found-patterns $(FAULT_GRADE_DIR)/found_patterns.json \
+	  -o $(FAULT_AGREE_DIR)/agreement.rpt
