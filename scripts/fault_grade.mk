@@ -39,16 +39,20 @@ fault-grade:
 	@$(MAKE) --no-print-directory fault-grade-level $(MODE_HEADER_CHECKED)
 endif
 
-# The patterns that the solver found join the set only once they pass the scan test like the others.
-FAULT_FOUND_DIR = $(FAULT_GRADE_DIR)/found
+# The random patterns that detect a fault first, and those that the solver found, join the set only once they pass
+# the scan test like the others.
+define fault_grade_scan_test
+@rm -rf $(FAULT_GRADE_DIR)/$(1)
+@$(MAKE) --no-print-directory check-scan-test CHECKS_DIR=$(FAULT_GRADE_DIR)/$(1) \
+  SCAN_TEST_GIVEN=$(FAULT_GRADE_DIR)/$(1)_patterns.json > $(FAULT_GRADE_DIR)/$(1).log 2>&1 \
+  || { tail -n 5 $(FAULT_GRADE_DIR)/$(1).log; echo "fault-grade: the $(1) patterns fail the scan test"; exit 1; }
+@grep -E '^(patterns|bits compared|mismatches):' $(FAULT_GRADE_DIR)/$(1)/scan-test/scan_test.rpt
+@echo "fault-grade: the $(1) patterns pass the scan test, see $(FAULT_GRADE_DIR)/$(1)/scan-test/scan_test.rpt"
+endef
 
 fault-grade-level: $(FAULT_GRADE_DIR)/fault_grade.rpt
-	@rm -rf $(FAULT_FOUND_DIR)
-	@$(MAKE) --no-print-directory check-scan-test CHECKS_DIR=$(FAULT_FOUND_DIR) \
-	  SCAN_TEST_GIVEN=$(FAULT_GRADE_DIR)/found_patterns.json > $(FAULT_GRADE_DIR)/found.log 2>&1 \
-	  || { tail -n 5 $(FAULT_GRADE_DIR)/found.log; echo "fault-grade: the found patterns fail the scan test"; exit 1; }
-	@grep -E '^(patterns|bits compared|mismatches):' $(FAULT_FOUND_DIR)/scan-test/scan_test.rpt
-	@echo "fault-grade: the found patterns pass the scan test, see $(FAULT_FOUND_DIR)/scan-test/scan_test.rpt"
+	$(call fault_grade_scan_test,useful)
+	$(call fault_grade_scan_test,found)
 
 # the hand-counted case, then a copy of its count with one fault in another class, which must fail
 FAULT_CASE = tests/cases/fault_sim

@@ -82,8 +82,8 @@ def grade(args):
     work = os.path.join(args.out, "work")
     os.makedirs(work, exist_ok=True)
     paths = {name: os.path.join(args.out, name) for name in
-             ("faults.tsv", "result.json", "found_patterns.json", "fault_sim.log", "fault_grade.rpt",
-              "fault_grade.json")}
+             ("faults.tsv", "result.json", "found_patterns.json", "useful_patterns.json", "fault_sim.log",
+              "fault_grade.rpt", "fault_grade.json")}
     for path in paths.values():
         if os.path.exists(path):
             os.remove(path)
@@ -93,7 +93,7 @@ def grade(args):
                "--threads", str(args.threads), "--work", work, "--level", args.level, "--verify", str(args.verify),
                "--solver", f"{args.solver} -T:{args.solver_timeout}", "--sat-budget", str(args.solver_budget),
                "--faults", paths["faults.tsv"], "--result", paths["result.json"],
-               "--found", paths["found_patterns.json"]]
+               "--found", paths["found_patterns.json"], "--useful", paths["useful_patterns.json"]]
     for name in args.rare_low:
         command += ["--rare-low", name]
     start = time.time()
@@ -164,6 +164,8 @@ def grade(args):
     add(f"patterns: {args.patterns} ({given} of the scan test, seed {patterns.get('seed', '?')}), then "
         f"{result['random_patterns']} random (seed {result['seed']}"
         + (f", {', '.join(args.rare_low)} at 0 in one pattern of eight" if args.rare_low else "") + ")")
+    add(f"random patterns that detect a fault first: {result['useful_patterns']}, in useful_patterns.json for the "
+        "scan test")
     add("capture model: scan_en 0, scan_in at 0, inputs from the pattern, one clock edge; each chain flop takes D "
         "(SI where SE is 1) when the latched ENA | SE of every clock gate on its clock path is 1, else holds")
     add(f"fault model: stuck-at 0 and 1 on every pin of every logic cell, functions from the Liberty files, "
@@ -263,7 +265,8 @@ def grade(args):
         handle.write("\n".join(report) + "\n")
     summary = {
         "design": patterns.get("design"), "level": args.level, "netlist": args.netlist, "patterns": args.patterns,
-        "scan_test_patterns": given, "random_patterns": result["random_patterns"], "seed": result["seed"],
+        "scan_test_patterns": given, "random_patterns": result["random_patterns"],
+        "useful_patterns": result["useful_patterns"], "seed": result["seed"],
         "faults": total, "left_out": result["left_out"],
         "physical_cells": sum(physical.values()) if args.def_file else None,
         "detected": detected, "detected_by_scan_test": detected_given, "shift": shift,

@@ -21,6 +21,7 @@ struct Settings {
   std::string faults_out;
   std::string result_out;
   std::string found_out;
+  std::string useful_out;
   std::string level;
   std::vector<std::string> rare_low;
   std::string solver;
@@ -36,7 +37,7 @@ struct Settings {
 const char *usage =
     "usage: fault_sim --netlist FILE --liberty FILE... --patterns FILE [--random N] [--seed N]\n"
     "                 [--rare-low INPUT] [--threads N] [--solver COMMAND] [--sat-budget SECONDS] [--work DIR]\n"
-    "                 [--check-expected] [--verify N] [--faults FILE] [--result FILE] [--found FILE] [--level LABEL]\n"
+    "                 [--check-expected] [--verify N] [--faults FILE] [--result FILE] [--found FILE] [--useful FILE] [--level LABEL]\n"
     "                 [--clock PORT] [--scan-enable PORT] [--spare-prefix TEXT] [--scan-in-value 0|1]\n";
 
 Settings parse(int argc, char **argv) {
@@ -65,6 +66,7 @@ Settings parse(int argc, char **argv) {
     else if (option == "--faults") settings.faults_out = value(index);
     else if (option == "--result") settings.result_out = value(index);
     else if (option == "--found") settings.found_out = value(index);
+    else if (option == "--useful") settings.useful_out = value(index);
     else if (option == "--level") settings.level = value(index);
     else if (option == "--clock") settings.design.clock = value(index);
     else if (option == "--scan-enable") settings.design.scan_enable = value(index);
@@ -409,8 +411,8 @@ int main(int argc, char **argv) {
       }
     }
 
-    if (!settings.found_out.empty()) {
-      std::ofstream out(settings.found_out);
+    auto write_patterns = [&](const std::string &path, const PatternSet &set, const std::vector<int> &chosen) {
+      std::ofstream out(path);
       out << "{\n \"design\": " << quote(design.netlist.module) << ", \"level\": " << quote(settings.level)
           << ", \"netlist\": " << quote(settings.design.netlist) << ", \"seed\": " << settings.seed
           << ", \"generator\": \"scripts/fault_sim\",\n \"inputs\": [";
@@ -419,13 +421,31 @@ int main(int argc, char **argv) {
       out << "],\n \"flops\": [";
       for (size_t index = 0; index < design.flops.size(); ++index) out << (index ? ", " : "") << quote(design.flops[index].name);
       out << "],\n \"patterns\": [";
-      for (int pattern = 0; pattern < found.count; ++pattern) {
+      for (size_t number = 0; number < chosen.size(); ++number) {
+        int pattern = chosen[number];
         std::string inputs, states;
-        for (size_t index = 0; index < design.inputs.size(); ++index) inputs += found.bit(found.inputs, pattern, index) ? '1' : '0';
-        for (size_t index = 0; index < design.flops.size(); ++index) states += found.bit(found.states, pattern, index) ? '1' : '0';
-        out << (pattern ? ",\n  " : "\n  ") << "{\"inputs\": \"" << inputs << "\", \"state\": \"" << states << "\"}";
+        for (size_t index = 0; index < design.inputs.size(); ++index) inputs += set.bit(set.inputs, pattern, index) ? '1' : '0';
+        for (size_t index = 0; index < design.flops.size(); ++index) states += set.bit(set.states, pattern, index) ? '1' : '0';
+        out << (number ? ",\n  " : "\n  ") << "{\"inputs\": \"" << inputs << "\", \"state\": \"" << states << "\"}";
       }
       out << "\n ]\n}\n";
+    };
+
+    if (!settings.found_out.empty()) {
+      std::vector<int> chosen(found.count);
+      for (int pattern = 0; pattern < found.count; ++pattern) chosen[pattern] = pattern;
+      write_patterns(settings.found_out, found, chosen);
+    }
+
+    // the random patterns that were first to detect some fault, so that the scan test can run them too
+    std::set<int> first;
+    for (const Fault &fault : design.faults)
+      if (fault.cls == FaultClass::Detected && fault.pattern >= given.count && fault.pattern < given.count + random.count)
+        first.insert(fault.pattern - given.count);
+    if (!settings.useful_out.empty()) {
+      write_patterns(settings.useful_out, random, std::vector<int>(first.begin(), first.end()));
+      std::cerr << "fault_sim: " << first.size() << " random patterns detect a fault first, written to "
+                << settings.useful_out << "\n";
     }
 
     std::map<std::string, long> classes, reasons;
@@ -455,7 +475,8 @@ int main(int argc, char **argv) {
            << ",\n \"classes\": " << map_out(classes) << ",\n \"reasons\": " << map_out(reasons)
            << ",\n \"scan_test_patterns\": " << given.count << ",\n \"detected_after_scan_test\": " << after_given
            << ",\n \"random_patterns\": " << random.count << ",\n \"seed\": " << settings.seed
-           << ",\n \"detected_after_random\": " << after_random << ",\n \"found_patterns\": " << found.count
+           << ",\n \"detected_after_random\": " << after_random << ",\n \"useful_patterns\": " << first.size()
+           << ",\n \"found_patterns\": " << found.count
            << ",\n \"solver\": {\"command\": " << quote(settings.solver) << ", \"budget_s\": " << number(settings.sat_budget)
            << ", \"queries\": " << queries << ", \"unsatisfiable\": " << proved << ", \"satisfiable\": " << satisfied
            << ", \"unknown\": " << unknown << ", \"not_tried\": " << not_tried << ", \"largest_clauses\": " << largest
