@@ -91,12 +91,15 @@ fault-grade-agreement:
 	@$(MAKE) --no-print-directory fault-grade-agreement-level $(MODE_HEADER_CHECKED)
 endif
 
+# The flow's variables are read in a subshell of their own: exported into the scan test's make, they would change
+# its record of the synthesis settings and make it synthesize and lay out the level again.
 fault-grade-agreement-level: $(FAULT_GRADE_DIR)/fault_grade.rpt $(SCAN_TEST_DEF) $(CHECK_MODELS)
 	@rm -rf $(FAULT_AGREE_DIR) && mkdir -p $(FAULT_AGREE_DIR)
 	python3 scripts/fault_grade.py select --faults $(FAULT_GRADE_DIR)/faults.tsv --patterns $(FAULT_GRADE_PATTERNS) \
 	  -o $(FAULT_AGREE_DIR)/faults.txt
-	. $(FLOW_VARS) && python3 scripts/fault_grade.py agree --list $(FAULT_AGREE_DIR)/faults.txt \
+	libs="$$(. $(FLOW_VARS) && echo $$LIB_FILES)" && test -n "$$libs" \
+	  && python3 scripts/fault_grade.py agree --list $(FAULT_AGREE_DIR)/faults.txt \
 	  --netlist $(CHECKED_NETLIST) --runs $(FAULT_AGREE_DIR) --target check-scan-test \
 	  --set SCAN_TEST_DEF=$(SCAN_TEST_DEF) --set CHECK_MODELS=$(CHECK_MODELS) --simulator $(FAULT_SIM) \
-	  --liberty "$$LIB_FILES" --patterns $(FAULT_GRADE_PATTERNS) --found-patterns $(FAULT_GRADE_DIR)/found_patterns.json \
+	  --liberty "$$libs" --patterns $(FAULT_GRADE_PATTERNS) --found-patterns $(FAULT_GRADE_DIR)/found_patterns.json \
 	  -o $(FAULT_AGREE_DIR)/agreement.rpt

@@ -4,6 +4,7 @@ import collections
 import json
 import os
 import re
+import shutil
 import signal
 import subprocess
 import sys
@@ -427,7 +428,10 @@ def agree(args):
         copy = os.path.join(folder, "netlist.v")
         edit = write_faulty(args.netlist, instance, pin, stuck, kind == "output", copy)
         print(f"agree: {number} {label}: {edit}", flush=True)
-        patterns = args.patterns if which == "scan" else args.found_patterns
+        # The run reads a copy of the patterns: the file itself may be a target of the level's make file (the
+        # views' patterns of a grade are), which the run would then try to make again.
+        patterns = os.path.join(folder, "given_patterns.json")
+        shutil.copyfile(args.patterns if which == "scan" else args.found_patterns, patterns)
         command = ["make", "--no-print-directory", args.target, f"CHECKS_DIR={folder}", f"CHECKED_NETLIST={copy}",
                    f"SCAN_TEST_GIVEN={patterns}"] + args.set
         start = time.time()
