@@ -82,6 +82,10 @@ check-fault-sim: $(FAULT_SIM)
 # graded patterns. The test must fail on those detected by its patterns and those credited to the shift, and
 # pass on the rest, and it must fail on a fault of a found pattern when it runs the found patterns.
 FAULT_AGREE_DIR = $(FAULT_GRADE_DIR)/agreement
+# The scan test of the fault on the scan-enable pin of cost_unit.code_gate took 1,303 s in the compact derivative
+# and 923 s in the wide-word one in run 50 (cause not analysed), against 21 to 92 s for every other run; a run
+# that reaches the bound has no verdict and fails the agreement.
+FAULT_AGREE_TIMEOUT ?= 3600
 
 .PHONY: fault-grade-agreement fault-grade-agreement-level
 ifneq ($(DERIVATIVE),)
@@ -102,4 +106,4 @@ fault-grade-agreement-level: $(FAULT_GRADE_DIR)/fault_grade.rpt $(SCAN_TEST_DEF)
 	  --netlist $(CHECKED_NETLIST) --runs $(FAULT_AGREE_DIR) --target check-scan-test \
 	  --set SCAN_TEST_DEF=$(SCAN_TEST_DEF) --set CHECK_MODELS=$(CHECK_MODELS) --simulator $(FAULT_SIM) \
 	  --liberty "$$libs" --patterns $(FAULT_GRADE_PATTERNS) --found-patterns $(FAULT_GRADE_DIR)/found_patterns.json \
-	  -o $(FAULT_AGREE_DIR)/agreement.rpt
+	  --timeout $(FAULT_AGREE_TIMEOUT) -o $(FAULT_AGREE_DIR)/agreement.rpt
