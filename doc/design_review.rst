@@ -476,3 +476,118 @@ while the derivative was built.
        four times on bank 0, and fails if none meets there.
      - ``check-gating`` (``gating-rows``) and the fault
        ``wide_late_write_rows``.
+
+The plan of release 1.7 (test views, the scan test and the fault grading)
+was read against the synthesis script, the mode header change, the clock
+gate model, the chain stitching, the own checks and the Makefile before its
+scripts were written. Rows R37 to R41 are the faults found then. Rows R42
+to R45 were found while the scan test and the grading were built and run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 28 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R37
+     - serious
+     - Synthesis removes registers that nothing reads, such as bit 0 of the
+       bit limit and of both limit stages. Loaded by name, those RTL
+       registers stay unknown, an unknown comparison reaches an ``if`` that
+       turns it into a known value, and a good netlist fails or its bits
+       are dropped.
+     - The RTL registers are paired with the flops by synthesis's register
+       record and the change's new lines; a removed register is held at 0
+       and listed, and a flop with no register fails the test.
+     - The scan test of each level (136 removed registers listed, no
+       mismatch, run 50); the 1.0 GHz change's netlist tested with the
+       base's record alone, which leaves its three new registers unpaired
+       and fails (run 50).
+   * - R38
+     - serious
+     - In a one-capture model the faults on scan inputs, ``scan_en``, its
+       tree, the scan-hop buffers and the clock pins change nothing, about
+       a quarter of all faults, yet each breaks the load or the unload;
+       they would be reported as the largest test hole.
+     - They are found by tracing the chains, the ``scan_en`` tree and the
+       clock network in the netlist, credited to the shift and reported on
+       lines of their own.
+     - The hand-counted case (40 of 82 faults credited to the shift); the
+       agreement runs, in which every sampled shift fault put into a
+       shipped netlist fails the scan test (run 50).
+   * - R39
+     - serious
+     - A fault simulator cannot tell a redundant fault from one that random
+       patterns miss.
+     - Redundant only where a satisfiability query on the one-capture logic
+       is unsatisfiable, 10 s a query; a found pattern is kept and passes
+       the scan test; the rest are "undetected, not classified".
+     - The hand-counted case (3 redundant, 2 found); the grading of each
+       level (no query without an answer, the found patterns pass the scan
+       test, run 50).
+   * - R40
+     - moderate
+     - A netlist defect found by the scan test would stay as a failing own
+       check, which fails ``make signoff``, so no release could be done.
+     - Such a defect is listed in ``signoff/pending`` under a key of its
+       own with its figure, and in the README and the release notes as a
+       defect of the release.
+     - Not exercised: the scan test found no defect in any shipped netlist
+       (run 50), so nothing is listed.
+   * - R41
+     - serious
+     - A DEF ``SCANCHAINS`` section serves layout tools; test tools need a
+       protocol with the scan ports, the ``scan_en`` setting, the shift and
+       capture procedures and the chains, and prose is read by no tool.
+     - A STIL protocol for each level, written from the chain data of the
+       scan DEF and checked against it and the netlist, with a second STIL
+       file that carries the scan test's patterns.
+     - The STIL check in each level's views, and its two damaged files (an
+       inversion flipped, a load one bit short) failing it. No test tool is
+       installed, so no tool has read the files (R45).
+   * - R42
+     - moderate
+     - The scan test's 64 random patterns pass the 1.0 GHz change's netlist
+       against release 1.3's RTL as well as against the patched RTL: the
+       two yield rules differ only when the rate is within 2 of the bit
+       limit, which random states seldom give. The scan test alone would
+       not notice a netlist of the wrong release.
+     - The random patterns that first detect a fault in the grading (1,234
+       in the 1.0 GHz grade) are run through the scan test of each level
+       as well. The equivalence proof against the patched RTL, which fails
+       against release 1.3's, stays the check of the function.
+     - The 1,234 patterns of the 1.0 GHz grade fail its change's netlist
+       against release 1.3's RTL with 2 mismatches on
+       ``cost_unit.yield[0]``, and pass it against the patched RTL (run
+       50).
+   * - R43
+     - minor
+     - The tree stage stitches the chains again and rewrites the layout's
+       chain record, so a scan test of a placed netlist against the record
+       of a finished flow reads the wrong order.
+     - CI's placed scan test reads the record of its own flow, which stops
+       after placement; the final levels read the final record.
+     - CI (``check-scan-placed``).
+   * - R44
+     - moderate
+     - The SRAMs are clocked in every shift cycle with enables from the
+       shifting registers, so their contents are lost and their read data
+       at capture is unknown; their pins and the logic that only they
+       observe are not tested, and the design has no memory test.
+     - No change to the design. The bits are left out by structure, the
+       faults are counted apart as SRAM-only, and the integration notes say
+       that the SRAMs are not tested by these patterns.
+     - The scan test and the grading of each level (240 flops left out a
+       pattern; SRAM-only faults counted, run 50).
+   * - R45
+     - minor
+     - The STIL files are written and checked by the project's own scripts,
+       and no test tool has read them, so a construct that a tool reads
+       otherwise (the ``!`` inversion marks in ``ScanCells``, the padding
+       of the shorter chains) would go unseen.
+     - None possible on this machine; stated as open in the README and the
+       release notes.
+     - Open.

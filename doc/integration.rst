@@ -93,7 +93,8 @@ of its first source beat.
      - east
      - 550 ps in, 450 ps out in function; 4 ns in shift
      - ``scan_en`` at 0 in function. In shift a bit leaves ``scan_out[n]``
-       980 cycles after it entered ``scan_in[n]``.
+       as many cycles after it entered ``scan_in[n]`` as chain n has flops,
+       980 to 983 in the grades (Scan).
 
 .. list-table:: Latencies, fixed and cycle-exact
    :header-rows: 1
@@ -175,10 +176,11 @@ Compact derivative
 
 The compact derivative is the 1.0 GHz grade laid out from release 1.4's RTL
 in a smaller outline, for a slot of 98.10 x 156.96 um. Its function, ports,
-latencies, port budgets and scan chains are those of the 1.0 GHz grade with
+latencies, port budgets and scan ports are those of the 1.0 GHz grade with
 release 1.4's function. The outline, pin positions, supply straps, timing
-models and clock insertion delay are its own, so a top must take every view
-from its folder and must not mix them with a grade's.
+models, clock insertion delay and the order of its scan chains are its own
+(Scan), so a top must take every view from its folder and must not mix them
+with a grade's.
 
 .. list-table::
    :header-rows: 1
@@ -264,10 +266,11 @@ Wide-word derivative
 
 The wide-word derivative is the compact derivative with its row memory in
 two ``fakeram7_256x256``. It keeps the compact derivative's die, signal and
-supply pins, function, latencies, port budgets, scan chains and rules of
+supply pins, function, latencies, port budgets, scan ports and rules of
 placement, so a top takes it in the compact derivative's place with the same
 outline, pins and routing. Inside the macro only the SRAM row and what lies
-around it have changed.
+around it have changed, and with them the scan chains, which are its own
+(Scan).
 
 A top that takes this macro in place of release 1.5's changes the
 following, and nothing else:
@@ -285,6 +288,9 @@ following, and nothing else:
   and the SRAM power stated for the IR analysis stays 6.0 mW in all, now
   3.0 mW for each of two macros (estimates).
 - The test and repair hookups of the SRAMs are two in place of four.
+- The scan chains hold 7,902 flops against 7,843, in 987 or 988 to a chain,
+  so the shift takes 988 cycles a load, and the chain order, the scan DEF
+  and the STIL protocol are the derivative's own (from release 1.7, Scan).
 
 .. include:: pin_sheet_wide.rst
    :start-after: These arcs carry no derate.
@@ -497,39 +503,254 @@ The top must qualify the data outputs by ``md_valid`` and ``md_cost_valid``.
 Scan
 ~~~~
 
-Scan shift runs at 100 MHz with ``scan_en`` at 1. ``scan_en`` selects the
-scan input of every flop and opens every clock gate through its test enable,
-so the chains shift whatever the gates' functional enables are. The eight
-chains run from ``scan_in[n]`` to ``scan_out[n]`` on the east edge, and each
-is 980 flops long. Every scan flop inverts, and each chain holds an even
-number of inversions, so a bit leaves a chain as it entered, 980 cycles
-later. The chains are stitched by location after placement, chain 0 in the
-southern band of flops and chain 7 in the northern. The layout flow writes
-the order of the flops to ``scan_chains.txt`` in its results, and the file is
-not among the views.
+The macro has full scan: every register of the netlist is a scan flop in
+one of eight chains, from ``scan_in[n]`` to ``scan_out[n]`` on the east edge,
+except the spare flops, which stand outside the chains with their inputs
+tied. ``scan_en`` selects the scan input of every chain flop and the test
+enable of every one of the 276 clock gates. The chains are stitched by
+location after placement, chain 0 in the southern band of flops and chain 7
+in the northern; the mode header change stitched its three new registers
+into chain 5 of each grade (Spare cells and metal-only changes). The views
+give the chains to layout tools as a scan DEF (``dunoon_mpp.scandef``) and
+to test tools as a STIL protocol (``dunoon_mpp.stil``), both written from
+the final netlist and the layout's chain record and checked against each
+other and against the netlist (``scan_check.rpt``).
 
-In function ``scan_en`` must be held at 0. The function mode's constraints
-set it so, and the equivalence of the final netlist with the RTL was proved
-with it at 0. The timing models leave it free (Views).
+Protocol
+^^^^^^^^
 
-.. list-table:: Scan results
+Scan runs at 100 MHz. In each 10 ns cycle the inputs, ``scan_en`` and
+``scan_in`` change at 0 ns, the outputs are strobed at 4 ns, and ``clk``
+rises at 5 ns and falls at the start of the next cycle. The STIL file's
+procedures are these:
+
+``test_setup``
+   one cycle with ``clk`` at 0, ``scan_en`` at 0 and ``scan_in`` at 0.
+
+``load_unload``
+   ``scan_en`` at 1 and ``rst_n`` at 1, the other inputs at 0, then as many
+   shift cycles as the longest chain has flops, each with one clock pulse.
+   Each cycle takes one bit into every ``scan_in[n]`` and strobes one bit
+   from every ``scan_out[n]``. A chain shorter than the longest takes its
+   first bits as padding, which never reach its flops. The unload of one
+   pattern is the load of the next.
+
+``capture``
+   ``scan_en`` at 0 and ``scan_in`` at 0, every other input (``rst_n``
+   among them) at the pattern's value, the outputs strobed before the edge,
+   and one clock pulse.
+
+In shift, ``scan_en`` opens every clock gate through its test enable, so
+every chain flop shifts whatever the gates' functional enables are, and
+``rst_n`` at 1 keeps the reset out of the shift. In capture, each gate
+passes the edge only where its functional enable, latched while ``clk`` is
+low, is 1, as in function. A register behind a closed gate keeps the value
+it was loaded with, and the next unload reads it so.
+
+The four SRAM bank gates take ``scan_en`` too, so in shift each SRAM is
+clocked in every cycle, with the chip enable, write enable, address and
+write data that the shifting registers happen to give. The SRAMs read and
+write at random while a pattern loads: their contents are lost, and their
+read data at the capture edge cannot be known from the pattern. The 240
+flops of ``predictor.row_pixels``, whose input cone holds the SRAM read
+data, are therefore not compared, and the SRAMs themselves are not tested
+by these patterns. The design has no memory test; a top that needs one
+must test the SRAMs through the function (write a row, read it back
+through the row-return and prediction path) or add it outside the macro.
+
+Each chain flop shifts through its inverting output ``QN``, so a chain
+inverts a bit overall when its flops and the inverters on its hops are odd
+in number. The STIL file gives that as ``ScanInversion 1`` and marks each
+cell with ``!`` where the bit between it and the cell before is inverted;
+the scan DEF gives the flops and their pins only.
+
+.. list-table:: Chains of each level
    :header-rows: 1
 
-   * - Check
-     - Result
-     - Run
-   * - shift simulation of the final netlist at 100 MHz, with ``rst_n`` at 1:
-       a walking one, a walking zero and random bits through every chain
-     - every bit out after exactly the chain's length, with the polarity its
-       inversions give
-     - own checks of run 20
-   * - shift timing, 10 ns period, 4 ns outside every port
-     - +5.48 ns setup at SS, +9.3 ps hold at FF
-     - sign-off of run 20
+   * - Level
+     - Chains
+     - Shift cycles a load
+     - Test time a pattern
+   * - 1.0 GHz grade, mode header change
+     - chains 0 to 4, 6 and 7 of 980 flops; chain 5 of 983 flops, which inverts
+     - 983
+     - 9.84 us
+   * - 1.2 GHz grade, mode header change
+     - chains 0, 1, 3, 6 and 7 of 980 flops, chain 2 of 980 with two inverters on its hops, chain 4 of 982 with four; chain 5 of 981 flops, which inverts
+     - 982
+     - 9.83 us
+   * - Compact derivative
+     - chains 0 to 2 of 981 flops, which invert; chains 3 to 7 of 980, chain 7 with two inverters on its hops
+     - 981
+     - 9.82 us
+   * - Wide-word derivative
+     - chains 0 to 5 of 988 flops; chains 6 and 7 of 987, which invert
+     - 988
+     - 9.89 us
 
-No test patterns have been generated, so the capture cycle has not been
-simulated and the fault coverage is not known. Shift was not timed at the
-trial top.
+A pattern takes one load with the previous unload and one capture cycle,
+so 64 patterns take 65 loads. Shift was timed in sign-off at 10 ns with 4 ns
+outside every port (Targets and results in the README); it was not timed at
+the trial top. In function ``scan_en`` must be held at 0. The function
+mode's constraints set it so, and the equivalence of the final netlist with
+the RTL was proved with it at 0. The timing models leave it free (Views).
+
+Scan test and fault grading
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The scan test loads each pattern serially through ``scan_in`` in the order
+of the level's scan DEF, takes one capture cycle and unloads through
+``scan_out`` while the next pattern loads, in the simulator, on the level's
+final netlist with the kit's cell models. Each captured bit and each output
+before the capture edge is compared with the value that the level's RTL
+gives when its registers hold the loaded state and it takes one clock with
+the same inputs. The patterns are random: 64 per level from seed 1, ``rst_n``
+at 0 in the capture of one pattern of eight. Registers that synthesis
+removed are held at 0 in the RTL and listed in the report.
+
+The fault grading runs the same 64 patterns and 65,536 more random ones
+(seed 1) through a fault simulator of the project's own on the same
+netlist, for stuck-at 0 and stuck-at 1 on every pin of every logic cell,
+uncollapsed. Faults that break the load or the unload (scan inputs and
+outputs of the chain flops, the scan path and port buffers, ``SE`` held at
+0, the ``scan_en`` tree where it holds an ``SE`` pin at 0, the clock pins
+and the clock tree) are credited to the shift. Faults that only the SRAM
+read data or SRAM pins could reveal are counted apart. A fault is called
+redundant only where a satisfiability query on the one-capture logic proves
+that no pattern detects it, within 10 s a query; where a query finds a
+pattern, the pattern is kept and passes the scan test like the others. The
+random patterns that first detect a fault pass the scan test as well. The
+coverage is an estimate from these random patterns and this fault model; it
+is not the figure of a test tool's patterns, and no coverage target is set.
+
+.. list-table:: Scan test and fault grading, run 50
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz grade
+     - 1.2 GHz grade
+     - Compact
+     - Wide-word
+   * - chain flops
+     - 7,843
+     - 7,843
+     - 7,843
+     - 7,902
+   * - scan test patterns, ``rst_n`` at 0 in capture
+     - 64, 8
+     - 64, 8
+     - 64, 8
+     - 64, 8
+   * - bits compared, captured and outputs
+     - 486,592 and 38,208
+     - 486,592 and 38,208
+     - 486,592 and 38,208
+     - 490,368 and 38,208
+   * - left out a pattern (SRAM read data in the cone)
+     - 240 flops of ``predictor.row_pixels``, no output
+     - the same
+     - the same
+     - the same
+   * - registers removed by synthesis, held at 0
+     - 136
+     - 136
+     - 136
+     - 136
+   * - mismatches
+     - 0
+     - 0
+     - 0
+     - 0
+   * - faults, uncollapsed
+     - 232,048
+     - 236,342
+     - 233,204
+     - 235,648
+   * - detected by capture (by the 64 patterns)
+     - 158,586 (136,989)
+     - 161,418 (138,722)
+     - 158,843 (140,920)
+     - 158,645 (139,457)
+   * - credited to the shift
+     - 60,553
+     - 61,659
+     - 61,413
+     - 61,422
+   * - SRAM-only
+     - 5,599
+     - 5,281
+     - 5,423
+     - 8,955
+   * - redundant, proved
+     - 6,464
+     - 7,133
+     - 6,719
+     - 5,763
+   * - detectable, pattern found (patterns)
+     - 846 (291)
+     - 851 (297)
+     - 806 (305)
+     - 863 (291)
+   * - undetected, not classified
+     - 0
+     - 0
+     - 0
+     - 0
+   * - coverage after the 64 patterns (estimate)
+     - 85.13%
+     - 84.78%
+     - 86.76%
+     - 85.25%
+   * - coverage after 65,600 patterns (estimate)
+     - 94.44%
+     - 94.39%
+     - 94.45%
+     - 93.39%
+   * - with the found patterns (estimate)
+     - 94.80%
+     - 94.75%
+     - 94.79%
+     - 93.75%
+   * - random patterns that first detect a fault, through the scan test
+     - 1,234, 0 mismatches
+     - 1,396, 0 mismatches
+     - 1,216, 0 mismatches
+     - 1,257, 0 mismatches
+
+The largest groups of undetected faults, the design's test holes, are
+these:
+
+- ``predictor.row_pixels`` (about 3,700 faults in each level, SRAM-only):
+  the read pair select and the logic between the SRAM read data and the
+  240 flops, which no pattern can observe, since the read data at capture
+  is not known.
+- The SRAM pin logic (1,904 faults in the 1.0 GHz grade, 1,548 in the
+  1.2 GHz grade, 1,724 in the compact derivative and 5,274 in the
+  wide-word derivative, SRAM-only): address, enable and write data logic
+  seen only at the SRAM pins. The wide-word derivative's write word of 240
+  bits is selected from three held beats and the last beat on its way to
+  the SRAM write data, so more of its logic lies there.
+- ``row_memory.buffer_data`` (846 faults in the 1.0 GHz grade and the
+  compact derivative, 830 in the 1.2 GHz grade, redundant; not in the
+  wide-word derivative's row memory): the write data select's path from
+  the held word reaches the buffer register only while the buffer's clock
+  gate is closed, so in one capture it is seen at the SRAM write data pins
+  alone.
+  The solver proves it undetectable at any flop or output; the function
+  would show it only through an SRAM write and read.
+- ``cost_unit.nonzero`` (780 to 801 faults): random patterns seldom
+  detect faults in the logic of the nonzero flags; the solver found
+  patterns for all but 36 of them, which are redundant.
+- ``cost_unit.code``, ``cost_unit.lambda_fallback``,
+  ``cost_unit.lambda_midpoint``, ``cost_unit.difference`` and the convert
+  units' ``pixel_mid`` and ``average_mid`` (about 75 to 270 faults each,
+  redundant).
+
+Of the redundant faults 87% (1.0 GHz grade) to 95% (wide-word derivative)
+sit on an input of a cell whose other input is on the same net, where
+synthesis used a two-input cell for one signal: one input of the pair
+stuck at the value that does not control the cell leaves its output
+unchanged.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -647,6 +868,21 @@ layout is not run again.
    * - ``spares.txt``
      - every spare cell with its group, kind, cell, place and tie net, and
        each group's centre
+   * - ``dunoon_mpp.scandef``
+     - the scan chains as a DEF ``SCANCHAINS`` section: each chain from
+       ``START PIN scan_in[n]`` to ``STOP PIN scan_out[n]``, its flops in
+       shift order with their ``SI`` input and ``QN`` output (Scan)
+   * - ``dunoon_mpp.stil``
+     - test protocol in STIL: signals and groups, the eight chains with
+       their lengths, inversions and cells, the 100 MHz waveform table and
+       the ``load_unload``, ``capture`` and ``test_setup`` procedures (Scan)
+   * - ``dunoon_mpp_patterns.stil``
+     - the scan test's 64 patterns with their expected responses, calling
+       the procedures of ``dunoon_mpp.stil``
+   * - ``scan_check.rpt``
+     - the chains traced in the final netlist against the scan DEF, the
+       STIL files against both, and the two damaged STIL files that must
+       fail
    * - ``check.rpt``
      - result of the view check and of the comparison of the pin sheet
    * - ``MANIFEST``

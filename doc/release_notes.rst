@@ -1,6 +1,110 @@
 Dunoon-MPP release notes
 ========================
 
+1.7
+---
+
+Release 1.7 of ``dunoon_mpp`` adds test views, a
+simulated scan test and a stuck-at fault grading to the four shipped
+layouts, and changes no layout, RTL, constraint or limit: the 1.0 GHz and
+1.2 GHz grades with the mode header change, the compact derivative and the
+wide-word derivative keep release 1.6's DEF and GDS byte for byte.
+
+Changes
+~~~~~~~
+
+- Each level's views hold a scan DEF (``dunoon_mpp.scandef``), the DEF
+  ``SCANCHAINS`` section with each chain from ``scan_in[n]`` to
+  ``scan_out[n]`` and its flops in shift order with their pins, written
+  from the final netlist and the layout's chain record. The view check
+  traces every chain in the final netlist against it.
+- Each level's views hold a STIL test protocol (``dunoon_mpp.stil``): the
+  signals and their groups, the chains with their lengths and inversions,
+  the 100 MHz timing and the ``load_unload``, ``capture`` and ``test_setup``
+  procedures, and a second file (``dunoon_mpp_patterns.stil``) with the scan
+  test's 64 patterns and their expected responses. Both are checked against
+  the scan DEF and the netlist, and both are in the manifest.
+- The scan test runs in every level's own checks, so ``make signoff`` runs
+  it: random patterns loaded serially through ``scan_in``, one capture with
+  ``scan_en`` at 0, the unload through ``scan_out``, each captured bit and
+  output compared with the level's RTL, with RTL registers paired to flops
+  by synthesis's register record. It fails on a swapped pair of flops, on a
+  clock gate held open and on a flop that captures its scan input.
+- ``make fault-grade`` grades the level's final netlist for stuck-at faults
+  with a fault simulator of the project's own (``scripts/fault_sim``, cell
+  functions from the Liberty files), on the scan test's 64 patterns and
+  65,536 more random ones; faults that break the shift are credited to it,
+  SRAM-only faults are counted apart, and the undetected faults go to the
+  ``z3`` solver, which proves them redundant or finds a pattern. ``make
+  fault-grade-agreement`` puts ten graded faults into copies of the netlist
+  and runs the scan test on each.
+- CI runs the fault simulator's hand-counted case and, on the 1.0 GHz
+  grade's placed netlist, the chain trace with its two damaged scan DEFs
+  and four patterns of the scan test. ``.ci/run`` installs ``g++`` and
+  ``z3`` where they are missing.
+- The integration notes (Scan) describe the protocol, the clock gates in
+  shift and capture, the SRAMs, which lose their contents in shift and are
+  not tested, the chains of each level and the results with the test holes.
+  The text that called every chain's inversion count even is corrected: a
+  chain of an odd number of flops inverts.
+
+Figures
+~~~~~~~
+
+Run 50; the coverage figures are estimates from random patterns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz grade
+     - 1.2 GHz grade
+     - compact
+     - wide-word
+   * - chains, shift cycles a load
+     - 980 to 983 flops, 983
+     - 980 to 982 flops, 982
+     - 980 or 981 flops, 981
+     - 987 or 988 flops, 988
+   * - scan test, 64 patterns
+     - 0 mismatches in 524,800 bits
+     - 0 in 524,800
+     - 0 in 524,800
+     - 0 in 528,576
+   * - stuck-at faults
+     - 232,048
+     - 236,342
+     - 233,204
+     - 235,648
+   * - coverage after the 64 patterns
+     - 85.13%
+     - 84.78%
+     - 86.76%
+     - 85.25%
+   * - coverage after 65,600 patterns
+     - 94.44%
+     - 94.39%
+     - 94.45%
+     - 93.39%
+   * - redundant, proved; not classified
+     - 6,464; 0
+     - 7,133; 0
+     - 6,719; 0
+     - 5,763; 0
+
+Open
+~~~~
+
+- The items of 1.6 and earlier stay open.
+- No commercial test pattern generator or fault simulator is installed,
+  the coverage is an estimate from random patterns, and no coverage target
+  is set. Transition faults are not graded.
+- The SRAMs are not tested by the patterns, and the design has no memory
+  test.
+- No test tool has read the STIL files.
+- The scan test's 64 patterns cannot tell release 1.4's yield rule from
+  release 1.3's; the grading's 1,234 first-detecting patterns can (R42).
+
 1.6
 ---
 

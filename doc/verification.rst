@@ -144,6 +144,16 @@ them on the final layout.
      - with ``scan_en`` at 1 and the clock at 100 MHz, a walking bit and
        random bits leave each of the eight chains after exactly its length,
        with the polarity that the chain's inversions give
+   * - scan DEF (``scripts/check_scan_def.py``)
+     - every chain traced in the final netlist from ``scan_in[n]`` through
+       each flop's ``SI`` and ``QN`` to ``scan_out[n]`` in the order, pins
+       and length of the scan DEF; spare flops outside the chains; the
+       change's new registers in them
+   * - scan test (``scripts/scan_test.py``, ``tests/scan``)
+     - 64 random patterns loaded through ``scan_in``, one capture with
+       ``scan_en`` at 0, unloaded through ``scan_out``; every captured bit
+       and output equal to the level's RTL, no flop without an RTL
+       register (Scan test and fault grading)
    * - four-state reset (``tests/fourstate``)
      - on the RTL and on the final netlist, with X allowed, no control output
        (``md_valid``, ``md_sop``, ``md_cost_valid``, the yields,
@@ -476,6 +486,100 @@ also run by hand.
 final layout, with the two-bank gating bench and its faults in place of the
 four-bank ones.
 
+Scan test and fault grading
+---------------------------
+
+Release 1.7 adds a scan test of each shipped final netlist against its RTL
+and a stuck-at fault grading of its patterns. Both run on the four shipped
+levels: each grade's mode header change, whose RTL is the patched copy of
+release 1.4, the compact derivative, on the same copy, and the wide-word
+derivative, on its assembled RTL. The integration notes (Scan) give the
+protocol and the results.
+
+Scan test
+~~~~~~~~~
+
+``scripts/scan_test.py`` draws the patterns (64 by default, seed 1): a
+random state for every chain flop and random inputs, with ``rst_n`` at 0 in
+one pattern of eight. The netlist bench (``tests/scan/scan_capture_tb.sv``)
+drives only the ports: it loads each pattern through ``scan_in`` in the
+order of the scan DEF that the test writes from the layout's chain record,
+applies the inputs with ``scan_en`` at 0, strobes the outputs, gives one
+clock edge and unloads through ``scan_out`` while the next pattern loads.
+The RTL bench (``tests/scan/scan_capture_rtl_tb.sv``) sets the RTL's
+registers to the loaded state, applies the same inputs and takes one edge.
+Both use the project's clock gate model, which latches the functional
+enable or ``scan_en`` while the clock is low, and the SRAM model. The
+comparison covers every captured bit, read back through the unload, and
+every output before the edge.
+
+The RTL registers are paired with the netlist's flops by synthesis's
+register record (``registers.tsv`` in the synthesis results), which names
+each register's fate, flop and polarity, and the mode header change's new
+lines add its three registers. A register that synthesis removed is held at
+0 in the RTL and listed in the report (136 in the grades' changes, where the
+change restored three, and in the derivatives, whose synthesis read the
+patched RTL); a netlist flop with no register fails the test. The bits
+that a pattern cannot set are found from the netlist: a flop or an output
+whose input cone within the cycle holds an SRAM read data pin is left out,
+whatever the RTL gives there. In every level that is the 240 flops of
+``predictor.row_pixels`` and no output. No level has a broadcast clone.
+
+``make own-checks`` runs the test with 64 patterns on the level's final
+netlist, with its three faults (Checks seen to fail). The same 64
+patterns and their expected responses go into the views' STIL file. In run
+50 the test took 14 to 22 s a level and passed with no mismatch on each
+level. ``make check-scan-placed`` in CI writes the netlist of the 1.0 GHz
+grade's placed database, whose chains placement has stitched, checks its
+scan DEF and runs four patterns against ``rtl/``. The tree stage stitches
+the chains again and rewrites their record, so this test reads the record
+of a flow that stops after placement, as CI's does.
+
+Fault simulator
+~~~~~~~~~~~~~~~
+
+No fault simulator or test pattern generator is installed, so
+``scripts/fault_sim`` (C++17, built with ``g++ -O2``) grades the patterns,
+and ``scripts/fault_grade.py`` runs it and writes the report. It reads the
+netlist and the functions of the cells used from the level's Liberty files,
+and lists stuck-at 0 and stuck-at 1 on every pin of every logic cell,
+uncollapsed. The report also gives the classes of equivalent faults that
+a collapse would keep, by two rules: an input stuck at a value that alone
+forces the cell's output joins the output stuck at the forced value, and
+the output driving a net with one load (not a port) joins that load's
+input stuck at the same value. The SRAMs, spare cells, tie cells and
+the cells without logic (fill, tap, decap) are left out and counted.
+
+The capture model is one clock edge with ``scan_en`` at 0 and ``scan_in``
+at 0: each chain flop takes its D input where the latched enable of every
+clock gate on its clock path is 1, and holds otherwise. The good machine
+is checked against the scan test's expected values on every pattern
+(524,800 bits in the 1.0 GHz grade, no mismatch), and the first 64 patterns
+are run again for a sample of faults with an event-driven simulation of the
+whole faulty machine, which must agree. Faults that break the load or the
+unload are found by tracing the chains and the ``scan_en`` and clock
+networks in the netlist, and credited to the shift (R38). The remaining
+undetected faults go to ``z3`` as one satisfiability query each on the
+one-capture logic of the good and the faulty machine, with 10 s a query and
+1,800 s in all: an unsatisfiable query makes the fault redundant, a
+satisfiable one gives a pattern, and a query without an answer leaves the
+fault not classified (R39). A found pattern is kept only if the simulation
+detects the fault with it.
+
+``make check-fault-sim`` (in CI) grades ``tests/cases/fault_sim/case.v``,
+three scan flops, a clock gate and six gates, whose 82 faults were sorted by
+hand in its README (37 detected by capture, 40 credited to the shift, 3
+redundant and 2 detectable only by a pattern the four do not hold), and
+compares the simulator's list fault by fault; a copy of the hand count
+with one fault in another class must fail. ``make fault-grade-agreement``
+puts ten faults of the grading into copies of the shipped netlist, one
+each, and runs the scan test on each: it must fail on those detected by the
+64 patterns and on those credited to the shift, and pass on the others. In
+run 50 one of those runs, the fault on the scan-enable pin of
+``cost_unit.code_gate``, took 1,303 s in the compact derivative and 923 s in
+the wide-word derivative, against 21 to 92 s for every other run; the cause
+was not analysed, and a run has 3,600 s before it counts as no verdict.
+
 Checks seen to fail
 -------------------
 
@@ -553,6 +657,45 @@ Every check that the project writes was run once on a bad input and failed.
      - chain 3's scan input at flop 500 tied to 0; a chain table with a
        wrong inversion count and a wrong length
      - 1,509 and 5,474 mismatches
+   * - scan DEF check (``make check-scan-def-fault``)
+     - a scan DEF with flops 10 and 11 of chain 1 swapped; one with flop
+       100 of chain 2 left out
+     - exit 1, naming the chain, the place and the flop
+   * - STIL check (``scripts/scan_stil.py check``)
+     - the protocol with chain 0's inversion flipped; the patterns with a
+       load one bit short
+     - exit 1, naming the chain or the load (``scan_check.rpt`` of each
+       level's views)
+   * - scan test (``make check-scan-test-fault``)
+     - a scan DEF with two flops of a chain swapped; the netlist with the
+       clock gate of ``cost_unit.difference`` given a functional enable of
+       1; the netlist with one flop's scan-enable pin tied to 1, so that it
+       captures its scan input
+     - ``SCAN TEST FAIL`` with mismatches in each, on every level (run
+       50)
+   * - scan test, register pairing
+     - the 1.0 GHz change's netlist with the base's register record alone,
+       without the change's new lines (run 50)
+     - ``unpaired flops: 3`` (the bit limit's and both limit stages' bit 1),
+       ``SCAN TEST FAIL``
+   * - scan test, function of another release
+     - the 1.0 GHz change's netlist against release 1.3's RTL, with the 64
+       patterns and with the 1,234 patterns of the grading that first
+       detect a fault (run 50)
+     - the 64 pass (R42); the 1,234 fail with 2 mismatches on
+       ``cost_unit.yield[0]``
+   * - fault simulator (``make check-fault-sim``)
+     - the hand count with fault ``g_nor`` A stuck-at 0 moved from
+       "pattern found" to "detected"
+     - ``compare: FAIL, 1 faults differ``
+   * - fault grading against the scan test (``make fault-grade-agreement``)
+     - ten faults of the grading put into copies of the final netlist:
+       three detected by the 64 patterns, three credited to the shift, one
+       redundant, one SRAM-only, one with a found pattern, and that one
+       again under the found patterns
+     - the scan test fails on the six detected and shift faults and on the
+       found one under the found patterns, and passes on the other three,
+       as graded, on every level (run 50)
    * - four-state reset
      - the RTL without the reset of the configuration-valid flag, or of the
        error flags; a netlist with an X on the D input of an error flop

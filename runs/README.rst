@@ -565,3 +565,25 @@ column gives; the runs after release 1.0 give it for the whole sign-off too.
      - 15,348 and 19,753
      - 26.47, 27.37, 27.29 and 31.36
      - ``20_release_1_6.rst``
+   * - 49
+     - 431d735 and the first-detecting patterns (a7799a5), the four shipped levels: scan views, scan test, fault grading
+     - views and own checks of each level, pass; the fault grading cut off by the machine's replacement, its results lost
+     - not run (same layouts)
+     - 0
+     - not run
+     - not run
+     - 0
+     - 19,753 and 15,348
+     - not run
+     - ``21_scan_test.rst``
+   * - 50
+     - 431d735 with a7799a5, then ba36e31, the four shipped levels on a new machine
+     - every layout made again from an empty build folder, DEF and GDS equal to release 1.6; views, own checks with the scan test (0 mismatches), fault grading and agreement of each level, pass; the first agreement of the 1.0 GHz grade failed in the flow (fixed in ba36e31)
+     - not run (same layouts)
+     - 0
+     - not run
+     - not run
+     - 0
+     - 19,753 and 15,348
+     - not run
+     - ``21_scan_test.rst``

@@ -55,6 +55,22 @@ equal run 47's, and every layout of releases 1.4 and 1.5 rebuilt byte for
 byte (`runs/20_release_1_6.rst`, `doc/release_notes.rst`). Its layout
 pictures are `runs/*_wide.png`.
 
+Release 1.7 adds test views and a simulated scan test to the four shipped
+layouts and changes none of them: the 1.0 GHz and 1.2 GHz grades with the
+mode header change, the compact derivative and the wide-word derivative.
+Each level's views gain a scan DEF (`dunoon_mpp.scandef`), a STIL test
+protocol (`dunoon_mpp.stil`) and the scan test's 64 patterns with their
+expected responses (`dunoon_mpp_patterns.stil`), written from the final
+netlist and chain record and checked against both. The scan test loads
+random patterns serially through `scan_in`, captures once with `scan_en` at
+0 and unloads through `scan_out` on each final netlist in the simulator,
+and compares every captured bit and output with the level's RTL; it runs
+in each level's own checks, so `make signoff` runs it. A stuck-at fault
+grading of its patterns and 65,536 more random ones, by a fault simulator
+of the project's own with a satisfiability solver for the undetected
+faults, estimates the coverage of each level (`make fault-grade`). The
+results are in the integration notes (Scan) and `runs/21_scan_test.rst`.
+
 ![Placement of the compact derivative, run 42, by unit: the SRAM row with narrower channels, the corridor at the north-east with the row-return logic, the paths below](runs/placement_compact.png)
 
 Release 1.4 makes a midpoint path yield when its rate plus the coder's 2-bit
@@ -128,7 +144,7 @@ which run 48 rebuilt byte for byte at commit ccecdf6 (release 1.6).
 | Layers | signals M1 to M7 | nothing above M7 | nothing above M7 | nothing above M7 | nothing above M7 | sign-off, routing |
 | Broadcast registers | at most 32 loads | at most 21 | at most 19 | at most 21 | at most 20 | broadcast report, own checks |
 | Vt mix | SLVT at most 32% | 1.72% | 7.49% | 2.94% | 1.05% | own checks |
-| Scan | full scan, clock gating | 8 chains of 980 flops, 276 clock gates, shift simulated | the same | 8 chains of 980 or 981 flops (7,843 with the limit's bit 1 registers), 276 clock gates, shift simulated | 8 chains of 987 or 988 flops (7,902), 276 clock gates, shift simulated | own checks |
+| Scan | full scan, clock gating | 8 chains of 980 to 983 flops (7,843 with the change's three registers), 276 clock gates; scan DEF and STIL in the views; scan test of 64 patterns, 0 mismatches; stuck-at coverage 85.13% after the 64 patterns, 94.44% after 65,600 (estimates) | 8 chains of 980 to 982 flops; 276 clock gates; the same views; scan test 0 mismatches; coverage 84.78% and 94.39% (estimates) | 8 chains of 980 or 981 flops (7,843), 276 clock gates; the same views; scan test 0 mismatches; coverage 86.76% and 94.45% (estimates) | 8 chains of 987 or 988 flops (7,902), 276 clock gates; the same views; scan test 0 mismatches; coverage 85.25% and 93.39% (estimates) | own checks, views, `make fault-grade` (run 50) |
 | Equivalence | final netlist equal to RTL | the change's netlist proved equal to the patched RTL by the own check, and not to the release 1.3 RTL; the sign-off's rtl check rests 4 of 24,686 compare points on random cycles | proved likewise; the sign-off's rtl check proves all 24,686 compare points | the final netlist proved equal to the patched RTL by the own check; the sign-off's rtl check rests 2 of 24,686 compare points on random cycles | the final netlist proved equal to the derivative's RTL by the own check; the sign-off's rtl check rests 4 of 24,839 compare points on random cycles | own checks, sign-off equiv and rtl |
 | Static IR drop | 3% per rail | 0.67% worst rail (estimate) | 0.68% worst rail (estimate) | 0.82% worst rail (estimate) | 0.82% worst rail (estimate) | sign-off, ir |
 | Power | 1.0 GHz: at most 29.5 mW (release 1.1); 1.2 GHz: at most 33.0 mW; on the sustained workload at TT | 27.3 mW (estimate) | 31.4 mW (estimate) | 27.4 mW (estimate), goal 29.5 mW | 26.5 mW (estimate), goal 29.5 mW | sign-off, power and goals |
@@ -154,9 +170,24 @@ derivatives. These items stay open:
   leaves out glitches, since the activity comes from a run without delays.
 - Two mutants survive. Neither can be seen at the ports, and both are listed
   in `doc/verification.rst`.
-- No test patterns have been generated, so the scan capture cycle has not
-  been simulated and the fault coverage is not known. Only the shift is
-  simulated, and the clock gates' test enables are checked in shift alone.
+- No commercial test pattern generator or fault simulator is installed.
+  The scan test's patterns are random, and the stuck-at coverage comes from
+  the project's own fault simulator on those patterns and 65,536 more; it
+  is an estimate, not the figure of a test tool's patterns, and no
+  coverage target is set. Faults that only the SRAM read data or pins
+  could reveal are counted apart and stay untested.
+- The SRAMs are clocked in every shift cycle with enables from the
+  shifting registers, so their contents are lost in scan and they are not
+  tested by the patterns. The design has no memory test.
+- No test tool has read the STIL files; they are checked by the project's
+  own scripts against the scan DEF and the netlist only.
+- Transition (at-speed) faults are not graded, and the capture is simulated
+  without delays.
+- The scan test's 64 random patterns cannot tell the mode header rule from
+  release 1.3's: they pass the 1.0 GHz change's netlist against either RTL.
+  The 1,234 patterns of the grading that first detect a fault tell them
+  apart (2 mismatches against release 1.3's RTL, run 50), and the
+  equivalence proof remains the check of the function.
 - The sign-off's rtl check proves all but 4 of 24,686 compare points of the
   1.0 GHz grade's changed netlist against the patched RTL
   (`cost_unit.group_sad` bits), which rest on 20,000 random cycles, and all of
@@ -211,9 +242,7 @@ derivatives. These items stay open:
   count allows for their 382 nets, with a few tracks to spare. Routing
   passed with no overflow, but a change that adds nets at the SRAMs would
   need the channels widened and a new layout.
-- No second change was made on top of the mode header change. The scan
-  capture of its three new registers is not simulated, as for every
-  register.
+- No second change was made on top of the mode header change.
 - In the wide-word derivative a row block whose framing breaks before its
   fourth beat writes nothing, where the four-bank memory keeps the word of its
   first two beats. That no read within the row-return rules can tell the two
@@ -238,7 +267,8 @@ The test command is
 CI runs it through `.ci/run`, one step at a time (`ci-model`,
 `ci-function`, `ci-flow`, `ci-grade`, `ci-derivative`, `ci-wide`), and prints
 how many passed. It runs
-the model's self-checks, `signoff run --only
+the model's self-checks, the fault simulator's hand-counted case with a
+wrong count that must fail it, `signoff run --only
 lock,design,bench,coverage,mutants`, the testbench of the SRAM bank clock
 gates with its three fault patches, the mode header change's cases against
 its generator and its testbench on the patched copy (`--only
@@ -246,7 +276,9 @@ lock,design,bench`), synthesis and the layout flow through
 placement, the checks on the placed design (unconstrained endpoints,
 unmatched constraints, macros, supplies, floorplan and scan targets,
 broadcast loads), with a planted unclocked register and an output without
-its buffer that must fail them, the equivalence check of the placed netlist against the
+its buffer that must fail them, the 1.0 GHz grade's placed chains traced
+against their scan DEF with two damaged copies that must fail, four
+patterns of the scan test on its placed netlist against `rtl/`, the equivalence check of the placed netlist against the
 RTL, and the early sign-off on the placed DEF. `ci-grade` repeats the flow
 steps for the 1.2 GHz grade, up to its early sign-off. `ci-derivative` checks
 the compact pin list against its rule (`make check-pin-lists`, with a moved
@@ -278,8 +310,9 @@ post-route ECO stage (`flow/eco.tcl`, `make eco`) extracts the layout and
 repairs what lies below its margins (20 ps setup, 10 ps hold, and the slew,
 capacitance and fanout limits), and copies the routed database unchanged
 when nothing does. `make signoff` then runs the whole sign-off and the
-project's own checks (`make own-checks`: scan shift simulation, four-state
-reset run, SRAM bank clock gating on the RTL and on the final netlist, Vt
+project's own checks (`make own-checks`: scan shift simulation, the scan DEF
+traced in the final netlist, the scan test with its three faults,
+four-state reset run, SRAM bank clock gating on the RTL and on the final netlist, Vt
 mix, outline, the spare cells against their plan and by stage, each with its
 planted faults, broadcast loads and equivalence of the final netlist). `scripts/power_table.py` splits the
 sign-off's power by cell group, and `make worst-paths` lists the ten worst
@@ -292,6 +325,11 @@ corner, the mode constraints, the pin sheet, the spare list and a manifest
 with the size and SHA-256 of every file. It checks the views, and fails when the
 committed pin sheet (`doc/pin_sheet.rst`, `doc/pin_sheet_1g2.rst` for the
 1.2 GHz grade in `build/views_1g2`) differs from the layout's.
+The views also hold the scan DEF, the STIL protocol, the scan test's
+patterns in STIL and the scan check's report. `make fault-grade` grades
+the level's final netlist for stuck-at faults, and `make
+fault-grade-agreement` puts ten of its faults into copies of the netlist
+and runs the scan test on each.
 `make trial-top` places two copies of the macro from those views in a trial
 top, routes it, and times it with the views and flat. `make picture
 RUN=NN` draws the placement by unit, the signal routing and the spare groups.
@@ -310,7 +348,8 @@ counts included.
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off), Python 3,
-GNU make, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
+GNU make, a C++17 compiler (`g++`) for the fault simulator, the `z3`
+solver, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
 OpenROAD, and the synthesis, layout, simulation and equivalence tools that
 `tools/README.rst` names with their versions. Everything that names those
 tools is in `tools/`.
@@ -324,11 +363,11 @@ tools is in `tools/`.
 | `rtl/` | SystemVerilog of `dunoon_mpp` |
 | `rtl_wide/` | the wide-word derivative's row memory, which takes the place of `rtl/mpp_row_memory.sv` in its RTL |
 | `model/` | Python reference model and the case generator |
-| `tests/` | testbench, scan, four-state and clock-gating benches (four-bank and two-bank), the project's SRAM models and clock-gate model, the write data toggle count, generated cases, those of the mode header change among them |
+| `tests/` | testbench, scan shift and scan capture benches, the fault simulator's hand-counted case, four-state and clock-gating benches (four-bank and two-bank), the project's SRAM models and clock-gate model, the write data toggle count, generated cases, those of the mode header change among them |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the layout flow, the period set by each grade |
 | `flow/` | flow settings of each grade and of both derivatives, floorplan generator for both outlines and both SRAM rows, layout hooks, the pin list of release 1.0 and the compact one derived from it, spare plans |
 | `integration/` | trial tops of two macros from the hand-off views, of the release outline and of the compact one, for either derivative |
-| `scripts/` | checks on the placed and final design, view check, pin sheet, manifest, pin list, power and path reports |
+| `scripts/` | checks on the placed and final design, view check, pin sheet, manifest, pin list, power and path reports, scan DEF and STIL writers and checks, the scan test, the fault simulator (`scripts/fault_sim`) and its grading |
 | `signoff/` | sign-off configuration and the specification's limits of each grade and of both derivatives, and the configurations of the mode header change and of the rehearsal |
 | `tools/` | tool-specific scripts, make include and notes |
 | `runs/` | run table, run records, the sign-off record and the layout pictures |
