@@ -533,8 +533,8 @@ to R45 were found while the scan test and the grading were built and run.
      - A netlist defect found by the scan test would stay as a failing own
        check, which fails ``make signoff``, so no release could be done.
      - Such a defect is listed in ``signoff/pending`` under a key of its
-       own with its figure, and in the README and the release notes as a
-       defect of the release.
+       own with its figure, and in the overview's open items and the
+       release notes as a defect of the release.
      - Not exercised: the scan test found no defect in any shipped netlist
        (run 50), so nothing is listed.
    * - R41
@@ -588,6 +588,6 @@ to R45 were found while the scan test and the grading were built and run.
        and no test tool has read them, so a construct that a tool reads
        otherwise (the ``!`` inversion marks in ``ScanCells``, the padding
        of the shorter chains) would go unseen.
-     - None possible on this machine; stated as open in the README and the
-       release notes.
+     - None possible on this machine; stated as open in the overview's open
+       items and the release notes.
      - Open.

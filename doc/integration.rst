@@ -510,7 +510,8 @@ tied. ``scan_en`` selects the scan input of every chain flop and the test
 enable of every one of the 276 clock gates. The chains are stitched by
 location after placement, chain 0 in the southern band of flops and chain 7
 in the northern; the mode header change stitched its three new registers
-into chain 5 of each grade (Spare cells and metal-only changes). The views
+into chain 5 of the 1.0 GHz grade and into chains 4 and 5 of the 1.2 GHz
+grade (Spare cells and metal-only changes). The views
 give the chains to layout tools as a scan DEF (``dunoon_mpp.scandef``) and
 to test tools as a STIL protocol (``dunoon_mpp.stil``), both written from
 the final netlist and the layout's chain record and checked against each
@@ -589,9 +590,9 @@ the scan DEF gives the flops and their pins only.
      - 9.89 us
 
 A pattern takes one load with the previous unload and one capture cycle,
-so 64 patterns take 65 loads. Shift was timed in sign-off at 10 ns with 4 ns
-outside every port (Targets and results in the README); it was not timed at
-the trial top. In function ``scan_en`` must be held at 0. The function
+so 64 patterns take 65 loads. Shift was timed in each level's sign-off at
+10 ns with 4 ns outside every port, with 5.58 to 5.61 ns of setup slack at
+SS; it was not timed at the trial top. In function ``scan_en`` must be held at 0. The function
 mode's constraints set it so, and the equivalence of the final netlist with
 the RTL was proved with it at 0. The timing models leave it free (Views).
 

@@ -568,7 +568,7 @@ detects the fault with it.
 
 ``make check-fault-sim`` (in CI) grades ``tests/cases/fault_sim/case.v``,
 three scan flops, a clock gate and six gates, whose 82 faults were sorted by
-hand in its README (37 detected by capture, 40 credited to the shift, 3
+hand in the case's notes (37 detected by capture, 40 credited to the shift, 3
 redundant and 2 detectable only by a pattern the four do not hold), and
 compares the simulator's list fault by fault; a copy of the hand count
 with one fault in another class must fail. ``make fault-grade-agreement``
