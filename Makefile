@@ -698,8 +698,22 @@ early: $(RESULTS_DIR)/3_place.odb.def
 # the checks of every landing: model, fault simulator, testbench and mutants, the mode header change's cases and
 # testbench, then the flow through placement in the 1.0 GHz grade (with its scan chains and a short scan test), the
 # 1.2 GHz grade and both derivatives
-.PHONY: ci ci-model ci-function
-ci: ci-model ci-function ci-flow ci-grade ci-derivative ci-wide
+# The layout steps run in two lanes side by side, each in turn: the grades, which read rtl/ alone, and the
+# derivatives, which read the patched copy and write it again (the wide-word step). Each step's make runs serially
+# in its lane, and the output of each lane is printed whole when it ends.
+.PHONY: ci ci-model ci-function ci-lanes ci-lane-grades ci-lane-derivatives
+ci: ci-model ci-function
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-lanes
+
+ci-lanes: ci-lane-grades ci-lane-derivatives
+
+ci-lane-grades:
+	$(MAKE) --no-print-directory -j1 ci-flow
+	$(MAKE) --no-print-directory -j1 ci-grade
+
+ci-lane-derivatives:
+	$(MAKE) --no-print-directory -j1 ci-derivative
+	$(MAKE) --no-print-directory -j1 ci-wide
 
 ci-model:
 	python3 model/test_model.py
