@@ -264,9 +264,11 @@ The test command is
 
     make ci
 
-CI runs it through `.ci/run`, one step at a time (`ci-model`,
-`ci-function`, `ci-flow`, `ci-grade`, `ci-derivative`, `ci-wide`), and prints
-how many passed. It runs
+CI runs it through `.ci/run`. It runs `ci-model` and `ci-function` in
+turn, then two lanes side by side, each in turn: `ci-flow` and `ci-grade`
+(the grades, which read `rtl/` alone), and `ci-derivative` and `ci-wide`
+(the derivatives, which read the patched copy and write it again). Each
+lane's output is printed whole when it ends. It runs
 the model's self-checks, the fault simulator's hand-counted case with a
 wrong count that must fail it, `signoff run --only
 lock,design,bench,coverage,mutants`, the testbench of the SRAM bank clock
@@ -286,10 +288,11 @@ pin that must fail it) and repeats the flow steps for the compact
 derivative, up to its early sign-off. `ci-wide` runs the wide-word
 derivative's `--only lock,design,bench,coverage,mutants` on its own RTL and
 its two-bank gating bench with six fault runs, then repeats the flow steps
-for it, up to its early sign-off. CI took 11.7 minutes on a clean clone of
-commit 2e11496 on an otherwise idle machine (six steps, both derivatives
-included), against 8.4 minutes for the five steps of commit d190eeb, and 10.9
-minutes on one of commit ccecdf6 beside the release run.
+for it, up to its early sign-off. On the machine of release 1.7, CI took
+13.5 minutes on a clean clone of commit dcc8707 on an otherwise idle
+machine, with its two lanes; its six steps in turn had taken 20.5 minutes
+on a clean clone of commit ec4969a there. On the machine of release 1.6 the
+six steps in turn took 11.7 minutes (commit 2e11496).
 
 `make` builds the 1.0 GHz grade's layout from RTL to GDS, and `make
 GRADE=1g2` the 1.2 GHz grade's, with `flow/config_1g2.mk`, in
