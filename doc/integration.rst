@@ -555,9 +555,10 @@ write at random while a pattern loads: their contents are lost, and their
 read data at the capture edge cannot be known from the pattern. The 240
 flops of ``predictor.row_pixels``, whose input cone holds the SRAM read
 data, are therefore not compared, and the SRAMs themselves are not tested
-by these patterns. The design has no memory test; a top that needs one
-must test the SRAMs through the function (write a row, read it back
-through the row-return and prediction path) or add it outside the macro.
+by these patterns. The design has no memory test and no access to the
+SRAM pins from the macro's ports; a top that needs the SRAMs tested must do
+it through the function (write a row through the row return, read it back
+through the prediction path), or the macro must gain a memory test.
 
 Each chain flop shifts through its inverting output ``QN``, so a chain
 inverts a bit overall when its flops and the inverters on its hops are odd
@@ -624,7 +625,7 @@ random patterns that first detect a fault pass the scan test as well. The
 coverage is an estimate from these random patterns and this fault model; it
 is not the figure of a test tool's patterns, and no coverage target is set.
 
-.. list-table:: Scan test and fault grading, run 50
+.. list-table:: Scan test and fault grading, run 50 (run 51, the release run, gave the same figures)
    :header-rows: 1
 
    * - Figure

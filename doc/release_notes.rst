@@ -4,11 +4,14 @@ Dunoon-MPP release notes
 1.7
 ---
 
-Release 1.7 of ``dunoon_mpp`` adds test views, a
+Release 1.7 of ``dunoon_mpp`` is commit e388ada. It adds test views, a
 simulated scan test and a stuck-at fault grading to the four shipped
 layouts, and changes no layout, RTL, constraint or limit: the 1.0 GHz and
 1.2 GHz grades with the mode header change, the compact derivative and the
-wide-word derivative keep release 1.6's DEF and GDS byte for byte.
+wide-word derivative keep release 1.6's DEF and GDS byte for byte. Run 51
+built it on a clean checkout and passed the whole sign-off and own checks
+of the four levels, built and checked their views and graded their faults
+with the figures of run 50.
 
 Changes
 ~~~~~~~
@@ -51,7 +54,8 @@ Changes
 Figures
 ~~~~~~~
 
-Run 50; the coverage figures are estimates from random patterns.
+Runs 50 and 51 (the release run gave the same figures); the coverage figures
+are estimates from random patterns.
 
 .. list-table::
    :header-rows: 1

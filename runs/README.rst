@@ -587,3 +587,14 @@ column gives; the runs after release 1.0 give it for the whole sign-off too.
      - 19,753 and 15,348
      - not run
      - ``21_scan_test.rst``
+   * - 51
+     - e388ada, clean clone, release 1.7: both grades with the mode header change, the compact and the wide-word derivative
+     - ``make signoff`` and ``make GRADE=1g2 signoff`` (base and change, PASS, own checks with the scan test pass), ``make DERIVATIVE=compact signoff`` and ``make DERIVATIVE=wide signoff`` (PASS, own checks pass); views, fault grading and agreement of the four levels, pass, with run 50's figures; every DEF and GDS equal to release 1.6's. Two starts of the compact sign-off met and stopped on a half-built floorplan; the compact and wide-word folders were emptied and built again.
+     - +79.5, +26.7, +88.0 and +65.7
+     - 0
+     - +10.0, +11.3, +11.1 and +11.2
+     - 0
+     - 0
+     - 19,753 and 15,348
+     - 27.29, 31.36, 27.37 and 26.47
+     - ``22_release_1_7.rst``

@@ -71,6 +71,19 @@ of the project's own with a satisfiability solver for the undetected
 faults, estimates the coverage of each level (`make fault-grade`). The
 results are in the integration notes (Scan) and `runs/21_scan_test.rst`.
 
+Release 1.7 is commit e388ada. On a clean clone of it, run 51 passed `make
+signoff` and `make GRADE=1g2 signoff` (base and mode header change, SIGNOFF
+PASS and every own check, the scan test among them), `make
+DERIVATIVE=compact signoff` and `make DERIVATIVE=wide signoff` (SIGNOFF PASS
+and every own check), built and checked the four view packages with their
+scan DEF and STIL files, and ran the fault grading and its agreement on the
+four levels with the figures of run 50. Every final DEF and GDS equals
+release 1.6's (`runs/22_release_1_7.rst`, `doc/release_notes.rst`).
+The 1.0 GHz grade's two sign-offs ran before the specification lock was
+placed beside the clone, so their `lock` check was not applicable; `signoff
+run --only lock` passed for both configurations on the same clone, and the
+other four sign-offs ran with it.
+
 ![Placement of the compact derivative, run 42, by unit: the SRAM row with narrower channels, the corridor at the north-east with the row-return logic, the paths below](runs/placement_compact.png)
 
 Release 1.4 makes a midpoint path yield when its rate plus the coder's 2-bit
@@ -144,7 +157,7 @@ which run 48 rebuilt byte for byte at commit ccecdf6 (release 1.6).
 | Layers | signals M1 to M7 | nothing above M7 | nothing above M7 | nothing above M7 | nothing above M7 | sign-off, routing |
 | Broadcast registers | at most 32 loads | at most 21 | at most 19 | at most 21 | at most 20 | broadcast report, own checks |
 | Vt mix | SLVT at most 32% | 1.72% | 7.49% | 2.94% | 1.05% | own checks |
-| Scan | full scan, clock gating | 8 chains of 980 to 983 flops (7,843 with the change's three registers), 276 clock gates; scan DEF and STIL in the views; scan test of 64 patterns, 0 mismatches; stuck-at coverage 85.13% after the 64 patterns, 94.44% after 65,600 (estimates) | 8 chains of 980 to 982 flops; 276 clock gates; the same views; scan test 0 mismatches; coverage 84.78% and 94.39% (estimates) | 8 chains of 980 or 981 flops (7,843), 276 clock gates; the same views; scan test 0 mismatches; coverage 86.76% and 94.45% (estimates) | 8 chains of 987 or 988 flops (7,902), 276 clock gates; the same views; scan test 0 mismatches; coverage 85.25% and 93.39% (estimates) | own checks, views, `make fault-grade` (run 50) |
+| Scan | full scan, clock gating | 8 chains of 980 to 983 flops (7,843 with the change's three registers), 276 clock gates; scan DEF and STIL in the views; scan test of 64 patterns, 0 mismatches; stuck-at coverage 85.13% after the 64 patterns, 94.44% after 65,600 (estimates) | 8 chains of 980 to 982 flops; 276 clock gates; the same views; scan test 0 mismatches; coverage 84.78% and 94.39% (estimates) | 8 chains of 980 or 981 flops (7,843), 276 clock gates; the same views; scan test 0 mismatches; coverage 86.76% and 94.45% (estimates) | 8 chains of 987 or 988 flops (7,902), 276 clock gates; the same views; scan test 0 mismatches; coverage 85.25% and 93.39% (estimates) | own checks, views, `make fault-grade` (runs 50 and 51) |
 | Equivalence | final netlist equal to RTL | the change's netlist proved equal to the patched RTL by the own check, and not to the release 1.3 RTL; the sign-off's rtl check rests 4 of 24,686 compare points on random cycles | proved likewise; the sign-off's rtl check proves all 24,686 compare points | the final netlist proved equal to the patched RTL by the own check; the sign-off's rtl check rests 2 of 24,686 compare points on random cycles | the final netlist proved equal to the derivative's RTL by the own check; the sign-off's rtl check rests 4 of 24,839 compare points on random cycles | own checks, sign-off equiv and rtl |
 | Static IR drop | 3% per rail | 0.67% worst rail (estimate) | 0.68% worst rail (estimate) | 0.82% worst rail (estimate) | 0.82% worst rail (estimate) | sign-off, ir |
 | Power | 1.0 GHz: at most 29.5 mW (release 1.1); 1.2 GHz: at most 33.0 mW; on the sustained workload at TT | 27.3 mW (estimate) | 31.4 mW (estimate) | 27.4 mW (estimate), goal 29.5 mW | 26.5 mW (estimate), goal 29.5 mW | sign-off, power and goals |
