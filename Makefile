@@ -60,6 +60,11 @@ endif
 ifeq ($(DERIVATIVE),wide)
 RTL_FILES := $(patsubst $(MODE_HEADER_SOURCE)/rtl/mpp_row_memory.sv,rtl_wide/mpp_row_memory.sv,$(RTL_FILES))
 endif
+# The wide-word derivative with the memory test reads its sources, the test logic patched in, from a folder
+# of its own.
+ifeq ($(DERIVATIVE),wide_mbist)
+RTL_FILES := $(addprefix build/wide_mbist/source/,$(RELEASE_RTL_FILES) rtl/mpp_mbist.sv)
+endif
 
 # content stamps
 # A stamp changes only when the text of its file does, so a rewritten but equal file starts nothing.
@@ -765,6 +770,9 @@ include scripts/own_checks.mk
 include scripts/eco_metal.mk
 include scripts/mode_header.mk
 include scripts/wide.mk
+include scripts/wide_mbist.mk
+-include scripts/wide_mbist_bench.mk
+-include scripts/mbist_test.mk
 include scripts/scan_test.mk
 # after the scan test's make file, whose SCAN_PATTERNS the scan views read
 include scripts/scan_views.mk
