@@ -938,6 +938,126 @@ into a YCoCg lane and the cost unit's rate product, whose registers the
 tree clocks 36 to 43 ps apart against the path. The SRAM paths keep more
 than 190 ps.
 
+Memory test derivative
+----------------------
+
+The memory test derivative, ``dunoon_mpp_wide_mbist``, is the wide-word
+derivative with a built-in memory test of its two SRAMs and their test
+isolation for the scan test. It fills the same slot with the same die, SRAMs,
+function, latencies and block rate, and five pins are added on the east edge.
+With ``test_mode`` and ``mbist_start`` at 0 its function is the wide-word
+derivative's. Its RTL is the wide-word derivative's sources, assembled in a
+folder of their own, with the controller ``mpp_mbist`` (``rtl_mbist/``) and a
+patch that adds the pins to the top and the test logic to the row memory.
+
+.. list-table:: Test pins
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Function
+   * - ``test_mode``
+     - input
+     - 1 through the whole scan test, shift and capture; 0 in function and
+       in the memory test
+   * - ``mbist_start``
+     - input
+     - the memory test runs while it is 1
+   * - ``mbist_done``
+     - output
+     - 1 from the end of the test until ``mbist_start`` falls
+   * - ``mbist_fail[n]``
+     - output
+     - a read of SRAM n has failed since the test started
+
+Memory test
+~~~~~~~~~~~
+
+The controller sits in the row memory and tests both SRAMs at once, at the
+functional clock, with one operation a cycle on the same address and data in
+each. It runs March C- over all 256 words:
+
+.. code-block:: text
+
+   any (w D); up (r D, w ~D); up (r ~D, w D);
+   down (r D, w ~D); down (r ~D, w D); any (r D)
+
+``up`` is address 0 to 255 and ``down`` 255 to 0. The march runs twice, first
+with the solid background (D all 0) and then with the checkerboard (D has the
+even bits set in even words, and is inverted in odd words). Every one of the
+256 bits is written and read, the 16 that the function writes as 0 among
+them. They are part of the same macro, and a defect in one of them can
+reach a neighbouring bit line or the word's sense amplifiers. Each read is
+compared in the next cycle with the word that it must return, and a
+difference in SRAM n sets ``mbist_fail[n]``.
+
+.. list-table:: Memory test sequence
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - operations, each background
+     - 2,560 (10 for each word)
+   * - operations in all
+     - 5,120
+   * - cycles from the edge that starts the test to ``mbist_done``
+     - 5,121
+   * - test time at 1.0 GHz
+     - 5.121 us
+
+The test detects in every word and bit: a cell stuck at 0 or 1, a cell that
+cannot rise or fall (transition faults), the address decoder faults (an
+address that reaches no word, a word that no address reaches, an address
+that reaches two words and two addresses that reach one word), and
+inversion, idempotent and state coupling faults between cells of different
+words. The two backgrounds put adjacent bits of a word at every pair of
+values, so state coupling and bridges between neighbouring bits of one word
+are detected. Linked faults, destructive reads that leave the read data
+correct, data retention and pattern-sensitive faults are not targeted.
+
+The controller is idle after reset. At a rising edge that finds
+``mbist_start`` at 1 in idle, the test starts at its first operation and
+clears ``mbist_fail``. ``mbist_done`` rises 5,121 edges later, and the last
+comparison is in ``mbist_fail`` in the same cycle. Both stay until
+``mbist_start`` falls, and ``mbist_fail`` holds after that until the next
+start or a reset.
+
+While the controller is not idle it drives the SRAMs' address, data, write
+and chip enable, and the function's reads and writes do not reach the SRAMs.
+Mode changes behave as follows:
+
+* A reset in the middle of the test stops it, clears ``mbist_done`` and
+  ``mbist_fail``, and if ``mbist_start`` is still 1 the test starts again
+  from its first operation.
+* ``mbist_start`` falling before ``mbist_done`` ends the test. The
+  controller returns to idle and ``mbist_done`` does not rise. A read that
+  the SRAMs took at that edge is still compared in the next cycle, and
+  ``mbist_fail`` then holds every comparison made.
+* ``mbist_start`` rising in the middle of function starts the test at once.
+  The function's outputs are then undefined until a reset.
+* After a test the row memory holds the test's data. Function must begin
+  with a reset, as every frame does, and the first block line of a slice
+  uses the range midpoint, so the test's data is never read.
+
+Test isolation
+~~~~~~~~~~~~~~
+
+While ``test_mode`` and ``scan_en`` are both 1 the SRAMs' chip enables are
+off, so their contents survive the scan load. Their clocks still run,
+because the bank clock gates are opened by ``scan_en``.
+
+While ``test_mode`` is 1 a bypass replaces each SRAM's read data before the
+bank select and the compare. The bypass of SRAM n is the write data on its
+pins, XORed with its address, write enable and chip enable repeated across
+the word, and inverted for SRAM 1. In capture the logic after the SRAMs then
+takes values that the pattern sets, the logic that drives the SRAM pins is
+observed, and the bank select sees different data from the two banks. No
+path leads from the SRAM read data to a register or output in capture.
+
+The functional constraints leave the test pins free, with the input and
+output budgets of the other control pins, so the memory test and the bypass
+are timed at 1.0 GHz.
+
 Clocking and reset
 ------------------
 
