@@ -25,6 +25,7 @@ $(FAULT_GRADE_DIR)/fault_grade.rpt: $(FAULT_SIM) $(FAULT_GRADE_PATTERNS) $(CHECK
 	. $(FLOW_VARS) && python3 scripts/fault_grade.py grade --simulator $(FAULT_SIM) --netlist $(CHECKED_NETLIST) \
 	  --liberty "$$LIB_FILES" --patterns $(FAULT_GRADE_PATTERNS) --def $(CHECKED_DEF) --level $(SCAN_TEST_LEVEL) \
 	  --random $(FAULT_GRADE_RANDOM) --seed $(FAULT_GRADE_SEED) --rare-low rst_n --threads $(FAULT_GRADE_THREADS) \
+	  $(SCAN_CONSTANT_OPTIONS) \
 	  --solver "$(FAULT_GRADE_SOLVER)" --solver-timeout $(FAULT_GRADE_SOLVER_TIMEOUT) \
 	  --solver-budget $(FAULT_GRADE_SOLVER_BUDGET) --out $(@D) > $(@D)/grade.log \
 	  || { tail -n 20 $(@D)/grade.log; exit 1; }
@@ -77,6 +78,43 @@ check-fault-sim: $(FAULT_SIM)
 	  --expected $(FAULT_CASE_DIR)/expected_wrong.tsv; then \
 	  echo "check-fault-sim: a wrong hand count passed"; exit 1; fi
 	@echo "check-fault-sim: the lists equal the hand count, and a wrong count fails, as it must"
+	$(MAKE) --no-print-directory check-fault-sim-held
+
+# the case with test_mode held at 1, then a grading without the constant and one on a missing port, which must
+# fail, and the scan test's cone tracing of the case with and without the constant
+FAULT_HELD_DIR = $(FAULT_CASE_DIR)/held
+FAULT_HELD_LIBS = $(FAULT_CASE_LIBS) $(addprefix $(FLOW_HOME)/platforms/$(PLATFORM)/lib/NLDM/,\
+  asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz fakeram7_256x256.lib)
+FAULT_HELD_SIM = $(FAULT_SIM) --netlist $(FAULT_CASE)/held.v --liberty "$(FAULT_HELD_LIBS)" \
+  --patterns $(FAULT_CASE)/held_patterns.json --check-expected --threads 1 --work $(FAULT_HELD_DIR)
+FAULT_HELD_CONES = python3 scripts/scan_test.py cones --netlist $(FAULT_CASE)/held.v \
+  --scan-def $(FAULT_CASE)/held.scandef --cells $(CHECK_MODELS) --sram-model tests/models/fakeram7_256x256.sv --sram-bits 0
+
+# one run that must fail with the expected line: $(call fault_held_fault,NAME,COMMAND,PATTERN)
+define fault_held_fault
+@$(2) > $(FAULT_HELD_DIR)/$(1).log 2>&1; status=$$?; \
+if [ $$status -ne 0 ] && grep -qE '$(3)' $(FAULT_HELD_DIR)/$(1).log; then \
+  grep -m 1 -E '$(3)' $(FAULT_HELD_DIR)/$(1).log; echo "check-fault-sim-held: $(1) fails as expected (exit $$status)"; \
+else \
+  tail -n 5 $(FAULT_HELD_DIR)/$(1).log; echo "check-fault-sim-held: $(1) NOT caught (exit $$status)"; exit 1; \
+fi
+endef
+
+.PHONY: check-fault-sim-held
+check-fault-sim-held: $(FAULT_SIM) $(CHECK_MODELS)
+	@rm -rf $(FAULT_HELD_DIR) && mkdir -p $(FAULT_HELD_DIR)
+	$(FAULT_HELD_SIM) --constant test_mode=1 --verify 100 --solver "$(FAULT_GRADE_SOLVER) -T:$(FAULT_GRADE_SOLVER_TIMEOUT)" \
+	  --faults $(FAULT_HELD_DIR)/faults.tsv --result $(FAULT_HELD_DIR)/result.json \
+	  --found $(FAULT_HELD_DIR)/found_patterns.json 2> $(FAULT_HELD_DIR)/fault_sim.log \
+	  || { cat $(FAULT_HELD_DIR)/fault_sim.log; exit 1; }
+	python3 scripts/fault_grade.py compare --faults $(FAULT_HELD_DIR)/faults.tsv --expected $(FAULT_CASE)/held_expected.tsv
+	$(call fault_held_fault,unheld,$(FAULT_HELD_SIM),made with the constants test_mode=1. the grading holds none)
+	$(call fault_held_fault,missing-port,$(FAULT_HELD_SIM) --constant test_mode=1 --constant held_missing=1,no input port held_missing)
+	$(FAULT_HELD_CONES) --constant test_mode=1 -o $(FAULT_HELD_DIR)/cones.rpt > /dev/null \
+	  || { cat $(FAULT_HELD_DIR)/cones.rpt; exit 1; }
+	@grep -E '^(left out|compared only|CONES)' $(FAULT_HELD_DIR)/cones.rpt
+	$(call fault_held_fault,cones-unheld,$(FAULT_HELD_CONES),^bits left out by SRAM read data: 1 a pattern. 0 expected)
+	@echo "check-fault-sim-held: the list equals the hand count, and the runs without the constant fail, as they must"
 
 # Faults of the grading are put into copies of the netlist, one each, and run through the scan test with the
 # graded patterns. The test must fail on those detected by its patterns and those credited to the shift, and
@@ -106,4 +144,5 @@ fault-grade-agreement-level: $(FAULT_GRADE_DIR)/fault_grade.rpt $(SCAN_TEST_DEF)
 	  --netlist $(CHECKED_NETLIST) --runs $(FAULT_AGREE_DIR) --target check-scan-test \
 	  --set SCAN_TEST_DEF=$(SCAN_TEST_DEF) --set CHECK_MODELS=$(CHECK_MODELS) --simulator $(FAULT_SIM) \
 	  --liberty "$$libs" --patterns $(FAULT_GRADE_PATTERNS) --found-patterns $(FAULT_GRADE_DIR)/found_patterns.json \
+	  $(SCAN_CONSTANT_OPTIONS) \
 	  --timeout $(FAULT_AGREE_TIMEOUT) -o $(FAULT_AGREE_DIR)/agreement.rpt

@@ -97,6 +97,8 @@ def grade(args):
                "--found", paths["found_patterns.json"], "--useful", paths["useful_patterns.json"]]
     for name in args.rare_low:
         command += ["--rare-low", name]
+    for constant in args.constant:
+        command += ["--constant", constant]
     start = time.time()
     with open(paths["fault_sim.log"], "w") as log:
         log.write(" ".join(command) + "\n")
@@ -169,6 +171,10 @@ def grade(args):
         "scan test")
     add("capture model: scan_en 0, scan_in at 0, inputs from the pattern, one clock edge; each chain flop takes D "
         "(SI where SE is 1) when the latched ENA | SE of every clock gate on its clock path is 1, else holds")
+    if args.constant:
+        add(f"held inputs: {' '.join(args.constant)} in every pattern and in the solver's queries; the cones are "
+            "traced with them, so a path ends at a gate input that cannot change the gate's output while they hold; "
+            "a fault that overrides a held value is not seen at the points that SRAM read data then reaches")
     add(f"fault model: stuck-at 0 and 1 on every pin of every logic cell, functions from the Liberty files, "
         f"uncollapsed; {result['collapsed']['classes']} classes of equivalent faults")
     add("observation: a captured flop or an output whose cone (D, SI, SE and the clock gates' enables, within the "
@@ -198,6 +204,11 @@ def grade(args):
                 "scan path buffers between flops", "scan port buffers", "scan-enable tree buffers and inverters",
                 "scan-enable pins", "model gates", "model levels"):
         add(f"  {key:<60} {result['structure'][key]:>6}")
+    if args.constant:
+        for key in ("flops left out with no constant held", "outputs left out with no constant held",
+                    "nets held by the constants", "faults that override a held value",
+                    "of them opening a kept point to SRAM read data"):
+            add(f"  {key:<60} {result['structure'][key]:>6}")
     add("")
     add("agreement with the scan test's expected values (good machine, every pattern): "
         f"{agreement.get('bits compared', 0)} bits, {agreement.get('mismatches', '?')} mismatches, "
@@ -280,6 +291,9 @@ def grade(args):
         "threads": result["threads"],
         "verdict": "done" if verdict else "fail",
     }
+    if args.constant:
+        summary["constants"] = args.constant
+        summary["structure"] = result["structure"]
     with open(paths["fault_grade.json"], "w") as handle:
         json.dump(summary, handle, indent=1)
         handle.write("\n")
@@ -374,16 +388,22 @@ def write_faulty(netlist, instance, pin, value, output, path):
 def select(args):
     faults = read_faults(args.faults)
     with open(args.patterns) as handle:
-        given = len(json.load(handle)["patterns"])
+        patterns = json.load(handle)
+    given = len(patterns["patterns"])
+    held = bool(patterns.get("constants"))
     chosen = []
 
-    def take(label, expect, test):
+    # A level whose held inputs observe every SRAM pin may have no SRAM-only fault, and only such a level has
+    # faults cut off by a held input.
+    def take(label, expect, test, optional=False):
         used = set(item[2]["instance"] for item in chosen)
         for fault in faults:
             if test(fault) and fault["instance"] not in used:
                 chosen.append((label, expect, fault))
                 return
-        fail(f"no fault for {label}")
+        if not optional:
+            fail(f"no fault for {label}")
+        print(f"select: no fault for {label}, none taken")
 
     def by_scan_test(fault):
         return fault["class"] == "detected" and 0 <= int(fault["pattern"]) < given
@@ -395,7 +415,11 @@ def select(args):
     take("detected, output pin", "fail", lambda f: by_scan_test(f) and logic(f) and f["pin"] in ("Y", "CON", "SN"))
     take("detected, clock gate enable", "fail", lambda f: by_scan_test(f) and f["cell"].startswith("ICG"))
     take("undetected, redundant", "pass", lambda f: f["class"] == "redundant" and f["reason"] == "proved" and logic(f))
-    take("undetected, SRAM-only", "pass", lambda f: f["class"] == "sram_only" and logic(f))
+    take("undetected, SRAM-only", "pass", lambda f: f["class"] == "sram_only" and logic(f), optional=held)
+    if held:
+        take("undetected, redundant, cut off by a held input", "pass",
+             lambda f: f["class"] == "redundant" and f["reason"] == "cut off by a held input" and logic(f),
+             optional=True)
     take("undetected by the scan test's patterns, pattern found", "pass",
          lambda f: f["class"] == "pattern_found" and logic(f))
     take("shift, SE stuck at 0 on a flop", "fail",
@@ -448,8 +472,9 @@ def agree(args):
         # the simulator's own good machine on the faulty copy predicts the mismatches of a capture fault
         predicted = "-"
         if args.simulator and which == "scan" and not label.startswith("shift"):
+            held = [word for constant in args.constant for word in ("--constant", constant)]
             run = subprocess.run([args.simulator, "--netlist", copy, "--liberty", args.liberty, "--patterns",
-                                  args.patterns, "--check-expected", "--threads", "1"],
+                                  args.patterns, "--check-expected", "--threads", "1"] + held,
                                  stdout=subprocess.DEVNULL, stderr=subprocess.PIPE, text=True)
             found = re.search(r"expected values \d+ bits, (\d+) mismatches", run.stderr)
             predicted = found.group(1) if found else "?"
@@ -499,6 +524,8 @@ def main():
     step.add_argument("--random", type=int, default=65536)
     step.add_argument("--seed", type=int, default=1)
     step.add_argument("--rare-low", action="append", default=[], help="input held at 0 in one pattern of eight")
+    step.add_argument("--constant", action="append", default=[], metavar="PORT=VALUE",
+                      help="input held at the value in every pattern")
     step.add_argument("--threads", type=int, default=4)
     step.add_argument("--solver", default="z3 -dimacs")
     step.add_argument("--solver-timeout", type=int, default=10)
@@ -538,6 +565,8 @@ def main():
     step.add_argument("--found-patterns", required=True, help="the patterns the solver found")
     step.add_argument("--set", action="append", default=[], metavar="VARIABLE=VALUE",
                       help="make variable for the scan test's run")
+    step.add_argument("--constant", action="append", default=[], metavar="PORT=VALUE",
+                      help="input held at the value in every pattern, for the simulator")
     step.add_argument("-o", required=True)
     step.set_defaults(run=agree)
 

@@ -10,6 +10,17 @@ SCAN_TEST_LEVEL ?= $(if $(CHECKED_PATCH),$(basename $(notdir $(CHECKED_PATCH))),
 SCAN_TEST_SOURCES = scripts/scan_test.py scripts/scan_cones.py scripts/scan_def.py tests/scan/scan_capture_tb.sv \
   tests/scan/scan_capture_rtl_tb.sv tests/models/icg_model.sv
 
+# Inputs that the level holds at one value in shift and capture (PORT=VALUE), and the flops and outputs that
+# SRAM read data may then leave out of the compare. The level with the memory test holds test_mode at 1, whose
+# bypass takes the place of the read data.
+ifeq ($(DERIVATIVE),wide_mbist)
+SCAN_CONSTANTS ?= test_mode=1
+SCAN_SRAM_BITS ?= 0
+endif
+SCAN_CONSTANTS ?=
+SCAN_SRAM_BITS ?= 240
+SCAN_CONSTANT_OPTIONS = $(addprefix --constant ,$(SCAN_CONSTANTS))
+
 # patterns with their expected values, written only when the netlist passed the test, for the views' STIL
 SCAN_PATTERNS = $(SCAN_TEST_DIR)/patterns.json
 
@@ -33,6 +44,7 @@ endef
 define scan_test_steps
 rm -f $(1)/*.json $(1)/*.txt $(1)/*.rpt $(1)/*.sv $(1)/*/seconds && mkdir -p $(1)/rtl $(1)/netlist \
 && python3 scripts/scan_test.py prepare --netlist $(2) --scan-def $(3) --registers $(SCAN_TEST_REGISTERS) \
+  $(SCAN_CONSTANT_OPTIONS) --sram-bits $(SCAN_SRAM_BITS) \
   $(if $(CHECKED_PATCH),--patch $(CHECKED_PATCH)) --cells $(CHECK_MODELS) --sram-model $(SRAM_MODEL) \
   --rtl $(CHECKED_RTL) $(SRAM_MODEL) tests/models/icg_model.sv --level $(SCAN_TEST_LEVEL) \
   --seed $(SCAN_TEST_SEED) --patterns $(SCAN_TEST_PATTERNS) $(if $(4),--given $(4)) -o $(1) \
@@ -77,8 +89,39 @@ else \
 fi
 endef
 
+# The bits left out of the compare by cause, with the level's constants held and with none held, then two runs
+# that must fail: the level's constants dropped, where it holds any, and a constant on a port that the netlist
+# lacks. The scan test's faults run them first.
+SCAN_CONES_DIR = $(CHECKS_DIR)/scan-cones
+SCAN_CONES = python3 scripts/scan_test.py cones --netlist $(CHECKED_NETLIST) --scan-def $(SCAN_TEST_DEF) \
+  --cells $(CHECK_MODELS) --sram-model $(SRAM_MODEL) --sram-bits $(SCAN_SRAM_BITS)
+
+# one run that must fail with the expected line: $(call scan_cones_fault,NAME,OPTIONS,PATTERN)
+define scan_cones_fault
+@$(SCAN_CONES) $(2) > $(SCAN_CONES_DIR)/$(1).rpt 2>&1; status=$$?; \
+if [ $$status -ne 0 ] && grep -qE '$(3)' $(SCAN_CONES_DIR)/$(1).rpt; then \
+  grep -m 1 -E '$(3)' $(SCAN_CONES_DIR)/$(1).rpt; echo "scan cones fault $(1): fails as expected (exit $$status)"; \
+else \
+  tail -n 5 $(SCAN_CONES_DIR)/$(1).rpt; \
+  echo "scan cones fault $(1): NOT caught, no '$(3)' (exit $$status), see $(SCAN_CONES_DIR)/$(1).rpt"; exit 1; \
+fi
+endef
+
+.PHONY: check-scan-cones
+check-scan-cones: $(SCAN_TEST_DEF) $(CHECK_MODELS) $(CHECKED_NETLIST) $(SRAM_MODEL)
+	@rm -rf $(SCAN_CONES_DIR) && mkdir -p $(SCAN_CONES_DIR)
+	$(SCAN_CONES) $(SCAN_CONSTANT_OPTIONS) -o $(SCAN_CONES_DIR)/cones.rpt > /dev/null \
+	  || { cat $(SCAN_CONES_DIR)/cones.rpt; exit 1; }
+	@cat $(SCAN_CONES_DIR)/cones.rpt
+ifneq ($(SCAN_CONSTANTS),)
+	$(call scan_cones_fault,unheld,,^bits left out by SRAM read data: [1-9][0-9]* a pattern)
+else
+	@echo "scan cones: the level holds no input, so the run above is the run without constants"
+endif
+	$(call scan_cones_fault,missing-port,$(SCAN_CONSTANT_OPTIONS) --constant scan_cones_missing_port=1,has no input port scan_cones_missing_port)
+
 .PHONY: check-scan-test-fault
-check-scan-test-fault: $(SCAN_PATTERNS)
+check-scan-test-fault: check-scan-cones $(SCAN_PATTERNS)
 	@rm -rf $(SCAN_FAULTS_DIR) && mkdir -p $(addprefix $(SCAN_FAULTS_DIR)/,swapped-flops open-gate scan-capture)
 	python3 scripts/scan_test.py fault --kind swapped-flops --run $(SCAN_TEST_DIR) --input $(SCAN_TEST_DEF) \
 	  --output $(SCAN_FAULTS_DIR)/swapped-flops/$(DESIGN_NAME).scandef

@@ -9,7 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from scan_cones import CAUSES, MODULE, Structure, read_cells  # noqa: E402
+from scan_cones import CAUSES, MODULE, SRAM, Structure, constant_text, read_cells, read_constants  # noqa: E402
 from scan_def import ScanError, def_name, read_netlist, read_scan_def, read_text  # noqa: E402
 
 GENERATOR = "scripts/scan_test.py"
@@ -19,6 +19,7 @@ CLONE = re.compile(r"^(.*)_clone\d+$")
 NEW_REGISTER = re.compile(r"^(.*)\$_[A-Z0-9_]*_$")
 SOURCE_BIT = re.compile(r"^(.*?)\[(\d+)\]$")
 SIMPLE_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
+ENUM_TYPE = re.compile(r"\btypedef\s+enum\b[^{;]*\{[^}]*\}\s*(\w+)\s*;")
 SHOWN = 10
 
 
@@ -81,8 +82,9 @@ def read_registers(path, patch):
     return registers
 
 
-# functional inputs with the reset first, and functional outputs, each bus from bit 0
-def port_lists(netlist):
+# functional inputs with the reset first, and functional outputs, each bus from bit 0; held inputs are not
+# functional
+def port_lists(netlist, constants):
     groups = {"input": {}, "output": {}}
     for direction in groups:
         for bit in netlist.port_bits(direction):
@@ -90,7 +92,7 @@ def port_lists(netlist):
     inputs, outputs = [], []
     for name, bits in groups["input"].items():
         if name not in NOT_FUNCTIONAL and name != "scan_in":
-            inputs += sorted(bits, key=bit_order)
+            inputs += sorted((bit for bit in bits if bit not in constants), key=bit_order)
     for name, bits in groups["output"].items():
         if name != "scan_out":
             outputs += sorted(bits, key=bit_order)
@@ -207,11 +209,14 @@ def make_patterns(count, seed, inputs, flops, leaders):
     return patterns
 
 
-def given_patterns(path, inputs, flops, leaders):
+def given_patterns(path, inputs, flops, leaders, constants):
     given = read_json(path)
     for key in ("inputs", "flops", "patterns"):
         if key not in given:
             raise ScanError(f'{path}: no "{key}"')
+    if given.get("constants", {}) != constants:
+        raise ScanError(f"{path}: made with the constants {constant_text(given.get('constants', {})) or 'none'}, "
+                        f"the level holds {constant_text(constants) or 'none'}")
     for kind, names, ours in (("inputs", given["inputs"], inputs), ("flops", given["flops"], flops)):
         if sorted(names) != sorted(ours):
             missing = sorted(set(ours) - set(names))[:3]
@@ -235,10 +240,12 @@ def given_patterns(path, inputs, flops, leaders):
     return patterns
 
 
-# the design under a wrapper whose functional ports are two vectors in the order of the pattern file
-def wrapper(netlist, inputs, outputs, chains):
+# the design under a wrapper whose functional ports are two vectors in the order of the pattern file, and whose
+# held inputs are tied
+def wrapper(netlist, inputs, outputs, chains, constants):
     position = {bit: f"inputs[{index}]" for index, bit in enumerate(inputs)}
     position.update({bit: f"outputs[{index}]" for index, bit in enumerate(outputs)})
+    position.update({bit: f"1'b{value}" for bit, value in constants.items()})
     connections = []
     for port in dict.fromkeys(split_bit(bit)[0] for bit in netlist.port_order):
         bits = [bit for bit in netlist.port_order if split_bit(bit)[0] == port]
@@ -274,6 +281,18 @@ def register_vectors(registers, pairs, flops):
     return vectors
 
 
+# names of the variables that the RTL declares with an enum type, which a force must cast
+def enum_variables(paths):
+    names = set()
+    texts = [re.sub(r"//[^\n]*|/\*.*?\*/", "", read_text(path), flags=re.S) for path in paths]
+    types = {found for text in texts for found in ENUM_TYPE.findall(text)}
+    for text in texts:
+        for kind in types:
+            for found in re.finditer(r"(?m)^\s*" + re.escape(kind) + r"\s+([\w\s,]+);", text):
+                names.update(name.strip() for name in found.group(1).split(","))
+    return names
+
+
 def vector_span(vector):
     if None in vector:
         return 0, 1
@@ -296,7 +315,7 @@ SHAPE_FUNCTION = """
 
 # Each vector is read, the bits that the record names are set, and the whole is forced and released while the
 # clock is low, so that the register keeps the value. Bits that the record does not name keep theirs.
-def rtl_wrapper(netlist, inputs, outputs, chains, flops, registers, pairs):
+def rtl_wrapper(netlist, inputs, outputs, chains, constants, flops, registers, pairs, enums):
     vectors = register_vectors(registers, pairs, flops)
     widest = max(vector_span(vector)[1] for vector in vectors.values())
     shapes, deposit = [], []
@@ -311,7 +330,10 @@ def rtl_wrapper(netlist, inputs, outputs, chains, flops, registers, pairs):
         deposit.append(f"    word[{width - 1}:0] = {target};")
         for bit, index in sorted(vector.items(), key=lambda item: item[0] or 0):
             deposit.append(f"    word[{(bit or 0) - low}] = " + ("1'b0;" if index is None else f"value[{index}];"))
-        deposit += [f"    force {target} = word[{width - 1}:0];", f"    release {target};"]
+        value = f"word[{width - 1}:0]"
+        if base.rsplit(".", 1)[-1] in enums:
+            value = f"type({target})'({value})"
+        deposit += [f"    force {target} = {value};", f"    release {target};"]
 
     by_vector = {}
     for index, flop in enumerate(flops):
@@ -324,7 +346,7 @@ def rtl_wrapper(netlist, inputs, outputs, chains, flops, registers, pairs):
         record += [f"    value[{index}] = word[{position}];" for index, position in bits]
     record += [f"    value[{index}] = 1'bx;" for index, flop in enumerate(flops) if flop not in pairs]
 
-    return (wrapper(netlist, inputs, outputs, chains)
+    return (wrapper(netlist, inputs, outputs, chains, constants)
             + f"\n  logic [{widest - 1}:0] word;\n  int shape_errors = 0;\n" + SHAPE_FUNCTION
             + "\n  task check_shapes();\n" + "\n".join(shapes) + "\n  endtask\n\n"
             + f"  task deposit(input logic [{len(flops) - 1}:0] value);\n    word = '0;\n" + "\n".join(deposit)
@@ -349,8 +371,10 @@ def main_cause(causes):
     return next((cause for cause in CAUSES if cause in causes), None)
 
 
-def prepare(args):
+# the netlist, its chains and the structure of its cones, with the level's constants held
+def read_level(args):
     netlist = read_netlist(args.netlist)
+    constants = read_constants(args.constant, netlist)
     chains, flops = chain_table(netlist, read_scan_def(args.scan_def))
     srams = [found.group(1) for path in args.sram_model for found in MODULE.finditer(read_text(path))]
     cells = read_cells(args.cells + args.sram_model, srams)
@@ -360,9 +384,19 @@ def prepare(args):
             raise ScanError(f"{flop} of the scan DEF is not in {args.netlist}")
         if cells[instance.cell].kind != "flop" or "SI" not in instance.pins:
             raise ScanError(f"{flop} of the scan DEF is a {instance.cell}, not a scan flop")
-    structure = Structure(netlist, cells, flops, srams)
+    structure = Structure(netlist, cells, flops, srams, constants)
+    return netlist, constants, chains, flops, cells, srams, structure
+
+
+def cone_causes(structure, flops, outputs):
+    return ([main_cause(structure.flop_causes(flop)) for flop in flops],
+            [main_cause(structure.causes(bit)) for bit in outputs])
+
+
+def prepare(args):
+    netlist, constants, chains, flops, cells, srams, structure = read_level(args)
     links = chain_parities(structure, chains, flops)
-    inputs, outputs = port_lists(netlist)
+    inputs, outputs = port_lists(netlist, constants)
 
     registers = read_registers(args.registers, args.patch)
     pairs, clones, unpaired, outside = pair_flops(flops, registers)
@@ -370,10 +404,15 @@ def prepare(args):
     flips = "".join(str(registers[pairs[flop]]["flip"]) if flop in pairs else "0" for flop in flops)
 
     if args.given:
-        patterns = given_patterns(args.given, inputs, flops, leaders)
+        patterns = given_patterns(args.given, inputs, flops, leaders, constants)
     else:
         patterns = make_patterns(args.patterns, args.seed, inputs, flops, leaders)
     shift_cycles = max(chain["length"] for chain in chains)
+    flop_causes, output_causes = cone_causes(structure, flops, outputs)
+    sram_bits = flop_causes.count(SRAM) + output_causes.count(SRAM)
+    if args.sram_bits is not None and sram_bits != args.sram_bits:
+        raise ScanError(f"bits left out by SRAM read data: {sram_bits} a pattern, {args.sram_bits} expected"
+                        + (f" with {constant_text(constants)} held" if constants else ""))
 
     plan = {
         "design": netlist.module, "level": args.level, "netlist": args.netlist, "scan_def": args.scan_def,
@@ -383,19 +422,23 @@ def prepare(args):
         "outside": outside, "links": links,
         "removed": sorted((name for name, record in registers.items() if record["fate"] == "removed"), key=bit_order),
         "new": sorted(name for name, record in registers.items() if record["new"]),
-        "flop_causes": [main_cause(structure.flop_causes(flop)) for flop in flops],
-        "output_causes": [main_cause(structure.causes(bit)) for bit in outputs],
+        "flop_causes": flop_causes, "output_causes": output_causes,
         "gates": {flop: structure.clock_gates(flop) for flop in flops},
         "patterns": patterns,
     }
+    if constants:
+        plan["constants"] = constants
+        plan["flop_causes_unheld"], plan["output_causes_unheld"] = \
+            cone_causes(Structure(netlist, cells, flops, srams), flops, outputs)
     os.makedirs(args.out, exist_ok=True)
     write_json(os.path.join(args.out, "plan.json"), plan)
     write_file(os.path.join(args.out, "scan_test_pkg.sv"),
                package(inputs, outputs, chains, flops, shift_cycles, len(patterns)))
     write_file(os.path.join(args.out, "scan_test_dut_netlist.sv"),
-               wrapper(netlist, inputs, outputs, chains) + "\nendmodule\n")
+               wrapper(netlist, inputs, outputs, chains, constants) + "\nendmodule\n")
+    enums = enum_variables(args.rtl)
     write_file(os.path.join(args.out, "scan_test_dut_rtl.sv"),
-               rtl_wrapper(netlist, inputs, outputs, chains, flops, registers, pairs))
+               rtl_wrapper(netlist, inputs, outputs, chains, constants, flops, registers, pairs, enums))
 
     # register values with bit 0 last, as the testbench reads them with %b
     stimulus = []
@@ -404,7 +447,8 @@ def prepare(args):
         stimulus.append(f"{pattern['inputs'][::-1]} {values[::-1]}")
     write_file(os.path.join(args.out, "rtl_stimulus.txt"), "\n".join(stimulus) + "\n")
     print(f"scan_test: {len(flops)} flops in {len(chains)} chains, {len(inputs)} inputs, {len(outputs)} outputs, "
-          f"{len(patterns)} patterns ({args.given or 'random'}) for {args.level}")
+          f"{len(patterns)} patterns ({args.given or 'random'}) for {args.level}"
+          + (f", {constant_text(constants)} held" if constants else ""))
 
 
 def expected_value(value, cause, unknown, where):
@@ -469,6 +513,8 @@ def expect(args):
                    for chain in chains],
         "shift_cycles": shift_cycles, "patterns": patterns, "left_out": left_out,
     }
+    if plan.get("constants"):
+        result["constants"] = plan["constants"]
     write_json(os.path.join(args.out, "patterns.json.new"), result)
     write_json(os.path.join(args.out, "unknown.json"), unknown)
 
@@ -510,6 +556,54 @@ def left_out_lines(label, names, causes):
             more = ", ..." if len(groups) > SHOWN else ""
             lines.append(f"left out, {label}: {len(hit)} a pattern by {cause} ({listed}{more})")
     return lines or [f"left out, {label}: none"]
+
+
+def register_name(flop):
+    return split_bit(re.sub(r"\$_[A-Z0-9_]*_$", "", flop))[0]
+
+
+# bits that a pattern cannot set, by cause, with the level's constants held and with none held
+def cones(args):
+    netlist, constants, _chains, flops, cells, srams, structure = read_level(args)
+    outputs = [bit for bit in netlist.port_bits("output") if split_bit(bit)[0] != "scan_out"]
+    columns = [("", structure)]
+    if constants:
+        columns.append((", no constant held", Structure(netlist, cells, flops, srams)))
+    found = [cone_causes(held, flops, outputs) for _label, held in columns]
+
+    lines = [f"cones of {netlist.module} in {args.netlist}", f"scan DEF: {args.scan_def}",
+             f"constants: {constant_text(constants) or 'none'}",
+             f"{len(flops)} chain flops and {len(outputs)} functional outputs"]
+    header = f"{'cause':<28}" + "".join(f"{'flops' + label:>26}{'outputs' + label:>28}" for label, _held in columns)
+    lines.append(header.rstrip())
+    for cause in CAUSES:
+        lines.append(f"{cause:<28}" + "".join(f"{flop_causes.count(cause):>26}{output_causes.count(cause):>28}"
+                                             for flop_causes, output_causes in found))
+    names = [register_name(flop) for flop in flops]
+    for (label, _held), (flop_causes, output_causes) in zip(columns, found):
+        lines += left_out_lines("flops" + label, names, flop_causes)
+        lines += left_out_lines("outputs" + label, outputs, output_causes)
+    if constants:
+        freed = [name for name, held, unheld in zip(names, found[0][0], found[1][0]) if unheld and not held]
+        groups = {}
+        for name in freed:
+            groups[name] = groups.get(name, 0) + 1
+        freed_outputs = sum(1 for held, unheld in zip(found[0][1], found[1][1]) if unheld and not held)
+        listed = ", ".join(f"{group} {count}" for group, count in sorted(groups.items())[:SHOWN])
+        lines.append(f"compared only with the constants held: {len(freed)} flops"
+                     + (f" ({listed}{', ...' if len(groups) > SHOWN else ''})" if freed else "")
+                     + f" and {freed_outputs} outputs")
+
+    sram_bits = found[0][0].count(SRAM) + found[0][1].count(SRAM)
+    passed = True
+    if args.sram_bits is not None:
+        passed = sram_bits == args.sram_bits
+        lines.append(f"bits left out by SRAM read data: {sram_bits} a pattern, {args.sram_bits} expected")
+    lines.append(f"CONES {'PASS' if passed else 'FAIL'}")
+    if args.out:
+        write_file(args.out, "\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 0 if passed else 1
 
 
 def compare(args):
@@ -559,8 +653,15 @@ def compare(args):
         f"({kept_flops} of {len(flops)} flops a pattern) and {compared_outputs} outputs "
         f"({kept_outputs} of {len(outputs)} a pattern)",
     ]
-    lines += left_out_lines("flops", [plan["pairs"].get(flop, flop) for flop in flops], plan["flop_causes"])
+    names = [plan["pairs"].get(flop, flop) for flop in flops]
+    if plan.get("constants"):
+        lines.append(f"constants: {constant_text(plan['constants'])}, in shift and capture; the cones are traced "
+                     "with them held")
+    lines += left_out_lines("flops", names, plan["flop_causes"])
     lines += left_out_lines("outputs", outputs, plan["output_causes"])
+    if plan.get("constants"):
+        lines += left_out_lines("flops, no constant held", names, plan["flop_causes_unheld"])
+        lines += left_out_lines("outputs, no constant held", outputs, plan["output_causes_unheld"])
     lines.append(f"registers removed by synthesis, held at 0 in the RTL: {len(plan['removed'])}")
     lines += [f"  {name}" for name in plan["removed"]]
     if plan["new"]:
@@ -681,8 +782,11 @@ def main():
     step = steps.add_parser("prepare", help="patterns, pairing, structure and the generated testbench files")
     step.add_argument("--netlist", required=True)
     step.add_argument("--scan-def", required=True)
+    step.add_argument("--constant", action="append", default=[], metavar="PORT=VALUE",
+                      help="input held at the value in shift and capture")
     step.add_argument("--registers", required=True, help="register record of synthesis (registers.tsv)")
     step.add_argument("--patch", help="metal-only change whose new lines add registers")
+    step.add_argument("--sram-bits", type=int, help="flops and outputs that SRAM read data may leave out a pattern")
     step.add_argument("--cells", nargs="+", required=True, help="cell models of the netlist")
     step.add_argument("--sram-model", nargs="+", required=True)
     step.add_argument("--rtl", nargs="+", required=True, help="RTL and models of the expected values, for the report")
@@ -691,6 +795,16 @@ def main():
     step.add_argument("--patterns", type=int, default=64)
     step.add_argument("--given", help="pattern file with inputs and states, in place of random patterns")
     step.add_argument("-o", "--out", required=True)
+
+    step = steps.add_parser("cones", help="bits left out of the compare, by cause")
+    step.add_argument("--netlist", required=True)
+    step.add_argument("--scan-def", required=True)
+    step.add_argument("--constant", action="append", default=[], metavar="PORT=VALUE",
+                      help="input held at the value in shift and capture")
+    step.add_argument("--cells", nargs="+", required=True, help="cell models of the netlist")
+    step.add_argument("--sram-model", nargs="+", required=True)
+    step.add_argument("--sram-bits", type=int, help="flops and outputs that SRAM read data may leave out a pattern")
+    step.add_argument("-o", "--out", help="report")
 
     step = steps.add_parser("expect", help="expected values from the RTL run, and the netlist's stimulus")
     step.add_argument("-o", "--out", required=True)
@@ -708,7 +822,8 @@ def main():
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
     try:
-        status = {"prepare": prepare, "expect": expect, "compare": compare, "fault": fault}[args.step](args)
+        status = {"prepare": prepare, "cones": cones, "expect": expect, "compare": compare,
+                  "fault": fault}[args.step](args)
     except ScanError as error:
         sys.exit(f"scan_test: {error}")
     sys.exit(status or 0)

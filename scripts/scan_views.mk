@@ -23,7 +23,7 @@ $(SCAN_VIEW_DEF): $(VIEW_RESULTS)/6_final.v $(VIEW_RESULTS)/scan_chains.txt $(ca
 	python3 scripts/scan_def.py --netlist $(VIEW_RESULTS)/6_final.v --chains $(VIEW_RESULTS)/scan_chains.txt -o $@
 
 $(SCAN_VIEW_PROTOCOL): $(SCAN_VIEW_DEF) $(call content,scripts/scan_stil.py scripts/check_scan_def.py)
-	python3 scripts/scan_stil.py protocol --netlist $(VIEW_RESULTS)/6_final.v --scan-def $< -o $@
+	python3 scripts/scan_stil.py protocol --netlist $(VIEW_RESULTS)/6_final.v --scan-def $< $(SCAN_CONSTANT_OPTIONS) -o $@
 
 $(SCAN_VIEW_PATTERNS): $(SCAN_VIEW_PROTOCOL) $(SCAN_VIEW_JSON) $(call content,scripts/scan_stil.py)
 	python3 scripts/scan_stil.py patterns --protocol $< --patterns $(SCAN_VIEW_JSON) -o $@
@@ -40,9 +40,11 @@ else \
 fi
 endef
 
-SCAN_STIL_CHECK = python3 scripts/scan_stil.py check --netlist $(VIEW_RESULTS)/6_final.v --scan-def $(SCAN_VIEW_DEF)
+SCAN_STIL_CHECK = python3 scripts/scan_stil.py check --netlist $(VIEW_RESULTS)/6_final.v --scan-def $(SCAN_VIEW_DEF) \
+  $(SCAN_CONSTANT_OPTIONS)
 
-# the chains traced against the scan DEF, then both STIL files against it, then two edited STIL files
+# the chains traced against the scan DEF, then both STIL files against it, then two edited STIL files, and a third
+# where the level holds inputs: the capture holding the first of them at the other value
 $(VIEWS_DIR)/scan_check.rpt: $(SCAN_VIEW_DEF) $(SCAN_VIEW_PROTOCOL) $(SCAN_VIEW_PATTERNS) \
   $(call content,scripts/check_scan_def.py scripts/scan_stil.py $(VIEW_PATCH))
 	@rm -rf $(SCAN_VIEW_FAULTS) && mkdir -p $(SCAN_VIEW_FAULTS)
@@ -59,6 +61,11 @@ $(VIEWS_DIR)/scan_check.rpt: $(SCAN_VIEW_DEF) $(SCAN_VIEW_PROTOCOL) $(SCAN_VIEW_
 	  $(SCAN_VIEW_PATTERNS) > $(SCAN_VIEW_FAULTS)/short_load.stil
 	$(call scan_fault,short_load,$(SCAN_STIL_CHECK) --protocol $(SCAN_VIEW_PROTOCOL) \
 	  --patterns $(SCAN_VIEW_FAULTS)/short_load.stil,^FAIL: load_unload 0: scan_in\[0\] has [0-9]+ bits)
+ifneq ($(SCAN_CONSTANTS),)
+	awk '/^  "capture" \{/{capture=1} capture && !done && /"constant_inputs"=[01]/{sub(/=[01]/, /=1/ ? "=0" : "=1"); done=1} \
+	  {print}' $(SCAN_VIEW_PROTOCOL) > $(SCAN_VIEW_FAULTS)/released.stil
+	$(call scan_fault,released,$(SCAN_STIL_CHECK) --protocol $(SCAN_VIEW_FAULTS)/released.stil,^FAIL: capture: constant_inputs held at)
+endif
 	rm -rf $(SCAN_VIEW_FAULTS)
 	mv $@.new $@
 	cat $@

@@ -64,6 +64,7 @@ Design::Design(const Options &options, const Json &patterns) : options_(options)
   trace_scan_enable();
   build_model(patterns);
   levelize();
+  hold_constants();
   observe(patterns);
   list_faults();
 }
@@ -429,6 +430,24 @@ void Design::build_model(const Json &patterns) {
   std::map<std::string, int> port_net;
   for (const Port &port : netlist.ports)
     if (port.direction == Port::In) port_net[port.name] = port.net;
+
+  // held inputs: ports of the netlist outside the scan protocol, held as the pattern file was made
+  auto listing = [](const std::map<std::string, int> &constants) {
+    std::string text;
+    for (const auto &[name, value] : constants) text += (text.empty() ? "" : " ") + name + "=" + std::to_string(value);
+    return text.empty() ? std::string("none") : text;
+  };
+  for (const auto &[name, value] : options_.constants) {
+    if (!port_net.count(name)) throw error("constant " + name + ": the netlist has no input port " + name);
+    if (name == options_.clock || name == options_.scan_enable || scan_ins.count(name))
+      throw error("constant " + name + ": a clock or scan port cannot be held");
+  }
+  std::map<std::string, int> listed;
+  if (patterns.has("constants"))
+    for (const auto &[name, value] : patterns.at("constants").members) listed[name] = static_cast<int>(value.number);
+  if (listed != options_.constants)
+    throw error("the pattern file was made with the constants " + listing(listed) + ", the grading holds " +
+                listing(options_.constants));
   for (size_t net = 0; net < netlist.nets.size(); ++net)
     if (netlist.constant[net] >= 0) {
       source[net] = Source::Constant;
@@ -438,13 +457,17 @@ void Design::build_model(const Json &patterns) {
     auto found = port_net.find(name.string());
     if (found == port_net.end()) throw error("input " + name.string() + " of the pattern file is not a port");
     if (source[found->second] != Source::None) throw error("input " + name.string() + " is listed twice");
+    if (options_.constants.count(name.string())) throw error("input " + name.string() + " of the pattern file is held");
     source[found->second] = Source::Input;
     inputs.push_back(found->second);
     input_names.push_back(name.string());
   }
   for (auto [name, net] : port_net) {
     if (source[net] != Source::None) continue;
-    if (name == options_.clock) {
+    if (options_.constants.count(name)) {
+      source[net] = Source::Fixed;
+      fixed_value[net] = options_.constants.at(name);
+    } else if (name == options_.clock) {
       source[net] = Source::Clock;
     } else if (name == options_.scan_enable) {
       source[net] = Source::Fixed;
@@ -638,6 +661,67 @@ void Design::levelize() {
   }
 }
 
+const Behaviour &Design::behaviour(int gate, const std::vector<int8_t> &inputs) const {
+  const Gate &model = gates[gate];
+  std::string key = std::to_string(model.kind) + " " + netlist.instances[model.cell].type + " ";
+  for (int8_t value : inputs) key += value < 0 ? 'x' : static_cast<char>('0' + value);
+  auto found = behaviours_.find(key);
+  if (found != behaviours_.end()) return found->second;
+
+  std::vector<int> free;
+  for (size_t slot = 0; slot < inputs.size(); ++slot)
+    if (inputs[slot] < 0) free.push_back(static_cast<int>(slot));
+  if (free.size() > 16 || inputs.size() > 64)
+    throw error(cell_name(model.cell) + ": too many inputs to enumerate under the held inputs");
+  Behaviour result;
+  std::vector<bool> values(inputs.size());
+  std::vector<int8_t> table(size_t(1) << free.size());
+  for (const Function &function : model.functions) {
+    for (size_t number = 0; number < table.size(); ++number) {
+      for (size_t slot = 0; slot < inputs.size(); ++slot) values[slot] = inputs[slot] > 0;
+      for (size_t index = 0; index < free.size(); ++index) values[free[index]] = (number >> index) & 1;
+      table[number] = function.evaluate(values);
+    }
+    uint64_t mask = 0;
+    for (size_t index = 0; index < free.size(); ++index)
+      for (size_t number = 0; number < table.size(); ++number)
+        if (table[number] != table[number ^ (size_t(1) << index)]) {
+          mask |= uint64_t(1) << free[index];
+          break;
+        }
+    bool same = std::all_of(table.begin(), table.end(), [&](int8_t value) { return value == table[0]; });
+    result.value.push_back(same ? table[0] : -1);
+    result.sensitive.push_back(mask);
+  }
+  return behaviours_.emplace(key, std::move(result)).first->second;
+}
+
+// values of the held inputs carried through the gates, and which inputs still reach each output
+void Design::hold_constants() {
+  position_.assign(gates.size(), 0);
+  for (size_t index = 0; index < order.size(); ++index) position_[order[index]] = static_cast<int>(index);
+  held.assign(nets, -1);
+  if (options_.constants.empty()) return;
+  for (const Port &port : netlist.ports)
+    if (options_.constants.count(port.name)) held[port.net] = static_cast<int8_t>(options_.constants.at(port.name));
+  std::vector<int8_t> inputs;
+  for (int index : order) {
+    const Gate &gate = gates[index];
+    inputs.clear();
+    bool any = false;
+    for (int net : gate.inputs) {
+      inputs.push_back(held[net]);
+      any = any || held[net] >= 0;
+    }
+    if (!any) continue;
+    const Behaviour &result = behaviour(index, inputs);
+    for (size_t out = 0; out < gate.outputs.size(); ++out) held[gate.outputs[out]] = result.value[out];
+    sensitive_[index] = result.sensitive;
+  }
+  structure["nets held by the constants"] =
+      static_cast<int>(std::count_if(held.begin(), held.end(), [](int8_t value) { return value >= 0; }));
+}
+
 void Design::observe(const Json &patterns) {
   std::set<std::string> scan_outs;
   for (const Json &chain : patterns.at("chains").array()) scan_outs.insert(chain.at("scan_out").string());
@@ -654,16 +738,21 @@ void Design::observe(const Json &patterns) {
     if (listed != mine) throw error("the outputs of the pattern file differ from the netlist's");
   }
 
-  // structural dependence on memory read data, through D, SI, SE and the clock gates' enables
-  tainted.assign(nets, 0);
-  for (int net = 0; net < nets; ++net)
-    if (source[net] == Source::Memory) tainted[net] = 1;
-  for (int index : order) {
-    bool any = false;
-    for (int net : gates[index].inputs) any = any || tainted[net];
-    if (any)
-      for (int out : gates[index].outputs) tainted[out] = 1;
-  }
+  // dependence on memory read data, through D, SI, SE and the clock gates' enables, and by wire alone
+  auto taint = [&](std::vector<int8_t> &result, bool wired) {
+    result.assign(nets, 0);
+    for (int net = 0; net < nets; ++net)
+      if (source[net] == Source::Memory) result[net] = 1;
+    for (int index : order) {
+      const Gate &gate = gates[index];
+      auto found = wired ? sensitive_.end() : sensitive_.find(index);
+      for (size_t out = 0; out < gate.outputs.size(); ++out)
+        for (size_t slot = 0; slot < gate.inputs.size(); ++slot)
+          if (result[gate.inputs[slot]] && (found == sensitive_.end() || ((found->second[out] >> slot) & 1)))
+            result[gate.outputs[out]] = 1;
+    }
+  };
+  taint(tainted, false);
 
   observed.assign(nets, 0);
   point_name.assign(nets, "");
@@ -697,33 +786,110 @@ void Design::observe(const Json &patterns) {
     }
 
   // nets whose change can reach a kept point, or any point or memory pin at all
-  auto reach = [&](const std::vector<int8_t> &target, std::vector<int8_t> &result) {
+  auto reach = [&](const std::vector<int8_t> &target, std::vector<int8_t> &result, bool wired) {
     result.assign(nets, 0);
-    std::vector<int8_t> gate_reach(gates.size(), 0);
+    auto passes = [&](int gate, int slot) {
+      auto found = wired ? sensitive_.end() : sensitive_.find(gate);
+      const Gate &model = gates[gate];
+      for (size_t out = 0; out < model.outputs.size(); ++out)
+        if (result[model.outputs[out]] && (found == sensitive_.end() || ((found->second[out] >> slot) & 1)))
+          return true;
+      return false;
+    };
     for (auto step = order.rbegin(); step != order.rend(); ++step) {
       for (int out : gates[*step].outputs) {
         bool value = target[out];
-        for (auto [load, slot] : loads[out]) value = value || gate_reach[load];
+        for (auto [load, slot] : loads[out]) value = value || passes(load, slot);
         result[out] = value;
-        if (value) gate_reach[*step] = 1;
       }
     }
     for (int net = 0; net < nets; ++net) {
       if (source[net] == Source::Gate) continue;
       bool value = target[net];
-      for (auto [load, slot] : loads[net]) value = value || gate_reach[load];
+      for (auto [load, slot] : loads[net]) value = value || passes(load, slot);
       result[net] = value;
     }
   };
-  reach(observed, reaches_kept);
-  reach(any_point, reaches_any);
+  reach(observed, reaches_kept, false);
+  reach(any_point, reaches_any, false);
+  reach(observed, reaches_kept_wired, true);
+  reach(any_point, reaches_any_wired, true);
+
+  if (!options_.constants.empty()) {
+    std::vector<int8_t> wired;
+    taint(wired, true);
+    int flops_left = 0, outputs_left = 0;
+    for (const Flop &flop : flops) flops_left += wired[flop.capture];
+    for (const Output &output : outputs) outputs_left += wired[output.net];
+    structure["flops left out with no constant held"] = flops_left;
+    structure["outputs left out with no constant held"] = outputs_left;
+  }
 }
 
-bool Design::site_reaches(const Site &site, const std::vector<int8_t> &reach) const {
+// Kept points that the memory read data reaches in the machine with a stuck pin that overrides a held value.
+// The held values and the taint are carried forward from the site through the gates that they change.
+std::vector<int> Design::opened_points(const Site &site, int value) const {
+  std::map<int, std::pair<int8_t, int8_t>> changed;  // net: held value and taint in the faulty machine
+  auto held_of = [&](int net) {
+    auto found = changed.find(net);
+    return found == changed.end() ? held[net] : found->second.first;
+  };
+  auto tainted_of = [&](int net) {
+    auto found = changed.find(net);
+    return found == changed.end() ? tainted[net] : found->second.second;
+  };
+  std::set<std::pair<int, int>> queue;
+  auto fan_out = [&](int net) {
+    for (auto [load, slot] : loads[net]) queue.insert({position_[load], load});
+  };
+  if (site.stem >= 0) {
+    changed[site.stem] = {static_cast<int8_t>(value), 0};
+    fan_out(site.stem);
+  } else if (site.gate >= 0) {
+    queue.insert({position_[site.gate], site.gate});
+  }
+  std::vector<int8_t> inputs;
+  while (!queue.empty()) {
+    int gate = queue.begin()->second;
+    queue.erase(queue.begin());
+    const Gate &model = gates[gate];
+    inputs.clear();
+    bool any = false;
+    for (size_t slot = 0; slot < model.inputs.size(); ++slot) {
+      bool stuck = gate == site.gate && static_cast<int>(slot) == site.slot;
+      inputs.push_back(stuck ? static_cast<int8_t>(value) : held_of(model.inputs[slot]));
+      any = any || inputs.back() >= 0;
+    }
+    const Behaviour *result = any ? &behaviour(gate, inputs) : nullptr;
+    for (size_t out = 0; out < model.outputs.size(); ++out) {
+      int net = model.outputs[out];
+      int8_t out_held = result ? result->value[out] : -1;
+      int8_t out_tainted = 0;
+      for (size_t slot = 0; slot < model.inputs.size(); ++slot) {
+        bool stuck = gate == site.gate && static_cast<int>(slot) == site.slot;
+        if (!stuck && tainted_of(model.inputs[slot]) && (!result || ((result->sensitive[out] >> slot) & 1)))
+          out_tainted = 1;
+      }
+      if (out_held != held_of(net) || out_tainted != tainted_of(net)) {
+        changed[net] = {out_held, out_tainted};
+        fan_out(net);
+      }
+    }
+  }
+  std::vector<int> opened;
+  for (const auto &[net, state] : changed)
+    if (state.second && observed[net]) opened.push_back(net);
+  return opened;
+}
+
+// An input pin passes on through the outputs that it can change under the held inputs, unless the reach is by wire.
+bool Design::site_reaches(const Site &site, const std::vector<int8_t> &reach, bool wired) const {
   if (site.stem >= 0) return reach[site.stem];
   if (site.gate < 0) return false;
-  for (int out : gates[site.gate].outputs)
-    if (reach[out]) return true;
+  auto found = wired ? sensitive_.end() : sensitive_.find(site.gate);
+  const Gate &gate = gates[site.gate];
+  for (size_t out = 0; out < gate.outputs.size(); ++out)
+    if (reach[gate.outputs[out]] && (found == sensitive_.end() || ((found->second[out] >> site.slot) & 1))) return true;
   return false;
 }
 
@@ -736,7 +902,7 @@ void Design::list_faults() {
   std::map<int, int> enable_of;
   for (const ClockGate &gate : clock_gates) enable_of[gate.cell] = gate.gate;
 
-  int open_pins = 0;
+  int open_pins = 0, flipping = 0, opening = 0;
   for (size_t cell = 0; cell < netlist.instances.size(); ++cell) {
     Role role = roles[cell];
     if (role == Role::Spare) ++left_out["spare cells (tied inputs, open outputs)"];
@@ -821,8 +987,17 @@ void Design::list_faults() {
             fault.reason = "scan-enable tree";
           }
         }
-        // a site with no path to any point stays graded, so that the solver decides it
-        if (fault.cls == FaultClass::Graded && !site_reaches(site, reaches_kept) && site_reaches(site, reaches_any))
+        // A stuck pin that overrides a held value stays graded: the simulation and the solver leave out the kept
+        // points that the memory read data then reaches.
+        bool flips = held[site.net] >= 0 && held[site.net] != value;
+        if (fault.cls == FaultClass::Graded && flips) {
+          fault.opened = opened_points(site, value);
+          ++flipping;
+          opening += !fault.opened.empty();
+        }
+        // a site with no path to any point stays graded, so that the solver decides it, as does one at its held value
+        if (fault.cls == FaultClass::Graded && held[site.net] < 0 && !site_reaches(site, reaches_kept) &&
+            site_reaches(site, reaches_any))
           fault.cls = FaultClass::MemoryOnly;
         faults.push_back(fault);
       }
@@ -837,6 +1012,10 @@ void Design::list_faults() {
   structure["outputs observed"] = kept_outputs;
   structure["outputs left out (SRAM read data in their cone)"] = static_cast<int>(outputs.size()) - kept_outputs;
   structure["model gates"] = static_cast<int>(gates.size());
+  if (!options_.constants.empty()) {
+    structure["faults that override a held value"] = flipping;
+    structure["of them opening a kept point to SRAM read data"] = opening;
+  }
   structure["model levels"] = max_level + 1;
 }
 

@@ -1,5 +1,6 @@
 #pragma once
 
+#include <algorithm>
 #include <cstdint>
 #include <map>
 #include <string>
@@ -51,6 +52,12 @@ struct Output {
   bool kept = true;
 };
 
+// a model gate under held inputs: per output the value they give (-1 where none), and the slots that can change it
+struct Behaviour {
+  std::vector<int8_t> value;
+  std::vector<uint64_t> sensitive;
+};
+
 enum class FaultClass { Graded, Detected, Shift, MemoryOnly, Redundant, Found, Open };
 
 struct Site {
@@ -69,6 +76,7 @@ struct Fault {
   FaultClass cls = FaultClass::Graded;
   std::string reason;
   int pattern = -1;
+  std::vector<int> opened;  // kept points that the SRAM read data reaches once the fault flips a held net
 };
 
 struct Options {
@@ -78,6 +86,7 @@ struct Options {
   std::string scan_enable = "scan_en";
   std::string spare_prefix = "spare_";
   int scan_in_value = 0;
+  std::map<std::string, int> constants;  // inputs held through shift and capture
 };
 
 class Design {
@@ -111,12 +120,18 @@ class Design {
   std::vector<Output> outputs;
   std::vector<int> fixed_value;
 
+  // values that the held inputs give, -1 where a pattern decides
+  std::vector<int8_t> held;
+
   // observation points: kept flops' captures and kept outputs
+  // The reach through the held inputs' values classifies the faults, the reach by wire bounds the solver's cone.
   std::vector<int8_t> observed;
   std::vector<std::string> point_name;
   std::vector<int8_t> tainted;
   std::vector<int8_t> reaches_kept;
   std::vector<int8_t> reaches_any;
+  std::vector<int8_t> reaches_kept_wired;
+  std::vector<int8_t> reaches_any_wired;
 
   std::vector<Site> sites;
   std::vector<Fault> faults;
@@ -125,7 +140,11 @@ class Design {
 
   std::string cell_name(int cell) const { return netlist.instances[cell].name; }
   std::string fault_name(const Fault &fault) const;
-  bool site_reaches(const Site &site, const std::vector<int8_t> &reach) const;
+  bool site_reaches(const Site &site, const std::vector<int8_t> &reach, bool wired = false) const;
+  bool seen_at(const Fault &fault, int net) const {
+    return observed[net] &&
+           (fault.opened.empty() || !std::binary_search(fault.opened.begin(), fault.opened.end(), net));
+  }
   std::string nearest_point(const Site &site) const;
   std::vector<int> collapse() const;
 
@@ -139,6 +158,9 @@ class Design {
   std::vector<int8_t> credited_qn_;
   std::vector<int8_t> enable_below_;  // per net: bit 0, an SE pin below at even polarity; bit 1, at odd
   std::vector<int> memory_clocks_;    // clock gate above each SRAM clock pin
+  std::vector<int> position_;         // per gate: its place in order
+  std::map<int, std::vector<uint64_t>> sensitive_;  // gates with a held input: per output, the slots that change it
+  mutable std::map<std::string, Behaviour> behaviours_;
 
   void read_cells();
   void connect();
@@ -149,8 +171,11 @@ class Design {
   void trace_scan_enable();
   void build_model(const Json &patterns);
   void levelize();
+  void hold_constants();
   void observe(const Json &patterns);
   void list_faults();
+  std::vector<int> opened_points(const Site &site, int value) const;
+  const Behaviour &behaviour(int gate, const std::vector<int8_t> &inputs) const;
 
   int add_net(Source kind);
   int add_gate(Gate gate);

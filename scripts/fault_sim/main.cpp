@@ -38,7 +38,8 @@ const char *usage =
     "usage: fault_sim --netlist FILE --liberty FILE... --patterns FILE [--random N] [--seed N]\n"
     "                 [--rare-low INPUT] [--threads N] [--solver COMMAND] [--sat-budget SECONDS] [--work DIR]\n"
     "                 [--check-expected] [--verify N] [--faults FILE] [--result FILE] [--found FILE] [--useful FILE] [--level LABEL]\n"
-    "                 [--clock PORT] [--scan-enable PORT] [--spare-prefix TEXT] [--scan-in-value 0|1]\n";
+    "                 [--clock PORT] [--scan-enable PORT] [--spare-prefix TEXT] [--scan-in-value 0|1]\n"
+    "                 [--constant PORT=0|1]...\n";
 
 Settings parse(int argc, char **argv) {
   Settings settings;
@@ -72,6 +73,17 @@ Settings parse(int argc, char **argv) {
     else if (option == "--scan-enable") settings.design.scan_enable = value(index);
     else if (option == "--spare-prefix") settings.design.spare_prefix = value(index);
     else if (option == "--scan-in-value") settings.design.scan_in_value = std::stoi(value(index));
+    else if (option == "--constant") {
+      std::string text = value(index);
+      size_t equals = text.find('=');
+      std::string port = text.substr(0, equals);
+      std::string held = equals == std::string::npos ? "" : text.substr(equals + 1);
+      if (port.empty() || (held != "0" && held != "1"))
+        throw std::runtime_error("--constant " + text + ": give PORT=0 or PORT=1");
+      if (settings.design.constants.count(port))
+        throw std::runtime_error("--constant " + text + ": " + port + " given twice");
+      settings.design.constants[port] = held == "1";
+    }
     else throw std::runtime_error("unknown option " + option + "\n" + usage);
   }
   if (settings.design.netlist.empty() || settings.design.libraries.empty() || settings.patterns.empty())
@@ -312,13 +324,22 @@ int main(int argc, char **argv) {
           const Query &answer = answers[item];
           ++queries;
           largest = std::max<long>(largest, answer.clauses);
-          if (answer.status == Query::Unsatisfiable) {
+          if (answer.status == Query::Unsatisfiable && !fault.opened.empty()) {
+            // The query left out the points that SRAM read data reaches once the fault overrides a held value, so
+            // the fault is not proved redundant.
+            ++proved;
+            fault.cls = FaultClass::Open;
+            fault.reason = "overrides a held value, seen only where SRAM read data reaches";
+          } else if (answer.status == Query::Unsatisfiable) {
             ++proved;
             fault.cls = FaultClass::Redundant;
             const Site &site = design.sites[fault.site];
             bool tied = design.source[site.net] == Source::Constant && design.fixed_value[site.net] == fault.value;
-            bool no_path = !design.site_reaches(site, design.reaches_any);
-            fault.reason = no_path ? "no path to an observation point" : tied ? "tie-driven constant" : "proved";
+            bool no_path = !design.site_reaches(site, design.reaches_any_wired, true);
+            bool held = design.held[site.net] == fault.value;
+            bool cut = design.held[site.net] < 0 && !design.site_reaches(site, design.reaches_kept);
+            fault.reason = no_path ? "no path to an observation point" : tied ? "tie-driven constant"
+                         : held ? "held at the stuck value by a constant" : cut ? "cut off by a held input" : "proved";
             proved_list.push_back(chosen[item]);
           } else if (answer.status == Query::Satisfiable) {
             ++satisfied;
@@ -415,7 +436,17 @@ int main(int argc, char **argv) {
       std::ofstream out(path);
       out << "{\n \"design\": " << quote(design.netlist.module) << ", \"level\": " << quote(settings.level)
           << ", \"netlist\": " << quote(settings.design.netlist) << ", \"seed\": " << settings.seed
-          << ", \"generator\": \"scripts/fault_sim\",\n \"inputs\": [";
+          << ", \"generator\": \"scripts/fault_sim\",\n";
+      if (!settings.design.constants.empty()) {
+        out << " \"constants\": {";
+        bool first = true;
+        for (const auto &[name, value] : settings.design.constants) {
+          out << (first ? "" : ", ") << quote(name) << ": " << value;
+          first = false;
+        }
+        out << "},\n";
+      }
+      out << " \"inputs\": [";
       for (size_t index = 0; index < design.input_names.size(); ++index)
         out << (index ? ", " : "") << quote(design.input_names[index]);
       out << "],\n \"flops\": [";

@@ -104,19 +104,21 @@ Query solve(const Design &design, const Fault &fault, const std::string &command
   for (size_t at = 0; at < cone.size(); ++at)
     for (int out : gates[cone[at]].outputs)
       for (auto [load, slot] : design.loads[out]) enter(load);
+  // The cone is bounded by wire, so that the held inputs enter the query as constants and the solver itself
+  // proves what they cut off.
   std::vector<int> faulty_gates;
   for (int gate : cone) {
     bool useful = false;
-    for (int out : gates[gate].outputs) useful = useful || design.reaches_kept[out];
+    for (int out : gates[gate].outputs) useful = useful || design.reaches_kept_wired[out];
     if (useful) faulty_gates.push_back(gate);
   }
   std::sort(faulty_gates.begin(), faulty_gates.end(), by_position);
 
   std::vector<int> points;
-  if (site.stem >= 0 && design.observed[site.stem]) points.push_back(site.stem);
+  if (site.stem >= 0 && design.seen_at(fault, site.stem)) points.push_back(site.stem);
   for (int gate : faulty_gates)
     for (int out : gates[gate].outputs)
-      if (design.observed[out]) points.push_back(out);
+      if (design.seen_at(fault, out)) points.push_back(out);
 
   // fan-in of everything the faulty copy reads and of the points
   std::vector<int8_t> needed(design.nets, 0);

@@ -97,7 +97,7 @@ uint64_t Simulator::detect(Worker &w, const Fault &fault, const std::vector<uint
   if (site.stem >= 0) {
     uint64_t difference = (good[site.stem] ^ stuck) & mask;
     if (!difference) return 0;
-    if (d.observed[site.stem]) return difference;
+    if (d.seen_at(fault, site.stem)) return difference;
     w.value[site.stem] = stuck;
     w.net_stamp[site.stem] = stamp;
     fan_out(site.stem);
@@ -127,7 +127,7 @@ uint64_t Simulator::detect(Worker &w, const Fault &fault, const std::vector<uint
         uint64_t value = model.programs[out].run(w.in.data(), w.scratch.data());
         uint64_t difference = (value ^ good[net]) & mask;
         if (!difference) continue;
-        if (d.observed[net]) {
+        if (d.seen_at(fault, net)) {
           result = difference;
           break;
         }
@@ -160,7 +160,7 @@ uint64_t Simulator::detect_whole(const Fault &fault, const std::vector<uint64_t>
   }
   uint64_t seen = 0;
   for (int net = 0; net < d.nets; ++net)
-    if (d.observed[net]) seen |= (values[net] ^ good[net]) & mask;
+    if (d.seen_at(fault, net)) seen |= (values[net] ^ good[net]) & mask;
   return seen;
 }
 
