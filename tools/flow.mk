@@ -25,11 +25,12 @@ LAYOUT_TCL = $(call layout_tcl,$(NUM_CORES))
 layout_tcl = $(LAYOUT_EXE) -no_init -no_splash -threads $(1) -exit
 
 # synthesis
-$(SYNTH_DIR)/netlist.v: $(call content,$(RTL_FILES) tools/synth.tcl constraints/func.sdc $(DESIGN_CONFIG)) \
+$(SYNTH_DIR)/netlist.v: $(call content,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC_FILES) \
+  $(filter-out $(FUNC_SDC_FILES),$(SYNTH_SDC_FILE)) $(DESIGN_CONFIG)) \
   $(SUMS)/rtl.vars $(SUMS)/synth.vars | $(FLOW_VARS)
 	@mkdir -p $(SYNTH_DIR)
 	. $(FLOW_VARS) && SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_INCLUDE="$(RTL_INCLUDE)" \
-	  SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=constraints/func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	  SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=$(SYNTH_SDC_FILE) SYNTH_SDC_DIR=/opt/signoff \
 	  $(SYNTHESIS_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
