@@ -21,6 +21,12 @@ CONFIG_VARIABLES := $(filter-out $(VARIABLES_BEFORE_CONFIG) VARIABLES_BEFORE_CON
 # The layout flow reads the configuration afresh, so none of it is passed down from here.
 unexport $(CONFIG_VARIABLES)
 
+# the functional constraints, which a level with pins of its own reads through a file that adds their budgets,
+# and those of synthesis, which such a level may tighten
+FUNC_SDC ?= constraints/func.sdc
+FUNC_SDC_FILES = constraints/func.sdc $(filter-out constraints/func.sdc,$(FUNC_SDC))
+SYNTH_SDC_FILE ?= $(FUNC_SDC)
+
 VARIANT = $(or $(FLOW_VARIANT),base)
 RESULTS_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(VARIANT)
 LOG_DIR = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(VARIANT)
@@ -118,7 +124,7 @@ define newline
 endef
 
 $(eval $(call settings_stamp,rtl,RTL_FILES RTL_INCLUDE RTL_DEFINES))
-$(eval $(call settings_stamp,outline,FLOORPLAN_OUTLINE SRAM_MASTER))
+$(eval $(call settings_stamp,outline,FLOORPLAN_OUTLINE SRAM_MASTER $(if $(FLOORPLAN_CHANNEL),FLOORPLAN_CHANNEL)))
 $(eval $(call settings_stamp,synth,$(SYNTH_VARIABLES)))
 $(eval $(call settings_stamp,floorplan,$(FLOORPLAN_VARIABLES)))
 $(eval $(call settings_stamp,place,$(PLACE_VARIABLES)))
@@ -146,7 +152,7 @@ $(RESULTS_DIR)/1_2_yosys.v: $(SYNTH_DIR)/netlist.v
 	@mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
 
-$(RESULTS_DIR)/1_2_yosys.sdc: $(call content,$(SDC_FILE) constraints/func.sdc)
+$(RESULTS_DIR)/1_2_yosys.sdc: $(call content,$(SDC_FILE) $(FUNC_SDC_FILES))
 	@mkdir -p $(@D)
 	echo "source $(SDC_FILE)" > $@
 
@@ -159,7 +165,8 @@ FLOORPLAN_GENERATOR = flow/floorplan.py
 $(FLOORPLAN_DIR)/done: $(call content,$(FLOORPLAN_GENERATOR) $(SYNTH_DIR)/netlist.v) $(SUMS)/outline.vars
 	@mkdir -p $(@D)
 	python3 $(FLOORPLAN_GENERATOR) --netlist $(SYNTH_DIR)/netlist.v --out $(FLOORPLAN_DIR) \
-	  $(if $(FLOORPLAN_OUTLINE),--outline $(FLOORPLAN_OUTLINE)) --sram $(SRAM_MASTER)
+	  $(if $(FLOORPLAN_OUTLINE),--outline $(FLOORPLAN_OUTLINE)) --sram $(SRAM_MASTER) \
+	  $(if $(FLOORPLAN_CHANNEL),--channel $(FLOORPLAN_CHANNEL))
 	touch $@
 
 $(SUMS)/floorplan.mk.sum $(SUMS)/macros.tcl.sum: $(SUMS)/%.sum: $(FLOORPLAN_DIR)/done
@@ -167,7 +174,7 @@ $(SUMS)/floorplan.mk.sum $(SUMS)/macros.tcl.sum: $(SUMS)/%.sum: $(FLOORPLAN_DIR)
 	@sha1sum $(FLOORPLAN_DIR)/$* > $@.new
 	$(update_stamp)
 
-FLOORPLAN_HOOKS = $(wildcard flow/pins.tcl flow/scan_swap.tcl)
+FLOORPLAN_HOOKS = $(sort $(wildcard flow/pins.tcl flow/scan_swap.tcl $(patsubst $(CURDIR)/%,%,$(IO_CONSTRAINTS))))
 
 $(RESULTS_DIR)/2_1_floorplan.odb: $(RESULTS_DIR)/1_synth.odb $(SUMS)/floorplan.vars $(SUMS)/floorplan.mk.sum \
   $(call content,$(FLOORPLAN_HOOKS))
@@ -221,7 +228,7 @@ place: $(RESULTS_DIR)/3_place.odb
 CTS_HOOKS = $(wildcard flow/cts_*.tcl) flow/check_trees.tcl flow/scan_stitch.tcl
 
 $(RESULTS_DIR)/4_1_cts.odb: $(RESULTS_DIR)/3_place.odb $(SUMS)/cts.vars \
-  $(call content,$(CTS_HOOKS) $(SDC_FILE) constraints/func.sdc)
+  $(call content,$(CTS_HOOKS) $(SDC_FILE) $(FUNC_SDC_FILES))
 	$(ORFS_MAKE) do-4_1_cts
 
 $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_1_cts.odb
@@ -244,7 +251,7 @@ $(RESULTS_DIR)/5_2_drt.odb: $(RESULTS_DIR)/5_1_grt.odb $(SUMS)/drt.vars $(call c
 
 # post-route ECO
 # It repairs only what lies below its margins, and copies the routed database unchanged when nothing does.
-ECO_SCRIPTS = flow/eco.tcl $(SDC_FILE) constraints/func.sdc
+ECO_SCRIPTS = flow/eco.tcl $(SDC_FILE) $(FUNC_SDC_FILES)
 
 $(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_2_drt.odb $(SUMS)/eco.vars $(call content,$(ECO_SCRIPTS)) \
   | $(FLOW_VARS)
@@ -350,10 +357,10 @@ STAGE_TIMING_SPEF_6_final = $(RESULTS_DIR)/6_final.spef
 STAGE_TIMING_IDEAL_3_place = 1
 STAGE_TIMING_RISKS_6_final = 1
 
-$(STAGE_TIMING)/%.txt: $(RESULTS_DIR)/6_final.def $(call content,flow/report_paths.tcl constraints/func.sdc) | $(FLOW_VARS)
+$(STAGE_TIMING)/%.txt: $(RESULTS_DIR)/6_final.def $(call content,flow/report_paths.tcl $(FUNC_SDC_FILES)) | $(FLOW_VARS)
 	@mkdir -p $(@D)
 	. $(FLOW_VARS) && PATHS_ODB=$(RESULTS_DIR)/$*.odb PATHS_SPEF=$(STAGE_TIMING_SPEF_$*) \
-	  PATHS_IDEAL=$(STAGE_TIMING_IDEAL_$*) PATHS_RISKS=$(STAGE_TIMING_RISKS_$*) PATHS_SDC=constraints/func.sdc PATHS_SUMMARY=$@.new \
+	  PATHS_IDEAL=$(STAGE_TIMING_IDEAL_$*) PATHS_RISKS=$(STAGE_TIMING_RISKS_$*) PATHS_SDC=$(FUNC_SDC) PATHS_SUMMARY=$@.new \
 	  PATHS_REPORT=$(@D)/$*_setup.rpt $(LAYOUT_TCL) flow/report_paths.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -20 $(@D)/$*.log; exit 1; }
 	mv $@.new $@
@@ -381,12 +388,12 @@ write-toggles:
 OTHER_PATHS = $(REPORTS_DIR)/other_paths
 
 .PHONY: paths-of
-paths-of: $(call content,flow/report_paths.tcl scripts/worst_paths.py constraints/func.sdc) | $(FLOW_VARS)
+paths-of: $(call content,flow/report_paths.tcl scripts/worst_paths.py $(FUNC_SDC_FILES)) | $(FLOW_VARS)
 	@test -n "$(OTHER_RESULTS)" && test -s $(OTHER_RESULTS)/6_final.odb && test -s $(OTHER_RESULTS)/6_final.spef \
 	  || { echo "paths-of: give OTHER_RESULTS=<results folder with 6_final.odb and 6_final.spef>"; exit 1; }
 	@mkdir -p $(OTHER_PATHS)
 	. $(FLOW_VARS) && PATHS_ODB=$(OTHER_RESULTS)/6_final.odb PATHS_SPEF=$(OTHER_RESULTS)/6_final.spef \
-	  PATHS_SDC=constraints/func.sdc PATHS_SUMMARY=$(OTHER_PATHS)/summary.txt PATHS_REPORT=$(OTHER_PATHS)/setup.rpt \
+	  PATHS_SDC=$(FUNC_SDC) PATHS_SUMMARY=$(OTHER_PATHS)/summary.txt PATHS_REPORT=$(OTHER_PATHS)/setup.rpt \
 	  $(LAYOUT_TCL) flow/report_paths.tcl > $(OTHER_PATHS)/report_paths.log 2>&1 \
 	  || { tail -20 $(OTHER_PATHS)/report_paths.log; exit 1; }
 	python3 scripts/worst_paths.py $(OTHER_PATHS)/setup.rpt > $(OTHER_PATHS)/worst_paths.rst
@@ -620,8 +627,8 @@ trial-route: $(TRIAL_RESULTS)/5_2_route.odb
 
 # checks on the placed design
 $(REPORTS_DIR)/3_place_check.rpt: $(RESULTS_DIR)/3_place.odb \
-  $(call content,flow/check_placed.tcl constraints/func.sdc constraints/shift.sdc $(SDC_FILE)) | $(FLOW_VARS)
-	. $(FLOW_VARS) && CHECK_ODB=$(RESULTS_DIR)/3_place.odb CHECK_SDC="$(SDC_FILE) constraints/func.sdc" \
+  $(call content,flow/check_placed.tcl $(FUNC_SDC_FILES) constraints/shift.sdc $(SDC_FILE)) | $(FLOW_VARS)
+	. $(FLOW_VARS) && CHECK_ODB=$(RESULTS_DIR)/3_place.odb CHECK_SDC="$(SDC_FILE) $(FUNC_SDC)" \
 	  CHECK_SDC_MATCH=constraints/shift.sdc CHECK_REPORT=$@ CHECK_PATHS=$(REPORTS_DIR)/3_place_paths.rpt \
 	  $(LAYOUT_TCL) flow/check_placed.tcl
 
@@ -680,7 +687,7 @@ PLACED_FAULT = $(REPORTS_DIR)/3_place_check_fault
 check-placed-fault: $(RESULTS_DIR)/3_place.odb $(call content,flow/check_placed.tcl tests/cases/placed/unclocked_register.tcl) \
   | $(FLOW_VARS)
 	@mkdir -p $(PLACED_FAULT)
-	. $(FLOW_VARS) && CHECK_ODB=$(RESULTS_DIR)/3_place.odb CHECK_SDC="$(SDC_FILE) constraints/func.sdc" \
+	. $(FLOW_VARS) && CHECK_ODB=$(RESULTS_DIR)/3_place.odb CHECK_SDC="$(SDC_FILE) $(FUNC_SDC)" \
 	  CHECK_SDC_MATCH=constraints/shift.sdc CHECK_REPORT=$(PLACED_FAULT)/check.rpt CHECK_PATHS=$(PLACED_FAULT)/paths.rpt \
 	  CHECK_PLANT=tests/cases/placed/unclocked_register.tcl $(LAYOUT_TCL) flow/check_placed.tcl \
 	  > $(PLACED_FAULT)/check.log 2>&1; status=$$?; \
@@ -771,8 +778,9 @@ include scripts/eco_metal.mk
 include scripts/mode_header.mk
 include scripts/wide.mk
 include scripts/wide_mbist.mk
+include scripts/mbist_equivalence.mk
 -include scripts/wide_mbist_bench.mk
--include scripts/mbist_test.mk
+include scripts/mbist_test.mk
 include scripts/scan_test.mk
 # after the scan test's make file, whose SCAN_PATTERNS the scan views read
 include scripts/scan_views.mk

@@ -398,6 +398,9 @@ def main():
                         help="outline to lay out (default release)")
     parser.add_argument("--sram", choices=sorted(SRAM_ROWS), default=SRAM_MASTER,
                         help=f"SRAM master of the row memory (default {SRAM_MASTER})")
+    parser.add_argument("--channel", type=float,
+                        help="width of each pin channel in um, held in place of the one that the nets give "
+                             "(outlines whose channels follow their nets only)")
     args = parser.parse_args()
     master_name = args.sram
     row = SRAM_ROWS[master_name]
@@ -450,6 +453,9 @@ def main():
     pin_count, pin_pitch = sram_pins(sram, master_name)
     sram_names = sorted(srams)
     rule = OUTLINES[args.outline]["channel"]
+    held = None
+    if rule == "pins" and args.channel is not None:
+        sys.exit(f"floorplan: the {args.outline} outline sizes its channels by pins, and --channel holds none")
     if rule == "pins":
         # every pin of both SRAMs counted as a net of its own
         routed = 2 * pin_count
@@ -468,6 +474,12 @@ def main():
         routed = max(nets)
         need, per_micron, usable = channel_requirement(routed / 2, tracks)
         channel = snap_up(need, CHANNEL_GRID)
+        if args.channel is not None:
+            if abs(args.channel / CHANNEL_GRID - round(args.channel / CHANNEL_GRID)) > 1e-6:
+                sys.exit(f"floorplan: a channel of {args.channel} um is off the {CHANNEL_GRID} um grid")
+            held = {"width_um": args.channel, "rule_um": round(channel, 3),
+                    "nets_over_rule": max(0, routed - int(args.channel * usable + 1e-6))}
+            channel = args.channel
 
     tap = masters[TAP_MASTER]
     tap_area = tap["width"] * tap["height"]
@@ -528,6 +540,7 @@ def main():
             "tracks_per_um": round(per_micron, 2),
             "usable_tracks_per_um": round(usable, 2),
             "minimum_um": round(need, 2),
+            **({"held": held} if held else {}),
         },
         "srams": [
             {"bank": index, "instance": name, "x": bank["x"], "y": bank["y"],
@@ -548,6 +561,9 @@ def main():
     print(f"floorplan: SRAM row from y {keepout[1]:.3f}, channels {channel:g} um "
           f"(at least {need:.2f} for {routed} {'nets' if nets is not None else 'pins'}), "
           f"corridor {plan['corridor']:.3f} um")
+    if held:
+        print(f"floorplan: channel held at {held['width_um']:g} um, where the rule gives {held['rule_um']:g} um; "
+              f"{held['nets_over_rule']} nets more than its usable tracks")
     for entry in record["srams"]:
         print(f"floorplan: bank {entry['bank']} {entry['instance']} at "
               f"{entry['x']:.3f} {entry['y']:.3f} {entry['orient']}")

@@ -108,7 +108,7 @@ foreach unit [lsort [dict keys $places]] {
 # pin groups, the first pattern that matches wins
 set pin_groups {
   src_* src_ row_* row_ md_ycocg_* md_ycocg_ md_fallback_* md_fallback_ md_* md_rgb_
-  rc_* rc_ clk clk rst_n rst_n scan_* scan_
+  rc_* rc_ clk clk rst_n rst_n scan_* scan_ test_mode mbist_ mbist_* mbist_
 }
 set pins {}
 foreach bterm [$block getBTerms] {

@@ -50,6 +50,12 @@ if {[info exists ::env(PATHS_RISKS)] && $::env(PATHS_RISKS) eq "1"} {
     {SRAM address, data and enables} to {^row_memory\.memories\[\d+\]\.(sram|gate\.icg)$}
     {cost and rate products} to {^cost_unit\.(product|fallback_product|rate_cost)\[}
   }
+  # the memory test's compare and controller, in a level that has them
+  set memory_test [expr {[llength [get_ports -quiet test_mode]] > 0}]
+  if {$memory_test} {
+    lappend risks {memory test compare into mbist_fail} to {^row_memory\.mbist\.mbist_fail\[} \
+      {memory test controller} from {^row_memory\.mbist\.(state|element|count|checkerboard|write_phase)}
+  }
   # the database escapes the brackets of flat names
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -69,12 +75,17 @@ if {[info exists ::env(PATHS_RISKS)] && $::env(PATHS_RISKS) eq "1"} {
     set path [lindex [find_timing_paths -path_delay max -$direction $cells -group_path_count 1] 0]
     puts $summary [format "  %-40s %6.1f ps, %d cells" $risk [sta::time_sta_ui [$path slack]] [llength $cells]]
   }
-  foreach {risk ports direction} {
+  set port_risks {
     {src_ inputs} src_* from
     {row_ inputs} row_* from
     {rc_ inputs} rc_* from
     {md_ outputs} md_* to
-  } {
+  }
+  if {$memory_test} {
+    lappend port_risks {test_mode input} test_mode from {mbist_start input} mbist_start from \
+      {mbist_ outputs} {mbist_done mbist_fail*} to
+  }
+  foreach {risk ports direction} $port_risks {
     set path [lindex [find_timing_paths -path_delay max -$direction [get_ports $ports] -group_path_count 1] 0]
     puts $summary [format "  %-40s %6.1f ps" $risk [sta::time_sta_ui [$path slack]]]
   }

@@ -20,6 +20,14 @@ GATING_ROWS_TEST ?= rows
 # the project's model of the level's SRAM master
 SRAM_MODEL ?= tests/models/$(SRAM_MASTER).sv
 
+# the functional testbench that the gating benches wrap
+# The level with the memory test has pins that the locked bench does not drive, so it wraps the level's own
+# bench, which make wide-mbist-source generates from the locked one.
+FUNCTION_BENCH ?= tests/bench/dunoon_mpp_tb.sv
+ifeq ($(DERIVATIVE),wide_mbist)
+FUNCTION_BENCH = build/wide_mbist/dunoon_mpp_tb.sv
+endif
+
 include tools/sim.mk
 include tools/own_checks.mk
 
@@ -101,7 +109,7 @@ GATING_FAULT_PREFIX =
 endif
 
 GATING_SOURCES = $(CHECKED_RTL) $(SRAM_MODEL) tests/models/icg_model.sv \
-  tests/bench/dunoon_mpp_tb.sv $(GATING_BENCH)
+  $(FUNCTION_BENCH) $(GATING_BENCH)
 
 .PHONY: check-gating
 check-gating:
@@ -162,7 +170,7 @@ endif
 
 # the same three gating runs on the checked netlist
 # The package leads the list, because the functional testbench imports it.
-GATING_NETLIST_BENCH = $(filter %_pkg.sv,$(CHECKED_RTL)) tests/bench/dunoon_mpp_tb.sv $(GATING_BENCH)
+GATING_NETLIST_BENCH = $(filter %_pkg.sv,$(CHECKED_RTL)) $(FUNCTION_BENCH) $(GATING_BENCH)
 
 .PHONY: check-gating-netlist
 check-gating-netlist: $(CHECK_MODELS) $(CHECKED_NETLIST)

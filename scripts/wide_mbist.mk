@@ -23,7 +23,7 @@ endef
 define wide_mbist_describe
 python3 scripts/wide_mbist_design.py --base $(WIDE_DESIGN) --source $(WIDE_MBIST_SOURCE) --copy $(MODE_HEADER_SOURCE) \
   --add $(WIDE_MBIST_ADDED) --bench $(WIDE_MBIST_BENCH) --runs $(WIDE_MBIST_RUNS) \
-  --config flow/config_wide_mbist.mk -o $(WIDE_MBIST_DESIGN)
+  --config flow/config_wide_mbist.mk --sdc constraints/func_wide_mbist.sdc -o $(WIDE_MBIST_DESIGN)
 endef
 
 # sources alone, then sources with the bench and the description
@@ -46,7 +46,8 @@ $(filter $(WIDE_MBIST_SOURCE)/%,$(RTL_FILES)) &: $(call content,$(RELEASE_RTL_FI
 	$(MAKE) --no-print-directory wide-mbist-rtl
 
 $(WIDE_MBIST_DESIGN): $(filter $(WIDE_MBIST_SOURCE)/%,$(RTL_FILES)) \
-  $(call content,scripts/wide_mbist_design.py $(WIDE_MBIST_RUNS) flow/config_wide_mbist.mk tests/bench/dunoon_mpp_tb.sv)
+  $(call content,scripts/wide_mbist_design.py $(WIDE_MBIST_RUNS) flow/config_wide_mbist.mk \
+  constraints/func_wide_mbist.sdc tests/bench/dunoon_mpp_tb.sv)
 	$(MAKE) --no-print-directory wide-mbist-bench
 	$(wide_mbist_describe)
 

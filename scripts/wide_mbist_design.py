@@ -22,6 +22,7 @@ def main():
     parser.add_argument("--bench", required=True, help="the level's generated bench")
     parser.add_argument("--runs", required=True, help="JSON list of the bench's plusargs")
     parser.add_argument("--config", required=True, help="flow configuration of the level")
+    parser.add_argument("--sdc", required=True, nargs="+", help="functional constraints of the level")
     parser.add_argument("-o", "--out", required=True, help="design description to write")
     options = parser.parse_args()
 
@@ -55,7 +56,8 @@ def main():
     if not os.path.isfile(options.config):
         fail("no flow configuration %s" % options.config)
     design["flow"]["config"] = options.config
-    for name in design["files"] + [design["spec"], design["model"]]:
+    design["flow"]["sdc"] = options.sdc
+    for name in design["files"] + design["flow"]["sdc"] + [design["spec"], design["model"]]:
         if not os.path.isfile(name):
             fail("no %s" % name)
 
