@@ -453,10 +453,16 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_INPUTS) $(call content,constraints/vie
 	@test -s $@
 
 # mode constraints as timed on the final layout, with the port budgets resolved to a register at SS
+# The function mode is written from the level's functional constraints, which add the budgets of a level's own pins.
+VIEW_SDC_func = $(FUNC_SDC)
+VIEW_SDC_shift = constraints/shift.sdc
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc: $(call content,$(FUNC_SDC_FILES))
+
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEW_INPUTS) $(call content,constraints/%.sdc) | $(FLOW_VARS)
 	@mkdir -p $(VIEWS_DIR)/logs
 	. $(FLOW_VARS) && VIEWS_LIBS="$$SLOW_LIB_FILES" VIEWS_ODB=$(VIEW_RESULTS)/6_final.odb \
-	  VIEWS_SPEF=$(VIEW_RESULTS)/6_final.spef VIEWS_SDC=constraints/$*.sdc VIEWS_WRITE=sdc \
+	  VIEWS_SPEF=$(VIEW_RESULTS)/6_final.spef VIEWS_SDC=$(VIEW_SDC_$*) VIEWS_WRITE=sdc \
 	  VIEWS_OUT=$@ $(call layout_tcl,$(VIEWS_THREADS)) flow/views.tcl > $(VIEWS_DIR)/logs/$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/logs/$*.log; exit 1; }
 	@test -s $@
@@ -474,10 +480,16 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEW_INPUTS) $(call content,constraints/views
 VIEWS = $(VIEW_COPIES) $(VIEW_PARASITICS) $(VIEW_SESSIONS)
 
 # pin groups, supply straps and clock insertion delay, which the check compares with the committed sheet
+# The memory test level's sheet lists its test pins too, with the budgets of its function mode.
+ifeq ($(DERIVATIVE),wide_mbist)
+PIN_SHEET_TEST_SDC = $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc
+endif
+
 $(VIEWS_DIR)/pin_sheet.rst: $(VIEW_RESULTS)/6_final.def $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib) \
-  $(call content,scripts/pin_sheet.py scripts/check_views.py)
+  $(PIN_SHEET_TEST_SDC) $(call content,scripts/pin_sheet.py scripts/check_views.py)
 	python3 scripts/pin_sheet.py --top $(DESIGN_NAME) --def $(VIEW_RESULTS)/6_final.def \
-	  --liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) -o $@
+	  --liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+	  $(if $(PIN_SHEET_TEST_SDC),--test-pins $(PIN_SHEET_TEST_SDC)) -o $@
 
 # each grade has its committed sheet
 PIN_SHEET = doc/pin_sheet$(GRADE_SUFFIX).rst
@@ -545,7 +557,14 @@ TRIAL_SYNTH = $(TRIAL_WORK)/synth
 TRIAL_RESULTS = $(TRIAL_WORK)/results/$(PLATFORM)/$(TRIAL_NAME)/base
 TRIAL_LOGS = $(TRIAL_WORK)/logs/$(PLATFORM)/$(TRIAL_NAME)/base
 TRIAL_VARS = $(TRIAL_WORK)/objects/$(PLATFORM)/$(TRIAL_NAME)/base/vars.sh
+# The memory test level's pair drives the test pins of both copies from registers of the top, and its report
+# gives their paths on their own.
+ifeq ($(DERIVATIVE),wide_mbist)
+TRIAL_RTL = integration/rtl/dunoon_mpp_pair_mbist.sv
+TRIAL_REPORT_OPTIONS = --test-pins
+else
 TRIAL_RTL = integration/rtl/dunoon_mpp_pair.sv
+endif
 TRIAL_TIMING = $(TRIAL_DIR)/timing
 
 include tools/trial.mk
@@ -612,7 +631,8 @@ $(TRIAL_DIR)/trial.rpt: $(TRIAL_SESSIONS:%=$(TRIAL_TIMING)/%.txt) $(TRIAL_CHECKS
   $(call content,integration/trial_report.py)
 	python3 integration/trial_report.py --checks $(TRIAL_CHECKS)/checks.txt \
 	  --timing $(foreach session,$(TRIAL_SESSIONS),$(session)=$(TRIAL_TIMING)/$(session).txt) \
-	  --route-log $(TRIAL_LOGS)/5_1_grt.log --block-timing $(VIEW_REPORTS)/6_timing.rpt > $@ || { cat $@; exit 1; }
+	  --route-log $(TRIAL_LOGS)/5_1_grt.log --block-timing $(VIEW_REPORTS)/6_timing.rpt $(TRIAL_REPORT_OPTIONS) > $@ \
+	  || { cat $@; exit 1; }
 	cat $@
 
 .PHONY: trial-top
@@ -709,15 +729,16 @@ early: $(RESULTS_DIR)/3_place.odb.def
 
 # the checks of every landing: model, fault simulator, testbench and mutants, the mode header change's cases and
 # testbench, then the flow through placement in the 1.0 GHz grade (with its scan chains and a short scan test), the
-# 1.2 GHz grade and both derivatives
-# The layout steps run in two lanes side by side, each in turn: the grades, which read rtl/ alone, and the
-# derivatives, which read the patched copy and write it again (the wide-word step). Each step's make runs serially
-# in its lane, and the output of each lane is printed whole when it ends.
-.PHONY: ci ci-model ci-function ci-lanes ci-lane-grades ci-lane-derivatives
+# 1.2 GHz grade and the three derivatives
+# The layout steps run in three lanes side by side, each in turn: the grades, which read rtl/ alone, the compact
+# and wide-word derivatives, which read the patched copy and write it again (the wide-word step), and the memory
+# test level, which writes a patched copy of its own. Each step's make runs serially in its lane, and the output
+# of each lane is printed whole when it ends.
+.PHONY: ci ci-model ci-function ci-lanes ci-lane-grades ci-lane-derivatives ci-lane-mbist
 ci: ci-model ci-function
-	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-lanes
+	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-lanes
 
-ci-lanes: ci-lane-grades ci-lane-derivatives
+ci-lanes: ci-lane-grades ci-lane-derivatives ci-lane-mbist
 
 ci-lane-grades:
 	$(MAKE) --no-print-directory -j1 ci-flow
@@ -726,6 +747,9 @@ ci-lane-grades:
 ci-lane-derivatives:
 	$(MAKE) --no-print-directory -j1 ci-derivative
 	$(MAKE) --no-print-directory -j1 ci-wide
+
+ci-lane-mbist:
+	$(MAKE) --no-print-directory -j1 MODE_HEADER_DIR=build/mode_header_mbist WIDE_DIR=build/wide_mbist_base ci-wide-mbist
 
 ci-model:
 	python3 model/test_model.py
@@ -763,6 +787,23 @@ ci-wide-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function$(GRADE_SUFFIX) -j $(NUM_CORES)
 	$(MAKE) --no-print-directory check-gating check-gating-faults
 
+# the memory test level's function (its bench, coverage and mutants, the memory test bench with its SRAM faults,
+# the generated bench against the locked one, the gating bench with its faults and the proof against the
+# wide-word derivative), then its flow through placement, with its equivalence and early sign-off
+.PHONY: ci-wide-mbist ci-wide-mbist-function
+ci-wide-mbist:
+	$(MAKE) --no-print-directory DERIVATIVE=wide_mbist ci-wide-mbist-function
+	$(MAKE) --no-print-directory DERIVATIVE=wide_mbist ci-flow
+
+ci-wide-mbist-function:
+	$(if $(filter wide_mbist,$(DERIVATIVE)),,$(error ci-wide-mbist-function runs under DERIVATIVE=wide_mbist))
+	$(MAKE) --no-print-directory wide-mbist-source
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function$(GRADE_SUFFIX) -j $(NUM_CORES)
+	$(MAKE) --no-print-directory check-wide-mbist-bench check-wide-mbist-bench-fault
+	$(MAKE) --no-print-directory mbist-test check-mbist-test-fault
+	$(MAKE) --no-print-directory check-gating check-gating-faults
+	$(MAKE) --no-print-directory wide-mbist-equivalence
+
 .PHONY: ci-flow
 ci-flow:
 	$(MAKE) synth
@@ -779,7 +820,7 @@ include scripts/mode_header.mk
 include scripts/wide.mk
 include scripts/wide_mbist.mk
 include scripts/mbist_equivalence.mk
--include scripts/wide_mbist_bench.mk
+include scripts/wide_mbist_bench.mk
 include scripts/mbist_test.mk
 include scripts/scan_test.mk
 # after the scan test's make file, whose SCAN_PATTERNS the scan views read

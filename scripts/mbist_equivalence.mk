@@ -31,7 +31,7 @@ mbist-equivalence-controller:
 	  fi; \
 	  echo "mbist-equivalence-controller: proved, 5 assertions"
 
-# the three proofs on the libraries of the wide-word derivative, whose SRAM master the level keeps
+# the three proofs on the level's own libraries, those of the wide-word derivative
 .PHONY: mbist-equivalence-proof
 mbist-equivalence-proof: mbist-equivalence-controller mbist-equivalence-reading mbist-equivalence-design
 	touch $(MBIST_EQUIV_DIR)/pass
@@ -41,7 +41,7 @@ mbist-equivalence-proof: mbist-equivalence-controller mbist-equivalence-reading 
 wide-mbist-equivalence:
 	$(MAKE) --no-print-directory wide-mbist-rtl
 	rm -f $(MBIST_EQUIV_DIR)/pass
-	$(MAKE) --no-print-directory GRADE= DERIVATIVE=wide mbist-equivalence-proof
+	$(MAKE) --no-print-directory GRADE= DERIVATIVE=wide_mbist mbist-equivalence-proof
 
 # Each fault is planted in a copy of the new RTL, and its proof must end in a counterexample or a difference
 # at the step named after the colon, not in a refusal, a time-out or no answer.
@@ -57,7 +57,7 @@ wide-mbist-equivalence-fault:
 	    failed="$$failed $$fault(does not apply)"; continue; \
 	  fi; \
 	  sed "s|^$(WIDE_MBIST_SOURCE)/|$$copy/|" $(WIDE_MBIST_DIR)/rtl_files.txt > $$copy/rtl_files.txt; \
-	  $(MAKE) --no-print-directory GRADE= DERIVATIVE=wide mbist-equivalence-proof MBIST_EQUIV_DIR=$$copy/proof \
+	  $(MAKE) --no-print-directory GRADE= DERIVATIVE=wide_mbist mbist-equivalence-proof MBIST_EQUIV_DIR=$$copy/proof \
 	    MBIST_EQUIV_NEW=$$copy/rtl_files.txt > $$copy/proof.log 2>&1; status=$$?; \
 	  echo "$$fault:"; grep -E '^(mbist-equivalence|DONE|Verdict)' $$copy/proof.log | cut -c 1-300; \
 	  if [ $$status -eq 0 ]; then \

@@ -47,7 +47,7 @@ $(filter $(WIDE_MBIST_SOURCE)/%,$(RTL_FILES)) &: $(call content,$(RELEASE_RTL_FI
 
 $(WIDE_MBIST_DESIGN): $(filter $(WIDE_MBIST_SOURCE)/%,$(RTL_FILES)) \
   $(call content,scripts/wide_mbist_design.py $(WIDE_MBIST_RUNS) flow/config_wide_mbist.mk \
-  constraints/func_wide_mbist.sdc tests/bench/dunoon_mpp_tb.sv)
+  constraints/func_wide_mbist.sdc tests/bench/dunoon_mpp_tb.sv scripts/wide_mbist_bench.py tests/mbist_bench/added_lines.txt)
 	$(MAKE) --no-print-directory wide-mbist-bench
 	$(wide_mbist_describe)
 
