@@ -30,8 +30,15 @@ constrain_edge [port_names left_* left_src_*] left $die_bottom $die_top
 constrain_edge [port_names right_* right_src_*] right $die_bottom $die_top
 
 # src_ inputs on the south edge, each eye on its own side of the clock and the shared inputs
+# The memory test level's top shares its two test inputs as well.
+set shared {clk rst_n scan_en}
+foreach name {test_mode mbist_start} {
+  if {[$block findBTerm $name] ne "NULL"} {
+    lappend shared $name
+  }
+}
 constrain_edge [port_names left_src_*] bottom [expr {$centre - 72.0}] [expr {$centre - 2.5}]
-constrain_edge {clk rst_n scan_en} bottom [expr {$centre - 2.0}] [expr {$centre + 2.0}]
+constrain_edge $shared bottom [expr {$centre - 2.0}] [expr {$centre + 2.0}]
 constrain_edge [port_names right_src_*] bottom [expr {$centre + 2.5}] [expr {$centre + 72.0}]
 
 # every port needs a side

@@ -7,6 +7,7 @@ import sys
 CORNERS = ("SS", "FF")
 MODES = ("views", "flat")
 PATHS = (("into", "setup"), ("into", "hold"), ("out", "setup"), ("out", "hold"))
+PREPOSITIONS = {"into": "into", "out": "out of"}
 
 
 class Findings:
@@ -65,8 +66,8 @@ def slack(words):
     return None if words[0] == "none" else float(words[0])
 
 
-def read_timing(path, macros, findings):
-    timing = {"paths": {}, "inside": {}, "clock": {}, "untimed": {}, "worst": {}}
+def read_timing(path, macros, findings, test_pins=False):
+    timing = {"paths": {}, "test": {}, "inside": {}, "clock": {}, "untimed": {}, "worst": {}}
     lines = read_lines(path, findings)
     if lines is None:
         return None
@@ -78,6 +79,8 @@ def read_timing(path, macros, findings):
         elif kind in ("into", "out"):
             timing["paths"][(words[1], kind, words[2])] = (slack(words[3:]), words[4])
             seen.add(words[1])
+        elif kind == "test":
+            timing["test"][(words[1], words[2], words[3])] = (slack(words[4:]), words[5])
         elif kind == "inside":
             timing["inside"][words[1]] = (slack(words[3:]), words[4])
         elif kind == "clock":
@@ -94,6 +97,14 @@ def read_timing(path, macros, findings):
             findings.fail(f"{where}: no {check} path {direction} {name}")
         elif value < 0:
             findings.fail(f"{where}: {check} slack {value:.1f} ps {direction} {name} at {end}")
+    for name in macros if test_pins else []:
+        for direction, check in PATHS:
+            value, end = timing["test"].get((name, direction, check), (None, "-"))
+            pins = f"{PREPOSITIONS[direction]} the test pins of {name}"
+            if value is None:
+                findings.fail(f"{where}: no {check} path {pins}")
+            elif value < 0:
+                findings.fail(f"{where}: {check} slack {value:.1f} ps {pins} at {end}")
     for name, (value, end) in timing["inside"].items():
         if value is None or value < 0:
             findings.fail(f"{where}: hold inside {name} is {value} ps at {end}")
@@ -147,12 +158,29 @@ def number(value):
     return "-" if value is None else f"{value:.1f}"
 
 
+def path_table(macros, runs, table):
+    lines = ["macro      path  check  corner   views    flat  flat - views"]
+    for name in macros:
+        for direction, check in PATHS:
+            for corner in CORNERS:
+                values = []
+                for mode in MODES:
+                    run = runs.get(f"{mode}_{corner}")
+                    values.append(run[table].get((name, direction, check), (None, ""))[0] if run else None)
+                views, flat = values
+                difference = None if views is None or flat is None else flat - views
+                lines.append(f"{name:<10} {direction:<5} {check:<6} {corner:<6} {number(views):>7} {number(flat):>7}"
+                             f"  {number(difference):>12}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--checks", required=True)
     parser.add_argument("--timing", nargs="+", required=True, help="MODE_CORNER=FILE")
     parser.add_argument("--route-log", required=True)
     parser.add_argument("--block-timing", required=True, help="the final timing report of the block alone")
+    parser.add_argument("--test-pins", action="store_true", help="the macros have the memory test's pins")
     arguments = parser.parse_args()
 
     findings = Findings()
@@ -163,7 +191,7 @@ def main():
     runs = {}
     for item in arguments.timing:
         key, _, path = item.partition("=")
-        runs[key] = read_timing(path, macros, findings)
+        runs[key] = read_timing(path, macros, findings, arguments.test_pins)
     for mode in MODES:
         for corner in CORNERS:
             if f"{mode}_{corner}" not in runs:
@@ -189,19 +217,12 @@ def main():
     out.append("")
 
     out.append("slack of the paths into and out of the macros, ps")
-    out.append("macro      path  check  corner   views    flat  flat - views")
-    for name in macros:
-        for direction, check in PATHS:
-            for corner in CORNERS:
-                values = []
-                for mode in MODES:
-                    run = runs.get(f"{mode}_{corner}")
-                    values.append(run["paths"].get((name, direction, check), (None, ""))[0] if run else None)
-                views, flat = values
-                difference = None if views is None or flat is None else flat - views
-                out.append(f"{name:<10} {direction:<5} {check:<6} {corner:<6} {number(views):>7} {number(flat):>7}"
-                           f"  {number(difference):>12}")
+    out += path_table(macros, runs, "paths")
     out.append("")
+    if arguments.test_pins:
+        out.append("slack of the paths into and out of the macros' test pins, ps")
+        out += path_table(macros, runs, "test")
+        out.append("")
 
     out.append("worst slack of the whole top, ps")
     out.append("mode   corner   setup    hold  hold inside the macros")

@@ -87,6 +87,8 @@ foreach name $macros {
   set inputs {}
   set outputs {}
   set untimed {}
+  set test_inputs {}
+  set test_outputs {}
   foreach pin [get_pins $name/*] {
     set port [get_property $pin lib_pin_name]
     if {$mode eq "flat"} {
@@ -105,6 +107,13 @@ foreach name $macros {
       lappend inputs $pin
     } else {
       lappend outputs $pin
+    }
+    if {$port eq "test_mode" || [string match mbist_* $port]} {
+      if {[get_property $pin direction] eq "input"} {
+        lappend test_inputs $pin
+      } else {
+        lappend test_outputs $pin
+      }
     }
   }
   puts $results "pins $name [llength $inputs] [llength $outputs]"
@@ -134,6 +143,15 @@ foreach name $macros {
   puts $results "into $name hold [worst {*}$into -path_delay min]"
   puts $results "out $name setup [worst -through $outputs -path_delay max]"
   puts $results "out $name hold [worst -through $outputs -path_delay min]"
+
+  # the memory test level's test pins, which the lines above include, once more on their own
+  if {$test_inputs ne {} || $test_outputs ne {}} {
+    set test_into [list [lindex $into 0] $test_inputs]
+    puts $results "test $name into setup [worst {*}$test_into -path_delay max]"
+    puts $results "test $name into hold [worst {*}$test_into -path_delay min]"
+    puts $results "test $name out setup [worst -through $test_outputs -path_delay max]"
+    puts $results "test $name out hold [worst -through $test_outputs -path_delay min]"
+  }
 }
 
 puts $results "worst setup [worst -path_delay max]"

@@ -620,15 +620,30 @@ def main():
     # Liberty at each corner
     corners = {}
     periods = {}
+    voltages = {}
     for corner, path in (("SS", args.ss), ("TT", args.tt), ("FF", args.ff)):
         library, pins = read_liberty(path, args.top)
         if library["name"] != f"{args.top}_{corner}":
             failures.append(f"Liberty {corner}: library is {library['name']}, not {args.top}_{corner}")
+        try:
+            voltages[corner] = float(library["attributes"]["nom_voltage"])
+        except (KeyError, ValueError):
+            voltages[corner] = None
+            failures.append(f"Liberty {corner}: no nominal voltage")
         compare_ports(f"Liberty {corner}", ports, {name: pin["direction"] for name, pin in pins.items()}, failures)
         corners[corner] = {name: timing_tables(pin, ("rising_edge", "falling_edge"), ("cell_rise", "cell_fall"))
                            for name, pin in pins.items() if pin["direction"] == "output"}
         periods[corner] = {name: timing_tables(pin, ("minimum_period",), ("rise_constraint", "fall_constraint"))
                            for name, pin in pins.items() if pin["direction"] == "input"}
+        for name, pin in sorted(pins.items()):
+            kinds = {timing["attributes"].get("timing_type") for timing in pin["timing"]}
+            if pin["direction"] == "input" and not pin["clock"] and not {"setup_rising", "hold_rising"} <= kinds:
+                failures.append(f"Liberty {corner}: input {name} has no setup or no hold arc")
+
+    # A fast model written with the slow libraries read first keeps their nominal conditions and the fast timing.
+    if all(voltages.values()) and not voltages["SS"] < voltages["TT"] < voltages["FF"]:
+        listed = ", ".join(f"{corner} {value:g} V" for corner, value in voltages.items())
+        failures.append(f"Liberty: nominal voltages {listed} do not rise from SS to TT to FF")
 
     # clock to output at the smallest slew and load of each table
     print(f"{'corner':6} {'outputs':>8} {'clock to output, ps':>20} {'minimum period, ps':>19}")

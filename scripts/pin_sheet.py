@@ -2,6 +2,7 @@
 
 import argparse
 import fnmatch
+import re
 import sys
 import textwrap
 
@@ -28,6 +29,19 @@ GROUPS = [
 
 EDGES = ["west", "east", "south", "north"]
 
+# test pins of the memory test level, as a group of the signal table and in a table of their own
+TEST_GROUP = ("test_mode, mbist_start, mbist_done, mbist_fail",
+              ["test_mode", "mbist_start", "mbist_done", "mbist_fail[[]*"])
+TEST_PINS = [
+    ("test_mode", "1 through the whole scan test, shift and capture, and 0 in function and in the memory test"),
+    ("mbist_start", "starts the memory test at a rising edge that finds it at 1 in idle, and ends the test when it "
+                    "falls"),
+    ("mbist_done", "1 from the end of the memory test until ``mbist_start`` falls"),
+    ("mbist_fail[[]*", "1 once a read of SRAM {bit} has failed since the test started, until the next start or a "
+                       "reset"),
+]
+DELAY = re.compile(r"^set_(input|output)_delay\s+(-?[\d.]+)\s.*\[get_ports \{([^}]*)\}\]\s*$")
+
 
 def edge_of(shape, die):
     _, left, bottom, right, top = shape
@@ -40,14 +54,18 @@ def list_table(title, header, rows):
     lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [header] + rows:
         for index, cell in enumerate(row):
-            lines.append(f"   {'*' if index == 0 else ' '} - {cell}")
+            line = f"   {'*' if index == 0 else ' '} - {cell}"
+            if len(line) > 79:
+                lines += textwrap.wrap(line, 79, subsequent_indent="       ", break_on_hyphens=False)
+            else:
+                lines.append(line)
     return lines
 
 
-def signal_rows(pins, die):
+def signal_rows(pins, die, groups):
     taken = {}
     rows = []
-    for label, patterns in GROUPS:
+    for label, patterns in groups:
         names = sorted(name for name in pins if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns))
         if not names:
             sys.exit(f"pin_sheet: no pin of the DEF is in group {label}")
@@ -76,6 +94,57 @@ def signal_rows(pins, die):
     if loose:
         sys.exit(f"pin_sheet: pins in no group: {', '.join(loose[:10])}")
     return [row for _, row in sorted(rows, key=lambda item: item[0])]
+
+
+def read_budgets(path):
+    budgets = {}
+    with open(path) as text:
+        for line in text:
+            found = DELAY.match(line)
+            if not found:
+                continue
+            kind, value, ports = found.group(1), float(found.group(2)), found.group(3).split()
+            limits = [limit for limit in ("min", "max") if f" -{limit} " in line] or ["min", "max"]
+            for port in ports:
+                for limit in limits:
+                    if budgets.setdefault((port, kind, limit), value) != value:
+                        sys.exit(f"pin_sheet: {path} gives {port} two {limit} {kind} delays")
+    return budgets
+
+
+def bit_order(name):
+    found = re.fullmatch(r"(.*)\[(\d+)\]", name)
+    return (found.group(1), int(found.group(2))) if found else (name, -1)
+
+
+def test_rows(pins, die, sdc):
+    budgets = read_budgets(sdc)
+    rows = []
+    for pattern, function in TEST_PINS:
+        names = sorted((name for name in pins if fnmatch.fnmatchcase(name, pattern)), key=bit_order)
+        if not names:
+            sys.exit(f"pin_sheet: no test pin {pattern} in the DEF")
+        for name in names:
+            pin = pins[name]
+            if pin["direction"] not in ("input", "output"):
+                sys.exit(f"pin_sheet: test pin {name} has direction {pin['direction']}")
+            sides = {edge_of(shape, die) for shape in pin["shapes"]}
+            if len(sides) != 1 or None in sides:
+                sys.exit(f"pin_sheet: pin {name} does not lie on exactly one edge of the die")
+            edge = sides.pop()
+            along = (2, 4) if edge in ("west", "east") else (1, 3)
+            start = min(shape[along[0]] for shape in pin["shapes"])
+            end = max(shape[along[1]] for shape in pin["shapes"])
+            limits = []
+            for limit in ("max", "min"):
+                value = budgets.get((name, pin["direction"], limit))
+                if value is None:
+                    sys.exit(f"pin_sheet: {sdc} has no {limit} {pin['direction']} delay on {name}")
+                limits.append(f"{value:g}")
+            layers = ", ".join(sorted({shape[0] for shape in pin["shapes"]}))
+            rows.append([f"``{name}``", pin["direction"], function.format(bit=bit_order(name)[1]), edge, layers,
+                         f"{(start + end) / 2:.3f}"] + limits)
+    return rows
 
 
 def supply_rows(pins):
@@ -137,6 +206,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, metavar="CORNER=FILE", help="timing models by corner")
     parser.add_argument("--transitions", nargs="+", type=float, default=[0, 20, 40, 80],
                         help="clock transitions in ps, each a point of the models' tables")
+    parser.add_argument("--test-pins", metavar="SDC", help="list the memory test's pins, with the budgets of this "
+                        "function mode SDC")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -155,8 +226,19 @@ def main():
         "west edge and the south-east corner for the east edge, and cover the pin shapes.", 79)
     lines.append("")
     lines += list_table("Signal pins", ["Group", "Edge", "Layers", "From (um)", "To (um)", "Pins"],
-                        signal_rows(pins, die))
+                        signal_rows(pins, die, GROUPS + ([TEST_GROUP] if args.test_pins else [])))
     lines.append("")
+    if args.test_pins:
+        lines += textwrap.wrap(
+            "The test pins are listed one by one. A pin's position is the centre of its shape, measured from the "
+            "south end of its edge. Its budgets are read from the function mode's constraints of the views, the "
+            "maximum delay outside the macro for setup and the minimum for hold, and count from the mean clock "
+            "arrival at the registers.", 79)
+        lines.append("")
+        lines += list_table("Test pins", ["Pin", "Direction", "Function", "Edge", "Layer", "At (um)",
+                                          "Setup budget (ps)", "Hold budget (ps)"],
+                            test_rows(pins, die, args.test_pins))
+        lines.append("")
     lines += textwrap.wrap(
         "The supply pins are vertical straps over the whole macro. Their centres are measured from the west edge "
         "and their spans from the south edge.", 79)
