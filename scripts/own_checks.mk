@@ -28,12 +28,30 @@ ifeq ($(DERIVATIVE),wide_mbist)
 FUNCTION_BENCH = build/wide_mbist/dunoon_mpp_tb.sv
 endif
 
+# benches that connect the top by name
+# The level with the memory test reads copies with its test pins added, which are written below.
+SCAN_SHIFT_BENCH = tests/scan/scan_shift_tb.sv
+FOURSTATE_BENCH = tests/fourstate/reset_idle_tb.sv
+ifeq ($(DERIVATIVE),wide_mbist)
+TEST_PINS_DIR = $(CHECKS_DIR)/benches
+SCAN_SHIFT_BENCH = $(TEST_PINS_DIR)/scan_shift_tb.sv
+FOURSTATE_BENCH = $(TEST_PINS_DIR)/reset_idle_tb.sv
+endif
+
 include tools/sim.mk
 include tools/own_checks.mk
 
 # the final netlist and database are written with the final DEF
 $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.def
 
+# The level with the memory test adds the faults of the benches that it copies with its test pins, its
+# generated bench, the memory test, and the proof against the wide-word derivative with their faults.
+ifeq ($(DERIVATIVE),wide_mbist)
+OWN_CHECKS ?= scan scan-def scan-test scan-test-fault fourstate-rtl fourstate-netlist fourstate-fault \
+  gating gating-faults gating-netlist gating-netlist-fault vt-mix outline spares spares-fault spare-counts \
+  spare-counts-fault broadcast equivalence wide-mbist-bench wide-mbist-bench-fault mbist-test mbist-test-netlist \
+  mbist-test-fault wide-mbist-equivalence wide-mbist-equivalence-fault
+endif
 OWN_CHECKS ?= scan scan-def scan-test scan-test-fault fourstate-rtl fourstate-netlist gating gating-netlist vt-mix outline spares spares-fault spare-counts spare-counts-fault broadcast equivalence
 
 # every check runs, and the target fails at the end if any did
@@ -72,7 +90,7 @@ endef
 .PHONY: check-scan
 check-scan: $(CHECK_MODELS) $(CHECKED_NETLIST) $(CHECKED_CHAINS)
 	@mkdir -p $(CHECKS_DIR)/scan
-	@printf '%s\n' tests/scan/scan_shift_tb.sv $(CHECKED_NETLIST) $(SRAM_MODEL) \
+	@printf '%s\n' $(SCAN_SHIFT_BENCH) $(CHECKED_NETLIST) $(SRAM_MODEL) \
 	  $(CHECK_MODELS) > $(CHECKS_DIR)/scan/files.f
 	$(call check_simulation,scan,scan_shift_tb,+chains=$(CHECKED_CHAINS),SCAN PASS)
 
@@ -81,13 +99,13 @@ check-scan: $(CHECK_MODELS) $(CHECKED_NETLIST) $(CHECKED_CHAINS)
 check-fourstate-rtl:
 	@mkdir -p $(CHECKS_DIR)/fourstate-rtl
 	@printf '%s\n' $(CHECKED_RTL) $(SRAM_MODEL) tests/models/icg_model.sv \
-	  tests/fourstate/reset_idle_tb.sv > $(CHECKS_DIR)/fourstate-rtl/files.f
+	  $(FOURSTATE_BENCH) > $(CHECKS_DIR)/fourstate-rtl/files.f
 	$(call check_simulation,fourstate-rtl,reset_idle_tb,,FOURSTATE PASS)
 
 .PHONY: check-fourstate-netlist
 check-fourstate-netlist: $(CHECK_MODELS) $(CHECKED_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/fourstate-netlist
-	@printf '%s\n' tests/fourstate/reset_idle_tb.sv $(CHECKED_NETLIST) $(SRAM_MODEL) \
+	@printf '%s\n' $(FOURSTATE_BENCH) $(CHECKED_NETLIST) $(SRAM_MODEL) \
 	  $(CHECK_MODELS) > $(CHECKS_DIR)/fourstate-netlist/files.f
 	$(call check_simulation,fourstate-netlist,reset_idle_tb,,FOURSTATE PASS)
 
@@ -107,6 +125,12 @@ GATING_TOP = bank_gating_tb
 GATING_SHIFT_TOP = bank_gating_shift_tb
 GATING_FAULT_PREFIX =
 endif
+# The level with the memory test has fault patches of its own, on its assembled sources.
+ifeq ($(DERIVATIVE),wide_mbist)
+GATING_BENCH = $(TEST_PINS_DIR)/bank_gating_wide_tb.sv
+GATING_FAULT_PREFIX = wide_mbist_
+GATING_PATCH_ROOT = /$(WIDE_MBIST_SOURCE)
+endif
 
 GATING_SOURCES = $(CHECKED_RTL) $(SRAM_MODEL) tests/models/icg_model.sv \
   $(FUNCTION_BENCH) $(GATING_BENCH)
@@ -122,6 +146,10 @@ check-gating:
 ifeq ($(SRAM_MASTER),fakeram7_256x256)
 	@mkdir -p $(CHECKS_DIR)/gating-rows && printf '%s\n' $(GATING_SOURCES) > $(CHECKS_DIR)/gating-rows/files.f
 	$(call check_simulation,gating-rows,$(GATING_TOP),+test=$(GATING_ROWS_TEST) $(BENCH_PERIOD),GATING PASS)
+endif
+ifeq ($(DERIVATIVE),wide_mbist)
+	@mkdir -p $(CHECKS_DIR)/gating-shift-busy && printf '%s\n' $(GATING_SOURCES) > $(CHECKS_DIR)/gating-shift-busy/files.f
+	$(call check_simulation,gating-shift-busy,$(GATING_SHIFT_TOP),+mbist_start=1,GATING PASS)
 endif
 
 # one run that must fail with the expected message: $(call gating_fault_run,NAME,DIR,TOP,PLUSARGS,MESSAGE[,DEFINES])
@@ -148,7 +176,7 @@ GATING_FAULTS_DIR = $(CHECKS_DIR)/gating-faults
 define gating_fault
 @rm -rf $(GATING_FAULTS_DIR)/$(or $(5),$(1)) && mkdir -p $(GATING_FAULTS_DIR)/$(or $(5),$(1))
 @cp --parents $(CHECKED_RTL) $(GATING_FAULTS_DIR)/$(or $(5),$(1))/
-patch --fuzz=0 -p1 -d $(GATING_FAULTS_DIR)/$(or $(5),$(1)) < tests/gating/$(1).patch
+patch --fuzz=0 -p1 -d $(GATING_FAULTS_DIR)/$(or $(5),$(1))$(GATING_PATCH_ROOT) < tests/gating/$(1).patch
 @printf '%s\n' $(addprefix $(GATING_FAULTS_DIR)/$(or $(5),$(1))/,$(CHECKED_RTL)) $(filter-out $(CHECKED_RTL),$(GATING_SOURCES)) \
   > $(GATING_FAULTS_DIR)/$(or $(5),$(1))/files.f
 $(call gating_fault_run,$(or $(5),$(1)),$(GATING_FAULTS_DIR)/$(or $(5),$(1)),$(2),$(3),$(4))
@@ -163,9 +191,12 @@ check-gating-faults:
 	$(call gating_fault,$(GATING_FAULT_PREFIX)lost_write,$(GATING_TOP),+test=$(GATING_WORKLOAD_TEST),write without a clock edge)
 	$(call gating_fault,$(GATING_FAULT_PREFIX)shift_closed,$(GATING_SHIFT_TOP),,no clock edge with scan_en at 1)
 ifeq ($(SRAM_MASTER),fakeram7_256x256)
-	$(call gating_fault,wide_dropped_write,$(GATING_TOP),+test=$(GATING_BANK_TEST),blocked write of column)
-	$(call gating_fault,wide_late_write,$(GATING_TOP),+test=$(GATING_BANK_TEST),blocked write of column)
-	$(call gating_fault,wide_late_write,$(GATING_TOP),+test=$(GATING_ROWS_TEST),blocked write of column .* to bank 0,wide_late_write_rows)
+	$(call gating_fault,$(GATING_FAULT_PREFIX)dropped_write,$(GATING_TOP),+test=$(GATING_BANK_TEST),blocked write of column)
+	$(call gating_fault,$(GATING_FAULT_PREFIX)late_write,$(GATING_TOP),+test=$(GATING_BANK_TEST),blocked write of column)
+	$(call gating_fault,$(GATING_FAULT_PREFIX)late_write,$(GATING_TOP),+test=$(GATING_ROWS_TEST),blocked write of column .* to bank 0,$(GATING_FAULT_PREFIX)late_write_rows)
+endif
+ifeq ($(DERIVATIVE),wide_mbist)
+	$(call gating_fault,wide_mbist_shift_enabled,$(GATING_SHIFT_TOP),+mbist_start=1,SRAM enables .* with scan_en and test_mode at 1)
 endif
 
 # the same three gating runs on the checked netlist
@@ -181,6 +212,11 @@ check-gating-netlist: $(CHECK_MODELS) $(CHECKED_NETLIST)
 	$(call check_simulation,gating-netlist-workload,$(GATING_TOP),+test=$(GATING_WORKLOAD_TEST) $(BENCH_PERIOD),GATING PASS,GATE_LEVEL)
 	$(call check_simulation,gating-netlist-bank,$(GATING_TOP),+test=$(GATING_BANK_TEST) $(BENCH_PERIOD),GATING PASS,GATE_LEVEL)
 	$(call check_simulation,gating-netlist-shift,$(GATING_SHIFT_TOP),,GATING PASS,GATE_LEVEL)
+ifeq ($(DERIVATIVE),wide_mbist)
+	@mkdir -p $(CHECKS_DIR)/gating-netlist-shift-busy && printf '%s\n' $(GATING_NETLIST_BENCH) $(CHECKED_NETLIST) \
+	  $(SRAM_MODEL) $(CHECK_MODELS) > $(CHECKS_DIR)/gating-netlist-shift-busy/files.f
+	$(call check_simulation,gating-netlist-shift-busy,$(GATING_SHIFT_TOP),+mbist_start=1,GATING PASS,GATE_LEVEL)
+endif
 
 # bank 1's gate held open in a copy of the checked netlist
 # The edit must hit exactly one line, because a pattern that misses the cell would leave a good netlist that passes.
@@ -319,3 +355,53 @@ check-broadcast: $(CHECKED_ODB) | $(FLOW_VARS)
 # the checked netlist against the RTL, scan_en held at 0
 .PHONY: check-equivalence
 check-equivalence: $(CHECK_EQUIV_DIR)/pass
+
+# the level with the memory test
+ifeq ($(DERIVATIVE),wide_mbist)
+
+# the benches that connect the top by name, with the lines that add its test pins
+# $(call test_pins_bench,COPY,BENCH,ADDED)
+define test_pins_bench
+$(1): $(2) $(3) scripts/test_pins_bench.py
+	@mkdir -p $$(@D)
+	python3 scripts/test_pins_bench.py --bench $(2) --added $(3) -o $$@
+endef
+
+$(eval $(call test_pins_bench,$(SCAN_SHIFT_BENCH),tests/scan/scan_shift_tb.sv,tests/scan/scan_shift_wide_mbist.txt))
+$(eval $(call test_pins_bench,$(FOURSTATE_BENCH),tests/fourstate/reset_idle_tb.sv,tests/fourstate/reset_idle_wide_mbist.txt))
+$(eval $(call test_pins_bench,$(GATING_BENCH),tests/gating/bank_gating_wide_tb.sv,tests/gating/bank_gating_wide_mbist.txt))
+
+check-scan: $(SCAN_SHIFT_BENCH)
+check-fourstate-rtl check-fourstate-netlist check-fourstate-fault: $(FOURSTATE_BENCH)
+check-gating check-gating-faults check-gating-netlist check-gating-netlist-fault: $(GATING_BENCH)
+
+# the four-state run on a copy of the RTL whose memory test fail bits are not reset, which must fail on them
+FOURSTATE_FAULT_DIR = $(CHECKS_DIR)/fourstate-fault
+
+.PHONY: check-fourstate-fault
+check-fourstate-fault:
+	@rm -rf $(FOURSTATE_FAULT_DIR) && mkdir -p $(FOURSTATE_FAULT_DIR)
+	@cp --parents $(CHECKED_RTL) $(FOURSTATE_FAULT_DIR)/
+	patch --fuzz=0 -p1 -d $(FOURSTATE_FAULT_DIR)/$(WIDE_MBIST_SOURCE) < tests/fourstate/wide_mbist_fail_not_reset.patch
+	@printf '%s\n' $(addprefix $(FOURSTATE_FAULT_DIR)/,$(CHECKED_RTL)) $(SRAM_MODEL) tests/models/icg_model.sv \
+	  $(FOURSTATE_BENCH) > $(FOURSTATE_FAULT_DIR)/files.f
+	@start=$$(date +%s.%N); \
+	$(call sim_run,$(FOURSTATE_FAULT_DIR)/files.f,reset_idle_tb,,,$(FOURSTATE_FAULT_DIR)) > $(FOURSTATE_FAULT_DIR)/run.log 2>&1; \
+	status=$$?; seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+	if [ $$status -ne 0 ] && grep -qx 'FOURSTATE FAIL' $(FOURSTATE_FAULT_DIR)/run.log \
+	  && ! grep -qx 'FOURSTATE PASS' $(FOURSTATE_FAULT_DIR)/run.log \
+	  && grep -q '^MISMATCH after edge 0 (in reset): mbist_done 0 mbist_fail xx' $(FOURSTATE_FAULT_DIR)/run.log; then \
+	  grep -m 2 '^MISMATCH' $(FOURSTATE_FAULT_DIR)/run.log; \
+	  echo "fourstate fault wide_mbist_fail_not_reset: fails as expected (exit $$status) in $$seconds s"; \
+	else \
+	  tail -n 4 $(FOURSTATE_FAULT_DIR)/run.log; \
+	  echo "fourstate fault wide_mbist_fail_not_reset: NOT caught (exit $$status) in $$seconds s, see $(FOURSTATE_FAULT_DIR)/run.log"; \
+	  exit 1; \
+	fi
+
+# the level's own checks that stand under other names
+.PHONY: check-mbist-test check-mbist-test-netlist check-wide-mbist-equivalence check-wide-mbist-equivalence-fault
+check-mbist-test check-mbist-test-netlist check-wide-mbist-equivalence check-wide-mbist-equivalence-fault: check-%:
+	@$(MAKE) --no-print-directory $*
+
+endif
