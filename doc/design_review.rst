@@ -591,3 +591,142 @@ to R45 were found while the scan test and the grading were built and run.
      - None possible on this machine; stated as open in the overview's open
        items and the release notes.
      - Open.
+
+The plan of release 1.8 (the memory test derivative) was read against the
+row memory, the predictor, the SRAM model, the constraints, the sign-off
+command's function rules, the CI lanes and the scan test and grading
+scripts before the level was built. Rows R46 to R50 are the faults found
+then. Rows R51 to R58 were found while the level was built, laid out and
+signed off (run 52).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 28 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R46
+     - serious
+     - At a release the sign-off counts coverage and mutants on the level's
+       main bench alone, whose twelve runs the wide-word derivative's cases
+       take. With the test pins at 0 nothing reaches the controller, the
+       compare, the bypass or the SRAM input selects, so the line, branch
+       and control mutant bars would fail at the release though CI, which
+       counts an extra bench, passes.
+     - The twelve runs keep their cases and eleven of them run the memory
+       test first, with good SRAMs and with the seven planted faults, an
+       abort and a reset among them, with no exclusion and no kept module.
+     - The level's sign-off with ``--release`` (run 52): 459 of 459 lines,
+       171 of 171 branches, 29 of 30 mutants and 19 of 20 in control logic.
+   * - R47
+     - serious
+     - The scan test and the grading decide left-out bits and SRAM-only
+       faults from structure with no constant, and the scan test draws
+       ``test_mode`` at random, so with a bypass the 240 ``row_pixels``
+       flops stay left out and the SRAM-only count does not fall.
+     - ``test_mode`` is held at 1 in every pattern of the level and carried
+       through the cells when cones are traced, in the scan test, the STIL
+       procedures and the fault simulator; the bypass stands before the
+       bank select and the compare.
+     - The level's scan test (no bit left out, 242 without the constant)
+       and grading (SRAM-only faults 1,002 against 28,835 without the
+       constant); the shipped levels' figures unchanged (run 52).
+   * - R48
+     - moderate
+     - As first planned, CI ran the level's RTL alone, without the flow
+       through global placement, the equivalence, the early sign-off and the
+       floorplan check that every level gets, and the derivatives' lane
+       already set CI's time.
+     - The level gets the wide-word derivative's CI steps with its memory
+       test bench, its bench check and its proof against the wide-word
+       derivative, in a third lane with a patched copy in folders of its own.
+     - CI on a clean clone (run 52).
+   * - R49
+     - moderate
+     - The specification's lock held no limits of the level's name, so a
+       copy made by the project would pass the lock check.
+     - The level's limits are in the lock and included unchanged.
+     - The sign-off's lock check (run 52).
+   * - R50
+     - serious
+     - Both SRAMs are instances of one model, so a fault patched into the
+       model sits in both, both fail bits rise, and "its SRAM and not the
+       other's" fails for every fault.
+     - The fault is planted from ``+sram_fault=KIND,N`` in the instance
+       whose path contains ``memories[N]``, which holds in the RTL and the
+       flat netlist alike, and every run checks both fail bits.
+     - The memory test bench (each kind in each SRAM on the RTL, two on
+       the final netlist) and the level bench's nine fault runs.
+   * - R51
+     - minor
+     - A read that the SRAMs take at the edge where ``mbist_start`` falls is
+       compared in the next cycle, so ``mbist_fail`` can still rise after
+       the abort, where the first text said that it holds.
+     - The specification says so: such a read is still compared.
+     - The memory test bench's abort scenario.
+   * - R52
+     - moderate
+     - The functional constraints name each port group, so the test pins
+       would have had no budget and their paths would not have been timed.
+     - The level reads its own file, which sources the shared one and adds
+       550 ps for the test inputs and 450 ps for the outputs; the shipped
+       levels keep theirs.
+     - The sign-off's sdc and constrained checks (run 52); the view check
+       fails a functional view written without them.
+   * - R53
+     - moderate
+     - The path from ``test_mode`` through 512 bypass selects and the
+       256-bit compare into ``mbist_fail`` came out as the block's worst,
+       +33.0 ps at SS in sign-off.
+     - Synthesis reads ``test_mode`` with 650 ps outside and layout with
+       600 ps, margins of their own files; the sign-off keeps 550 ps.
+     - The level's sign-off: +53.3 ps on that path, +41.9 ps worst at SS
+       (run 52).
+   * - R54
+     - moderate
+     - The compare reads and the test writes the 16 upper bits of each
+       SRAM, so 776 nets leave the channel against 742, and the floorplan
+       rule would widen it to 16.2 um and move bank 1.
+     - The channel is held at 15.444 um, so both SRAMs stay where the
+       wide-word derivative has them; global routing is a track short on
+       five edges, which detailed routing clears.
+     - The level's layout: no detailed routing violation, sign-off routing
+       and drc pass (run 52).
+   * - R55
+     - minor
+     - The scan shift, four-state and gating benches connect the block with
+       ``.*`` and do not build with the test pins, and the gating faults
+       patch the wide row memory, which the level does not read as it is.
+     - The level's own checks build copies of those benches with the test
+       pins held, made by a script that inserts lines at anchors, and carry
+       the gating faults on the assembled sources; two faults are added.
+     - The level's own checks: every check passes and every fault fails
+       (run 52).
+   * - R56
+     - minor
+     - The view check passed a fast-corner timing model written with both
+       corners loaded, which carries fast delays under the slow corner's
+       voltage.
+     - The check requires the nominal voltages to rise from SS to TT to FF,
+       and every input but the clock to have setup and hold arcs.
+     - Copies of the level's views with the fault, failing the check.
+   * - R57
+     - minor
+     - The level bench's memory test takes 22 to 93 s a run on the
+       synthesized netlist, against under a second on the RTL, and the
+       sign-off repeats every run on both netlists from four starts.
+     - None needed: the sign-off's gate-level check passed in 846 s of the
+       run (run 52).
+     - The level's sign-off (gatesim).
+   * - R58
+     - minor
+     - Some test logic is reached by no run in a way that a fault would
+       show: SRAM 1's bypass bits, the reset term of the compare flag, the
+       checkerboard's phase and the reload of the write phase. ``test_mode``
+       is raised in the bench only for four compares.
+     - No change to the design. The scan test and the grading observe the
+       bypass in capture; the gaps are listed in the verification plan.
+     - Open, listed.

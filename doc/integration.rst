@@ -333,6 +333,85 @@ at FF, against 12.6 ps in the compact trial top, and the top took 713 hold
 buffers against 1,123. Not run at this top: scan shift timing, the TT view,
 IR drop, DRC beyond the router's own, LVS, the GDS merge and sign-off.
 
+Memory test derivative
+----------------------
+
+The memory test derivative is the wide-word derivative with a memory test
+of its two SRAMs and their test isolation, in the same die, with the same
+SRAM places, function, latencies, port budgets and rules of placement. Five
+pins are added on the east edge beside ``clk``, on M4 and M6. With
+``test_mode`` and ``mbist_start`` at 0 the block behaves as the wide-word
+derivative, so a top that takes it in the wide-word derivative's place
+changes the following, and nothing else:
+
+- The five test pins are connected: ``test_mode`` and ``mbist_start`` from
+  the SoC's test controller, or tied to 0, and ``mbist_done`` and
+  ``mbist_fail[1:0]`` to it (Memory test). ``test_mode`` must be 1 through
+  the whole scan test (Scan).
+- Every view comes from ``build/views_wide_mbist`` (``make
+  DERIVATIVE=wide_mbist views``). The functional constraints and the timing
+  models carry the test pins with 550 ps outside for the inputs and 450 ps
+  for the outputs.
+- The timing models are new. Clock to output is 261.4 to 451.2 ps at SS and
+  156.3 to 254.1 ps at FF, the latest being ``scan_out[7]``, and the
+  minimum period is 935.3 ps at SS, 656.1 ps at TT and 516.0 ps at FF (SS
+  and FF are estimates).
+- The scan chains hold 7,922 flops in 990 or 991 to a chain, and the chain
+  order, scan DEF and STIL protocol are the level's own.
+
+.. include:: pin_sheet_wide_mbist.rst
+   :start-after: These arcs carry no derate.
+
+``make DERIVATIVE=wide_mbist trial-top`` builds the compact trial top with
+two copies from ``build/views_wide_mbist`` into ``build/trial_wide_mbist``
+with a pair top of its own (``integration/rtl/dunoon_mpp_pair_mbist.sv``),
+which drives ``test_mode`` and ``mbist_start`` of both copies from shared
+top ports through a register for each copy and takes each copy's
+``mbist_done`` and ``mbist_fail`` to ports of its own. Every signal pin of
+both copies was connected, the supply check passed, global routing used
+3.46% of the tracks with no overflow, detailed routing left no violation,
+and the views agreed with flat timing within 0.9 ps on every path into and
+out of the macros.
+
+.. list-table:: Worst slack of the memory test trial top, run 52, ps
+   :header-rows: 1
+
+   * - Timing
+     - Corner
+     - Setup
+     - Hold
+     - Test pins, setup
+     - Test pins, hold
+   * - views
+     - SS
+     - 83.4
+     - 47.1
+     - 336.4
+     - 94.8
+   * - views
+     - FF
+     - 237.0
+     - 37.3
+     - 610.0
+     - 41.1
+   * - flat
+     - SS
+     - 34.7
+     - 32.7
+     - 336.3
+     - 94.8
+   * - flat
+     - FF
+     - 256.3
+     - 11.6
+     - 610.0
+     - 41.1
+
+The worst views setup is at ``scan_out[7]``, whose clock to output is
+435 ps at SS. The test pins' columns give the worst path into the macros'
+test inputs. Not run at this top: scan shift timing, the TT view, IR drop,
+DRC beyond the router's own, LVS, the GDS merge and sign-off.
+
 Placement
 ---------
 
@@ -555,10 +634,18 @@ write at random while a pattern loads: their contents are lost, and their
 read data at the capture edge cannot be known from the pattern. The 240
 flops of ``predictor.row_pixels``, whose input cone holds the SRAM read
 data, are therefore not compared, and the SRAMs themselves are not tested
-by these patterns. The design has no memory test and no access to the
-SRAM pins from the macro's ports; a top that needs the SRAMs tested must do
-it through the function (write a row through the row return, read it back
-through the prediction path), or the macro must gain a memory test.
+by these patterns. The shipped levels have no memory test and no access to
+the SRAM pins from the macro's ports; a top that needs their SRAMs tested
+must do it through the function (write a row through the row return, read
+it back through the prediction path), or take the memory test derivative.
+
+In the memory test derivative, ``test_mode`` is held at 1 in every
+procedure, ``test_setup`` included, as the group ``constant_inputs`` of its
+STIL file. The SRAMs' chip enables are then off while ``scan_en`` is 1, so
+their contents survive the load, and in capture a bypass stands in place of
+their read data (specification, Memory test derivative). No flop is left out
+of the compare there, and the SRAMs are tested by the memory test
+(Memory test).
 
 Each chain flop shifts through its inverting output ``QN``, so a chain
 inverts a bit overall when its flops and the inverters on its hops are odd
@@ -753,6 +840,54 @@ sit on an input of a cell whose other input is on the same net, where
 synthesis used a two-input cell for one signal: one input of the pair
 stuck at the value that does not control the cell leaves its output
 unchanged.
+
+Memory test
+~~~~~~~~~~~
+
+The memory test derivative tests both SRAMs with March C- at the functional
+clock, on a solid and a checkerboard background, over all 256 words and all
+256 bits (specification, Memory test derivative). The SoC's test controller
+runs it as follows, with ``clk`` running at up to 1.0 GHz, ``test_mode`` and
+``scan_en`` at 0:
+
+#. Hold ``rst_n`` at 0 for at least one cycle, then release it.
+#. Raise ``mbist_start`` and hold it.
+#. Wait for ``mbist_done``, 5,121 cycles after the first edge that finds
+   ``mbist_start`` at 1 (5.121 us at 1.0 GHz). A controller that waits
+   longer than that without ``mbist_done`` must count the test as failed.
+#. Read ``mbist_fail[0]`` (SRAM 0, ``row_memory.memories[0].sram``) and
+   ``mbist_fail[1]`` (SRAM 1). Each is 1 if a read of its SRAM returned a
+   wrong word.
+#. Drop ``mbist_start``. ``mbist_done`` falls at the next edge.
+#. Reset the block before function. The row memory holds the test's data,
+   which the first block line of a slice never reads.
+
+``mbist_start`` dropped before ``mbist_done`` ends the test, and a reset
+during it stops it and starts it again while ``mbist_start`` stays 1. The
+pins are timed at 1.0 GHz with 550 ps outside the macro for the inputs and
+450 ps for the outputs, so the controller may drive and sample them on
+``clk``. Both SRAMs draw about 1.5 mW each in the test, within the 3.0 mW a
+macro of the IR analysis (an estimate on the SRAMs' typical-only views).
+
+.. list-table:: Memory test results by SRAM, memory test bench
+   :header-rows: 1
+
+   * - SRAM model
+     - ``mbist_fail[0]``
+     - ``mbist_fail[1]``
+     - Runs
+   * - both good
+     - 0
+     - 0
+     - RTL and final netlist
+   * - a fault in SRAM 0 (each of the seven kinds)
+     - 1
+     - 0
+     - RTL; ``stuck1`` also on the final netlist
+   * - a fault in SRAM 1 (each of the seven kinds)
+     - 0
+     - 1
+     - RTL; ``couple`` also on the final netlist
 
 Spare cells and metal-only changes
 ----------------------------------

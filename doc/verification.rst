@@ -486,6 +486,259 @@ also run by hand.
 final layout, with the two-bank gating bench and its faults in place of the
 four-bank ones.
 
+Memory test derivative
+----------------------
+
+The memory test derivative is verified with the wide-word derivative's
+cases, on its own RTL and its own bench. ``make wide-mbist-source``
+assembles the sources in ``build/wide_mbist/source`` (the wide-word
+derivative's, ``rtl_mbist/mpp_mbist.sv`` and the patch
+``rtl_mbist/test_logic.patch``), generates the bench and writes the design
+description. Its SRAM model (``tests/models/fakeram7_256x256_faults.sv``)
+behaves as the shipped one unless a run plants a fault.
+
+SRAM faults
+~~~~~~~~~~~
+
+A run plants one fault with ``+sram_fault=KIND,N``, and only the instance
+whose path contains ``memories[N]`` takes it. The path is the same in the
+RTL and in the flat netlist, whose instance is ``\row_memory.memories[N].sram``.
+An unknown kind or a malformed argument stops the run.
+
+.. list-table:: Planted SRAM faults
+   :header-rows: 1
+
+   * - Kind
+     - Fault
+   * - ``stuck0``
+     - bit 7 of word 0x13 stuck at 0
+   * - ``stuck1``
+     - bit 131 of word 0x80 stuck at 1
+   * - ``norise``
+     - bit 66 of word 0xc4 cannot rise from 0 to 1
+   * - ``couple``
+     - a write that raises bit 18 of word 0x21 inverts bit 18 of word 0x5a
+   * - ``alias``
+     - address 0x9b reads and writes word 0x37
+   * - ``upper``
+     - bit 200 of word 0x6e stuck at 1
+   * - ``unused``
+     - bit 250 of word 0xf0 stuck at 0, one of the 16 bits that the
+       function writes as 0
+
+Level bench
+~~~~~~~~~~~
+
+The level's bench is the locked testbench with lines added and none
+changed. ``scripts/wide_mbist_bench.py generate`` inserts the blocks of
+``tests/mbist_bench/added_lines.txt``, each beside an anchor line that must
+occur once in the locked file. ``check`` takes the generated bench apart
+again, removes exactly those blocks, and requires the rest to equal the
+locked file byte for byte. ``make check-wide-mbist-bench-fault`` changes
+line 7 of a copy and must see the check refuse it.
+
+.. list-table:: Added lines, by anchor in the locked bench
+   :header-rows: 1
+
+   * - Anchor
+     - Lines
+     - Content
+   * - before ``module dunoon_mpp_tb;``
+     - 1
+     - a line that names the generator
+   * - after ``logic [7:0] scan_out;``
+     - 4
+     - ``test_mode``, ``mbist_start``, ``mbist_done``, ``mbist_fail``
+   * - after the ``scan_in`` port connection
+     - 4
+     - the four port connections
+   * - before ``initial begin``
+     - 157
+     - constants, variables and the tasks of the memory test phase
+   * - after ``scan_in = '0;``
+     - 5
+     - the test inputs and the phase's variables at 0
+   * - before ``fork``
+     - 2
+     - the call of the memory test phase
+   * - before ``$display("BENCH PASS");``
+     - 3
+     - ``mbist_done`` and ``mbist_fail`` must be 0 after the case
+
+The memory test phase runs only in a run with ``+mbist=full``, ``abort`` or
+``reset``, before the locked bench starts its clock and watchdog, and drives
+the clock itself. It resets the block, then runs the test: ``abort`` and
+``reset`` first stop a test at edge 2,901 (in the checkerboard's second
+element) by dropping ``mbist_start`` or by a reset with ``mbist_start``
+held, and check that ``mbist_done`` stays 0 and that ``mbist_fail`` holds or
+clears. The full test must clear ``mbist_fail`` at its start, raise
+``mbist_done`` after exactly 5,121 edges, and leave ``mbist_fail`` at 00 for
+good SRAMs and at bit N alone for a fault in SRAM N, with no other bit at any
+edge. ``mbist_done`` must hold while ``mbist_start`` does and fall after it.
+In the partial tests, ``test_mode`` is raised for one cycle at the compares
+of word 255 in elements 1 to 4 (edges 767, 1,279, 1,281 and 1,793). The
+next operation then writes word 255 with every address bit, the write enable
+and the chip enable at 1, so SRAM 0's bypass equals the expected word and
+SRAM 1's is its inverse, and only ``mbist_fail[1]`` may rise. This checks
+the bypass and the direction of the march; the reset or restart that
+follows clears the bit. Any miss fails the run, which then runs its case
+from reset as the locked bench does.
+
+.. list-table:: The twelve runs and their RTL times (Verilator, sign-off
+   function run of the level)
+   :header-rows: 1
+
+   * - Run
+     - Memory test
+     - Time
+   * - ``header_arith``
+     - full, good SRAMs
+     - 0.56 s
+   * - ``header_random``
+     - abort, ``stuck0`` in SRAM 1
+     - 0.34 s
+   * - ``workload``
+     - none, the run whose activity gives the power
+     - 0.23 s
+   * - ``errors``
+     - reset, ``stuck1`` in SRAM 1
+     - 0.46 s
+   * - ``reset``
+     - full, ``norise`` in SRAM 0
+     - 0.24 s
+   * - ``slice128``
+     - full, ``couple`` in SRAM 1
+     - 0.18 s
+   * - ``slice4096``
+     - full, ``upper`` in SRAM 0
+     - 0.74 s
+   * - ``overlap``
+     - full, ``alias`` in SRAM 1
+     - 0.16 s
+   * - ``rows``
+     - full, ``unused`` in SRAM 1
+     - 0.20 s
+   * - ``source``
+     - abort, good SRAMs
+     - 0.24 s
+   * - ``bank``
+     - reset, good SRAMs
+     - 0.29 s
+   * - ``dropped``
+     - full, ``stuck0`` in SRAM 0
+     - 0.19 s
+
+The twelve take 3.7 s together. Every fault kind was also run in both SRAMs
+with every case by hand, and all passed but ``alias`` before ``slice4096``,
+which is not used. The fault stays in the model through the case, and
+``slice4096``, which writes both aliased addresses, then reads wrong row
+data and fails, as it should. With
+the plain SRAM model every fault run fails at ``mbist_done``. On the
+synthesized netlist in Verilator, outside the sign-off, the twelve runs took
+22 to 93 s each, most of it in the memory test.
+
+In the level's function sign-off (``--only design,bench,coverage,mutants``,
+default seed) the runs reach 459 of 459 lines and 171 of 171 branches with
+no exclusion, and catch 29 of 30 mutants and 19 of 20 in control logic. The
+two survivors are in the shared design (a lane clock gate's enable stuck at
+1 and ``block_delay`` without its reset). Seeds 1 and 2, run by hand, gave
+29 of 30 and 20 of 20, and 30 of 30 and 19 of 20. The survivor of seed 1 is
+SRAM 0's ``access`` stuck at 1, which the bypass shows only with
+``test_mode`` high in function. Mutants made by hand in the test logic that
+no run catches: SRAM 1's bypass bits, the ``rst_n`` term of the compare
+flag, the checkerboard's phase swapped, ``shift_hold`` tied to 0, and the
+reload of ``write_phase``, which no element after M0 can tell.
+
+Memory test bench
+~~~~~~~~~~~~~~~~~
+
+``tests/mbist/mbist_tb.sv`` runs the memory test alone on the level, with
+the scenarios of the specification (Memory test derivative): good SRAMs,
+each fault, a reset in the middle of the test, ``mbist_start`` falling
+before ``mbist_done``, and ``mbist_start`` rising during function. After
+each run with good SRAMs it resets the block and runs the ``rows`` case
+against its expected output. Every run checks both fail bits and prints
+``FIGURE cycles 5121``.
+
+.. list-table:: Memory test bench
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - Result
+   * - ``make mbist-test`` (RTL, simulator)
+     - good; seven faults in each SRAM; reset, abort and start in function,
+       each with good SRAMs and with a fault
+     - 21 pass
+   * - ``make mbist-test-verilator`` (RTL, random start)
+     - the same 21
+     - 21 pass
+   * - ``make mbist-test-netlist`` (final netlist, from X)
+     - good; ``stuck1`` in SRAM 0; ``couple`` in SRAM 1
+     - 3 pass
+   * - ``make check-mbist-test-fault``
+     - a fault with good SRAMs expected; a fault in SRAM 1 with SRAM 0
+       expected; a count one short; an unknown kind; a malformed argument
+     - 5 fail, each with its own message
+
+Equivalence with the wide-word derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make wide-mbist-equivalence`` proves in three steps that, from a reset
+with ``test_mode`` and ``mbist_start`` at 0, the level behaves as the
+wide-word derivative and ``mbist_done`` and ``mbist_fail`` stay 0.
+
+#. The controller alone, from any power-up state and with any read data
+   and resets, with ``mbist_start`` at 0: from the first edge with
+   ``rst_n`` at 0 on, its select, access, write, done and fail outputs are
+   0. The proof is unbounded (property-directed reachability), with five
+   assertions, and only a pass counts.
+#. A copy of the level's RTL whose controller has those five outputs tied
+   to 0 is read to one-bit gates, and that reading is proved equal to the
+   reference reading of the same copy.
+#. The gate reading against the wide-word derivative's RTL, with
+   ``test_mode`` and ``mbist_start`` held at 0, the SRAMs compared at their
+   pins and ``scan_en`` left free.
+
+The copy and the level's RTL have the same registers and the same inputs
+to the controller, and by step 1 the tied outputs equal the controller's
+from the first reset on, so the two behave alike, and step 3 carries that
+to the wide-word derivative. The equivalence tool's reset mode on the
+level's own RTL leaves the controller's unpaired state free and reports a
+difference in a state that reset never reaches, which is why step 1 stands
+apart. ``make wide-mbist-equivalence-fault`` plants a controller whose reset
+state is not idle (step 1 fails at its first step) and an inverted bypass
+select (step 3 fails at ``md_rgb_sample[0]``). The whole proof takes about
+25 s.
+
+Own checks of the level
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make DERIVATIVE=wide_mbist own-checks`` runs the wide-word derivative's
+own checks on the level's final layout, and the level's own: the memory
+test bench on the RTL and the final netlist with its faults, the check of
+the generated bench, and the proof against the wide-word derivative with
+its faults. The scan shift, four-state and gating benches connect the block
+by name and lack the test pins, so the level builds copies of them
+(``scripts/test_pins_bench.py``, with the lines of
+``tests/*/*_wide_mbist.txt``) that hold ``test_mode`` and ``mbist_start``:
+
+* The scan shift bench holds ``test_mode`` at 1 and ``mbist_start`` at 0,
+  as the scan test does.
+* The four-state bench holds both at 0 and also checks that ``mbist_done``
+  and ``mbist_fail`` are a known 0 from the first reset edge.
+* The gating shift bench holds ``test_mode`` at 1 and checks that both
+  SRAM enables are 0 in all 40 shift cycles. A second run with
+  ``mbist_start`` at 1 (``shift-busy``), in which the controller asks for
+  an access in every cycle, must also see the test reach both banks, so
+  that the shift hold is what keeps the enables off.
+
+The gating faults are the wide-word derivative's, applied to the assembled
+sources, and two are added: the shift hold removed from the SRAM enables
+(``wide_mbist_shift_enabled``), which the busy shift run fails, and
+``mbist_fail`` without its reset (``wide_mbist_fail_not_reset``), which the
+four-state run fails.
+
 Scan test and fault grading
 ---------------------------
 
@@ -522,8 +775,21 @@ change restored three, and in the derivatives, whose synthesis read the
 patched RTL); a netlist flop with no register fails the test. The bits
 that a pattern cannot set are found from the netlist: a flop or an output
 whose input cone within the cycle holds an SRAM read data pin is left out,
-whatever the RTL gives there. In every level that is the 240 flops of
-``predictor.row_pixels`` and no output. No level has a broadcast clone.
+whatever the RTL gives there. In every shipped level that is the 240 flops
+of ``predictor.row_pixels`` and no output. No level has a broadcast clone.
+
+A level can hold inputs at constants in every pattern (``SCAN_CONSTANTS``,
+``test_mode=1`` in the memory test derivative and none elsewhere). The held
+ports leave the random inputs, both benches tie them, and the cone tracing
+carries their values through the cells, whose functions it reads from their
+models: a path stops at a cell input that cannot change the output while the
+constants hold. With ``test_mode`` at 1 the bypass cuts the SRAM read data
+from every cone, so the memory test derivative leaves no bit out. The test
+fails if the count of bits left out by SRAM read data differs from the
+level's figure (240 in the shipped levels, 0 there), and ``make
+check-scan-cones`` shows that without the constant 242 bits are left out
+again (the 240 flops and ``mbist_fail``) and that a constant on a missing
+port fails.
 
 ``make own-checks`` runs the test with 64 patterns on the level's final
 netlist, with its three faults (Checks seen to fail). The same 64
@@ -566,12 +832,25 @@ satisfiable one gives a pattern, and a query without an answer leaves the
 fault not classified (R39). A found pattern is kept only if the simulation
 detects the fault with it.
 
+Held inputs become fixed sources for the simulator and the solver, and the
+sensitivity of each gate is worked out under their values. A fault that
+overrides a held value (a stuck-at on the ``test_mode`` tree or a bypass
+select) lets SRAM read data through again, so detection is not counted at
+the points that the data then reaches, and such a fault that the solver
+cannot detect elsewhere stays not classified. A pattern file records the
+constants it was made with, and the simulator, the STIL writer and the scan
+test refuse one whose constants differ from the level's.
+
 ``make check-fault-sim`` (in CI) grades ``tests/cases/fault_sim/case.v``,
 three scan flops, a clock gate and six gates, whose 82 faults were sorted by
 hand in the case's notes (37 detected by capture, 40 credited to the shift, 3
 redundant and 2 detectable only by a pattern the four do not hold), and
 compares the simulator's list fault by fault; a copy of the hand count
-with one fault in another class must fail. ``make fault-grade-agreement``
+with one fault in another class must fail. It also grades
+``tests/cases/fault_sim/held.v``, an SRAM behind a bypass with two flops,
+whose 54 faults were sorted by hand with the bypass select held (17
+detected, 20 credited to the shift, 12 redundant and 5 not classified).
+``make fault-grade-agreement``
 puts ten faults of the grading into copies of the shipped netlist, one
 each, and runs the scan test on each: it must fail on those detected by the
 64 patterns and on those credited to the shift, and pass on the others. In
@@ -696,6 +975,41 @@ Every check that the project writes was run once on a bad input and failed.
      - the scan test fails on the six detected and shift faults and on the
        found one under the found patterns, and passes on the other three,
        as graded, on every level (run 50)
+   * - level bench of the memory test derivative (``make
+       check-wide-mbist-bench-fault``)
+     - a copy of the generated bench with line 7 of the locked part changed
+     - refused, naming line 7 and both texts
+   * - level bench, SRAM faults
+     - the nine fault runs with the plain SRAM model, which plants nothing
+     - each fails at ``mbist_done``
+   * - memory test bench (``make check-mbist-test-fault``)
+     - a fault with good SRAMs expected; a fault in SRAM 1 with SRAM 0
+       expected; a cycle count one short; an unknown fault kind; a malformed
+       ``+sram_fault``
+     - ``BENCH FAIL`` or a stop, each with its own message
+   * - equivalence with the wide-word derivative (``make
+       wide-mbist-equivalence-fault``)
+     - the controller's reset state in RUN; the bypass select inverted
+     - the idle proof fails at its first step; the design proof ends not
+       equivalent at ``md_rgb_sample[0]``
+   * - cone tracing with held inputs (``make check-scan-cones``)
+     - the memory test derivative's final netlist with ``test_mode`` not
+       held; a constant on a port that the netlist lacks
+     - 242 bits left out by SRAM read data against 0 expected; stops,
+       naming the port
+   * - fault simulator, held case
+     - ``held.v`` graded without its constant; with a constant on a missing
+       port
+     - the list differs from the hand count; stops, naming the port
+   * - fault simulator, pattern constants
+     - the memory test derivative's patterns graded without the constant;
+       the wide-word derivative's netlist graded with ``test_mode`` held
+     - stops: the pattern file holds constants that the grading does not;
+       the netlist has no port ``test_mode``
+   * - STIL check, held inputs
+     - the memory test derivative's capture procedure with ``test_mode``
+       at 0
+     - exit 1, naming the held group and the level's value
    * - four-state reset
      - the RTL without the reset of the configuration-valid flag, or of the
        error flags; a netlist with an X on the D input of an error flop

@@ -104,3 +104,19 @@ dunoon_mpp_wide,setup_slack_ns,0.065695
 dunoon_mpp_wide,synth_cells,25447
 dunoon_mpp_wide,timed_endpoints,34354
 dunoon_mpp_wide,wire_length_um,197064
+dunoon_mpp_wide_mbist,bench_cost_latency_cycles,17
+dunoon_mpp_wide_mbist,bench_cycles_per_block,6
+dunoon_mpp_wide_mbist,bench_mbist_cycles,5121
+dunoon_mpp_wide_mbist,bench_recon_latency_cycles,11
+dunoon_mpp_wide_mbist,cell_area_um2,5392.72
+dunoon_mpp_wide_mbist,core_area_um2,14803.1
+dunoon_mpp_wide_mbist,die_area_um2,15348.4
+dunoon_mpp_wide_mbist,excepted_endpoints,0
+dunoon_mpp_wide_mbist,exceptions,2
+dunoon_mpp_wide_mbist,hold_slack_ns,0.011028
+dunoon_mpp_wide_mbist,period_ns,1
+dunoon_mpp_wide_mbist,power_mw,26.7224
+dunoon_mpp_wide_mbist,setup_slack_ns,0.041867
+dunoon_mpp_wide_mbist,synth_cells,27590
+dunoon_mpp_wide_mbist,timed_endpoints,34504
+dunoon_mpp_wide_mbist,wire_length_um,243146
