@@ -1,6 +1,104 @@
 Dunoon-MPP release notes
 ========================
 
+1.8
+---
+
+Release 1.8 adds a level, ``dunoon_mpp_wide_mbist``: the wide-word
+derivative with a built-in memory test of its two SRAMs and their test
+isolation, in the same slot, with the same function, latencies and block
+rate, and five test pins on the east edge. The four shipped layouts do not
+change. Run 52 built and signed off the new level in the working tree. The
+release run on a clean clone, which must also rebuild and sign off the four
+shipped levels with release 1.6's DEF and GDS, has not been made, so the
+release is not yet complete.
+
+Changes
+~~~~~~~
+
+- New level ``make DERIVATIVE=wide_mbist``, signed off by
+  ``signoff/dunoon_mpp_wide_mbist.toml`` with the specification's limits
+  for it. Its RTL is the wide-word derivative's sources assembled in
+  ``build/wide_mbist/source``, with ``rtl_mbist/mpp_mbist.sv`` and
+  ``rtl_mbist/test_logic.patch``; ``rtl/`` and ``rtl_wide/`` are unchanged.
+- Memory test: March C- at the functional clock on both SRAMs at once,
+  with a solid and a checkerboard background, over all 256 words and all
+  256 bits, in 5,121 cycles (5.121 us at 1.0 GHz); ``mbist_fail[n]`` is
+  sticky for SRAM n, and ``mbist_done`` holds until ``mbist_start`` falls.
+- Test isolation: with ``test_mode`` and ``scan_en`` at 1 the SRAMs' chip
+  enables are off, and with ``test_mode`` at 1 a bypass of each SRAM's
+  input pins stands in for its read data before the bank select and the
+  compare. The functional constraints leave the test pins free with the
+  budgets of the other control pins.
+- The level's bench is the locked testbench with added lines only
+  (``scripts/wide_mbist_bench.py``); eleven of its twelve runs run the
+  memory test before their case, with good SRAMs and with seven SRAM faults
+  that the level's SRAM model plants by instance
+  (``tests/models/fakeram7_256x256_faults.sv``). A memory test bench of its
+  own runs every fault in each SRAM and the mode changes.
+- The equivalence tool proves the level equal to the wide-word derivative
+  from reset with the test pins at 0, after an unbounded proof that the
+  controller stays idle.
+- The scan test, the STIL procedures and the fault simulator hold a level's
+  constant inputs (``test_mode`` at 1 on this level) and trace cones with
+  them. The shipped levels have none, and their figures are unchanged.
+- Views, trial top and pin sheet of the level (``doc/pin_sheet_wide_mbist.rst``);
+  the view check also fails a model whose corner voltages are out of order.
+- CI runs the level's function steps, memory test bench, proof and flow
+  through placement in a third lane.
+
+Figures
+~~~~~~~
+
+Run 52 (the level's sign-off in the working tree). Power, IR drop and the
+coverage figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Wide-word derivative (release 1.6)
+     - Memory test derivative
+   * - setup slack at SS
+     - +65.7 ps
+     - +41.9 ps
+   * - hold slack at FF
+     - +11.2 ps
+     - +11.0 ps
+   * - synthesized cells, standard-cell area
+     - 25,447, 5,200 um2
+     - 27,590, 5,393 um2
+   * - utilization at the start of placement
+     - 69.52%
+     - 71.24%
+   * - power on the sustained workload at TT
+     - 26.47 mW
+     - 26.72 mW
+   * - scan flops, left out of the scan test
+     - 7,902, 240
+     - 7,922, 0
+   * - SRAM-only faults
+     - 8,955
+     - 838
+   * - coverage after 64 / 65,600 patterns
+     - 85.25% / 93.39%
+     - 85.61% / 94.35%
+   * - memory test
+     - none
+     - 5,121 cycles, every SRAM fault kind detected in its own SRAM alone
+
+Open
+~~~~
+
+- The release run (clean clone, five levels) is still to be made.
+- Some test logic is reached by no bench run in a way that a fault shows
+  (R58), and 542 faults that override ``test_mode`` stay not classified.
+- No test tool has read the level's STIL files, and the SRAM fault model
+  is the project's own; the memory test has not met a real SRAM defect.
+- The SRAM channel carries 34 nets more than the floorplan rule allows for
+  its width; global routing is a track short on five edges, which detailed
+  routing clears (R54).
+
 1.7
 ---
 

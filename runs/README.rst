@@ -16,7 +16,10 @@ layout of run 33. ``placement_compact.png``, ``routed_compact.png`` and
 ``spares_compact.png`` were drawn by ``make DERIVATIVE=compact picture`` from
 the compact derivative's layout of run 42, and ``placement_wide.png``,
 ``routed_wide.png`` and ``spares_wide.png`` by ``make DERIVATIVE=wide picture``
-from the wide-word derivative's layout of run 47. Rows marked (flow) give the flow's own
+from the wide-word derivative's layout of run 47, and ``placement_wide_mbist.png``,
+``routed_wide_mbist.png`` and ``spares_wide_mbist.png`` by ``make
+DERIVATIVE=wide_mbist picture`` from the memory test derivative's layout of
+run 52. Rows marked (flow) give the flow's own
 final timing, where no sign-off ran; the 1.2 GHz grade's figures are at 833 ps.
 For runs 23 to 29 Overflow is the global router's last count of tracks over
 capacity.
@@ -598,3 +601,14 @@ column gives; the runs after release 1.0 give it for the whole sign-off too.
      - 19,753 and 15,348
      - 27.29, 31.36, 27.37 and 26.47
      - ``22_release_1_7.rst``
+   * - 52
+     - 66794f6 to 8b4c19d, the memory test derivative (``DERIVATIVE=wide_mbist``)
+     - RTL, memory test bench, proof against the wide-word derivative, layout, sign-off (PASS after a first run that failed only the record check), own checks, views, trial top, fault grading and agreement
+     - +41.9
+     - 0
+     - +11.0
+     - 5 edges of one track in global routing, 0 after detailed routing
+     - 0
+     - 15,348
+     - 26.72
+     - ``23_wide_mbist.rst``

@@ -12,7 +12,8 @@ signal pins, function, latencies and block rate, so either fits the same
 slot of an encoder. A compact derivative of the 1.0 GHz grade carries release
 1.4's function in an outline 22.3% smaller, for the SoC's revised slot, and a
 wide-word derivative keeps that outline with two 256x256 SRAMs in place of the
-four 256x128.
+four 256x128. A memory test derivative adds a built-in memory test of those
+two SRAMs and their isolation in the scan test to the wide-word derivative.
 
 ![Placement of run 33 by unit: SRAM row along the north edge, the YCoCg, RGB and fallback paths from north to south, source port at the west, cost unit at the east](runs/placement.png)
 
@@ -83,6 +84,28 @@ The 1.0 GHz grade's two sign-offs ran before the specification lock was
 placed beside the clone, so their `lock` check was not applicable; `signoff
 run --only lock` passed for both configurations on the same clone, and the
 other four sign-offs ran with it.
+
+The memory test derivative (release 1.8), `dunoon_mpp_wide_mbist`, is the
+wide-word derivative with a March C- memory test of both SRAMs at the
+functional clock (5,121 cycles, 5.121 us at 1.0 GHz, all 256 words and all
+256 bits, solid and checkerboard backgrounds), a bypass that stands in for
+the SRAM read data while `test_mode` is 1 and SRAM enables held off in scan
+shift, and five test pins on the east edge (`test_mode`, `mbist_start`,
+`mbist_done`, `mbist_fail[1:0]`). With the test pins at 0 its function is the
+wide-word derivative's, which the equivalence tool proves from reset. Its RTL
+is the wide-word derivative's assembled sources with `rtl_mbist/` patched in,
+and its bench is the locked testbench with added lines only, made by
+`scripts/wide_mbist_bench.py`. `make DERIVATIVE=wide_mbist ...` builds and
+checks it in folders of its own. Run 52 laid it out in the compact slot with
+the wide-word derivative's SRAM places and signed it off (SIGNOFF PASS, setup
++41.9 ps at SS, hold +11.0 ps at FF, 26.72 mW at TT, an estimate), with every
+own check, its views and trial top, and graded its faults: no scan flop is
+left out with `test_mode` held at 1, and the stuck-at coverage estimate is
+85.61% after 64 patterns and 94.35% after 65,600 (`runs/23_wide_mbist.rst`).
+Its release run, on a clean clone with the four shipped levels rebuilt and
+signed off again, has not been made yet, so release 1.8 is not released.
+
+![Placement of the memory test derivative, run 52, by unit: the wide-word SRAMs around one channel, the test logic and the row memory under the channel's mouth, the test pins on the east edge beside clk](runs/placement_wide_mbist.png)
 
 ![Placement of the compact derivative, run 42, by unit: the SRAM row with narrower channels, the corridor at the north-east with the row-return logic, the paths below](runs/placement_compact.png)
 
@@ -189,9 +212,18 @@ derivatives. These items stay open:
   is an estimate, not the figure of a test tool's patterns, and no
   coverage target is set. Faults that only the SRAM read data or pins
   could reveal are counted apart and stay untested.
-- The SRAMs are clocked in every shift cycle with enables from the
-  shifting registers, so their contents are lost in scan and they are not
-  tested by the patterns. The design has no memory test.
+- In the four shipped levels the SRAMs are clocked in every shift cycle
+  with enables from the shifting registers, so their contents are lost in
+  scan and they are not tested by the patterns, and those levels have no
+  memory test. The memory test derivative has both (release 1.8, not yet
+  released).
+- In the memory test derivative some test logic is reached by no bench run
+  in a way that a fault would show (SRAM 1's bypass bits, the compare
+  flag's reset term, the checkerboard's phase, the write phase's reload),
+  and 542 faults that override `test_mode` stay not classified in its
+  grading. Its layout holds the SRAM channel at 15.444 um with 34 nets more
+  than the floorplan rule allows for; global routing is a track short on
+  five edges, which detailed routing clears.
 - No test tool has read the STIL files; they are checked by the project's
   own scripts against the scan DEF and the netlist only.
 - Transition (at-speed) faults are not graded, and the capture is simulated
@@ -282,7 +314,7 @@ turn, then two lanes side by side, each in turn: `ci-flow` and `ci-grade`
 (the grades, which read `rtl/` alone), and `ci-derivative` and `ci-wide`
 (the derivatives, which read the patched copy and write it again). Each
 lane's output is printed whole when it ends. It runs
-the model's self-checks, the fault simulator's hand-counted case with a
+the model's self-checks, the fault simulator's hand-counted cases with a
 wrong count that must fail it, `signoff run --only
 lock,design,bench,coverage,mutants`, the testbench of the SRAM bank clock
 gates with its three fault patches, the mode header change's cases against
@@ -301,7 +333,13 @@ pin that must fail it) and repeats the flow steps for the compact
 derivative, up to its early sign-off. `ci-wide` runs the wide-word
 derivative's `--only lock,design,bench,coverage,mutants` on its own RTL and
 its two-bank gating bench with six fault runs, then repeats the flow steps
-for it, up to its early sign-off. On the machine of release 1.7, CI took
+for it, up to its early sign-off. A third lane, `ci-wide-mbist`, runs the
+memory test derivative's `--only lock,design,bench,coverage,mutants`, the
+check of its generated bench with a changed line that must fail it, the
+memory test bench on the RTL with its faults and its five bad runs, the
+gating bench with its faults, and the proof against the wide-word
+derivative, then its flow steps up to its early sign-off, with a patched
+copy in folders of its own. On the machine of release 1.7, CI took
 13.5 minutes on a clean clone of commit dcc8707 on an otherwise idle
 machine, with its two lanes; its six steps in turn had taken 20.5 minutes
 on a clean clone of commit ec4969a there. On the machine of release 1.6 the
@@ -319,7 +357,13 @@ targets of the metal-only change refuse to run. `make DERIVATIVE=wide`
 builds the wide-word derivative with `flow/config_wide.mk` in
 `build/flow_wide`, from the RTL that `make wide-source` assembles (the
 patched copy with `rtl_wide/mpp_row_memory.sv` in place of the four-bank row
-memory), and takes every target of the compact derivative; `make
+memory), and takes every target of the compact derivative. `make
+DERIVATIVE=wide_mbist` builds the memory test derivative with
+`flow/config_wide_mbist.mk` in `build/flow_wide_mbist`, from the sources that
+`make wide-mbist-source` assembles, and takes every target of the wide-word
+derivative; its own checks add the memory test bench (`make mbist-test`,
+`make mbist-test-netlist`), the bench check and the proof against the
+wide-word derivative (`make wide-mbist-equivalence`). `make
 write-toggles` counts the SRAM write data toggles of a level's RTL on the
 workload. After detailed routing, a
 post-route ECO stage (`flow/eco.tcl`, `make eco`) extracts the layout and
@@ -378,8 +422,9 @@ tools is in `tools/`.
 | `eco/` | metal-only patches with their format and procedure, and the RTL, model and specification patch of release 1.4 |
 | `rtl/` | SystemVerilog of `dunoon_mpp` |
 | `rtl_wide/` | the wide-word derivative's row memory, which takes the place of `rtl/mpp_row_memory.sv` in its RTL |
+| `rtl_mbist/` | the memory test controller and the patch that adds the test pins and the test logic to the wide-word derivative's sources |
 | `model/` | Python reference model and the case generator |
-| `tests/` | testbench, scan shift and scan capture benches, the fault simulator's hand-counted case, four-state and clock-gating benches (four-bank and two-bank), the project's SRAM models and clock-gate model, the write data toggle count, generated cases, those of the mode header change among them |
+| `tests/` | testbench, scan shift and scan capture benches, the fault simulator's hand-counted case, four-state and clock-gating benches (four-bank and two-bank), the project's SRAM models (one that plants SRAM faults by instance) and clock-gate model, the write data toggle count, generated cases, those of the mode header change among them, the memory test bench, the added lines of the memory test derivative's bench and its proof's properties |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the layout flow, the period set by each grade |
 | `flow/` | flow settings of each grade and of both derivatives, floorplan generator for both outlines and both SRAM rows, layout hooks, the pin list of release 1.0 and the compact one derived from it, spare plans |
 | `integration/` | trial tops of two macros from the hand-off views, of the release outline and of the compact one, for either derivative |
