@@ -177,8 +177,12 @@ Fault grading
 
 Against the wide-word derivative's 85.25% and 93.39% and its 8,955 SRAM-only
 faults. Most found patterns (2,913) sit in ``mbist_fail``'s compare, which
-random patterns seldom drive to a mismatch. The 1,294 first-detecting and
-the found patterns passed the scan test.
+random patterns seldom drive to a mismatch. The first-detecting and the
+found patterns passed the scan test. ``make DERIVATIVE=wide_mbist
+fault-grade-agreement`` passed 11 of 11 faults as graded, among them a fault
+cut off by the held ``test_mode`` and the clock gate ``SE`` fault of
+``cost_unit.code_gate``, whose scan test took 21 s here; the run with the
+1,963 found patterns took 486 s.
 
 Not run or open
 ---------------
