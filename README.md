@@ -310,9 +310,10 @@ The test command is
     make ci
 
 CI runs it through `.ci/run`. It runs `ci-model` and `ci-function` in
-turn, then two lanes side by side, each in turn: `ci-flow` and `ci-grade`
-(the grades, which read `rtl/` alone), and `ci-derivative` and `ci-wide`
-(the derivatives, which read the patched copy and write it again). Each
+turn, then three lanes side by side, each in turn: `ci-flow` and `ci-grade`
+(the grades, which read `rtl/` alone), `ci-derivative` and `ci-wide`
+(the derivatives, which read the patched copy and write it again), and
+`ci-wide-mbist`. Each
 lane's output is printed whole when it ends. It runs
 the model's self-checks, the fault simulator's hand-counted cases with a
 wrong count that must fail it, `signoff run --only
@@ -339,7 +340,9 @@ check of its generated bench with a changed line that must fail it, the
 memory test bench on the RTL with its faults and its five bad runs, the
 gating bench with its faults, and the proof against the wide-word
 derivative, then its flow steps up to its early sign-off, with a patched
-copy in folders of its own. On the machine of release 1.7, CI took
+copy in folders of its own. With the three lanes CI took 13.0 minutes on
+a clean clone of commit 8b4c19d in run 52, while a fault grading ran on 4
+threads beside it. On the machine of release 1.7, CI took
 13.5 minutes on a clean clone of commit dcc8707 on an otherwise idle
 machine, with its two lanes; its six steps in turn had taken 20.5 minutes
 on a clean clone of commit ec4969a there. On the machine of release 1.6 the
