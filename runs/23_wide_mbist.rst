@@ -184,6 +184,13 @@ cut off by the held ``test_mode`` and the clock gate ``SE`` fault of
 ``cost_unit.code_gate``, whose scan test took 21 s here; the run with the
 1,963 found patterns took 486 s.
 
+With the held-input code in place, the scan test and the grading of the four
+shipped levels gave release 1.7's figures. In the 1.0 GHz change and the
+wide-word derivative the fault lists and the scan test's files were equal
+byte for byte and the STIL files matched the wide-word views' manifest; in
+the compact derivative and the 1.2 GHz change the report's figures were
+equal (86.76% and 94.45%, 84.78% and 94.39%).
+
 Not run or open
 ---------------
 
