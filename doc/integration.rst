@@ -866,8 +866,10 @@ runs it as follows, with ``clk`` running at up to 1.0 GHz, ``test_mode`` and
 during it stops it and starts it again while ``mbist_start`` stays 1. The
 pins are timed at 1.0 GHz with 550 ps outside the macro for the inputs and
 450 ps for the outputs, so the controller may drive and sample them on
-``clk``. Both SRAMs draw about 1.5 mW each in the test, within the 3.0 mW a
-macro of the IR analysis (an estimate on the SRAMs' typical-only views).
+``clk``. Each SRAM is clocked in every cycle of the test and draws about
+1.5 mW (1.345 pJ an edge at 1.0 GHz and 0.13 mW of leakage, from its
+typical-only Liberty view, an estimate), within the 3.0 mW a macro of the
+IR analysis.
 
 .. list-table:: Memory test results by SRAM, memory test bench
    :header-rows: 1
