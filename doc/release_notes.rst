@@ -8,10 +8,11 @@ Release 1.8 adds a level, ``dunoon_mpp_wide_mbist``: the wide-word
 derivative with a built-in memory test of its two SRAMs and their test
 isolation, in the same slot, with the same function, latencies and block
 rate, and five test pins on the east edge. The four shipped layouts do not
-change. Run 52 built and signed off the new level in the working tree. The
-release run on a clean clone, which must also rebuild and sign off the four
-shipped levels with release 1.6's DEF and GDS, has not been made, so the
-release is not yet complete.
+change. Release 1.8 is commit 364e712. Run 52 built and signed off the new
+level, and run 53 built the release commit on clean clones: the new level's
+sign-off with its own checks and with ``--release``, its views, trial top,
+grading and agreement, and the whole sign-off and own checks of the four
+shipped levels, whose DEF and GDS equal release 1.6's.
 
 Changes
 ~~~~~~~
@@ -50,8 +51,8 @@ Changes
 Figures
 ~~~~~~~
 
-Run 52 (the level's sign-off in the working tree). Power, IR drop and the
-coverage figures are estimates.
+Runs 52 and 53 (the release run gave the same figures and the same DEF and
+GDS). Power, IR drop and the coverage figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +91,6 @@ coverage figures are estimates.
 Open
 ~~~~
 
-- The release run (clean clone, five levels) is still to be made.
 - Some test logic is reached by no bench run in a way that a fault shows
   (R58), and 542 faults that override ``test_mode`` stay not classified.
 - No test tool has read the level's STIL files, and the SRAM fault model

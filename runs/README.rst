@@ -612,3 +612,14 @@ column gives; the runs after release 1.0 give it for the whole sign-off too.
      - 15,348
      - 26.72
      - ``23_wide_mbist.rst``
+   * - 53
+     - 364e712, two clean clones, release 1.8: the memory test derivative and the four shipped levels
+     - ``make DERIVATIVE=wide_mbist signoff`` (PASS, record check passed, own checks pass) and its sign-off with ``--release`` (PASS, nothing pending); its views, trial top, fault grading and agreement, pass, with run 52's figures; ``make signoff``, ``make GRADE=1g2 signoff`` (base and change), ``make DERIVATIVE=compact signoff`` and ``make DERIVATIVE=wide signoff``, PASS with own checks; every DEF and GDS equal to release 1.6's, the new level's to run 52's
+     - +41.9 (new level)
+     - 0
+     - +11.0 (new level)
+     - 0
+     - 0
+     - 15,348 and 19,753
+     - 26.72 (new level)
+     - ``24_release_1_8.rst``

@@ -102,8 +102,16 @@ the wide-word derivative's SRAM places and signed it off (SIGNOFF PASS, setup
 own check, its views and trial top, and graded its faults: no scan flop is
 left out with `test_mode` held at 1, and the stuck-at coverage estimate is
 85.61% after 64 patterns and 94.35% after 65,600 (`runs/23_wide_mbist.rst`).
-Its release run, on a clean clone with the four shipped levels rebuilt and
-signed off again, has not been made yet, so release 1.8 is not released.
+Release 1.8 is commit 364e712. On clean clones of it, run 53 passed `make
+DERIVATIVE=wide_mbist signoff` (SIGNOFF PASS and every own check, the memory
+test bench and the scan test among them) and `signoff run
+signoff/dunoon_mpp_wide_mbist.toml --release` with nothing pending, built and
+checked the level's views and trial top, and ran its fault grading and
+agreement with run 52's figures. It passed `make signoff`, `make GRADE=1g2
+signoff`, `make DERIVATIVE=compact signoff` and `make DERIVATIVE=wide
+signoff` (SIGNOFF PASS and every own check), and every final DEF and GDS
+equals release 1.6's; the new level's equal run 52's
+(`runs/24_release_1_8.rst`).
 
 ![Placement of the memory test derivative, run 52, by unit: the wide-word SRAMs around one channel, the test logic and the row memory under the channel's mouth, the test pins on the east edge beside clk](runs/placement_wide_mbist.png)
 
@@ -215,8 +223,7 @@ derivatives. These items stay open:
 - In the four shipped levels the SRAMs are clocked in every shift cycle
   with enables from the shifting registers, so their contents are lost in
   scan and they are not tested by the patterns, and those levels have no
-  memory test. The memory test derivative has both (release 1.8, not yet
-  released).
+  memory test. The memory test derivative has both (release 1.8).
 - In the memory test derivative some test logic is reached by no bench run
   in a way that a fault would show (SRAM 1's bypass bits, the compare
   flag's reset term, the checkerboard's phase, the write phase's reload),
