@@ -68,12 +68,14 @@ of its first source beat.
      - east, bands of the YCoCg, RGB and fallback paths from north to south
      - output, 450 ps
      - group g in c9 + g (g = 0 to 5), ``md_sop`` in c9 alone. The fields
-       hold while ``md_valid`` is low.
+       hold while ``md_valid`` is low. The first edge of a reset may
+       change them.
    * - ``md_cost_valid``, ``md_rgb_cost``, ``md_ycocg_cost``,
        ``md_fallback_cost``, ``md_rgb_yield``, ``md_ycocg_yield``
      - east
      - output, 450 ps
-     - c17, held until the next ``md_cost_valid``
+     - c17, held until the next ``md_cost_valid``. The first edge of a
+       reset may change the costs.
    * - ``md_error[3:0]``
      - east
      - output, 450 ps

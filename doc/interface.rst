@@ -218,7 +218,9 @@ multiple of 8. A legal packet takes effect in the cycle after its second
 beat. A packet with an illegal slice width sets ``md_error[1]``, and one
 whose framing breaks sets ``md_error[0]``. Either is discarded, changes no
 field and clears the configuration-valid flag, so that blocks are dropped
-with ``md_error[1]`` until the next legal packet.
+with ``md_error[1]`` until the next legal packet. A packet that changes the
+slice width inside a slice makes the predictions undefined until the next
+slice start.
 
 Blocks start at least ``48 / LANES`` cycles apart (6 cycles at eight
 lanes, 8 at six). A block copies
@@ -275,6 +277,7 @@ Outputs
 block that is not dropped. The sample and residual fields change only in
 cycles in which ``md_valid`` is high, and the costs and yield flags only when
 ``md_cost_valid`` is high. They hold their values in every other cycle.
+The first edge of a reset may change them.
 
 From release 1.4 a midpoint path yields when its rate plus 2 exceeds the
 block's bit limit, or when the block is forced. The 2 bits are the mode
@@ -325,10 +328,10 @@ until reset.
        or a row block whose next beat is missing or arrives with
        ``row_sop`` = 1
      - The words already written stay. A beat with ``row_sop`` = 1 starts a
-       new row block. In the wide-word derivative, whose word is a whole
-       block column, a row block broken before its fourth beat writes
-       nothing, and no read within the row-return rules above can tell the
-       difference.
+       new row block. A stray beat is ignored. In the wide-word derivative,
+       whose word is a whole block column, a row block broken before its
+       fourth beat writes nothing, and no read within the row-return rules
+       above can tell the difference.
 
 An early block (one that breaks the spacing) does not start, so it does not
 move the spacing reference and gets no rate-control word. Nor does a block
@@ -340,7 +343,10 @@ block lines of that slice are undefined. Blocks that follow an early block in th
 slice, on its own line too, may use a prediction fetched for another column.
 The next slice start restarts both counters, and the predictions are exact
 again from there. Blocks that are dropped while the configuration-valid flag
-is clear leave the counters as they are.
+is clear leave the counters as they are. The ``src_slice_start`` of any
+other block that is not coded (an early block, or a started block dropped
+for its framing) restarts the read side alone, and the predictions are exact
+again from the next coded block that opens a slice.
 
 Where requests meet
 -------------------
@@ -384,10 +390,13 @@ While ``rst_n`` is 0 no transfer is taken on any interface. From the cycle
 after the first rising edge of ``clk`` with ``rst_n`` = 0, ``md_valid``,
 ``md_sop``, ``md_cost_valid``, ``md_rgb_yield``, ``md_ycocg_yield`` and
 ``md_error`` are 0. Reset clears the configuration-valid flag, the block and
-row-return framing, the column and line counters (as at a slice start), the
-write buffer and the error flags. The configuration values, the row memory
-and the datapath registers are not reset. A transfer in the first cycle with
-``rst_n`` = 1 is taken.
+row-return framing, the spacing reference, the column and line counters (as
+at a slice start), the write buffer and the error flags. The configuration
+values, the row memory and the datapath registers are not reset. A transfer
+in the first cycle with ``rst_n`` = 1 is taken.
+
+Rows of blocks from before a reset that come back after it are written from
+column 0, so the predictions are exact again from the next slice start.
 
 Scan
 ----

@@ -92,7 +92,10 @@ component's residuals, so its rate is
 
    rate = sum over c of (4 + 16 * max width of component c)
 
-which ranges from 12 to 588. The max width of a component is thus the least
+which ranges from 12 to 572. R, G, B and Y residuals need at most 11 bits
+and Co and Cg residuals at most 12, so the largest rate is
+12 + 16 x (11 + 12 + 12) = 572 in the YCoCg path and 12 + 16 x 33 = 540 in
+the RGB path. The max width of a component is thus the least
 ``n`` for which all 16 of its residuals fit ``n``-bit two's complement, and 0
 when all are zero. An all-zero component costs its size prefix alone, so a
 block that matches its predictor costs 12 bits. The rate is the number of
@@ -141,11 +144,20 @@ Cost and yield
 
 Lambda is the 12-bit value of the configured table indexed by the step size
 that the path used. A path's cost is ``min(SAD + lambda * rate, 2^20 - 1)``.
-The product reaches 4095 x 588 = 2,407,860, so saturation is reachable.
+The product reaches 4095 x 572 = 2,342,340, so saturation is reachable.
 
-A midpoint path yields when its rate exceeds the bit limit of the block's
-configuration, and both midpoint paths yield when the block is forced. A
-yielding path reports its yield flag and a cost of ``2^20 - 1``.
+A midpoint path yields when its rate plus the 2-bit mode header exceeds the
+bit limit of the block's configuration, and both midpoint paths yield when
+the block is forced. The downstream coder sends the mode header ahead of
+every midpoint-coded block, and the rate buffer counts it. A yielding path
+reports its yield flag and a cost of ``2^20 - 1``. Every shipped level
+carries this rule. The frozen release 1.3 sources in ``rtl/``, from which
+the shipped levels are made by a patch, compare the rate alone.
+
+The cost leaves the header out, because every mode carries the same header
+and the mode decision adds it to all costs alike. A midpoint rate is always
+``12 + 16k``, so the header changes the outcome only where the bit limit
+equals the rate or the rate plus one.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -1029,7 +1041,8 @@ Mode changes behave as follows:
 * A reset in the middle of the test stops it, clears ``mbist_done`` and
   ``mbist_fail``, and if ``mbist_start`` is still 1 the test starts again
   from its first operation.
-* ``mbist_start`` falling before ``mbist_done`` ends the test. The
+* ``mbist_start`` falling before ``mbist_done`` ends the test. A fall seen
+  at the edge at which ``mbist_done`` would rise ends the test too. The
   controller returns to idle and ``mbist_done`` does not rise. A read that
   the SRAMs took at that edge is still compared in the next cycle, and
   ``mbist_fail`` then holds every comparison made.

@@ -234,10 +234,11 @@ Release 1.4 counts the 2-bit mode header of every midpoint-coded block
 against the bit limit, by the rule that the interface specification gives.
 It is made in metal on the routed layouts of release 1.3 in both grades. The
 RTL in ``rtl/`` stays that of release 1.3, which the sections above
-describe. The change to the RTL, the model and the specification is
+describe. The change to the RTL and the model is
 ``eco/mode_header_function.patch``, and ``make mode-header-source`` applies
-it to a copy in ``build/mode_header/source``, together with design
-descriptions of both grades that read the copy.
+it to a copy in ``build/mode_header/source``, with the specification, which
+states release 1.4's rule, and with design descriptions of both grades that
+read the copy.
 
 Cases
 ~~~~~

@@ -178,10 +178,11 @@ Mode header change
 ------------------
 
 Release 1.4 makes a midpoint path yield when its rate plus the coder's 2-bit
-mode header exceeds the bit limit. The RTL, model and specification change is
+mode header exceeds the bit limit. The RTL and model change is
 ``eco/mode_header_function.patch``, which ``make mode-header-source`` applies
-to a copy in ``build/mode_header/source``. Every rate is 12 more than a
-multiple of 16, so the comparison ``{width_sum, 4'b1100} > limit`` becomes
+to a copy in ``build/mode_header/source``; the specification states the
+rule of release 1.4, and the copy takes it unchanged. Every rate is 12 more
+than a multiple of 16, so the comparison ``{width_sum, 4'b1100} > limit`` becomes
 ``{width_sum, 4'b1110} > limit``, and in both grades' netlists the term for
 ``limit[3:0] < 12``, the OR of the inverted bits 3 and 2 on three pins of an
 OA331, needs the inverted bit 1 as a third input to become

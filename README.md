@@ -123,8 +123,8 @@ alone exceeds it). The change is made in metal alone on release 1.3's routed
 layouts in both grades: three spare flops become the registers of bit 1 of
 the bit limit, which synthesis had removed, and four spare gates add that bit
 to both yield comparators. The RTL in `rtl/` stays release 1.3's, and the
-RTL, model and specification change is `eco/mode_header_function.patch`,
-which make applies to a copy. `make signoff` signs off the base and the
+RTL and model change is `eco/mode_header_function.patch`, which make
+applies to a copy; the specification states release 1.4's rule. `make signoff` signs off the base and the
 change of a grade (`eco/README.rst`, `runs/15_mode_header.rst`).
 
 Release 1.3 put 420 spare cells for metal-only changes into the base layers
