@@ -809,6 +809,7 @@ ci-flow:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) checks
+	$(MAKE) check-broadcast-fault CHECKED_ODB=$(RESULTS_DIR)/3_place.odb
 	$(if $(GRADE)$(DERIVATIVE),,$(MAKE) check-scan-placed)
 	$(MAKE) check-placed-fault
 	$(MAKE) check-port-nets-fault

@@ -310,6 +310,15 @@ loads after placement, counted through buffers and inverters. The RTL copies
 are kept through synthesis, and a step after placement clones any register
 that still has more than 32 loads, at the centroid of its loads.
 
+The set of these registers is named by stem, so that a copy added later
+joins it: every register whose name holds ``step`` (rate control's step,
+the fallback step, and each path, lane, upper-half and cost-unit copy of
+them), ``force`` (the force word and each of its copies), ``pred_`` (the
+central predictor registers and the lanes' copies), and ``valid_east``, the
+rate-control valid that forces a block without its word. In every level
+these are 2,032 registers. The clone step and the broadcast report
+(``scripts/broadcast_report.tcl``) read the same set.
+
 Row memory
 ----------
 

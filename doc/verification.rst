@@ -182,7 +182,12 @@ them on the final layout.
        final layout
    * - broadcast loads (``scripts/broadcast_report.tcl``)
      - every step, force and predictor register and copy within 32 leaf
-       loads, counted through buffers and inverters
+       loads, counted through buffers and inverters, the set named by stem
+       as the specification gives it (Broadcast registers)
+   * - broadcast fault (``make check-broadcast-fault``)
+     - the report fails on the checked database with 33 loads planted on a
+       lane's upper step copy (``scripts/broadcast_plant.tcl``), and names
+       that register; CI runs it on each level's placed database
    * - equivalence of the final netlist
      - the final netlist against the RTL, ``scan_en`` held at 0
 
@@ -365,7 +370,7 @@ the change's final layout, with ``GRADE=1g2`` for the 1.2 GHz grade.
    * - bank clock gating
      - the patched RTL and the change's final netlist, in the ``workload``
        and ``bank`` runs, whose expected output the change leaves alone
-   * - Vt mix, outline, broadcast loads
+   * - Vt mix, outline, broadcast loads and their fault
      - as on the base
    * - spare cells
      - the final DEF read with the change's patch, and the planted faults of
@@ -414,7 +419,7 @@ derivative's bench.
 derivative's final layout: scan shift, four-state reset on the patched RTL
 and the netlist, bank clock gating on both, Vt mix, outline, spares against
 the compact plan with their faults, spares by stage with its fault, broadcast
-loads, and the equivalence of the final netlist with the patched RTL. The
+loads with their fault, and the equivalence of the final netlist with the patched RTL. The
 spare check also holds the plan's share to 1 to 2% of the placed cells
 (1.40% in the 1.0 GHz grade, 1.43% in the derivative). The floorplan check
 holds a fixed outline's starting utilization to the floorplan generator's
@@ -1035,6 +1040,11 @@ Every check that the project writes was run once on a bad input and failed.
    * - broadcast loads, final
      - a database with 40 extra loads moved onto ``rate_port.step_east[0]``
      - 44 loads, exit 1
+   * - broadcast loads, upper step copy (``make check-broadcast-fault``, in
+       the own checks and in CI)
+     - the checked database with 33 NAND2 inputs planted on
+       ``fallback_path.lanes[0].unit.step_upper_l4[0]``
+     - 43 or 44 loads, exit 1, the register named
    * - views check (``scripts/check_views.py``)
      - a fast model without ``src_valid``; the slow model given as the
        fast one; models written in one session with both corners loaded; a

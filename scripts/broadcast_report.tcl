@@ -1,10 +1,11 @@
 if {[info exists ::env(BROADCAST_PATTERNS)]} {
   set ::broadcast_patterns $::env(BROADCAST_PATTERNS)
 } else {
-  set ::broadcast_patterns {
-    *step_east* *force_word* *valid_east* *step_l* *force_l* *force_late*
-    *pred_l* *pred_rgb* *pred_ycocg* *step_first* *force_first* *force_second*
-  }
+  # Every register whose name holds a stem of the broadcast values: the step sizes (rate control's and the
+  # fallback step, with every path, lane, upper-half and cost-unit copy), the force (the word, its valid and
+  # every copy) and the predictor (central registers and lane copies). A copy added later under one of these
+  # stems joins the set without a change here.
+  set ::broadcast_patterns {*step* *force* *pred_* *valid_east*}
 }
 if {[info exists ::env(BROADCAST_LIMIT)]} {
   set ::broadcast_limit $::env(BROADCAST_LIMIT)
@@ -114,6 +115,14 @@ proc report_broadcast {block {path {}}} {
   return $over
 }
 
+# the report, and an error naming the registers above the limit
+proc check_broadcast {block {path {}}} {
+  set over [report_broadcast $block $path]
+  if {$over ne {}} {
+    error "broadcast: above $::broadcast_limit leaf loads: [lrange $over 0 9]"
+  }
+}
+
 if {![info exists ::broadcast_library]} {
   if {[ord::get_db_block] eq "NULL"} {
     if {[info exists ::env(BROADCAST_ODB)]} {
@@ -133,8 +142,5 @@ if {![info exists ::broadcast_library]} {
   if {[info exists ::env(BROADCAST_REPORT)]} {
     set report $::env(BROADCAST_REPORT)
   }
-  set over [report_broadcast [ord::get_db_block] $report]
-  if {$over ne {}} {
-    error "broadcast: above $::broadcast_limit leaf loads: [lrange $over 0 9]"
-  }
+  check_broadcast [ord::get_db_block] $report
 }

@@ -185,7 +185,7 @@ MODE_HEADER_CHECKED = CHECKS_DIR=$(MODE_HEADER_CHECKS_DIR) CHECKED_ODB=$(MODE_HE
 
 # The count compares the change's final DEF with the base's, because the stages before it are the base's.
 MODE_HEADER_OWN_CHECKS = scan scan-def scan-test scan-test-fault fourstate-rtl fourstate-netlist gating gating-netlist \
-  vt-mix outline spares spares-fault spare-counts-eco spare-counts-eco-fault broadcast equivalence
+  vt-mix outline spares spares-fault spare-counts-eco spare-counts-eco-fault broadcast broadcast-fault equivalence
 
 .PHONY: mode-header-checks
 mode-header-checks:

@@ -49,10 +49,10 @@ $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.def
 ifeq ($(DERIVATIVE),wide_mbist)
 OWN_CHECKS ?= scan scan-def scan-test scan-test-fault fourstate-rtl fourstate-netlist fourstate-fault \
   gating gating-faults gating-netlist gating-netlist-fault vt-mix outline spares spares-fault spare-counts \
-  spare-counts-fault broadcast equivalence wide-mbist-bench wide-mbist-bench-fault mbist-test mbist-test-netlist \
+  spare-counts-fault broadcast broadcast-fault equivalence wide-mbist-bench wide-mbist-bench-fault mbist-test mbist-test-netlist \
   mbist-test-fault wide-mbist-equivalence wide-mbist-equivalence-fault
 endif
-OWN_CHECKS ?= scan scan-def scan-test scan-test-fault fourstate-rtl fourstate-netlist gating gating-netlist vt-mix outline spares spares-fault spare-counts spare-counts-fault broadcast equivalence
+OWN_CHECKS ?= scan scan-def scan-test scan-test-fault fourstate-rtl fourstate-netlist gating gating-netlist vt-mix outline spares spares-fault spare-counts spare-counts-fault broadcast broadcast-fault equivalence
 
 # every check runs, and the target fails at the end if any did
 .PHONY: own-checks
@@ -351,6 +351,23 @@ check-broadcast: $(CHECKED_ODB) | $(FLOW_VARS)
 	  $(call layout_tcl,$(CHECK_THREADS)) scripts/broadcast_report.tcl > $(CHECKS_DIR)/broadcast.log 2>&1 \
 	  || { tail -5 $(CHECKS_DIR)/broadcast.log; exit 1; }
 	@grep '^broadcast:' $(CHECKS_DIR)/broadcast.log
+
+# The report must fail on the checked database with extra loads on a lane's upper step copy, and name it.
+BROADCAST_FAULT_REGISTER ?= *.lanes?0?.unit.step_upper_l4?0?*
+.PHONY: check-broadcast-fault
+check-broadcast-fault: $(CHECKED_ODB) | $(FLOW_VARS)
+	@mkdir -p $(CHECKS_DIR)
+	@. $(FLOW_VARS) && BROADCAST_ODB=$(CHECKED_ODB) BROADCAST_PLANT='$(BROADCAST_FAULT_REGISTER)' \
+	  $(call layout_tcl,$(CHECK_THREADS)) scripts/broadcast_plant.tcl > $(CHECKS_DIR)/broadcast_fault.log 2>&1; \
+	status=$$?; planted=$$(sed -n 's/^broadcast_plant: \([^ ]*\) from .*/\1/p' $(CHECKS_DIR)/broadcast_fault.log); \
+	if [ $$status -ne 0 ] && [ -n "$$planted" ] \
+	    && grep -F "broadcast: above" $(CHECKS_DIR)/broadcast_fault.log | grep -qF "$$planted"; then \
+	  grep '^broadcast' $(CHECKS_DIR)/broadcast_fault.log | grep -v '^broadcast: patterns'; \
+	  echo "check-broadcast-fault: pass, the report fails on $$planted"; \
+	else \
+	  tail -5 $(CHECKS_DIR)/broadcast_fault.log; \
+	  echo "check-broadcast-fault: FAIL, the report did not fail on the planted loads (exit $$status)"; exit 1; \
+	fi
 
 # the checked netlist against the RTL, scan_en held at 0
 .PHONY: check-equivalence
