@@ -623,3 +623,14 @@ column gives; the runs after release 1.0 give it for the whole sign-off too.
      - 15,348 and 19,753
      - 26.72 (new level)
      - ``24_release_1_8.rst``
+   * - 54
+     - dbb0cc8, working checkout with an empty build folder: the broadcast set named by stem
+     - every level rebuilt; the clone step placed no clone; ``make signoff``, ``make GRADE=1g2 signoff`` (base and change), ``make DERIVATIVE=wide_mbist signoff``, ``make DERIVATIVE=wide signoff`` and ``make DERIVATIVE=compact signoff``, PASS with own checks, ``broadcast-fault`` among them; 2,032 broadcast registers, at most 27, 30, 27, 27 and 26 loads; every DEF and GDS equal to its release's
+     - +79.5, +26.7, +88.0, +65.7, +41.9
+     - 0
+     - +10.0, +11.3, +11.1, +11.2, +11.0
+     - 0
+     - 0
+     - 19,753 and 15,348
+     - 27.29, 31.36, 27.37, 26.47, 26.72
+     - ``25_broadcast_set.rst``

@@ -113,6 +113,19 @@ signoff` (SIGNOFF PASS and every own check), and every final DEF and GDS
 equals release 1.6's; the new level's equal run 52's
 (`runs/24_release_1_8.rst`).
 
+The broadcast report and the clone step after placement read one set of
+registers, named by stem (`*step*`, `*force*`, `*pred_*`, `valid_east`), so
+that it holds every step, force and predictor register and every copy of
+them: 2,032 registers in each level. Run 54 rebuilt every level from commit
+dbb0cc8 with that set, found no register above 32 leaf loads and no clone to
+place, and signed each level off again with its own checks, every DEF and
+GDS equal to its release's. The most loaded registers are the lanes' upper
+L4 step copies: 27 loads in the 1.0 GHz grade, 30 in the 1.2 GHz grade, 27
+in the compact and wide-word derivatives and 26 in the memory test
+derivative (`runs/25_broadcast_set.rst`). A planted case with 33 more loads
+on an upper step copy must fail the report (`make check-broadcast-fault`,
+in the own checks and in CI).
+
 ![Placement of the memory test derivative, run 52, by unit: the wide-word SRAMs around one channel, the test logic and the row memory under the channel's mouth, the test pins on the east edge beside clk](runs/placement_wide_mbist.png)
 
 ![Placement of the compact derivative, run 42, by unit: the SRAM row with narrower channels, the corridor at the north-east with the row-return logic, the paths below](runs/placement_compact.png)
@@ -186,7 +199,7 @@ which run 48 rebuilt byte for byte at commit ccecdf6 (release 1.6).
 | Outline | W x 1.6 W at 54%, die 19,750 to 19,757 um2 | 111.186 x 177.660 um, 19,753 um2, 53.94% at the start, 56.6% routed | the same outline, 56.9% routed | 98.010 x 156.600 um, 15,348 um2 (goals: at most 98.10 x 156.96 um and 15,400 um2), 69.74% at the start, 73.13% routed | the compact outline, 69.52% at the start, 73.29% routed; two 256x256 SRAMs around one channel of 15.444 um, corridor 12.798 um | sign-off goals, floorplan check |
 | Pins | `src_` west, rest east, M4 and M6; those of 1.0 from release 1.1 on | as specified, every shape equal to 1.0's | the same pins | `src_` west, rest east, M4 and M6, release 1.0's moved by the rule of `scripts/pin_map.py` (`flow/pins_compact.txt`) | the compact derivative's pins; the pin sheet differs only in the clock insertion delay | floorplan check, pin sheets |
 | Layers | signals M1 to M7 | nothing above M7 | nothing above M7 | nothing above M7 | nothing above M7 | sign-off, routing |
-| Broadcast registers | at most 32 loads | at most 21 | at most 19 | at most 21 | at most 20 | broadcast report, own checks |
+| Broadcast registers | at most 32 loads | 2,032 registers (every step, force and predictor register and copy), at most 27 loads, base and change | the same set, at most 30 | the same set, at most 27 | the same set, at most 27 | broadcast report, own checks (run 54) |
 | Vt mix | SLVT at most 32% | 1.72% | 7.49% | 2.94% | 1.05% | own checks |
 | Scan | full scan, clock gating | 8 chains of 980 to 983 flops (7,843 with the change's three registers), 276 clock gates; scan DEF and STIL in the views; scan test of 64 patterns, 0 mismatches; stuck-at coverage 85.13% after the 64 patterns, 94.44% after 65,600 (estimates) | 8 chains of 980 to 982 flops; 276 clock gates; the same views; scan test 0 mismatches; coverage 84.78% and 94.39% (estimates) | 8 chains of 980 or 981 flops (7,843), 276 clock gates; the same views; scan test 0 mismatches; coverage 86.76% and 94.45% (estimates) | 8 chains of 987 or 988 flops (7,902), 276 clock gates; the same views; scan test 0 mismatches; coverage 85.25% and 93.39% (estimates) | own checks, views, `make fault-grade` (runs 50 and 51) |
 | Equivalence | final netlist equal to RTL | the change's netlist proved equal to the patched RTL by the own check, and not to the release 1.3 RTL; the sign-off's rtl check rests 4 of 24,686 compare points on random cycles | proved likewise; the sign-off's rtl check proves all 24,686 compare points | the final netlist proved equal to the patched RTL by the own check; the sign-off's rtl check rests 2 of 24,686 compare points on random cycles | the final netlist proved equal to the derivative's RTL by the own check; the sign-off's rtl check rests 4 of 24,839 compare points on random cycles | own checks, sign-off equiv and rtl |
@@ -330,8 +343,8 @@ its generator and its testbench on the patched copy (`--only
 lock,design,bench`), synthesis and the layout flow through
 placement, the checks on the placed design (unconstrained endpoints,
 unmatched constraints, macros, supplies, floorplan and scan targets,
-broadcast loads), with a planted unclocked register and an output without
-its buffer that must fail them, the 1.0 GHz grade's placed chains traced
+broadcast loads), with a planted unclocked register, an output without
+its buffer and 33 loads on a lane's upper step copy that must fail them, the 1.0 GHz grade's placed chains traced
 against their scan DEF with two damaged copies that must fail, four
 patterns of the scan test on its placed netlist against `rtl/`, the equivalence check of the placed netlist against the
 RTL, and the early sign-off on the placed DEF. `ci-grade` repeats the flow
@@ -384,7 +397,8 @@ project's own checks (`make own-checks`: scan shift simulation, the scan DEF
 traced in the final netlist, the scan test with its three faults,
 four-state reset run, SRAM bank clock gating on the RTL and on the final netlist, Vt
 mix, outline, the spare cells against their plan and by stage, each with its
-planted faults, broadcast loads and equivalence of the final netlist). `scripts/power_table.py` splits the
+planted faults, broadcast loads with their planted fault and equivalence of
+the final netlist). `scripts/power_table.py` splits the
 sign-off's power by cell group, and `make worst-paths` lists the ten worst
 setup paths with their clock arrivals. `make stage-timing` gives setup
 at SS after placement, the tree and routing and on the grade's known
