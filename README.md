@@ -244,6 +244,9 @@ derivatives. These items stay open:
   grading. Its layout holds the SRAM channel at 15.444 um with 34 nets more
   than the floorplan rule allows for; global routing is a track short on
   five edges, which detailed routing clears.
+- The 1.2 GHz grade's upper L4 step copies carry 30 of the 32 loads
+  allowed (run 54). A layout change that adds loads there would meet the
+  clone step, whose clones the equivalence check could not pair in run 02.
 - No test tool has read the STIL files; they are checked by the project's
   own scripts against the scan DEF and the netlist only.
 - Transition (at-speed) faults are not graded, and the capture is simulated
